@@ -1,0 +1,465 @@
+Cardston-RBC interface
+======================
+
+Cardston-RBC takes edge crossings for up to four mask layers and returns one
+exposure bit per pixel for each 64-row by 128-column tile. This document gives
+what is seen at the ports and registers of the top (``rbc_top``) and of the
+hardened lane (``rbc_lane``), in enough detail to verify the block from it.
+Bit 0 is the least significant bit of every bus. All core-domain ports are
+sampled and driven on the rising edge of ``clk``, and all APB ports on the
+rising edge of ``apb_pclk``.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 72
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock, 943 ps (1.06 GHz)
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       synchronizer in ``clk``
+   * - ``ev_valid``
+     - in
+     - An event beat is offered
+   * - ``ev_ready``
+     - out
+     - The block takes the beat at this edge if ``ev_valid`` is high
+   * - ``ev_data[127:0]``
+     - in
+     - Four event slots, slot *i* in bits 32i+31 to 32i
+   * - ``bm_valid``
+     - out
+     - A bitmap beat is offered
+   * - ``bm_ready``
+     - in
+     - The receiver takes the beat at this edge if ``bm_valid`` is high
+   * - ``bm_data[63:0]``
+     - out
+     - 64 exposure bits
+   * - ``bm_last``
+     - out
+     - The beat is the last of its tile
+   * - ``pt_in[255:0]``
+     - in
+     - Pass-through bus from the dose-correction block (west edge)
+   * - ``pt_out[255:0]``
+     - out
+     - Pass-through bus to the blanker serializer (east edge)
+   * - ``apb_pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - APB reset, active low, asserted asynchronously, released through a
+       synchronizer in ``apb_pclk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - Byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - Read data
+   * - ``apb_pready``
+     - out
+     - Access complete
+   * - ``apb_pslverr``
+     - out
+     - Access to an address outside the register map
+   * - ``scan_en``
+     - in
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[18:0]``
+     - in
+     - Scan chain inputs
+   * - ``scan_out[18:0]``
+     - out
+     - Scan chain outputs
+
+Scan chain *4l+c* (0 to 15) is chain *c* of lane *l*. Chains 16 and 17 hold
+the top's own ``clk`` registers and chain 18 its ``apb_pclk`` registers. The
+chains are stitched after placement. In the RTL ``scan_out`` is held at 0 and
+``scan_in`` is not read, and the hardened lane's own scan ports are wired
+through to the top's.
+
+Event link
+----------
+
+A beat moves when ``ev_valid`` and ``ev_ready`` are both high at a rising edge
+of ``clk``. ``ev_ready`` does not depend on ``ev_valid``. The sender may change
+or drop an offered beat that has not been taken. Each beat holds four slots,
+and slot 0 is applied first.
+
+.. list-table:: Event slot
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - valid
+     - The slot holds an event. A slot with this bit at 0 is skipped whole,
+       whatever its other bits hold.
+   * - 30
+     - end of tile
+     - The tile closes after this slot
+   * - 29
+     - crossing
+     - A crossing is present (0 for a bare end-of-tile marker)
+   * - 28
+     - sign
+     - 0 adds +1, 1 adds -1
+   * - 27:26
+     - layer
+     - 0 to 3
+   * - 25:20
+     - row
+     - 0 to 63
+   * - 19:13
+     - column
+     - 0 to 127
+   * - 12:0
+     - reserved
+     - Ignored
+
+A tile is every crossing that arrives after the previous end-of-tile slot, up
+to and including the next one. A valid slot with neither crossing nor end of
+tile does nothing. A tile may be empty, and a beat may close several tiles.
+
+Each pixel holds a signed 4-bit count for each layer, starting at 0 in every
+tile. A crossing adds its sign to the count of its layer at its pixel, and the
+result saturates at +7 and at -7. The code -8 is never produced. A crossing
+whose count was already +7 and adds +1, or was -7 and adds -1, is a saturating
+update: the count is unchanged and the update is counted in SATURATIONS.
+
+The winding count of layer *l* at column *c* of a row is the sum of that
+layer's counts at columns 0 to *c* of the same row, inclusive. Layer *l* covers
+the pixel when its winding count is not zero. The four coverage bits form the
+index *n* = 8·cover3 + 4·cover2 + 2·cover1 + cover0, and the pixel is exposed
+when bit *n* of the tile's rule is 1 (see RULE).
+
+Example: a row with +1 on layer 0 at column 10 and -1 on layer 0 at column 20
+has layer 0 covering columns 10 to 19. Under the default rule 0xFFFE those ten
+pixels are exposed and the rest of the row is not.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Several crossings on one pixel and layer, in one beat or in many
+     - Applied one by one in arrival order (beat order, then slot order), each
+       saturating, so +7 followed by +1 and then -1 gives +6.
+   * - Crossings behind an end-of-tile slot in the same beat
+     - They belong to the next tile.
+   * - A slot with both crossing and end of tile
+     - Its crossing is applied to the tile that it closes, at its own row only.
+   * - Two end-of-tile slots in one beat
+     - Two tiles close. The second holds only the crossings between them and
+       is empty if there are none.
+   * - ``ev_valid`` high while the block is in reset
+     - ``ev_ready`` is low, and no beat is taken.
+
+Bitmap link
+-----------
+
+A beat moves when ``bm_valid`` and ``bm_ready`` are both high at a rising edge
+of ``clk``. Once ``bm_valid`` is high, it stays high and ``bm_data`` and
+``bm_last`` stay unchanged until the beat is taken. ``bm_valid`` does not
+depend on ``bm_ready``.
+
+Tiles leave in the order in which they were closed. Each tile is 128 beats in
+raster order: beat *b* holds row *b* div 2 and columns 64·(*b* mod 2) to
+64·(*b* mod 2) + 63, with column 64·(*b* mod 2) + *i* in ``bm_data[i]``.
+``bm_last`` is high on beat 127 alone.
+
+The output buffer holds four tiles. While ``bm_ready`` is held low, the block
+keeps accepting events until the buffer and the lanes are full, and then
+lowers ``ev_ready``. No beat is lost, repeated or reordered, whatever the
+pattern of ``bm_ready``.
+
+Throughput
+~~~~~~~~~~
+
+Each lane resolves P pixels per cycle (``PIXELS_PER_CYCLE``, 8 or 16, a
+parameter of the RTL), so the block resolves 4·P pixels per cycle. With
+``bm_ready`` held high and tiles of 128 crossings per lane sent back to back
+and spread evenly over the rows, the bitmap link carries at least 95% of 4·P
+pixels per cycle, measured from the first beat to the last of the run.
+
+Pass-through bus
+----------------
+
+``pt_out`` is ``pt_in`` delayed by exactly four rising edges of ``clk``. The
+bus has no reset and keeps running while either reset is asserted. Its value
+in the first four cycles after power-up is undefined.
+
+APB registers
+-------------
+
+The APB3 slave has no wait states: ``apb_pready`` is high whenever the APB
+domain is out of reset. Registers are 32 bits at word addresses, and
+``apb_paddr[1:0]`` is ignored. An access to any other address returns 0,
+writes nothing and completes with ``apb_pslverr`` high. A write to a read-only
+register is ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 16 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ID
+     - RO
+     - 0x5242_4301
+     - Block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - Bit 0 CLEAR: writing 1 clears TILES, EVENTS and SATURATIONS in the core
+       domain. The bit reads 1 until the clear has reached the core. Other
+       bits read 0.
+   * - 0x008
+     - RULE
+     - RW
+     - 0x0000_FFFE
+     - Bits 15:0, the exposure rule indexed by the coverage bits. Bits 31:16
+       read 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - Bit 0 CORE_READY: the core domain is out of reset, holds its
+       configuration and has cleared its memories. Bit 1 RULE_PENDING: a RULE
+       value has not yet reached the core. Bit 2 CLEAR_PENDING, as CTRL bit 0.
+   * - 0x010
+     - TILES
+     - RO
+     - 0
+     - Tiles whose last beat has left on the bitmap link
+   * - 0x014
+     - EVENTS
+     - RO
+     - 0
+     - Slots with valid and crossing set that the crossbar has taken
+   * - 0x018
+     - SATURATIONS
+     - RO
+     - 0
+     - Saturating updates in all four lanes
+
+The counters are 32 bits wide and wrap. They live in the core domain and are
+copied to the APB domain as one snapshot, so the three values read together
+after the traffic stops come from one moment. A snapshot is taken
+continuously, and the APB copy lags the core by at most 16 ``apb_pclk``
+cycles. A read that meets a snapshot update returns either the old or the new
+value of that register, never a mix of the two.
+
+.. list-table:: Example rules
+   :header-rows: 1
+   :widths: 20 80
+
+   * - RULE
+     - Exposed where
+   * - 0xFFFE
+     - any layer covers the pixel (union)
+   * - 0xAAAA
+     - layer 0 covers it, whatever the others do
+   * - 0x0A0A
+     - layer 0 covers it and layer 2 does not (difference)
+   * - 0x8000
+     - all four layers cover it (intersection)
+
+RULE while tiles run
+~~~~~~~~~~~~~~~~~~~~
+
+The core takes each tile's rule when the tile's scan starts, which is after
+the tile's last event has been taken. Every tile uses one whole rule value,
+never a mix of two. A tile whose first beat is taken after STATUS.RULE_PENDING
+has been read as 0 following a RULE write uses the written value, or a later
+one. A tile that is already being scanned when the write arrives keeps its
+rule.
+
+Resets
+------
+
+Both resets are active low and are asserted asynchronously. Each must stay low
+for at least 60 ns with both clocks running, which covers every reset
+synchronizer and the synchronizers of the handshakes on both sides of each
+crossing. ``apb_pclk`` must run for the core to leave reset, because the core
+fetches its configuration from the APB domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``ev_ready`` falls as soon as ``rst_n`` falls, so no beat is taken in
+       that cycle. ``bm_valid`` is low from the next rising edge of ``clk``.
+       The event FIFO, the lanes, the output buffer and the core counters are
+       cleared, and every tile not yet fully sent is lost. A tile whose beats
+       were partly sent ends without ``bm_last``, so the receiver must drop a
+       partial tile when it sees a core reset. STATUS.CORE_READY falls. The
+       APB registers keep their values. After the release the core fetches
+       RULE from the APB domain and the lanes clear their memories, which
+       takes 128 cycles and needs no longer reset. ``ev_ready`` then rises,
+       within 400 ``clk`` cycles of the release.
+   * - ``apb_presetn`` alone
+     - ``apb_pready`` falls as soon as ``apb_presetn`` falls, so no access
+       completes in that cycle. CTRL, RULE and the counter copies return to
+       their reset values. The default rule is sent to the core and is used
+       from the first tile whose scan starts after it arrives. The core keeps
+       running, no beat is lost, and each tile uses one whole rule. The
+       counter copies show the core's counts again after the next snapshot.
+   * - both
+     - As both rows above.
+
+An access in the first ``apb_pclk`` cycle after ``apb_presetn`` is released,
+and a beat offered in the first ``clk`` cycle after ``rst_n`` is released, are
+legal. They are served as soon as the block is ready.
+
+Lane ports
+----------
+
+The lane (``rbc_lane``) owns the rows *r* of each tile with *r* mod 4 equal to
+its index, as local rows *k* = *r* div 4 (0 to 15). All its ports belong to
+``clk``. Its events come from a crossbar register in the top, and its outputs
+feed top registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 72
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low, from a top register
+   * - ``ev_valid``
+     - in
+     - A lane event is sent this cycle
+   * - ``ev_data[15:0]``
+     - in
+     - The lane event
+   * - ``ev_credit``
+     - out
+     - One entry of the lane's event queue has been freed (one cycle per
+       entry)
+   * - ``px_valid``
+     - out
+     - Pixels of the scanned tile are on ``px_data``
+   * - ``px_data[P-1:0]``
+     - out
+     - Exposure bits, P per cycle
+   * - ``swap_ready``
+     - out
+     - The lane has closed its tile and can swap its sets
+   * - ``swap``
+     - in
+     - One-cycle request to swap the sets
+   * - ``rule[15:0]``
+     - in
+     - Rule, taken in the cycle of ``swap``
+   * - ``sat_event``
+     - out
+     - One cycle for each saturating update
+   * - ``pt_in[255:0]``
+     - in
+     - Pass-through bus from the west neighbour (west edge)
+   * - ``pt_out[255:0]``
+     - out
+     - Pass-through bus to the east neighbour (east edge), ``pt_in`` one
+       cycle later
+   * - ``scan_en``
+     - in
+     - Scan shift enable
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - Scan chains, stitched after placement
+
+.. list-table:: Lane event
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15
+     - end of tile
+     - The lane's tile closes after this event
+   * - 14
+     - crossing
+     - A crossing is present
+   * - 13
+     - sign
+     - 0 adds +1, 1 adds -1
+   * - 12:11
+     - layer
+     - 0 to 3
+   * - 10:7
+     - local row
+     - 0 to 15
+   * - 6:0
+     - column
+     - 0 to 127
+
+The sender never sends an event with both bit 15 and bit 14 at 0.
+
+Lane operation
+~~~~~~~~~~~~~~
+
+The lane event link is credit based. The top holds a counter of eight credits
+for each lane, spends one on each event and gets one back with each
+``ev_credit`` pulse. The counter is 0 after reset. When the lane leaves reset
+it clears its memories for 128 cycles and then pulses ``ev_credit`` eight
+times, once per cycle, so the top sees that the lane is ready.
+
+The lane applies at most one event per cycle, in the order received. After it
+takes an end-of-tile event it takes nothing more until ``swap``, and raises
+``swap_ready`` once the scan of the previous tile has read its last word (at
+once if no scan runs). The lane ignores ``swap`` while ``swap_ready`` is low,
+and lowers ``swap_ready`` in the cycle after a ``swap``. On ``swap`` the
+closed tile becomes the scanned tile, with the ``rule`` of that cycle, and the
+lane starts on the next tile in that cycle.
+
+A scan raises ``px_valid`` for exactly 2048/P consecutive cycles, starting a
+fixed number of cycles after ``swap`` that is the same in every lane. Pixels
+come in order of local row, then column: in cycle *j* of the scan,
+``px_data[i]`` is the pixel at local row *j* div (128/P) and column
+P·(*j* mod (128/P)) + *i*. The lane never stalls a scan.
+
+``sat_event`` is high for one cycle, a fixed time after the update, for each
+saturating update.
+
+A lane reset (``rst_n`` low at a rising edge) drops the queue, the tile being
+accumulated and the tile being scanned, and lowers ``px_valid``,
+``swap_ready``, ``ev_credit`` and ``sat_event`` at that edge. The pass-through
+register ignores it.

@@ -1,0 +1,27 @@
+include = "signoff/rbc_top.limits.toml"
+design = "designs/rbc_top.json"
+
+[files]
+synth = "build/rbc_top/1_synth.v"
+def = "build/rbc_top/6_final.def"
+gds = "build/rbc_top/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbc_top.shift.sdc"]
