@@ -1,0 +1,142 @@
+Cardston-RBC design review
+==========================
+
+Before design work the plan was checked against the specification by working
+concrete cases through it: ordinary traffic, limits and mode changes, resets,
+and the budgets of area, timing and power. Each row below is a fault shown by
+such a case, and the plan carries every fix. Top bench runs are those of
+``rbc_top_tb`` and lane bench runs those of ``rbc_lane_tb``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``swap_ready`` is registered in the lane and again in the top, so for
+       three cycles after a swap tile control still sees all lanes ready. It
+       swaps again and takes an output slot each time, so the lanes flip back
+       or the reader waits on slots that are never written.
+     - high
+     - Tile control swaps again only after it has seen all four
+       ``swap_ready`` low. A lane ignores ``swap`` while its ``swap_ready`` is
+       low.
+     - Top ``test=directed`` (empty tiles back to back), lane ``test=swap``,
+       and the assertion in tile control of one swap and one slot per tile
+   * - DR2
+     - A beat holds a lane 1 event, a bare marker and two lane 1 events of
+       the next tile. With a registered ready the top sends up to three
+       events after the marker before it sees ready fall, and a one-entry
+       lane input overwrites them.
+     - high
+     - A credit-based lane link with an 8-entry lane queue and eight credits
+       per lane at the top. After a marker the lane pops nothing until
+       ``swap``.
+     - Top ``test=directed`` (that beat), ``test=workload`` and
+       ``test=random`` (traffic across every tile boundary, checked against
+       the model)
+   * - DR3
+     - A +1 crossing at row 5 with end of tile set is copied to all four
+       lanes, so rows 4, 6 and 7 gain a crossing and read as covered to the
+       end of the row.
+     - high
+     - The crossing goes only to the lane that owns its row, and the other
+       three lanes get a bare marker.
+     - Top ``test=directed``, a crossing that closes the tile in each of the
+       four slots
+   * - DR4
+     - Two output words complete in one cycle while a read of the same
+       single-port macro wins that cycle. The next row overwrites the
+       collection register and a word is lost.
+     - high
+     - Writes win over reads, and the reader fetches one word ahead, since it
+       needs the port one cycle in four.
+     - Top ``test=stalls`` (``bm_ready`` patterns that put the read in each
+       phase of the write cycle) and ``test=random``, and the assertion in
+       output assembly that no write is lost
+   * - DR5
+     - ``rst_n`` falls 200 ps after an edge with ``ev_valid`` high. A
+       synchronously reset ``ev_ready`` stays high to the next edge, the
+       sender counts the beat and the FIFO input register drops it.
+       ``apb_pready`` has the same window.
+     - high
+     - ``ev_ready`` and ``apb_pready`` are gated by their domain's reset
+       synchronizer output, which falls as soon as the reset is asserted.
+     - Top ``test=rst_core``, ``test=rst_apb`` and ``test=rst_both`` (each
+       reset alone in mid-traffic at several offsets within a cycle), and
+       lane ``test=reset``
+   * - DR6
+     - With the macros' power and one feed point per 50 um bump, the top
+       alone shows about 2.5% of drop, so a split of 1.9% at the top and 1.0%
+       in the lane fails the 3% limit.
+     - high
+     - Each bump is given as several feed points on the M9 straps under its
+       16 um pad, and the split is 0.5% in the lane and 2.4% at the top.
+     - The sign-off's ``ir`` check at both levels, and a project script that
+       adds the two levels' drops against 3%, which is not built yet
+   * - DR7
+     - With ``swap_ready`` raised after the last clear and the lane link
+       reopened only after ``swap``, a tile takes 133 to 138 cycles for 128
+       cycles of pixels, which is 92.8% against the 95% goal.
+     - medium
+     - The lane raises ``swap_ready`` once it has popped the marker and issued
+       its last scan read, and its queue already holds the next tile's events
+       when ``swap`` arrives.
+     - Top ``test=workload`` at 128 events per lane and tile, with the
+       throughput goal in the sign-off, and lane ``test=workload``
+
+Second round
+------------
+
+These cases were found later by reading the plan, and all three were upheld.
+The plan carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The crossbar sends one event per lane a cycle straight from the beat,
+       so a beat with two events for one lane takes two cycles. Beats that
+       alternate lanes 0, 0, 1, 1 and 2, 2, 3, 3 run at half rate, and random
+       rows give 1.88 events a cycle instead of nearly 4.
+     - high
+     - A queue per lane in the crossbar, ahead of the lane's ``ev_`` port,
+       takes up to four entries a cycle in slot order. A beat is popped when
+       all its target queues have room.
+     - Top ``test=rate``
+   * - R2-2
+     - An APB reset alone can leave a mixed rule in the running core. The
+       core-side controller has a synchronous reset from an asynchronous
+       source, and the APB-side RULE changes at a ``pclk`` edge while the core
+       captures it, so a change from 0x8000 to 0x0006 can arrive as 0x8006.
+     - high
+     - Each controller takes the other domain's reset through a plain
+       two-flop synchronizer, for both assertion and release. The rule is
+       sent from a holding register that changes only while the handshake is
+       idle.
+     - Top ``test=rst_apb`` and ``test=rst_both``, with the reset swept
+       across each cycle of a RULE transfer and every tile checked to use one
+       whole rule
+   * - R2-3
+     - The bus budgets leave out the top's clock delay T to the lanes, and
+       the 20 ps allowed covers T and the wire together. Hold at the top's
+       capture can then fail by up to T on all 256 bits.
+     - high
+     - Budgets count from the mean register arrival at each level, the top's
+       tree balances its registers with the lanes' inner registers, and the
+       lane keeps a hold margin on ``pt_in``.
+     - Flat timing across both levels with extracted parasitics, not run yet
+       because it needs the first routed layouts

@@ -1,0 +1,686 @@
+Cardston-RBC plan
+=================
+
+Cardston-RBC turns the edge crossings of up to four mask layers into one
+exposure bit per pixel, one tile of 64 rows by 128 columns at a time.
+Rasterizers send the crossings as 32-bit events, four to a beat, and the block
+sends the finished bitmap to the blanker path as 64-pixel beats. It also
+carries the dose-correction block's 256-bit bus from its west edge to its east
+edge. The block is built at two levels in ASAP7 at 1.06 GHz (943 ps). Four
+identical hardened lanes (``rbc_lane``) each own a quarter of the rows of every
+tile, and the top (``rbc_top``) holds the event FIFO, the crossbar, tile
+control, the output buffer and the APB registers.
+
+What is seen at the ports and registers, the event formats and what each reset
+does are specified in *Cardston-RBC interface*, and this plan does not repeat
+them. Figures marked *estimate* are plan figures made before the first
+synthesis. Measured figures come from the runs and are recorded in runs/.
+
+Data flow
+---------
+
+A beat that the block takes is written into the event FIFO, which holds 64
+beats of 128 bits in two ``fakeregfile_64x64`` macros side by side. The
+crossbar reads one beat a cycle and splits it into lane events. Row *r* belongs
+to lane *r* mod 4 as local row *r* div 4, so each lane holds 16 rows of every
+tile. A crossing goes only to the lane that owns its row. An end-of-tile slot
+sends its crossing, if it has one, to the owning lane and a bare marker to the
+other three, so every lane closes the tile at the same point of the stream.
+
+The crossbar keeps a queue for each lane ahead of the lane's ``ev_`` port. A
+beat is popped from the FIFO when every queue that it targets has room for its
+entries, and its events enter their queues in slot order, up to four in one
+cycle. A beat with two events for one lane therefore costs no extra cycle. Each
+queue sends at most one event a cycle to its lane, and only while the top's
+credit counter for that lane is above zero.
+
+Each lane applies one event a cycle to its accumulate set by a saturating
+read-modify-write. When it takes an end-of-tile event it stops popping and
+raises ``swap_ready``. Once all four lanes are ready and the output buffer has
+a free slot, tile control sends ``swap`` to all four in the same cycle, and
+each lane exchanges its two sets. The closed tile is scanned row by row, and
+each word is cleared behind the read, while the next tile accumulates in the
+other set. The four lanes scan in lockstep, each giving P = 16 pixels a cycle,
+so output assembly receives rows 4k to 4k+3 side by side and writes them at
+fixed addresses of the output buffer. The output reader sends each tile as 128
+beats in raster order.
+
+.. list-table:: Lane units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Job
+   * - ``rbc_lane_ingress``
+     - 8-entry event queue at the south pins, one ``ev_credit`` per entry
+       freed, and the decode of bank, address and nibble
+   * - ``rbc_accum``
+     - Read-modify-write of the accumulate set, with the hazard tracker
+   * - ``rbc_scan``
+     - Scan of the other set: prefix sum, nonzero test, rule lookup and the
+       clear behind the read
+   * - ``rbc_bank_port``
+     - One per bank. Selects which set each pipeline uses, and flips only at
+       ``swap``
+   * - ``rbc_lane_ctrl``
+     - Clear of all eight macros after reset, tile close and ``swap_ready``
+   * - ``rbc_passthru``
+     - The lane's stage of the 256-bit bus, one register per bit, no reset
+   * - ``rbc_ram_128x64``
+     - Wrapper of the macro
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Job
+   * - ``rbc_event_fifo``
+     - 64 beats in two ``fakeregfile_64x64``, with a registered input and a
+       registered ``ev_ready``
+   * - ``rbc_xbar``
+     - Lane queues, beat pop, event steering and marker copies, and a credit
+       counter of 8 for each lane
+   * - ``rbc_tile_ctrl``
+     - Swap of all four lanes in one cycle, and the output slot of each tile
+   * - ``rbc_out_asm``
+     - Collects 4·P bits a cycle into 256-bit words and writes them to two
+       ``fakeram7_64x256``
+   * - ``rbc_out_read``
+     - Reads the words, sends the ``bm_`` beats and frees a slot after its
+       last beat
+   * - ``rbc_apb_regs``
+     - APB3 registers and the handshakes with the core domain
+   * - ``rbc_reset_sync``, ``rbc_sync``, ``rbc_clock_gate``
+     - Wrappers of the reset synchronizer, the two-flop synchronizer and the
+       clock gate cell
+
+Lane
+----
+
+Memory organisation
+~~~~~~~~~~~~~~~~~~~
+
+A lane holds 16 local rows of 128 pixels, which is 2048 pixels. Each pixel
+carries a signed 4-bit count for each of the four layers, so a pixel is 16 bits
+and a 64-bit word holds four pixels. A tile therefore takes 512 words, and each
+set is four banks of 128 words. A bank is one ``fakeregfile_128x64`` with one
+read and one write port, a bit write mask, and read data valid within the
+cycle of the read edge. The lane has eight of them, sets A and B.
+
+The banks are interleaved by column:
+
+* bank = column[3:2]
+* bank address = {local row, column[6:4]}
+* pixel column[1:0] sits at bits 16p+15 to 16p, and the count of layer *l* at
+  bits 16p+4l+3 to 16p+4l.
+
+For example, a crossing on layer 2 at row 22 and column 45 goes to lane 2 as
+local row 5. Column 45 is 0101101 in binary, so it lands in bank 3 at address
+{0101, 010} = 42, in pixel 1, and its count is bits 27 to 24 of that word.
+
+With this mapping one address read in all four banks gives 16 neighbouring
+columns of a row, which is what the scan needs each cycle. The accumulate
+pipeline touches one bank per event.
+
+Accumulate loop and hazard tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event is read at edge E, and the read data is valid 218 ps later in the
+macro's typical-only view. Within the same cycle the bank mux picks the
+event's bank, the forward mux may replace the word, the nibble select takes the
+count, and the saturating add updates it, so the new word is in the write
+register W at E+1. The macro writes W at E+2. The loop is fixed at one cycle
+so that a column struck by many edges still takes one event per cycle.
+
+A read at E+2 of the same word returns the old data, because the write happens
+at the same edge. The tracker therefore compares each read's bank and address
+with W and with W2, a copy of W one cycle later that holds the write in flight,
+and forwards the newer of the two that match. The compares start from the
+event's address at the read edge, so they settle during the read and stay off
+the loop.
+
+.. list-table:: Three events on one word
+   :header-rows: 1
+   :widths: 12 29 29 30
+
+   * - Edge
+     - Event i
+     - Event i+1
+     - Event i+2
+   * - E
+     - read
+     -
+     -
+   * - E+1
+     - result in W
+     - read, forwarded from W
+     -
+   * - E+2
+     - written, result in W2
+     - result in W
+     - read, forwarded from W (newer) over W2
+   * - E+3
+     - in the macro
+     - written
+     - result in W
+
+The tracker never needs a third source, because at E+3 the macro already holds
+event i. The loop's cells are placed against the macro read pins, in the
+channel of each bank pair.
+
+Scan pipeline
+~~~~~~~~~~~~~
+
+The scan reads one address in all four banks each cycle, which gives P = 16
+pixels (``PIXELS_PER_CYCLE``). At P = 8 it reads two banks a cycle and a tile
+takes twice as long. The write port of the scanned set writes zero to each
+address one cycle after its read, so the set is clean when it becomes the
+accumulate set again.
+
+.. list-table:: Scan stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Read the same address in every bank
+   * - 2
+     - Unpack the counts and form the 16-pixel block sum of each layer
+   * - 3
+     - Prefix sums inside the block
+   * - 4
+     - Add the row carry of each layer, which is the only loop, and test
+       each winding count for nonzero
+   * - 5
+     - Look up the rule with the four coverage bits into ``px_data``
+
+Winding counts are 11 bits signed, because 128 pixels of at most 7 reach 896. A
+block sum of 16 pixels stays within 112. The row carry restarts at column 0 of
+each row. ``rule`` is captured at ``swap`` and travels with the tile through
+the pipeline, so a tile never mixes two rules.
+
+Tile close and swap
+~~~~~~~~~~~~~~~~~~~
+
+After the lane pops an end-of-tile event it pops nothing more until ``swap``,
+so the next tile's events wait in its queue. It raises ``swap_ready`` once it
+has popped the marker and the scan of the previous tile has issued its last
+read. The last writes and clears retire within two cycles, and a swap takes at
+least four cycles to come back, so both sets are settled when it arrives. The
+lane ignores ``swap`` while ``swap_ready`` is low. Accumulation of the next
+tile starts in the cycle of the swap, from a queue that is already full.
+
+After reset the lane clears all eight macros in 128 cycles, one address a
+cycle through every write port at once, and then returns its eight credits.
+
+Pass-through bus
+~~~~~~~~~~~~~~~~
+
+Each lane has one register per bus bit, and the top chains ``pt_out`` of one
+lane to ``pt_in`` of the next. The bus therefore takes 4 cycles from pin to
+pin, against the specification's limit of 7. The registers ignore ``rst_n``,
+because the bus belongs to another datapath.
+
+Top
+---
+
+Event FIFO and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO has a registered input and a registered ``ev_ready``, which is high
+when there is room for one more beat beyond the one in the input register and
+the core is ready. The crossbar's room check, which pops the FIFO, is one of
+the long paths of the top.
+
+The lane link is credit based. The top holds a counter of eight credits for
+each lane, spends one on each event and gets one back with each ``ev_credit``
+pulse. A credit returns after about five cycles *(estimate)*: the top's output
+register, the lane's queue and pop, the ``ev_credit`` register and the top's
+input register. Eight credits cover that loop, so a lane that pops every cycle
+never waits for credit.
+
+Tile control
+~~~~~~~~~~~~
+
+Tile control sends ``swap`` to all lanes in one cycle when it sees all four
+``swap_ready`` high and an output slot is free. The slot is allocated to the
+tile that the lanes are about to scan. Because ``swap_ready`` is registered in
+the lane and again in the top, the top still sees the lanes ready for some
+cycles after a swap, so tile control waits until it has seen all four
+``swap_ready`` low before it can swap again.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The buffer holds four tiles in two single-port ``fakeram7_64x256``. Slot *s*
+is in macro *s* div 2 at addresses 32(*s* mod 2) to 32(*s* mod 2)+31, and word
+*w* of a tile holds rows 2w and 2w+1.
+
+At P = 16 the lanes finish local row k together every 8 cycles, which gives
+rows 4k to 4k+3 and so two words. The reader sends one 64-bit beat a cycle and
+needs one word every 4 cycles, so it makes two reads in those 8 cycles. Even
+when the write and the read go to the same macro, the port is busy 4 cycles in
+8. Writes win over reads. The reader fetches one word ahead, so a read that
+loses up to two cycles to writes is still in time for a word that takes four
+cycles to send. Output assembly copies each finished pair of words into a
+write register, so the collection register can take the next row at once and
+no word is lost when two complete together. A swap waits for a free slot, so a
+scan never stalls.
+
+APB registers
+~~~~~~~~~~~~~
+
+The registers live in the ``pclk`` domain and are reset only by
+``apb_presetn``. RULE and CTRL.CLEAR reach the core by a handshake, and the
+counters come back as one snapshot by another, taken continuously.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Mode
+     - ``clk``
+     - ``pclk`` (``apb_pclk``)
+     - ``scan_en``
+   * - func
+     - 943 ps
+     - 10 ns, asynchronous to ``clk``
+     - 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+
+Both clocks have 30 ps of setup uncertainty and 8 ps of hold uncertainty.
+Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells
+and nets and 10% on the typical-only macro views.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every crossing between ``clk`` and ``pclk`` is a request/acknowledge handshake
+whose request and acknowledge each pass a two-flop synchronizer
+(``rbc_sync``). The data crosses from a holding register that is loaded only
+while the handshake is idle and stays unchanged while a transfer is in flight,
+so the receiving side always captures one whole value. The holding registers
+are not reset, because a reset that changed them in mid-transfer could let the
+receiver capture a mix of two values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Transfer
+     - Direction
+     - Use
+   * - Configuration (RULE, CLEAR)
+     - ``pclk`` to ``clk``
+     - After each write, and fetched by the core after a core reset
+   * - Counter snapshot
+     - ``clk`` to ``pclk``
+     - TILES, EVENTS and SATURATIONS as one value, repeated continuously
+
+The handshake controller on each side is reset by both resets. Its own
+domain's reset comes from that domain's reset synchronizer, and the other
+domain's reset passes through a plain two-flop synchronizer in its own clock,
+so both the assertion and the release reach it synchronously. A reset of
+either side alone then restarts the transfer instead of leaving it half done.
+In the timing constraints each crossing has a maximum delay that ignores clock
+latency and no hold check, and no crossing is covered by clock groups.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through
+``rbc_reset_sync`` in their own clock. These synchronizers are the only
+registers with an asynchronous reset (``DFFASRHQNx1``), because ASAP7 has no
+scan flop with one, and they stay out of the scan chains. Every other register
+has a synchronous reset, or none where none is needed. The top drives each
+lane's ``rst_n`` from its core reset synchronizer through one register per
+lane.
+
+``ev_ready`` and ``apb_pready`` are gated by their domain's synchronizer
+output, which falls as soon as the reset is asserted, so neither port accepts a
+transfer in the cycle in which its reset arrives. After a core reset the core
+fetches the configuration from the APB side and the lanes clear their memories
+and return their credits, which takes about 150 cycles *(estimate)* against
+the specification's 400. ``apb_pclk`` must therefore run for the core to leave
+reset. An APB reset alone restores the default rule, which reaches the lanes
+at the next swap after its transfer, and it does not stop the core.
+
+The other domain's reset reaches a controller in at most three edges of its
+clock, which is 30 ns in ``pclk``. The minimum reset length of 60 ns is twice
+that, so the far side sees the reset for at least five ``pclk`` edges.
+
+Scan chains and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flops become ``SDFHx*`` after the floorplan, and the chains are stitched by
+location after the first global placement. Each lane has four chains. The top
+has two chains for its own ``clk`` registers and one for its ``pclk``
+registers, so no chain crosses a clock, and it brings each lane chain out to a
+port pair of its own. That gives 19 chains in all, numbered as in
+*Cardston-RBC interface*, Top ports.
+
+Clock gates are ``ICGx*`` cells behind ``rbc_clock_gate``, with SE on
+``scan_en`` so that every gated clock runs in shift mode. They gate register
+groups of 32 bits or more that share one enable, such as the scan pipeline,
+the queue storage and the output assembly words.
+
+Clock trees
+~~~~~~~~~~~
+
+Each lane builds its own tree, and the top's tree drives the four lane clock
+pins and the top's registers. The top's tree balances its registers with the
+registers inside the lanes, using the lane's insertion delay from its timing
+view, so the mean clock arrival is the same at both levels. All port budgets
+below count from that mean arrival. The top's delay to the lane clock pins and
+the lane's insertion delay come from the first clock trees and are recorded in
+runs/.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is a rectangle sized for 52% utilization at the first synthesis and
+fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Item
+     - Area (um²)
+     - Basis
+   * - Standard cells, about 22,000
+     - 2,950
+     - estimate
+   * - Macros, 8 x 8.36 x 33.6 um (8 x 280.9)
+     - 2,247
+     - kit
+   * - Sum
+     - 5,197
+     -
+   * - Outline at 52%, 5,197 / 0.52
+     - 9,994
+     -
+   * - Starting outline, 72 x 140 um
+     - 10,080
+     - 51.6%
+
+The final outline is computed from the cell area of the first synthesis and is
+recorded in runs/.
+
+The eight macros fill the north half in two rows of two facing pairs. Each pair
+is bank k of set A, mirrored with its pins east, and bank k of set B with its
+pins west, and a 9 um channel between them holds that bank's
+``rbc_bank_port`` and the loop cells next to the read pins. The macro pins are
+on M4 along one vertical edge, so the macros are never rotated. A pair is 2 x
+8.36 + 9 = 25.7 um wide, so the two pairs of a row take 51.4 um of the 72 um,
+and the two rows take 67.2 um of the height.
+
+The logic and the pins to the top sit in the south half, with the ``ev_`` pins
+west of the centre and the ``px_`` pins east of it.
+
+::
+
+   west                  north edge                   east
+   +-----+-----------------------------------------------+
+   |     | A k | 9 | B k         A k | 9 | B k           |  macro row
+   | bus | A k | 9 | B k         A k | 9 | B k           |  macro row
+   | reg |                                               |
+   | 6um | ingress, accumulate, scan, control            |
+   +-----+-----------------------------------------------+
+             ev_ pins              px_ pins              south edge
+
+Bus tracks
+~~~~~~~~~~
+
+The bus crosses the lane on M6 over the macro rows, with ``pt_in`` on the west
+edge and ``pt_out`` on the east edge at the same offsets, so bit *i* runs
+straight across on one track in every instance. Its registers sit in a 6 um
+strip along the west edge. A ``SDFHx1`` is 1.35 x 0.27 um, so four fit side by
+side in the strip and the 256 registers take 64 rows, or 17.3 um of height.
+
+M6 is horizontal with a pitch of 64 nm, so the 140 um height offers 2,187
+tracks. The M6 supply straps are planned to take no more than a fifth of them
+*(estimate)*. A pair of 0.288 um straps every 4.32 um blocks about 12 of each
+67 tracks, or 18%. That leaves about 1,800 tracks for 256 bus bits. Even the
+1,050 tracks over the two macro rows alone, less the straps, give more than
+three times what the bus needs. The macros block M1 to M4 only, so over the
+rows M5 and M6 are shared between the bus, the straps and the wiring to the
+macro pins.
+
+Top and die
+~~~~~~~~~~~
+
+The top places the four lanes in a row along the north edge, lane 0 in the
+west, with 10 um channels and about 2 um to the west and east die edges. The
+channels carry the bus straight across, because the pins of neighbouring lanes
+sit at the same offsets, and the 10 um leave 2 um against the specification's
+limit of 12 um.
+
+The die is 2 + 4 x 72 + 3 x 10 + 2 = 322 um wide. The south strip is about
+50 um tall, which the 46.8 um height of ``fakeram7_64x256`` sets. With the
+140 um lanes and about 10 um of margins the die is about 322 x 200 um.
+
+.. list-table:: South strip, west to east
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - West
+     - Event FIFO macros (8.36 x 28 um each) and the ``ev_`` pins
+   * - Middle
+     - Crossbar, tile control and APB registers
+   * - East
+     - Output macros (33.25 x 46.8 um each) and the ``bm_`` pins
+
+The top's macros take 2 x 234.1 + 2 x 1,556.1 = 3,580 um² and its 11,000 cells
+about 1,475 um² *(estimate)*, about 31% of the 322 x 50 um strip, so the die
+is set by the lanes. Each lane's ``ev_`` and ``px_`` signals are registered at
+the top within about 30 um of its south edge.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lanes route on M1 to M6 and the top on M1 to M7. The lane grid has M1 and M2
+rails, M5 straps that reach the macros' M4 supply pins, and M6 straps that are
+the lane's supply pins. The top has the same lower grid in its strip and an
+M8/M9 mesh over the whole die that drops to M6 through M7.
+
+The chip feeds the mesh from bumps at a 50 um pitch for each net, about two
+dozen per net over the die *(estimate)*. Each bump is a 16 um pad, and we give
+it to the sign-off as several feed points on the M9 straps under it, because a
+single point per bump concentrates the current in one strap and overstates
+the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Level
+     - Macro load
+     - Static drop limit
+   * - Lane
+     - 8 x 1.4 mW = 11.2 mW
+     - 0.5%
+   * - Top
+     - 2 x 0.9 + 2 x 3.0 mW = 7.8 mW, and the four lanes
+     - 2.4%
+   * - Sum
+     - 52.6 mW of macros
+     - 2.9%, against 3%
+
+The two levels' drops add, so the 3% is split between them. The lane's own
+drop, from its M6 pins down to the rails, is small, and most of the budget
+goes to the top's mesh.
+
+Timing budgets
+--------------
+
+All budgets count from the mean clock arrival at the registers of the level
+concerned. Because the top's tree balances its registers with the lanes' inner
+registers, the two references coincide, and the top's clock delay to the lane
+pins is common to both ends of every lane-to-top path. It is therefore already
+in the budgets below, and the 20 ps added on the bus covers only the top's
+wire. Leaving that delay out was a review case (*Cardston-RBC design review*,
+R2-3).
+
+Lane ports
+~~~~~~~~~~
+
+Every signal between a lane and the top is registered on both sides, so each
+side gets half the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 16 26
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Inner path (ps)
+     - Derivation
+   * - ``ev_``, ``px_``, ``swap_ready``, ``swap``, ``rule``,
+       ``sat_event``, ``rst_n``
+     - 471.5
+     - 471.5
+     - 441.5
+     - 943 / 2, less 30 of uncertainty
+   * - ``pt_in``
+     - 540, min −30
+     -
+     - 373
+     - top 520 + 20 of top wire
+   * - ``pt_out``
+     -
+     - 400
+     - 513
+     - top 380 + 20 of top wire
+
+The 540 ps also covers a neighbouring lane. Its ``pt_out`` path may take 943 −
+30 − 400 = 513 ps, and 10 ps of channel brings that to 523 ps, 17 ps inside
+540. At the east die edge, lane 3's 513 ps plus the 20 ps of top wire equal
+the 943 − 30 − 380 = 533 ps that the top's own budget allows.
+
+The bus paths between neighbours are short, so they are the hold risk. The
+minimum input delay of −30 ps on ``pt_in`` keeps a hold margin for the
+imbalance that the top's tree leaves between the lanes' clocks.
+
+Scan ports in shift mode get half of the 10 ns period.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - ps
+     - Basis
+   * - Period at SS
+     - 943
+     - specification
+   * - Setup uncertainty
+     - −30
+     - specification
+   * - Read data after the read edge, 218 ps in the typical-only view,
+       240 ps with its 10% derate, rounded up for the slew of the read pins
+     - −243
+     - kit, derated
+   * - Kept for the overflow change
+     - −50
+     - plan
+   * - Left for bank mux, forward mux, nibble select, saturating add, wire
+       and the setup of W
+     - 620
+     -
+
+With the 5% OCV on those cells the logic must come to about 590 ps before
+derate, for about a dozen gate levels *(estimate)*. The loop uses LVT cells,
+and SLVT where a path needs it.
+
+Row carry and the scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The row carry is one 11-bit add per layer and the select that restarts it at
+column 0, in 913 ps after uncertainty. That leaves a wide margin, and the
+nonzero test and rule lookup in the following stage keep 50 ps of slack for
+the overflow change as well. The other long paths to watch are the crossbar's
+room check that pops the FIFO and the output word write. At the first
+placement, slack at SS must be within about 5% of the period, which is 47 ps.
+
+Vt
+~~
+
+Logic uses RVT and LVT cells, and SLVT only where a path needs it. At most 25%
+of cells may be SLVT, which is the specification's limit from the chip's
+leakage budget. The share at each level is recorded in runs/.
+
+Throughput and buffer sizes
+---------------------------
+
+.. list-table:: One tile at P = 16, sustained workload
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - Cycles
+     - Basis
+   * - Lane pops, 128 crossings and a marker
+     - 129
+     - workload
+   * - Scan of the previous tile, 2048 / 16
+     - 128
+     - design
+   * - Swap round trip, ``swap_ready`` to ``swap`` at the lane
+     - 4
+     - estimate
+   * - Tile period, 129 + 4
+     - 133
+     -
+   * - Share of 4·P, 128 / 133
+     - 96.2%
+     - goal at least 95%
+
+The scan overlaps the accumulation of the next tile, so the tile period is
+the accumulate time plus the swap's round trip. The goal holds while the round
+trip stays at 5 cycles or less (128 / 134 = 95.5%, and 128 / 135 = 94.8%).
+It needs the next tile's events to be waiting in the lane and crossbar queues
+when the swap arrives, and a crossbar that keeps every lane fed. With rows
+spread at random, a beat often holds two events for one lane, and the
+crossbar's lane queues, which take up to four entries a cycle, keep the rate
+near four events a cycle.
+
+The bitmap link carries exactly 4·P = 64 pixels a cycle, so it sends each tile
+in 128 of the 133 cycles.
+
+The event FIFO needs only a few beats beyond the registered ``ev_ready`` and
+the pause at each tile boundary, which the lane and crossbar queues mostly
+absorb. Two ``fakeregfile_64x64`` give the 128 bits, and we use their full
+depth of 64 beats, which smooths a sender's bursts.
+
+The output buffer needs two slots for steady flow, one being written and one
+being read. The two macros give four, so the lanes can finish two more tiles
+while ``bm_ready`` is held low before the swap waits and the event link fills.
+At P = 8 the same buffer is busy at most a quarter of the time.
+
+Late change
+-----------
+
+The overflow change adds a sticky -8 code in the accumulate adder and, in the
+scan, a flag for each layer that forces coverage to the end of the row. It must
+touch at most 3% of the lane's instances. We keep 50 ps of setup slack on the
+accumulate loop and on the scan's nonzero and rule stage, and we keep the lane
+at 52% utilization, so the new cells fit beside that logic without moving the
+macros or pins.
