@@ -1,0 +1,53 @@
+# Tools, threads and kit paths of the flow
+
+# Every run takes this many threads, so that a rerun gives the same result.
+THREADS := 4
+export THREADS
+
+# Tools
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+EQUIV_TOOL   := eqcheck
+SIGNOFF_TOOL := signoff
+
+# Recorded in each stage key, so that a new tool version redoes the stage
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version)
+
+# Kit
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+export PLATFORM_DIR
+
+# Threshold flavours that synthesis and repair may use
+VT_FLAVOURS ?= RVT LVT
+
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export LIBS_SS := $(strip $(call kit_libs,SS))
+export LIBS_FF := $(strip $(call kit_libs,FF))
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+# Macros of the kit: LEF and a typical-only Liberty view in ns
+macro_lefs = $(foreach name,$(1),$(LEF_DIR)/$(name).lef)
+macro_libs = $(foreach name,$(1),$(LIB_DIR)/$(name).lib)
+
+# Cells that no step may use: the platform's congested small cells, the flop without a scan
+# twin, falling-edge flops and latches
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
+
+# Synthesis of one level: $(call synthesize,TOP,FILE_LIST,LOG)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(3) 2>&1
+
+# One place-and-route stage: $(call pnr_stage,SCRIPT,LOG)
+pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
+
+# Equivalence of a netlist with the RTL, scan_en held at 0: $(call equivalence,TOP,FILE_LIST,NETLIST,WORK_DIR)
+equivalence = tools/hooks/equivalence.sh $(1) $(2) $(3) $(4)
