@@ -1,0 +1,49 @@
+# rbc_lane functional mode (units ps, fF)
+
+# Clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the lane's registers. The top balances its
+# own registers with the lane's, so these budgets are also the top's, seen from the lane.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Lane-to-top signals
+# Each is registered in the lane and in the top, so each side of the pin gets half the
+# period: 0.5 x 943 = 471.5 ps. The scan ports take the same share here.
+set half_period [expr {0.5 * 943}]
+set lane_inputs [get_ports {rst_n ev_valid ev_data[*] swap rule[*] scan_en scan_in[*]}]
+set lane_outputs [get_ports {ev_credit px_valid px_data[*] swap_ready sat_event scan_out[*]}]
+set_input_delay {*}$outside -max $half_period $lane_inputs
+set_input_delay {*}$outside -min 0 $lane_inputs
+set_output_delay {*}$outside -max $half_period $lane_outputs
+set_output_delay {*}$outside -min 0 $lane_outputs
+
+# Pass-through bus
+# pt_in: the top's 520 ps plus 20 ps for the top's wire to the west edge. From a neighbour lane it
+# covers that lane's output path of 943 - 400 - 30 = 513 ps plus 10 ps across the channel.
+# Its -min of -30 ps leaves room for the top's clock tree reaching the neighbour lanes apart.
+# pt_out: the top's 380 ps plus 20 ps for the top's wire from the east edge.
+set_input_delay {*}$outside -max 540 [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {pt_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {pt_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]

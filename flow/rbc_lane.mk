@@ -1,0 +1,59 @@
+# rbc_lane: synthesis, floorplan, placement, views and checks
+
+LANE_BUILD  := build/rbc_lane
+LANE_RTL    := $(shell jq -r '.files[]' designs/rbc_lane.json)
+LANE_MACROS := $(shell jq -r '.macros[]' designs/rbc_lane.json)
+LANE_SDC    := constraints/rbc_lane.func.sdc
+LANE_ENV     = env BUILD_DIR=$(LANE_BUILD) MACRO_LEFS='$(call macro_lefs,$(LANE_MACROS))' \
+               MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))'
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-early eq-lane
+lane-synth: $(LANE_BUILD)/1_synth.v
+lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
+lane-place: $(LANE_BUILD)/3_place.odb
+lane-views: $(LANE_BUILD)/views/rbc_lane.lef
+all: lane-place lane-views
+
+# Synthesis
+$(LANE_BUILD)/1_synth.key: FORCE
+	$(call stage_key,$@,tools/synth.tcl tools/tools.mk designs/rbc_lane.json $(LANE_RTL) $(LANE_SDC))
+
+$(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.key
+	@mkdir -p $(LANE_BUILD)/synth
+	@printf '%s\n' $(LANE_RTL) > $(LANE_BUILD)/synth/files.f
+	$(LANE_ENV) $(call synthesize,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/1_synth.log)
+
+# Floorplan
+$(LANE_BUILD)/2_floorplan.key: $(LANE_BUILD)/1_synth.v FORCE
+	$(call stage_key,$@,$< flow/common.tcl flow/rbc_lane/config.tcl flow/rbc_lane/2_floorplan.tcl \
+	  flow/scan_swap.tcl $(LANE_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/2_floorplan.key
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/2_floorplan.tcl,$(LANE_BUILD)/2_floorplan.log)
+
+# Placement
+$(LANE_BUILD)/3_place.key: $(LANE_BUILD)/2_floorplan.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/2_floorplan.def flow/common.tcl flow/rbc_lane/config.tcl \
+	  flow/rbc_lane/3_place.tcl flow/scan_stitch.tcl $(LANE_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_place.key
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/3_place.tcl,$(LANE_BUILD)/3_place.log)
+	@grep -E '^(Scan chain|Threshold mix)' $(LANE_BUILD)/3_place.log
+
+$(LANE_BUILD)/3_place.def: $(LANE_BUILD)/3_place.odb ;
+
+# Abstract and timing views for the top, each corner in a session of its own
+$(LANE_BUILD)/views.key: $(LANE_BUILD)/3_place.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/views.tcl $(LANE_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
+	$(LANE_ENV) CORNERS=FF $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_FF.log)
+	$(LANE_ENV) CORNERS=SS $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_SS.log)
+
+# Checks: equivalence of the placed netlist, and sign-off's early check of the placed DEF
+eq-lane: $(LANE_BUILD)/3_place.odb
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist.log)
+	$(LANE_ENV) $(call equivalence,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/eq/3_place.v,$(LANE_BUILD)/eq/run)
+
+lane-early: $(LANE_BUILD)/3_place.def
+	$(SIGNOFF_TOOL) run signoff/rbc_lane.toml --early $<

@@ -1,0 +1,50 @@
+# rbc_lane placement: global placement, scan stitch, repair and legal placement
+set build $::env(BUILD_DIR)
+read_db $build/2_floorplan.odb
+source flow/common.tcl
+source flow/rbc_lane/config.tcl
+read_sdc constraints/rbc_lane.func.sdc
+
+# The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Global placement, then the scan chains by the flops' places
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# Setup repair on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+# Results
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set block [ord::get_db_block]
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr counts $vt
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "Threshold mix: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells \
+  [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
