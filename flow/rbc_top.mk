@@ -1,0 +1,53 @@
+# rbc_top: synthesis with hardened lanes, floorplan, placement and the floorplan check
+
+TOP_BUILD := build/rbc_top
+TOP_SDC   := constraints/rbc_top.func.sdc
+TOP_MEMORIES := fakeregfile_64x64 fakeram7_64x256
+
+# The lanes enter as hardened blocks, so the lane's own units stay out of the top's sources.
+# A scratch abstract serves while the lane has no views: make top-place LANE_VIEWS=build/rbc_top/scratch
+LANE_VIEWS ?= build/rbc_lane/views
+TOP_LANE_UNITS := $(filter-out rtl/rbc_pkg.sv rtl/rbc_clock_gate.sv,$(shell jq -r '.files[]' designs/rbc_lane.json))
+TOP_RTL := $(filter-out $(TOP_LANE_UNITS),$(shell jq -r '.files[]' designs/rbc_top.json))
+TOP_VIEWS := $(LANE_VIEWS)/rbc_lane.lef $(LANE_VIEWS)/rbc_lane_SS.lib $(LANE_VIEWS)/rbc_lane_FF.lib
+TOP_VIEWS_TARGET := $(if $(filter build/rbc_lane/views,$(LANE_VIEWS)),lane-views)
+
+TOP_ENV = env LANE_VIEWS=$(LANE_VIEWS) \
+  MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' \
+  MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES))'
+
+.PHONY: top-synth top-floorplan top-place check-floorplan
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb
+all: top-place
+
+# Synthesis, with the lane's slow view as the model of each lane
+$(TOP_BUILD)/1_synth.key: FORCE $(TOP_VIEWS_TARGET)
+	$(call stage_key,$@,tools/synth.tcl tools/tools.mk designs/rbc_top.json $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
+	@mkdir -p $(TOP_BUILD)/synth
+	@printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.f
+	env MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' \
+	  MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
+	  $(call synthesize,rbc_top,$(TOP_BUILD)/synth/files.f,$(TOP_BUILD)/1_synth.log)
+
+# Floorplan
+$(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v FORCE
+	$(call stage_key,$@,$< $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl flow/rbc_top/floorplan.tcl \
+	  flow/scan_swap.tcl $(TOP_SDC) tools/tools.mk)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
+	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
+
+# Placement
+$(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/2_floorplan.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
+	  flow/rbc_top/place.tcl $(TOP_SDC) tools/tools.mk)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
+	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/place.tcl,$(TOP_BUILD)/3_place.log)
+	@grep -E '^(Scan chain|Placed)' $(TOP_BUILD)/3_place.log
+
+$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb ;

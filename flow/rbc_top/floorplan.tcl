@@ -1,0 +1,138 @@
+# rbc_top floorplan: die, lanes, macros, pins, power grid, taps and scan flops
+source flow/rbc_top/config.tcl
+
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_sdc constraints/rbc_top.func.sdc
+
+# Die from the lane abstract
+set lanes [instances_of rbc_lane]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+
+# Lane origins step on common multiples of the track pitches (M3, M5, M7 across, M4, M6, M8 up), so that
+# every lane's pins sit on the same tracks and each lane's pt_out lines up with the next lane's pt_in.
+set step_x 0.576
+set step_y 0.96
+set edge_margin 2.0
+set channel 10.0
+set strip_height 56.0
+set lane_x [expr {ceil($edge_margin / $step_x) * $step_x}]
+set lane_pitch [expr {ceil(($lane_width + $channel) / $step_x) * $step_x}]
+set lane_y [expr {ceil($strip_height / $step_y) * $step_y}]
+set die_width [expr {2 * $lane_x + 3 * $lane_pitch + $lane_width}]
+set die_height [expr {ceil(($lane_y + $lane_height + $edge_margin) / 0.27) * 0.27}]
+
+set core_margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [[ord::get_db_block] getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# Lanes in a row along the north edge, lane 0 in the west
+set index 0
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list [expr {$lane_x + $index * $lane_pitch}] $lane_y] -orientation R0
+  incr index
+}
+
+# Event FIFO in the south-west corner, a facing pair with its logic between
+set fifo_channel 18.0
+lassign [instances_of fakeregfile_64x64] fifo_west fifo_east
+set fifo_width [ord::dbu_to_microns [[$fifo_west getMaster] getWidth]]
+place_macro -macro_name [$fifo_west getName] -location [list $core_left $core_bottom] -orientation MY
+place_macro -macro_name [$fifo_east getName] -location [list [expr {$core_left + $fifo_width + $fifo_channel}] $core_bottom] -orientation R0
+set fifo_end [expr {$core_left + 2 * $fifo_width + $fifo_channel}]
+
+# Output buffer in the south-east corner, likewise
+set output_channel 18.0
+lassign [instances_of fakeram7_64x256] output_west output_east
+set output_width [ord::dbu_to_microns [[$output_west getMaster] getWidth]]
+set output_start [expr {$core_right - 2 * $output_width - $output_channel}]
+place_macro -macro_name [$output_west getName] -location [list $output_start $core_bottom] -orientation MY
+place_macro -macro_name [$output_east getName] -location [list [expr {$core_right - $output_width}] $core_bottom] -orientation R0
+
+# Rows in the south strip only: the channels and margins around the lanes are too narrow for taps and
+# carry only the bus and the supply.
+set macro_halo 2.0
+set strip_top [expr {$lane_y - $macro_halo}]
+foreach row [[ord::get_db_block] getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $strip_top} {
+    odb::dbRow_destroy $row
+  }
+}
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Bus pins on the die edges, level with lane 0's pt_in and lane 3's pt_out
+proc pin_at_lane {port lane edge_x} {
+  set box [[$lane findITerm $port] getBBox]
+  set layer [[[lindex [[[$lane findITerm $port] getMTerm] getMPins] 0] getGeometry] getTechLayer]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  place_pin -pin_name $port -layer [$layer getName] -location [list $edge_x $y] -force_to_die_boundary
+}
+set bus_bits [llength [get_ports pt_in*]]
+for {set bit 0} {$bit < $bus_bits} {incr bit} {
+  pin_at_lane "pt_in\[$bit\]" [lindex $lanes 0] 0
+  pin_at_lane "pt_out\[$bit\]" [lindex $lanes end] $die_width
+}
+
+# South edge: events in the west, bitmap in the east, clocks, resets, APB and scan in the middle
+set die_middle [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $die_middle 0] -force_to_die_boundary
+set_io_pin_constraint -region bottom:[expr {$fifo_end + 2}]-[expr {$fifo_end + 80}] -pin_names [get_ports ev_*]
+set_io_pin_constraint -region bottom:[expr {$die_middle - 50}]-[expr {$die_middle + 50}] \
+  -pin_names [get_ports {rst_n apb_* scan_*}]
+set_io_pin_constraint -region bottom:$output_start-[expr {$die_width - 2}] -pin_names [get_ports bm_*]
+place_pins -hor_layers M4 -ver_layers M5
+
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5/M6 straps in the strip, as in the lane; M6 stops below the lanes, whose own M6 straps
+# are their supply pins. M7 reaches down to those pins and up to the M8/M9 mesh over the whole die.
+set m6_pitch 5.4
+set m6_offset 0.513
+set m6_straps [expr {int(($strip_top - $core_bottom - $m6_offset) / $m6_pitch) + 1}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
+  -number_of_straps $m6_straps
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.5 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays break the spacing rules of V6 and V8, so their cuts are spread out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name lanes -macro -cells rbc_lane -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_64x256} -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+pdngen
+
+# Scan flops. The synchronizer flops stay plain, so that each first stage feeds only its second stage.
+set scan_keep_out {*_sync.stage*}
+source flow/scan_swap.tcl
+global_connect
+
+write_db $build_dir/2_floorplan.odb
+write_def $build_dir/2_floorplan.def

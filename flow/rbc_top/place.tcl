@@ -1,0 +1,139 @@
+# rbc_top placement
+source flow/rbc_top/config.tcl
+
+read_db $build_dir/2_floorplan.odb
+read_sdc constraints/rbc_top.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global placement. The strip is sparse, so a higher density keeps each unit close to its macros
+# and lane pins instead of spreading it over the whole strip.
+global_placement -timing_driven -routability_driven -density 0.55
+
+# Scan chains by location
+# Chains 0 to 15 are the lanes' own and pass through in the netlist. The top's clk flops are split at
+# their median x into chain 16 (west) and chain 17 (east), and its pclk flops form chain 18. A chain
+# runs north through the west half of its flops and back south through the east half, in bands of five
+# rows, so that it starts and ends near the middle of the south edge. SDFH has only QN, so every flop
+# inverts; a chain of odd length ends in an inverter, one of even length in a buffer, and scan_out
+# carries scan_in unchanged.
+set block [ord::get_db_block]
+set band [expr {5 * 0.27 * [$block getDbUnitsPerMicron]}]
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [[$driver getInst] findITerm A]
+    }
+    set net [$input getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+proc center_x {inst} {
+  set box [$inst getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+proc by_x {flops} {
+  lmap entry [lsort -integer -index 0 [lmap flop $flops { list [center_x $flop] $flop }]] { lindex $entry 1 }
+}
+
+proc serpentine {flops direction} {
+  global band
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set row [expr {int(([$box yMin] + [$box yMax]) / 2 / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -[center_x $flop] : [center_x $flop]}] $flop]
+  }
+  set keyed [lsort -integer -index 0 {*}[expr {$direction eq "south" ? "-decreasing" : ""}] \
+    [lsort -integer -index 1 $keyed]]
+  lmap entry $keyed { lindex $entry 2 }
+}
+
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[clock_port $inst] eq "apb_pclk"} {
+      lappend apb_flops $inst
+    } else {
+      lappend core_flops $inst
+    }
+  }
+}
+set core_flops [by_x $core_flops]
+set core_half [expr {[llength $core_flops] / 2}]
+set chains [dict create \
+  16 [lrange $core_flops 0 [expr {$core_half - 1}]] \
+  17 [lrange $core_flops $core_half end] \
+  18 [by_x $apb_flops]]
+
+dict for {chain flops} $chains {
+  set half [expr {[llength $flops] / 2}]
+  set order [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] north] [serpentine [lrange $flops $half end] south]]
+
+  set shift_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $shift_net
+    set output [$flop findITerm QN]
+    set shift_net [$output getNet]
+    if {$shift_net eq "NULL"} {
+      set shift_net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      $output connect $shift_net
+    }
+  }
+
+  # The RTL ties the scan output low; the tie cell goes once the chain drives the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  if {$tie_net ne "NULL"} {
+    $port disconnect
+    set drivers [$tie_net getITerms]
+    if {[llength [$tie_net getBTerms]] == 0 && [llength $drivers] == 1 && [[lindex $drivers 0] isOutputSignal]} {
+      odb::dbInst_destroy [[lindex $drivers 0] getInst]
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  set last [lindex $order end]
+  set end_master [expr {[llength $order] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  set end_cell [odb::dbInst_create $block [[ord::get_db] findMaster $end_master] "scan_chain${chain}_end"]
+  $end_cell setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $end_cell setPlacementStatus PLACED
+  [$end_cell findITerm A] connect $shift_net
+  set out_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+  [$end_cell findITerm Y] connect $out_net
+  $port connect $out_net
+  puts "Scan chain $chain: [llength $order] flops on [clock_port $last], [[lindex $order 0] getName] to [$last getName]"
+}
+global_connect
+
+# Port buffers, except on the bus: its pins face the lane pins across the 2 um edge margin,
+# which has no rows, and each lane registers the bus right at its edge.
+set_dont_touch [get_nets {pt_in[*] pt_out[*]}]
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# Repair. scan_en is held by case analysis in this mode, but it still needs a buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 10
+
+detailed_placement
+improve_placement
+check_placement
+
+# Reports at each corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1 -fields {slew cap fanout}
+report_worst_slack -min -digits 1
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
