@@ -44,10 +44,11 @@ macro_libs = $(foreach name,$(1),$(LIB_DIR)/$(name).lib)
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
 
 # Synthesis of one level: $(call synthesize,TOP,FILE_LIST,LOG)
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(3) 2>&1
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(3) 2>&1 && tools/hooks/check_stage_log.sh $(3)
 
 # One place-and-route stage: $(call pnr_stage,SCRIPT,LOG)
-pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
+pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null && \
+  tools/hooks/check_stage_log.sh $(2)
 
 # Equivalence of a netlist with the RTL, scan_en held at 0: $(call equivalence,TOP,FILE_LIST,NETLIST,WORK_DIR)
 equivalence = tools/hooks/equivalence.sh $(1) $(2) $(3) $(4)
