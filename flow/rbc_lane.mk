@@ -50,6 +50,8 @@ $(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
 	$(LANE_ENV) CORNERS=FF $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_FF.log)
 	$(LANE_ENV) CORNERS=SS $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_SS.log)
 
+$(LANE_BUILD)/views/rbc_lane_SS.lib $(LANE_BUILD)/views/rbc_lane_FF.lib: $(LANE_BUILD)/views/rbc_lane.lef ;
+
 # Checks: equivalence of the placed netlist, and sign-off's early check of the placed DEF
 eq-lane: $(LANE_BUILD)/3_place.odb
 	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist.log)

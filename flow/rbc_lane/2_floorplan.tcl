@@ -93,6 +93,33 @@ dict for {bank sets} $banks {
     [expr {$x + $macro_width + $bank_channel}] $y]
 }
 
+# Macro legality: inside the core, on the grid, upright and apart
+set core [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macro $name is turned to [$inst getOrient]"
+  }
+  foreach other $placed {
+    if {[$box xMin] < [lindex $other 2] && [lindex $other 0] < [$box xMax] && [$box yMin] < [lindex $other 3] && [lindex $other 1] < [$box yMax]} {
+      error "macro $name overlaps [lindex $other 4]"
+    }
+  }
+  lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+}
+
 # Taps and the keep-out around the macros
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
@@ -236,6 +263,8 @@ puts "Bus strip: [llength $bus_registers] registers of $bus_bits bits"
 # Scan flops
 source flow/scan_swap.tcl
 global_connect
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 report_design_area
 write_db $build/2_floorplan.odb

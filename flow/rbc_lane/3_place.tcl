@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Global placement, then the scan chains by the flops' places
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops]} {
+  error "the constraints leave paths or ports untimed"
+}
 
 # Electrical repair
 estimate_parasitics -placement
@@ -24,6 +27,16 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Results
 estimate_parasitics -placement
