@@ -24,7 +24,7 @@ detailed_placement
 
 # Setup repair on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

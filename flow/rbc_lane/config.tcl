@@ -13,5 +13,8 @@ set south_pin_layer M5
 set tap_distance 25
 
 # Placement
+# Repair aims 50 ps past the clock, the slack that the accumulate loop and the scan's rule stage
+# keep for the overflow change.
 set place_density 0.62
 set signal_layers M2-M6
+set setup_margin 50
