@@ -16,7 +16,7 @@ TOP_ENV = env LANE_VIEWS=$(LANE_VIEWS) \
   MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' \
   MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES))'
 
-.PHONY: top-synth top-floorplan top-place check-floorplan
+.PHONY: top-synth top-floorplan top-place check-floorplan check-floorplan-case
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -51,3 +51,20 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
 	@grep -E '^(Scan chain|Placed)' $(TOP_BUILD)/3_place.log
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb ;
+
+# Floorplan and scan targets of both placed levels
+TOP_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+LANE_MEMORIES := $(shell jq -r '.macros[]' designs/rbc_lane.json)
+
+check-floorplan: build/rbc_lane/3_place.def $(TOP_BUILD)/3_place.def
+	python3 flow/check_floorplan.py rbc_lane build/rbc_lane/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(LANE_MEMORIES))
+	python3 flow/check_floorplan.py rbc_top $(TOP_BUILD)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef
+
+# The check on a placement with one bus pin moved off its lane's track must fail on that pin.
+check-floorplan-case: $(TOP_BUILD)/3_place.def
+	awk -f tests/cases/top_moved_bus_pin.awk $< > $(TOP_BUILD)/moved_bus_pin.def
+	! python3 flow/check_floorplan.py rbc_top $(TOP_BUILD)/moved_bus_pin.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef > $(TOP_BUILD)/moved_bus_pin.log
+	grep 'FAIL pins: pt_in\[7\]' $(TOP_BUILD)/moved_bus_pin.log
