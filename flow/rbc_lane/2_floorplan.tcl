@@ -75,7 +75,7 @@ if {[dict size $banks] != 4} {
 }
 
 # Macro y on the M4 pitch, so that the pins of both sets meet M4 tracks
-set pin_pitch 0.048
+set pin_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set pair_width [expr {2 * $macro_width + $bank_channel}]
 set macro_bottom $core_top
 dict for {bank sets} $banks {
