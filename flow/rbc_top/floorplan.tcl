@@ -58,6 +58,31 @@ set output_start [expr {$core_right - 2 * $output_width - $output_channel}]
 place_macro -macro_name [$output_west getName] -location [list $output_start $core_bottom] -orientation MY
 place_macro -macro_name [$output_east getName] -location [list [expr {$core_right - $output_width}] $core_bottom] -orientation R0
 
+# Macro legality: inside the core, on the grid, never turned, apart
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$inst getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macro [$inst getName] is turned to [$inst getOrient]"
+  }
+  foreach other $placed {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      error "macro [$inst getName] overlaps another"
+    }
+  }
+  lappend placed $box
+}
+
 # Rows in the south strip only: the channels and margins around the lanes are too narrow for taps and
 # carry only the bus and the supply.
 set macro_halo 2.0
@@ -133,6 +158,8 @@ pdngen
 set scan_keep_out {*_sync.stage*}
 source flow/scan_swap.tcl
 global_connect
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $build_dir/2_floorplan.odb
 write_def $build_dir/2_floorplan.def

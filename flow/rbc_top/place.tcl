@@ -3,6 +3,9 @@ source flow/rbc_top/config.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_sdc constraints/rbc_top.func.sdc
+
+# The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
+unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement. The strip is sparse, so a higher density keeps each unit close to its macros
@@ -111,29 +114,48 @@ dict for {chain flops} $chains {
   puts "Scan chain $chain: [llength $order] flops on [clock_port $last], [[lindex $order 0] getName] to [$last getName]"
 }
 global_connect
+# The resets have no input delay, only their bound, so inputs without a delay are left to sign-off's check.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -loops]} {
+  error "the constraints leave paths or ports untimed"
+}
 
 # Port buffers, except on the bus: its pins face the lane pins across the 2 um edge margin,
 # which has no rows, and each lane registers the bus right at its edge.
 set_dont_touch [get_nets {pt_in[*] pt_out[*]}]
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-# Repair. scan_en is held by case analysis in this mode, but it still needs a buffer tree.
+# Repair
 estimate_parasitics -placement
-repair_design -case_ports
-repair_timing -setup -setup_margin 10
-
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
 detailed_placement
 improve_placement
-check_placement
+check_placement -verbose
 
-# Reports at each corner
+# Supplies of the repair cells
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Results
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
-report_tns -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1 -fields {slew cap fanout}
-report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "Placed: [llength [[ord::get_db_block] getInsts]] instances"
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def
