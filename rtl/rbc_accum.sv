@@ -15,7 +15,8 @@ module rbc_accum (
   input  logic [3:0]      issue_nibble,
   input  logic            issue_sign,
   output logic [3:0]      read_banks,
-  output logic            read_set,
+  output logic [3:0]      data_select_a,
+  output logic [3:0]      data_select_b,
   input  logic [3:0][63:0] read_data,
   output logic [3:0]      write_banks,
   output logic            write_set,
@@ -26,12 +27,14 @@ module rbc_accum (
 );
 
   logic       read_valid;
+  logic       read_set;
   logic [1:0] read_bank;
   logic [6:0] read_address;
   logic [3:0] read_nibble;
   logic       read_sign;
   logic       read_from_write;
   logic       read_from_shadow;
+  logic [15:0] read_nibble_select;
 
   logic       write_valid;
   logic [1:0] write_bank;
@@ -44,10 +47,23 @@ module rbc_accum (
   logic       issue_hits_write;
   logic [63:0] word;
   logic [3:0] stored;
-  logic [3:0] current;
-  logic       at_limit;
-  logic [3:0] stepped;
+  logic [3:0] stored_step;
+  logic       stored_limit;
+  logic       forwarding;
+  logic [3:0] forward_value;
+  logic [3:0] forward_step;
+  logic       forward_limit;
   logic [3:0] updated;
+  logic       at_limit;
+
+  // one saturating step; the count stays at +7 or -7 and -8 never arises
+  function automatic logic [4:0] step(input logic [3:0] count, input logic down);
+    logic limit;
+    logic [3:0] stepped;
+    limit = down ? (count == 4'b1001) : (count == 4'b0111);
+    stepped = down ? count - 4'd1 : count + 4'd1;
+    return {limit, limit ? count : stepped};
+  endfunction
 
   // issue stage reads one bank of the accumulate set
   for (genvar k = 0; k < 4; k++) begin : g_read_bank
@@ -87,23 +103,44 @@ module rbc_accum (
     end
   end
 
-  // update loop, kept shallow: word select, forward, saturating step
-  assign word = read_data[read_bank];
-  assign stored = word[4 * read_nibble +: 4];
-
-  always_comb begin
-    if (read_from_write) begin
-      current = write_value;
-    end else if (read_from_shadow) begin
-      current = shadow_value;
+  // the word and nibble selects are decoded at issue, off the loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_select_a <= 4'd0;
+      data_select_b <= 4'd0;
     end else begin
-      current = stored;
+      data_select_a <= read_banks & {4{~accum_set}};
+      data_select_b <= read_banks & {4{accum_set}};
     end
   end
 
-  assign at_limit = read_sign ? (current == 4'b1001) : (current == 4'b0111);
-  assign stepped = read_sign ? current - 4'd1 : current + 4'd1;
-  assign updated = at_limit ? current : stepped;
+  for (genvar n = 0; n < 16; n++) begin : g_read_nibble
+    always_ff @(posedge clk) begin
+      if (issue_valid) begin
+        read_nibble_select[n] <= issue_nibble == n;
+      end
+    end
+  end
+
+  // update loop, kept shallow: the bank ports pass only the selected macro's word,
+  // so the banks are ORed before the nibble is picked and stepped
+  assign word = read_data[0] | read_data[1] | read_data[2] | read_data[3];
+
+  always_comb begin
+    stored = 4'd0;
+    for (int n = 0; n < 16; n++) begin
+      stored = stored | (word[4*n +: 4] & {4{read_nibble_select[n]}});
+    end
+  end
+
+  // the forwarded value is stepped in parallel with the macro access, and the two
+  // results meet in the last mux
+  assign forwarding = read_from_write | read_from_shadow;
+  assign forward_value = read_from_write ? write_value : shadow_value;
+  assign {forward_limit, forward_step} = step(forward_value, read_sign);
+  assign {stored_limit, stored_step} = step(stored, read_sign);
+  assign updated = forwarding ? forward_step : stored_step;
+  assign at_limit = forwarding ? forward_limit : stored_limit;
 
   // write register, taken by the macro at the next edge
   always_ff @(posedge clk) begin

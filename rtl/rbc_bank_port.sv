@@ -7,7 +7,8 @@ module rbc_bank_port (
   input  logic        accum_set,
   input  logic        accum_read,
   input  logic [6:0]  accum_read_address,
-  input  logic        accum_data_set,
+  input  logic        accum_select_a,
+  input  logic        accum_select_b,
   output logic [63:0] accum_read_data,
   input  logic        accum_write,
   input  logic        accum_write_set,
@@ -54,8 +55,9 @@ module rbc_bank_port (
   assign ram_b_read_enable = accum_set ? accum_read : scan_read;
   assign ram_b_read_address = accum_set ? accum_read_address : scan_read_address;
 
-  // read data by the tag of each pipeline
-  assign accum_read_data = accum_data_set ? ram_b_read_data : ram_a_read_data;
+  // read data by the tag of each pipeline; the accumulate word is zero unless this
+  // bank was read, so the accumulate side can OR the four banks
+  assign accum_read_data = (ram_a_read_data & {64{accum_select_a}}) | (ram_b_read_data & {64{accum_select_b}});
   assign scan_read_data = scan_data_set ? ram_b_read_data : ram_a_read_data;
 
   // write ports

@@ -35,7 +35,8 @@ module rbc_lane (
   logic [3:0]      issue_nibble;
   logic            issue_sign;
   logic [3:0]      accum_read_banks;
-  logic            accum_data_set;
+  logic [3:0]      accum_select_a;
+  logic [3:0]      accum_select_b;
   logic [3:0][63:0] accum_read_data;
   logic [3:0]      accum_write_banks;
   logic            accum_write_set;
@@ -96,7 +97,8 @@ module rbc_lane (
     .issue_nibble  (issue_nibble),
     .issue_sign    (issue_sign),
     .read_banks    (accum_read_banks),
-    .read_set      (accum_data_set),
+    .data_select_a (accum_select_a),
+    .data_select_b (accum_select_b),
     .read_data     (accum_read_data),
     .write_banks   (accum_write_banks),
     .write_set     (accum_write_set),
@@ -130,7 +132,8 @@ module rbc_lane (
     .accum_set           (accum_set),
     .accum_read          (accum_read_banks[0]),
     .accum_read_address  (issue_address),
-    .accum_data_set      (accum_data_set),
+    .accum_select_a      (accum_select_a[0]),
+    .accum_select_b      (accum_select_b[0]),
     .accum_read_data     (accum_read_data[0]),
     .accum_write         (accum_write_banks[0]),
     .accum_write_set     (accum_write_set),
@@ -153,7 +156,8 @@ module rbc_lane (
     .accum_set           (accum_set),
     .accum_read          (accum_read_banks[1]),
     .accum_read_address  (issue_address),
-    .accum_data_set      (accum_data_set),
+    .accum_select_a      (accum_select_a[1]),
+    .accum_select_b      (accum_select_b[1]),
     .accum_read_data     (accum_read_data[1]),
     .accum_write         (accum_write_banks[1]),
     .accum_write_set     (accum_write_set),
@@ -176,7 +180,8 @@ module rbc_lane (
     .accum_set           (accum_set),
     .accum_read          (accum_read_banks[2]),
     .accum_read_address  (issue_address),
-    .accum_data_set      (accum_data_set),
+    .accum_select_a      (accum_select_a[2]),
+    .accum_select_b      (accum_select_b[2]),
     .accum_read_data     (accum_read_data[2]),
     .accum_write         (accum_write_banks[2]),
     .accum_write_set     (accum_write_set),
@@ -199,7 +204,8 @@ module rbc_lane (
     .accum_set           (accum_set),
     .accum_read          (accum_read_banks[3]),
     .accum_read_address  (issue_address),
-    .accum_data_set      (accum_data_set),
+    .accum_select_a      (accum_select_a[3]),
+    .accum_select_b      (accum_select_b[3]),
     .accum_read_data     (accum_read_data[3]),
     .accum_write         (accum_write_banks[3]),
     .accum_write_set     (accum_write_set),

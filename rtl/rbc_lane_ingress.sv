@@ -18,9 +18,8 @@ module rbc_lane_ingress (
 
   logic        queue_clk;
   logic [15:0] queue [8];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
-  logic [3:0]  occupancy;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
   logic [15:0] head;
   logic        pop;
 
@@ -33,27 +32,25 @@ module rbc_lane_ingress (
   );
 
   always_ff @(posedge queue_clk) begin
-    queue[write_pointer] <= ev_data;
+    queue[write_pointer[2:0]] <= ev_data;
   end
 
-  // pointers
-  assign head = queue[read_pointer];
-  assign pop = pop_enable & (occupancy != 4'd0);
+  // pointers with a wrap bit; swap reaches pop late, so pop drives few loads
+  assign head = queue[read_pointer[2:0]];
+  assign pop = pop_enable & (write_pointer != read_pointer);
   assign pop_end = pop & head[15];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
-      occupancy <= 4'd0;
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
     end else begin
       if (ev_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      occupancy <= occupancy + {3'd0, ev_valid} - {3'd0, pop};
     end
   end
 
@@ -75,18 +72,17 @@ module rbc_lane_ingress (
     end
   end
 
+  // the fields follow the head every cycle and count only with issue_valid
   always_ff @(posedge clk) begin
-    if (pop) begin
-      issue_bank <= head[3:2];
-      issue_address <= {head[10:7], head[6:4]};
-      issue_nibble <= {head[1:0], head[12:11]};
-      issue_sign <= head[13];
-    end
+    issue_bank <= head[3:2];
+    issue_address <= {head[10:7], head[6:4]};
+    issue_nibble <= {head[1:0], head[12:11]};
+    issue_sign <= head[13];
   end
 
   // the top never sends without a credit
   queue_never_overflows: assert property (
-    @(posedge clk) disable iff (!rst_n) ev_valid |-> occupancy != 4'd8
+    @(posedge clk) disable iff (!rst_n) ev_valid |-> write_pointer - read_pointer != 4'd8
   );
 
 endmodule

@@ -1,8 +1,9 @@
 // Scan of the closed set into exposure bits, P pixels per cycle in raster order.
 // Each cycle reads one address in P/4 banks and clears it behind the read. The deltas
-// of the chunk are prefix-summed, and the winding count is tested against the carry of
-// the row's earlier chunks, which is the only loop. The tile's rule maps the four
-// coverage bits of each pixel to its exposure bit.
+// are prefix-summed inside each word as the data arrives and across the chunk in the
+// next stage. The winding count is then tested against the carry of the row's earlier
+// chunks, which is the only loop, and the tile's rule maps the four coverage bits of
+// each pixel to its exposure bit.
 module rbc_scan (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -39,36 +40,47 @@ module rbc_scan (
   logic                  read_last;
 
   // read data stage
-  logic       data_valid;
-  logic [1:0] data_group;
-  logic       data_row_start;
-  logic       data_first;
-  logic [PIXELS*16-1:0] data_word;
+  logic                                  data_valid;
+  logic [1:0]                            data_group;
+  logic                                  data_row_end;
+  logic                                  data_first;
+  logic [PIXELS*16-1:0]                  data_word;
+  logic [BANKS_PER_READ-1:0][3:0][20:0]  word_sum_next;
 
-  // delta stage
-  logic                 delta_clk;
-  logic                 delta_valid;
-  logic                 delta_row_start;
-  logic                 delta_first;
-  logic [PIXELS*16-1:0] delta;
+  // word prefix stage, per word and layer the sums of pixels 0, 0..1, 0..2 and 0..3
+  // at bits 3:0, 8:4, 14:9 and 20:15
+  logic                                  word_clk;
+  logic                                  word_valid;
+  logic                                  word_row_end;
+  logic                                  word_first;
+  logic [BANKS_PER_READ-1:0][3:0][20:0]  word_sum;
 
-  // prefix stage
-  logic                                    prefix_clk;
-  logic                                    prefix_valid;
-  logic                                    prefix_row_start;
-  logic                                    prefix_first;
-  logic [PIXELS-1:0][3:0][SUM_BITS-1:0]    prefix;
-  logic [LEVELS:0][PIXELS-1:0][3:0][SUM_BITS-1:0] level;
+  // chunk prefix stage
+  logic                                             prefix_clk;
+  logic                                             prefix_valid;
+  logic                                             prefix_row_end;
+  logic                                             prefix_first;
+  logic [PIXELS-1:0][3:0][SUM_BITS-1:0]             prefix;
+  logic [LEVELS:2][PIXELS-1:0][3:0][SUM_BITS-1:0]   level;
 
-  // covered stage
+  // coverage stage
   logic                          cover_clk;
   logic                          cover_valid;
   logic [PIXELS-1:0][3:0]        covered;
   logic [PIXELS-1:0][3:0]        covered_next;
   logic [3:0][CARRY_BITS-1:0]    row_base;
-  logic [3:0][CARRY_BITS-1:0]    base_in;
   logic [15:0]                   rule_tile;
   logic [15:0]                   rule_active;
+
+  // bits of a signed sum of so many counts of -7 to +7
+  function automatic int sum_width(input int count);
+    int width;
+    width = 4;
+    while ((1 << (width - 1)) <= 7 * count) begin
+      width++;
+    end
+    return width;
+  endfunction
 
   // read sequencer, one address in P/4 banks a cycle
   assign read_last = read_valid & (read_count == COUNT_BITS'(CYCLES - 1));
@@ -117,7 +129,7 @@ module rbc_scan (
       data_set <= ~accum_set;
       data_group <= read_group;
       clear_address <= read_address;
-      data_row_start <= read_count % COUNT_BITS'(CHUNKS) == '0;
+      data_row_end <= read_count % COUNT_BITS'(CHUNKS) == COUNT_BITS'(CHUNKS - 1);
       data_first <= read_count == '0;
     end
   end
@@ -126,36 +138,67 @@ module rbc_scan (
     assign data_word[64*b +: 64] = read_data[2'(data_group * BANKS_PER_READ + b)];
   end
 
-  // delta capture
-  rbc_clock_gate u_delta_gate (
+  // prefix inside each word, two adds deep, while the data is near the macros
+  for (genvar w = 0; w < BANKS_PER_READ; w++) begin : g_word
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      logic [3:0] pixel0;
+      logic [3:0] pixel1;
+      logic [3:0] pixel2;
+      logic [3:0] pixel3;
+      logic [4:0] low_pair;
+      logic [4:0] high_pair;
+      logic [5:0] low_three;
+      logic [5:0] all_four;
+
+      assign pixel0 = data_word[64*w + 4*l +: 4];
+      assign pixel1 = data_word[64*w + 16 + 4*l +: 4];
+      assign pixel2 = data_word[64*w + 32 + 4*l +: 4];
+      assign pixel3 = data_word[64*w + 48 + 4*l +: 4];
+      assign low_pair = 5'(signed'(pixel0)) + 5'(signed'(pixel1));
+      assign high_pair = 5'(signed'(pixel2)) + 5'(signed'(pixel3));
+      assign low_three = 6'(signed'(low_pair)) + 6'(signed'(pixel2));
+      assign all_four = 6'(signed'(low_pair)) + 6'(signed'(high_pair));
+      assign word_sum_next[w][l] = {all_four, low_three, low_pair, pixel0};
+    end
+  end
+
+  rbc_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (data_valid),
     .scan_en   (scan_en),
-    .gated_clk (delta_clk)
+    .gated_clk (word_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delta_valid <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      delta_valid <= data_valid;
+      word_valid <= data_valid;
     end
   end
 
-  always_ff @(posedge delta_clk) begin
-    delta <= data_word;
-    delta_row_start <= data_row_start;
-    delta_first <= data_first;
+  always_ff @(posedge word_clk) begin
+    word_sum <= word_sum_next;
+    word_row_end <= data_row_end;
+    word_first <= data_first;
   end
 
-  // prefix sums inside the chunk, Sklansky order
+  // prefix across the words of the chunk, Sklansky order from the word sums
   for (genvar i = 0; i < PIXELS; i++) begin : g_unpack
     for (genvar l = 0; l < 4; l++) begin : g_layer
-      assign level[0][i][l] = SUM_BITS'(signed'(delta[16*i + 4*l +: 4]));
+      if (i % 4 == 0) begin : g_first
+        assign level[2][i][l] = SUM_BITS'(signed'(word_sum[i / 4][l][3:0]));
+      end else if (i % 4 == 1) begin : g_second
+        assign level[2][i][l] = SUM_BITS'(signed'(word_sum[i / 4][l][8:4]));
+      end else if (i % 4 == 2) begin : g_third
+        assign level[2][i][l] = SUM_BITS'(signed'(word_sum[i / 4][l][14:9]));
+      end else begin : g_fourth
+        assign level[2][i][l] = SUM_BITS'(signed'(word_sum[i / 4][l][20:15]));
+      end
     end
   end
 
-  for (genvar s = 0; s < LEVELS; s++) begin : g_level
+  for (genvar s = 2; s < LEVELS; s++) begin : g_level
     for (genvar i = 0; i < PIXELS; i++) begin : g_pixel
       for (genvar l = 0; l < 4; l++) begin : g_layer
         if (((i >> s) & 1) == 1) begin : g_add
@@ -173,7 +216,7 @@ module rbc_scan (
 
   rbc_clock_gate u_prefix_gate (
     .clk       (clk),
-    .enable    (delta_valid),
+    .enable    (word_valid),
     .scan_en   (scan_en),
     .gated_clk (prefix_clk)
   );
@@ -182,24 +225,38 @@ module rbc_scan (
     if (!rst_n) begin
       prefix_valid <= 1'b0;
     end else begin
-      prefix_valid <= delta_valid;
+      prefix_valid <= word_valid;
     end
   end
 
   always_ff @(posedge prefix_clk) begin
-    prefix <= level[LEVELS];
-    prefix_row_start <= delta_row_start;
-    prefix_first <= delta_first;
+    prefix_row_end <= word_row_end;
+    prefix_first <= word_first;
+  end
+
+  // each sum is held at the width of its range, 7 x (i + 1)
+  for (genvar i = 0; i < PIXELS; i++) begin : g_prefix
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      localparam int WIDTH = sum_width(i + 1);
+      logic [WIDTH-1:0] held;
+
+      always_ff @(posedge prefix_clk) begin
+        held <= level[LEVELS][i][l][WIDTH-1:0];
+      end
+
+      assign prefix[i][l] = SUM_BITS'(signed'(held));
+    end
   end
 
   // row carry and nonzero test. row_base holds minus the count carried into the
-  // chunk, so a pixel is covered where its prefix differs from it, with no add
+  // chunk, so a pixel is covered where its prefix differs from it, with no add. It is
+  // zeroed after each row's last chunk and by reset, which keeps a mux out of the loop.
   for (genvar l = 0; l < 4; l++) begin : g_carry
-    assign base_in[l] = prefix_row_start ? '0 : row_base[l];
     for (genvar i = 0; i < PIXELS; i++) begin : g_pixel
-      assign covered_next[i][l] = CARRY_BITS'(signed'(prefix[i][l])) != base_in[l];
+      assign covered_next[i][l] = CARRY_BITS'(signed'(prefix[i][l])) != row_base[l];
     end
   end
+
 
   rbc_clock_gate u_cover_gate (
     .clk       (clk),
@@ -218,8 +275,19 @@ module rbc_scan (
 
   always_ff @(posedge cover_clk) begin
     covered <= covered_next;
-    for (int l = 0; l < 4; l++) begin
-      row_base[l] <= base_in[l] - CARRY_BITS'(signed'(prefix[PIXELS-1][l]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_base <= '0;
+    end else if (prefix_valid) begin
+      if (prefix_row_end) begin
+        row_base <= '0;
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          row_base[l] <= row_base[l] - CARRY_BITS'(signed'(prefix[PIXELS-1][l]));
+        end
+      end
     end
   end
 
@@ -251,14 +319,24 @@ module rbc_scan (
     end
   end
 
-  // a tile leaves as one unbroken run of 2048/P cycles
-  px_run_ends_on_time: assert property (
+  // a tile leaves as one unbroken run of 2048/P cycles: the reads run from count 0 to
+  // the last count without a gap, and px_valid follows them by five cycles
+  reads_start_at_zero: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && $past(px_valid, CYCLES) && !$past(px_valid, CYCLES + 1) |-> !px_valid
+    $rose(read_valid) |-> read_count == '0
   );
-  px_run_never_cut: assert property (
+  reads_run_to_last: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && $fell(px_valid) |-> $past(px_valid, CYCLES) && !$past(px_valid, CYCLES + 1)
+    read_valid && !read_last |=> read_valid
+  );
+  reads_stop_after_last: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    read_last |=> !read_valid
+  );
+  px_follows_reads: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+    |-> px_valid == $past(read_valid, 5)
   );
 
 endmodule
