@@ -6,8 +6,7 @@ set lane_views $::env(LANE_VIEWS)
 
 set_thread_count $::env(THREADS)
 
-# Kit, corners and the lanes' timing views
-source flow/common.tcl
+# The lanes' timing views, at the corners that the shared setup defined
 foreach corner $corners {
   read_liberty -corner $corner $lane_views/rbc_lane_$corner.lib
 }

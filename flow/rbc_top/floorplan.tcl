@@ -1,4 +1,5 @@
 # rbc_top floorplan: die, lanes, macros, pins, power grid, taps and scan flops
+source flow/common.tcl
 source flow/rbc_top/config.tcl
 
 read_verilog $build_dir/1_synth.v

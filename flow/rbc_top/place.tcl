@@ -1,7 +1,7 @@
 # rbc_top placement
+read_db build/rbc_top/2_floorplan.odb
+source flow/common.tcl
 source flow/rbc_top/config.tcl
-
-read_db $build_dir/2_floorplan.odb
 read_sdc constraints/rbc_top.func.sdc
 
 # The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
