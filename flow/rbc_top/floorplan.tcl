@@ -23,7 +23,8 @@ set lane_x [expr {ceil($edge_margin / $step_x) * $step_x}]
 set lane_pitch [expr {ceil(($lane_width + $channel) / $step_x) * $step_x}]
 set lane_y [expr {ceil($strip_height / $step_y) * $step_y}]
 set die_width [expr {2 * $lane_x + 3 * $lane_pitch + $lane_width}]
-set die_height [expr {ceil(($lane_y + $lane_height + $edge_margin) / 0.27) * 0.27}]
+set row_height 0.27
+set die_height [expr {ceil(($lane_y + $lane_height + $edge_margin) / $row_height) * $row_height}]
 
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -136,6 +137,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
   -number_of_straps $m6_straps
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+
+# The chip's bumps stand 50 um apart for each net, as 16 um pads, so an M9 strap of each net every
+# 12.5 um puts at least one under every pad.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}

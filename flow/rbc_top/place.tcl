@@ -13,11 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density 0.55
 
 # Scan chains by location
-# Chains 0 to 15 are the lanes' own and pass through in the netlist. The top's clk flops are split at
-# their median x into chain 16 (west) and chain 17 (east), and its pclk flops form chain 18. A chain
-# runs north through the west half of its flops and back south through the east half, in bands of five
-# rows, so that it starts and ends near the middle of the south edge. SDFH has only QN, so every flop
-# inverts; a chain of odd length ends in an inverter, one of even length in a buffer, and scan_out
+# The lane chains 0 to 15 pass through the netlist already. The top's clk flops split at their median x
+# into chains 16 and 17, and its pclk flops form chain 18. Each chain runs north through the west half of
+# its flops and back south through the east half, in bands of five rows, so that both of its ends lie
+# near the south edge. SDFH has only QN, so a chain of odd length ends in an inverter and scan_out
 # carries scan_in unchanged.
 set block [ord::get_db_block]
 set band [expr {5 * 0.27 * [$block getDbUnitsPerMicron]}]
