@@ -257,7 +257,6 @@ module rbc_scan (
     end
   end
 
-
   rbc_clock_gate u_cover_gate (
     .clk       (clk),
     .enable    (prefix_valid),
