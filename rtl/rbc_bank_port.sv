@@ -17,7 +17,8 @@ module rbc_bank_port (
   input  logic [15:0] accum_write_nibbles,
   input  logic        scan_read,
   input  logic [6:0]  scan_read_address,
-  input  logic        scan_data_set,
+  input  logic        scan_select_a,
+  input  logic        scan_select_b,
   output logic [63:0] scan_read_data,
   input  logic        scan_clear,
   input  logic        scan_clear_set,
@@ -55,10 +56,10 @@ module rbc_bank_port (
   assign ram_b_read_enable = accum_set ? accum_read : scan_read;
   assign ram_b_read_address = accum_set ? accum_read_address : scan_read_address;
 
-  // read data by the tag of each pipeline; the accumulate word is zero unless this
-  // bank was read, so the accumulate side can OR the four banks
+  // read data by the selects of each pipeline, registered with the read. A word is
+  // zero unless this bank was read, so each pipeline can OR the banks.
   assign accum_read_data = (ram_a_read_data & {64{accum_select_a}}) | (ram_b_read_data & {64{accum_select_b}});
-  assign scan_read_data = scan_data_set ? ram_b_read_data : ram_a_read_data;
+  assign scan_read_data = (ram_a_read_data & {64{scan_select_a}}) | (ram_b_read_data & {64{scan_select_b}});
 
   // write ports
   assign write_a = accum_write & ~accum_write_set;

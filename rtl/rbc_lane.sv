@@ -47,7 +47,9 @@ module rbc_lane (
   // scan pipeline
   logic [3:0]      scan_read_banks;
   logic [6:0]      scan_read_address;
-  logic            scan_data_set;
+  logic [3:0]      scan_select_a;
+  logic [3:0]      scan_select_b;
+  logic            scan_clear_set;
   logic [3:0][63:0] scan_read_data;
   logic [3:0]      scan_clear_banks;
   logic [6:0]      scan_clear_address;
@@ -118,7 +120,9 @@ module rbc_lane (
     .reads_pending (scan_reads_pending),
     .read_banks    (scan_read_banks),
     .read_address  (scan_read_address),
-    .data_set      (scan_data_set),
+    .data_select_a (scan_select_a),
+    .data_select_b (scan_select_b),
+    .clear_set     (scan_clear_set),
     .read_data     (scan_read_data),
     .clear_banks   (scan_clear_banks),
     .clear_address (scan_clear_address),
@@ -142,10 +146,11 @@ module rbc_lane (
     .accum_write_nibbles (accum_write_nibbles),
     .scan_read           (scan_read_banks[0]),
     .scan_read_address   (scan_read_address),
-    .scan_data_set       (scan_data_set),
+    .scan_select_a       (scan_select_a[0]),
+    .scan_select_b       (scan_select_b[0]),
     .scan_read_data      (scan_read_data[0]),
     .scan_clear          (scan_clear_banks[0]),
-    .scan_clear_set      (scan_data_set),
+    .scan_clear_set      (scan_clear_set),
     .scan_clear_address  (scan_clear_address),
     .init_clear          (init_clear),
     .init_address        (init_address)
@@ -166,10 +171,11 @@ module rbc_lane (
     .accum_write_nibbles (accum_write_nibbles),
     .scan_read           (scan_read_banks[1]),
     .scan_read_address   (scan_read_address),
-    .scan_data_set       (scan_data_set),
+    .scan_select_a       (scan_select_a[1]),
+    .scan_select_b       (scan_select_b[1]),
     .scan_read_data      (scan_read_data[1]),
     .scan_clear          (scan_clear_banks[1]),
-    .scan_clear_set      (scan_data_set),
+    .scan_clear_set      (scan_clear_set),
     .scan_clear_address  (scan_clear_address),
     .init_clear          (init_clear),
     .init_address        (init_address)
@@ -190,10 +196,11 @@ module rbc_lane (
     .accum_write_nibbles (accum_write_nibbles),
     .scan_read           (scan_read_banks[2]),
     .scan_read_address   (scan_read_address),
-    .scan_data_set       (scan_data_set),
+    .scan_select_a       (scan_select_a[2]),
+    .scan_select_b       (scan_select_b[2]),
     .scan_read_data      (scan_read_data[2]),
     .scan_clear          (scan_clear_banks[2]),
-    .scan_clear_set      (scan_data_set),
+    .scan_clear_set      (scan_clear_set),
     .scan_clear_address  (scan_clear_address),
     .init_clear          (init_clear),
     .init_address        (init_address)
@@ -214,10 +221,11 @@ module rbc_lane (
     .accum_write_nibbles (accum_write_nibbles),
     .scan_read           (scan_read_banks[3]),
     .scan_read_address   (scan_read_address),
-    .scan_data_set       (scan_data_set),
+    .scan_select_a       (scan_select_a[3]),
+    .scan_select_b       (scan_select_b[3]),
     .scan_read_data      (scan_read_data[3]),
     .scan_clear          (scan_clear_banks[3]),
-    .scan_clear_set      (scan_data_set),
+    .scan_clear_set      (scan_clear_set),
     .scan_clear_address  (scan_clear_address),
     .init_clear          (init_clear),
     .init_address        (init_address)
@@ -228,7 +236,7 @@ module rbc_lane (
   for (genvar k = 0; k < 4; k++) begin : g_write_check
     accumulate_write_unblocked: assert property (
       @(posedge clk) disable iff (!rst_n)
-      accum_write_banks[k] |-> !init_clear && !(scan_clear_banks[k] && scan_data_set == accum_write_set)
+      accum_write_banks[k] |-> !init_clear && !(scan_clear_banks[k] && scan_clear_set == accum_write_set)
     );
   end
 

@@ -14,7 +14,9 @@ module rbc_scan (
   output logic                                 reads_pending,
   output logic [3:0]                           read_banks,
   output logic [6:0]                           read_address,
-  output logic                                 data_set,
+  output logic [3:0]                           data_select_a,
+  output logic [3:0]                           data_select_b,
+  output logic                                 clear_set,
   input  logic [3:0][63:0]                     read_data,
   output logic [3:0]                           clear_banks,
   output logic [6:0]                           clear_address,
@@ -41,7 +43,6 @@ module rbc_scan (
 
   // read data stage
   logic                                  data_valid;
-  logic [1:0]                            data_group;
   logic                                  data_row_end;
   logic                                  data_first;
   logic [PIXELS*16-1:0]                  data_word;
@@ -112,7 +113,6 @@ module rbc_scan (
 
   for (genvar k = 0; k < 4; k++) begin : g_read_bank
     assign read_banks[k] = read_valid & (read_group == 2'(k / BANKS_PER_READ));
-    assign clear_banks[k] = data_valid & (data_group == 2'(k / BANKS_PER_READ));
   end
 
   // read data stage, the word is cleared behind the read
@@ -124,18 +124,34 @@ module rbc_scan (
     end
   end
 
+  // a bank's word reaches data_word only when that bank was read, so the banks of
+  // the groups are ORed and no set or group mux is left on the data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_select_a <= 4'd0;
+      data_select_b <= 4'd0;
+    end else begin
+      data_select_a <= read_banks & {4{accum_set}};
+      data_select_b <= read_banks & {4{~accum_set}};
+    end
+  end
+
+  assign clear_banks = data_select_a | data_select_b;
+
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      data_set <= ~accum_set;
-      data_group <= read_group;
+      clear_set <= ~accum_set;
       clear_address <= read_address;
       data_row_end <= read_count % COUNT_BITS'(CHUNKS) == COUNT_BITS'(CHUNKS - 1);
       data_first <= read_count == '0;
     end
   end
 
-  for (genvar b = 0; b < BANKS_PER_READ; b++) begin : g_data_bank
-    assign data_word[64*b +: 64] = read_data[2'(data_group * BANKS_PER_READ + b)];
+  always_comb begin
+    data_word = '0;
+    for (int k = 0; k < 4; k++) begin
+      data_word[64*(k % BANKS_PER_READ) +: 64] = data_word[64*(k % BANKS_PER_READ) +: 64] | read_data[k];
+    end
   end
 
   // prefix inside each word, two adds deep, while the data is near the macros
