@@ -27,8 +27,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+# Supplies of the new buffers
+set block [ord::get_db_block]
 global_connect
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
@@ -48,7 +51,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-set block [ord::get_db_block]
+# Threshold mix, taps aside
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
