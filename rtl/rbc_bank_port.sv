@@ -1,7 +1,7 @@
 // One bank of both sets, steered between the accumulate, scan and reset clear pipelines.
-// The set select only steers the read ports. Read data returns through the set tag of
-// its own pipeline and every write carries its set, so a read or write that is in
-// flight across a swap still uses the set that it was issued to.
+// The set select only steers the read ports. Read data returns through selects that
+// were registered with each read, and every write carries its set, so a read or write
+// that is in flight across a swap still uses the set that it was issued to.
 module rbc_bank_port (
   input  logic        clk,
   input  logic        accum_set,

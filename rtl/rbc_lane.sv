@@ -1,4 +1,4 @@
-// Hardened lane: event queue, accumulate and scan pipelines over two sets of four banks
+// Hardened lane with its event queue, accumulate and scan pipelines and two sets of four banks
 module rbc_lane (
   input  logic                                 clk,
   input  logic                                 rst_n,
