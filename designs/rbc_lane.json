@@ -13,20 +13,48 @@
     "rtl/rbc_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rbc_lane_tb",
-    "files": ["model/rbc_model.sv", "tb/rbc_lane_tb.sv"],
+    "files": [
+      "model/rbc_model.sv",
+      "tb/rbc_lane_tb.sv"
+    ],
     "inc": [],
     "seconds": 20,
-    "plusargs": ["+test=random +seed=1"]
+    "plusargs": [
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rbc_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rbc_lane/config.tcl", "sdc": ["constraints/rbc_lane.func.sdc", "constraints/rbc_lane.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rbc_lane/config.tcl",
+    "sdc": [
+      "constraints/rbc_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

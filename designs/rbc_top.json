@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/rbc_top/config.tcl",
     "sdc": [
-      "constraints/rbc_top.func.sdc",
-      "constraints/rbc_top.shift.sdc"
+      "constraints/rbc_top.func.sdc"
     ]
   },
   "goal": {

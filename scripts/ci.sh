@@ -1,0 +1,60 @@
+#!/bin/bash
+# Runs each CI step, keeps its log, and closes with the pass and fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - started)) s; last lines of $logs/$name.log:"
+    tail -n 40 "$logs/$name.log"
+  fi
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff "$@"
+  grep -E "^SIGNOFF" "$logs/$name.log" | tail -n 1
+}
+
+# tools that the machine provides
+for tool in signoff verilator openroad; do
+  command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
+done
+
+# function: lock, design description and benches on the RTL
+signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench --out build/ci/signoff_lane_function
+signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench --out build/ci/signoff_top_function
+
+# lane flow through global placement, and equivalence of its netlist
+step lane_place make lane-place
+step lane_equivalence make eq-lane
+
+# constraints and taps before routing, at both levels
+signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
+step top_synth make top-synth
+signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/1_synth.v --out build/ci/signoff_top_early
+
+# floorplan and scan targets
+step floorplan make check-floorplan
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
