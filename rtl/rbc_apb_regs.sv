@@ -203,10 +203,12 @@ module rbc_apb_regs (
   end
 
   // core counters
-  logic [2:0]  sat_count;
-  logic [31:0] tiles;
-  logic [31:0] events;
-  logic [31:0] saturations;
+  // Each counter adds in two halves with the carry between them registered, which keeps the add short.
+  // No snapshot is taken while a carry is in flight, because the upper half is then one behind.
+  logic [2:0]       sat_count;
+  logic [2:0][2:0]  increment;
+  logic [2:0][31:0] count;
+  logic [2:0]       carry;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -216,16 +218,32 @@ module rbc_apb_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_reset_n || counter_clear) begin
-      tiles <= '0;
-      events <= '0;
-      saturations <= '0;
-    end else begin
-      tiles <= tiles + 32'(tile_sent);
-      events <= events + 32'(event_count);
-      saturations <= saturations + 32'(sat_count);
+  assign increment[0] = {2'b00, tile_sent};
+  assign increment[1] = event_count;
+  assign increment[2] = sat_count;
+
+  for (genvar k = 0; k < 3; k++) begin : g_counter
+    logic [16:0] low_sum;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic        low_carry;
+
+    assign low_sum = {1'b0, low} + 17'(increment[k]);
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n || counter_clear) begin
+        low <= '0;
+        low_carry <= 1'b0;
+        high <= '0;
+      end else begin
+        low <= low_sum[15:0];
+        low_carry <= low_sum[16];
+        high <= high + 16'(low_carry);
+      end
     end
+
+    assign count[k] = {high, low};
+    assign carry[k] = low_carry;
   end
 
   // snapshot handshake, core side
@@ -242,7 +260,7 @@ module rbc_apb_regs (
     .sync_out (snapshot_ack_clk)
   );
 
-  assign snapshot_load = !core_side_reset & !snapshot_request & !snapshot_ack_clk;
+  assign snapshot_load = !core_side_reset & !snapshot_request & !snapshot_ack_clk & (carry == 3'b000);
 
   always_ff @(posedge clk) begin
     if (core_side_reset) begin
@@ -262,7 +280,7 @@ module rbc_apb_regs (
   );
 
   always_ff @(posedge snapshot_clk) begin
-    snapshot <= {saturations, events, tiles};
+    snapshot <= count;
   end
 
   // snapshot handshake, APB side
@@ -312,22 +330,33 @@ module rbc_apb_regs (
   );
 
   // read data
+  // The APB input and output budgets together fill the pclk period, so no path may run from an APB input
+  // to an APB output, and read data and the error flag are registered.
+  logic [31:0] read_value;
+
   always_comb begin
     case (apb_paddr[4:2])
-      3'd0: apb_prdata = BLOCK_ID;
-      3'd1: apb_prdata = {31'd0, clear_pending};
-      3'd2: apb_prdata = {16'd0, rule};
-      3'd3: apb_prdata = {29'd0, clear_pending, rule_pending, core_ready_pclk};
-      3'd4: apb_prdata = copy[31:0];
-      3'd5: apb_prdata = copy[63:32];
-      3'd6: apb_prdata = copy[95:64];
-      default: apb_prdata = 32'd0;
+      3'd0: read_value = BLOCK_ID;
+      3'd1: read_value = {31'd0, clear_pending};
+      3'd2: read_value = {16'd0, rule};
+      3'd3: read_value = {29'd0, clear_pending, rule_pending, core_ready_pclk};
+      3'd4: read_value = copy[31:0];
+      3'd5: read_value = copy[63:32];
+      3'd6: read_value = copy[95:64];
+      default: read_value = 32'd0;
     endcase
-    if (!mapped) begin
-      apb_prdata = 32'd0;
-    end
   end
 
-  assign apb_pslverr = apb_psel & apb_penable & !mapped;
+  // They load in every cycle of an access, also while the reset synchronizer still holds the domain, so an
+  // access that begins in the first cycle after apb_presetn rises completes with the right data.
+  always_ff @(posedge apb_pclk) begin
+    if (apb_psel) begin
+      apb_prdata <= mapped ? read_value : 32'd0;
+      apb_pslverr <= !mapped;
+    end else if (!apb_reset_n) begin
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end
+  end
 
 endmodule

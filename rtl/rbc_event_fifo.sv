@@ -2,7 +2,7 @@
 // A taken beat waits one cycle in the input register and is written to the macros at the next edge.
 // On the read side the macros' own output registers hold the head beat, so the FIFO falls through
 // to out_data straight from the macro pins and a new read is issued as soon as the head is taken.
-// ev_ready is registered and counts the input register, so room promised for a beat is never used twice.
+// ev_ready is registered and counts the beat in the input register.
 module rbc_event_fifo (
   input  logic         clk,
   input  logic         reset_n,
@@ -26,7 +26,6 @@ module rbc_event_fifo (
   logic [5:0]   read_pointer;
   logic [6:0]   stored;
   logic [6:0]   fill;
-  logic [6:0]   fill_next;
   logic         read_issue;
   logic         head_valid;
 
@@ -40,8 +39,15 @@ module rbc_event_fifo (
     .gated_clk (input_clk)
   );
 
-  always_ff @(posedge input_clk) begin
-    input_data <= ev_data;
+  // The reserved bits 12:0 of each slot are not stored.
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic [18:0] fields;
+
+    always_ff @(posedge input_clk) begin
+      fields <= ev_data[32*i+13 +: 19];
+    end
+
+    assign input_data[32*i +: 32] = {fields, 13'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -86,29 +92,36 @@ module rbc_event_fifo (
   assign out_valid = head_valid;
 
   // occupancy and ready
+  // read_issue comes late from the crossbar's room check, so each counter forms its next values beforehand
+  // and read_issue only selects one. ev_ready leaves out the read of the same cycle, which costs one beat of
+  // depth at most.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stored <= '0;
-    end else begin
-      stored <= stored + 7'(input_valid) - 7'(read_issue);
+    end else if (input_valid & !read_issue) begin
+      stored <= stored + 7'd1;
+    end else if (!input_valid & read_issue) begin
+      stored <= stored - 7'd1;
     end
   end
-
-  assign fill_next = fill + 7'(accept) - 7'(read_issue);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill <= '0;
-    end else begin
-      fill <= fill_next;
+    end else if (accept & !read_issue) begin
+      fill <= fill + 7'd1;
+    end else if (!accept & read_issue) begin
+      fill <= fill - 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ev_ready <= 1'b0;
+    end else if (accept) begin
+      ev_ready <= core_ready & (fill < 7'(DEPTH - 1));
     end else begin
-      ev_ready <= core_ready & (fill_next < 7'(DEPTH));
+      ev_ready <= core_ready & (fill < 7'(DEPTH));
     end
   end
 

@@ -187,11 +187,20 @@ module rbc_xbar (
       end
     end
 
+    // pop arrives late, so it only selects between the two sums
+    logic [4:0] free_sent;
+    logic [4:0] free_popped;
+
+    assign free_sent = free + 5'(send);
+    assign free_popped = free_sent - {2'b00, head_count[l]};
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         free <= 5'(QUEUE_DEPTH);
+      end else if (pop) begin
+        free <= free_popped;
       end else begin
-        free <= free - (pop ? {2'b00, head_count[l]} : 5'd0) + 5'(send);
+        free <= free_sent;
       end
     end
 
