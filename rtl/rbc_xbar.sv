@@ -1,7 +1,7 @@
 // Crossbar from the event FIFO to the four lane event links.
 // Each beat is decoded on its way into the head register: which lanes each slot goes to, and the slot's
 // position among that lane's entries. The beat is popped when every lane queue has room for all of its
-// entries, and a queue takes up to four entries a cycle into four interleaved banks, one per bank. Each
+// entries, and a queue takes up to four entries a cycle, at most one into each of its four banks. Each
 // queue sends one event a cycle to its lane while it holds a credit.
 module rbc_xbar (
   input  logic             clk,
