@@ -250,10 +250,11 @@ register is ignored without an error.
    * - 0x00C
      - STATUS
      - RO
-     - 0
+     - 0x0000_0002
      - Bit 0 CORE_READY: the core domain is out of reset, holds its
        configuration and has cleared its memories. Bit 1 RULE_PENDING: a RULE
-       value has not yet reached the core. Bit 2 CLEAR_PENDING, as CTRL bit 0.
+       value has not yet reached the core. It is 1 after either reset until
+       the core holds the rule. Bit 2 CLEAR_PENDING, as CTRL bit 0.
    * - 0x010
      - TILES
      - RO
