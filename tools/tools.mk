@@ -32,6 +32,7 @@ kit_libs = $(foreach vt,$(VT_FLAVOURS), \
 
 export LIBS_SS := $(strip $(call kit_libs,SS))
 export LIBS_FF := $(strip $(call kit_libs,FF))
+export LIBS_TT := $(strip $(call kit_libs,TT))
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
