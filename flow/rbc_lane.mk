@@ -16,7 +16,7 @@ all: lane-place lane-views
 
 # Synthesis
 $(LANE_BUILD)/1_synth.key: FORCE
-	$(call stage_key,$@,tools/synth.tcl tools/tools.mk designs/rbc_lane.json $(LANE_RTL) $(LANE_SDC))
+	$(call stage_key,$@,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(LANE_SDC))
 
 $(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.key
 	@mkdir -p $(LANE_BUILD)/synth
@@ -48,9 +48,11 @@ $(LANE_BUILD)/views.key: $(LANE_BUILD)/3_place.odb FORCE
 
 $(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
 	$(LANE_ENV) CORNERS=FF $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_FF.log)
+	$(LANE_ENV) CORNERS=TT $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_TT.log)
 	$(LANE_ENV) CORNERS=SS $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_SS.log)
 
-$(LANE_BUILD)/views/rbc_lane_SS.lib $(LANE_BUILD)/views/rbc_lane_FF.lib: $(LANE_BUILD)/views/rbc_lane.lef ;
+$(LANE_BUILD)/views/rbc_lane_SS.lib $(LANE_BUILD)/views/rbc_lane_TT.lib $(LANE_BUILD)/views/rbc_lane_FF.lib: \
+  $(LANE_BUILD)/views/rbc_lane.lef ;
 
 # Checks: equivalence of the placed netlist, and sign-off's early check of the placed DEF
 eq-lane: $(LANE_BUILD)/3_place.odb

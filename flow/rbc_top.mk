@@ -24,7 +24,7 @@ all: top-place
 
 # Synthesis, with the lane's slow view as the model of each lane
 $(TOP_BUILD)/1_synth.key: FORCE $(TOP_VIEWS_TARGET)
-	$(call stage_key,$@,tools/synth.tcl tools/tools.mk designs/rbc_top.json $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS))
+	$(call stage_key,$@,tools/synth.tcl tools/tools.mk $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
 	@mkdir -p $(TOP_BUILD)/synth

@@ -25,3 +25,10 @@ sdc = ["constraints/rbc_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rbc_top.shift.sdc"]
+
+# The hardened lane, by the views written from its own layout
+[[macro]]
+name = "rbc_lane"
+lef = "build/rbc_lane/views/rbc_lane.lef"
+gds = "build/rbc_lane/6_final.gds"
+lib = { slow = "build/rbc_lane/views/rbc_lane_SS.lib", typical = "build/rbc_lane/views/rbc_lane_TT.lib", fast = "build/rbc_lane/views/rbc_lane_FF.lib" }
