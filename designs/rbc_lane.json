@@ -32,9 +32,15 @@
       "tb/rbc_lane_tb.sv"
     ],
     "inc": [],
-    "seconds": 20,
+    "seconds": 10,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazard +seed=3",
+      "+test=saturate +seed=4",
+      "+test=swap +seed=5",
+      "+test=reset +seed=6",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,7 +57,16 @@
     "inc": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=stalls +seed=2",
+      "+test=rate",
+      "+test=rst_core +seed=3",
+      "+test=rst_apb +seed=4",
+      "+test=rst_both +seed=5",
+      "+test=rule +seed=6",
+      "+test=regs +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -262,7 +262,8 @@ package rbc_model;
       lane_event = data;
       if (lane_event.crossing) begin
         events++;
-        if (accumulator.apply(lane_event.layer, lane_event.local_row, lane_event.column, lane_event.sign)) saturations++;
+        if (accumulator.apply(lane_event.layer, lane_event.local_row, lane_event.column, lane_event.sign))
+          saturations++;
       end
       if (lane_event.end_of_tile) begin
         rbc_tile tile;
