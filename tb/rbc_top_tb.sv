@@ -294,6 +294,19 @@ module rbc_top_tb;
         end
     endfunction
 
+    // One pixel per lane held at +7, so that all but the first seven crossings of each saturate
+    function void push_saturating_tile(int count);
+      int column;
+      column = random_range(0, COLUMNS - 1);
+      for (int b = 0; b < count; b++) begin
+        bit [127:0] beat;
+        for (int lane = 0; lane < LANES; lane++) beat[32 * lane +: 32] = make_slot(1'b0, 1'b1, 1'b0, 0, lane, column);
+        beats.push_back(beat);
+      end
+      push_marker();
+      flush_beat();
+    endfunction
+
     // Rate tile: beats to lanes 0,0,1,1 and 2,2,3,3 in turn, or to random rows
     function void push_rate_tile(int count, bit random_rows);
       for (int b = 0; b < count; b++) begin
@@ -1188,9 +1201,12 @@ module rbc_top_tb;
     apb_expect(ADDRESS_SATURATIONS, 32'h0, "SATURATIONS after a write");
     write_rule(DEFAULT_RULE);
 
-    // counters against the model
+    // counters against the model, and EVENTS and SATURATIONS past 16 bits
     for (int tile = 0; tile < 5; tile++) source.push_random_tile(random_range(50, 300), 30);
     source.flush_beat();
+    wait_drained();
+    check_counters();
+    source.push_saturating_tile(16400);
     wait_drained();
     check_counters();
 
@@ -1214,18 +1230,24 @@ module rbc_top_tb;
     wait_drained();
     check_counters();
 
-    // a long core reset: CORE_READY falls, the APB registers keep their values, the counters clear
+    // a long core reset: CORE_READY falls, a RULE written meanwhile stays pending, the APB registers keep their
+    // values and the counters clear
     write_rule(16'h0A0A);
     fork
-      core_reset(300.0);
+      core_reset(400.0);
       begin
-        #200.0;
+        #150.0;
         apb_read(ADDRESS_STATUS, data);
         if (data[0] !== 1'b0) error($sformatf("STATUS %h in a core reset, CORE_READY expected 0", data));
+        apb_write(ADDRESS_RULE, 32'h0000_8001);
+        pclocks(8);
+        apb_read(ADDRESS_STATUS, data);
+        if (data[1:0] !== 2'b10)
+          error($sformatf("STATUS %h in a core reset after a RULE write, expected RULE_PENDING", data));
       end
     join
     wait_core_ready();
-    apb_expect(ADDRESS_RULE, 32'h0000_0A0A, "RULE after a core reset");
+    apb_expect(ADDRESS_RULE, 32'h0000_8001, "RULE after a core reset");
     check_counters();
     source.push_layered_tile(20);
     wait_drained();
