@@ -74,7 +74,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "rbc_lane"
   ],
   "platform": "asap7",
   "flow": {

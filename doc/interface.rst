@@ -190,7 +190,9 @@ raster order: beat *b* holds row *b* div 2 and columns 64·(*b* mod 2) to
 64·(*b* mod 2) + 63, with column 64·(*b* mod 2) + *i* in ``bm_data[i]``.
 ``bm_last`` is high on beat 127 alone.
 
-The output buffer holds four tiles. While ``bm_ready`` is held low, the block
+The output buffer holds four tiles. A closed tile starts its scan only
+when a slot is free, so while the buffer is full the next scan starts after
+the last beat of the oldest tile has been taken. While ``bm_ready`` is held low, the block
 keeps accepting events until the buffer and the lanes are full, and then
 lowers ``ev_ready``. No beat is lost, repeated or reordered, whatever the
 pattern of ``bm_ready``.
@@ -202,7 +204,13 @@ Each lane resolves P pixels per cycle (``PIXELS_PER_CYCLE``, 8 or 16, a
 parameter of the RTL), so the block resolves 4·P pixels per cycle. With
 ``bm_ready`` held high and tiles of 128 crossings per lane sent back to back
 and spread evenly over the rows, the bitmap link carries at least 95% of 4·P
-pixels per cycle, measured from the first beat to the last of the run.
+pixels per cycle, measured from the first bitmap beat of the run to the last.
+
+The crossbar keeps a queue for each lane, so a beat that holds several events
+for one lane does not hold up the others. With the bitmap link not limiting,
+the block takes one beat per cycle when every beat holds events for two lanes
+only, two each (lanes 0, 0, 1, 1 then 2, 2, 3, 3), and at least 0.85 beats per
+cycle when rows are drawn at random.
 
 Pass-through bus
 ----------------
@@ -250,11 +258,12 @@ register is ignored without an error.
    * - 0x00C
      - STATUS
      - RO
-     - 0x0000_0002
+     - see function
      - Bit 0 CORE_READY: the core domain is out of reset, holds its
        configuration and has cleared its memories. Bit 1 RULE_PENDING: a RULE
        value has not yet reached the core. It is 1 after either reset until
-       the core holds the rule. Bit 2 CLEAR_PENDING, as CTRL bit 0.
+       the core holds the rule, so a tile whose scan starts after
+       RULE_PENDING reads 0 uses the new value. Bit 2 CLEAR_PENDING, as CTRL bit 0.
    * - 0x010
      - TILES
      - RO
