@@ -38,8 +38,8 @@ for tool in signoff verilator openroad; do
 done
 
 # function: lock, design description and benches on the RTL
-signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench --out build/ci/signoff_lane_function
-signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench --out build/ci/signoff_top_function
+signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_lane_function
+signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
 
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
