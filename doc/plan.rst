@@ -416,7 +416,11 @@ fixed at RTL freeze.
      - 51.6%
 
 The final outline is computed from the cell area of the first synthesis and is
-recorded in runs/.
+recorded in runs/. The first synthesis gave about 6,000 cells and 900 um² of
+cell area, far below the estimate, so the lane keeps the 72 um width that the
+top's lane pitch assumes and takes 89.1 um of height: 72.000 x 89.100 um at
+51.8% (run *lane-place*). The two macro rows then take 67.2 um of the height,
+and the logic below them about 20 um.
 
 The eight macros fill the north half in two rows of two facing pairs. Each pair
 is bank k of set A, mirrored with its pins east, and bank k of set B with its
@@ -469,7 +473,10 @@ limit of 12 um.
 
 The die is 2 + 4 x 72 + 3 x 10 + 2 = 322 um wide. The south strip is about
 50 um tall, which the 46.8 um height of ``fakeram7_64x256`` sets. With the
-140 um lanes and about 10 um of margins the die is about 322 x 200 um.
+140 um lanes and about 10 um of margins the die is about 322 x 200 um. With
+the measured lane outline, and channels and margins rounded to the placement
+grid, the die is 323.712 x 147.960 um, with 10.368 um channels and 2.304 um at
+the west and east edges (run *top-place-2*).
 
 .. list-table:: South strip, west to east
    :header-rows: 1

@@ -47,8 +47,8 @@ step lane_equivalence make eq-lane
 
 # constraints and taps before routing, at both levels
 signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
-step top_synth make top-synth
-signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/1_synth.v --out build/ci/signoff_top_early
+step top_place make top-place
+signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.def --out build/ci/signoff_top_early
 
 # floorplan and scan targets
 step floorplan make check-floorplan

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the SS corner, in
+picoseconds, with ideal clocks and placement parasitics until the clock tree
+is built. Hold is the worst at SS or FF. Area is the placed core. A record of
+each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 9 9 9 9 8 20
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `lane-synthesis <lane-synthesis.rst>`_
+     - e55d553
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,163 cells (P = 16)
+   * - `lane-synthesis <lane-synthesis.rst>`_, P = 8
+     - c38b5ba
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,170 cells
+   * - `lane-place <lane-place.rst>`_
+     - c38b5ba
+     - placement
+     - +97.9
+     - 0
+     - -25.3
+     - not run
+     - not run
+     - 72.000 x 89.100 um, 55.0%
+   * - `top-place-1 <top-place.rst>`_
+     - 8664343
+     - placement
+     - -232.3
+     - -7,329.6
+     - -6.4
+     - not run
+     - not run
+     - 323.712 x 148.500 um
+   * - `top-place-2 <top-place.rst>`_
+     - 4c33d10
+     - placement
+     - +65.3
+     - 0
+     - -1.0
+     - not run
+     - not run
+     - 323.712 x 147.960 um, strip 31.2%
