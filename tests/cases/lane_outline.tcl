@@ -1,0 +1,3 @@
+# Lane outline as recorded at RTL freeze, for the outline check's failing case
+set die_width 72.0
+set die_height 89.1
