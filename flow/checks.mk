@@ -58,3 +58,54 @@ check-outline-case:
 	! python3 flow/checks/lane_outline.py tests/cases/lane_outline.tcl $(CHECKS_BUILD)/lane_taller_die.def \
 	  build/rbc_lane/views/rbc_lane.lef > $(CHECKS_BUILD)/lane_outline.log
 	grep 'FAIL .*lane_taller_die.def: .*height .*, recorded 89.100' $(CHECKS_BUILD)/lane_outline.log
+
+# Flat timing of the top with its four lanes, each mode and corner in a session of its own
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+FLAT_MACROS = $(LANE_MACROS) $(TOP_MEMORIES)
+FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' MACRO_LIBS='$(call macro_libs,$(FLAT_MACROS))' \
+  LANE_NETLIST=$(FLAT_LANE).v LANE_SPEF=$(FLAT_LANE).spef TOP_NETLIST=$(FLAT_TOP).v TOP_SPEF=$(FLAT_TOP).spef
+
+# Before routing, the placed databases give the netlists and parasitics estimated from placement.
+# They are written afresh on every run, from whatever database the layout flow left.
+ifeq ($(CHECK_STAGE),place)
+FLAT_LANE := $(CHECKS_BUILD)/place/rbc_lane
+FLAT_TOP := $(CHECKS_BUILD)/place/rbc_top
+FLAT_CLOCK_TREE := 0
+flat_inputs = \
+  env DESIGN=rbc_lane OUTPUT_DIR=$(CHECKS_BUILD)/place MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
+    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_lane.log) && \
+  env DESIGN=rbc_top OUTPUT_DIR=$(CHECKS_BUILD)/place \
+    MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
+    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_top.log)
+else
+FLAT_LANE := build/rbc_lane/6_final
+FLAT_TOP := build/rbc_top/6_final
+FLAT_CLOCK_TREE := 1
+flat_inputs = true
+endif
+
+.PHONY: check-flat-timing check-flat-timing-case
+own-checks: check-flat-timing
+own-check-cases: check-flat-timing-case
+check-flat-timing check-flat-timing-case: VT_FLAVOURS = RVT LVT SLVT
+
+# Every session runs, and the check fails after the last if any failed.
+check-flat-timing:
+	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
+	$(flat_inputs)
+	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/rbc_top.$$mode.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	    REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
+	    $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log) || failed=1; \
+	  sed -E '/^Flat .*: (PASS|FAIL)$$/q' $(FLAT_BUILD)/$${mode}_$$corner.rpt 2>/dev/null || \
+	    echo "FAIL flat $$mode $$corner: no report, see $(FLAT_BUILD)/$${mode}_$$corner.log"; \
+	done; done; exit $$failed
+
+# A 700 ps core clock must fail setup at SS.
+check-flat-timing-case:
+	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
+	$(flat_inputs)
+	sed -f tests/cases/clock_700ps.sed constraints/rbc_top.func.sdc > $(FLAT_BUILD)/clock_700ps.sdc
+	! $(FLAT_ENV) MODE=func CORNER=SS SDC=$(FLAT_BUILD)/clock_700ps.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	  REPORT=$(FLAT_BUILD)/clock_700ps.rpt $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/clock_700ps.log)
+	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/clock_700ps.rpt

@@ -1,0 +1,14 @@
+# Netlist and estimated parasitics of a placed level, for the flat timing check before routing
+set design $::env(DESIGN)
+set output $::env(OUTPUT_DIR)
+
+read_db build/$design/3_place.odb
+define_corners SS
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+file mkdir $output
+estimate_parasitics -placement -spef_file $output/$design.spef
+write_verilog $output/$design.v
