@@ -14,9 +14,14 @@ set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 
 # Lane origins step on common multiples of the track pitches (M3, M5, M7 across, M4, M6, M8 up), so that
 # every lane's pins sit on the same tracks and each lane's pt_out lines up with the next lane's pt_in.
+# The west and east margins hold a column of rows for the bus port buffers, a halo away from the lanes.
+# A row takes a tap and two buffers, since the lane's bus pins stand closer than the rows in places.
 set step_x 0.576
 set step_y 0.96
-set edge_margin 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set bus_column_sites 16
+set edge_margin [expr {$core_margin + $bus_column_sites * 0.054 + $macro_halo}]
 set channel 10.0
 set strip_height 56.0
 set lane_x [expr {ceil($edge_margin / $step_x) * $step_x}]
@@ -24,9 +29,9 @@ set lane_pitch [expr {ceil(($lane_width + $channel) / $step_x) * $step_x}]
 set lane_y [expr {ceil($strip_height / $step_y) * $step_y}]
 set die_width [expr {2 * $lane_x + 3 * $lane_pitch + $lane_width}]
 set row_height 0.27
-set die_height [expr {ceil(($lane_y + $lane_height + $edge_margin) / $row_height) * $row_height}]
+set north_margin 2.0
+set die_height [expr {ceil(($lane_y + $lane_height + $north_margin) / $row_height) * $row_height}]
 
-set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -85,17 +90,45 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend placed $box
 }
 
-# Rows in the south strip only: the channels and margins around the lanes are too narrow for taps and
-# carry only the bus and the supply.
-set macro_halo 2.0
+# Rows in the south strip only: the channels around the lanes are too narrow for taps and carry only
+# the bus and the supply. The bus columns get their rows after the taps.
 set strip_top [expr {$lane_y - $macro_halo}]
+set cut_rows {}
 foreach row [[ord::get_db_block] getRows] {
   if {[ord::dbu_to_microns [[$row getBBox] yMax]] > $strip_top} {
+    lappend cut_rows [list [[$row getBBox] yMin] [$row getOrient]]
     odb::dbRow_destroy $row
   }
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Bus columns: rows beside lane 0's pt_in and lane 3's pt_out, each with a tap at its outer end. tapcell
+# leaves rows this short untapped, so the taps go in by hand.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_width [$tap_master getWidth]
+set column_width [expr {$bus_column_sites * [$site getWidth]}]
+set bus_bits [llength [get_ports pt_in*]]
+set bus_bottom [expr {[[[[lindex $lanes 0] findITerm {pt_in[0]}] getBBox] yMin] - [$site getHeight]}]
+set bus_top [expr {[[[[lindex $lanes 0] findITerm "pt_in\[[expr {$bus_bits - 1}]\]"] getBBox] yMax] + [$site getHeight]}]
+set column_rows 0
+foreach entry $cut_rows {
+  lassign $entry y orient
+  if {$y < $bus_bottom || $y + [$site getHeight] > $bus_top} {
+    continue
+  }
+  foreach {side x} [list west [$core xMin] east [expr {[$core xMax] - $column_width}]] {
+    odb::dbRow_create $block bus_${side}_$column_rows $site $x $y $orient HORIZONTAL $bus_column_sites [$site getWidth]
+    set tap [odb::dbInst_create $block $tap_master bus_tap_${side}_$column_rows]
+    $tap setOrient $orient
+    $tap setLocation [expr {$side eq "west" ? $x : $x + $column_width - $tap_width}] $y
+    $tap setPlacementStatus LOCKED
+  }
+  incr column_rows
+}
+puts "Bus columns: $column_rows rows on each side, lanes at x $lane_x um, die $die_width x $die_height um"
 
 # Bus pins on the die edges, level with lane 0's pt_in and lane 3's pt_out
 proc pin_at_lane {port lane edge_x} {
@@ -104,7 +137,6 @@ proc pin_at_lane {port lane edge_x} {
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   place_pin -pin_name $port -layer [$layer getName] -location [list $edge_x $y] -force_to_die_boundary
 }
-set bus_bits [llength [get_ports pt_in*]]
 for {set bit 0} {$bit < $bus_bits} {incr bit} {
   pin_at_lane "pt_in\[$bit\]" [lindex $lanes 0] 0
   pin_at_lane "pt_out\[$bit\]" [lindex $lanes end] $die_width
@@ -158,6 +190,29 @@ define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_64x256}
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
+
+# Bus columns: the core grid leaves them hanging on long M5 straps, so each column gets an M3 pair
+# along its outer edge that drops from every M8 strap. No other supply wire is on M3, so the vias of a
+# grid over the existing wires land in the columns alone.
+set m3_width 0.072
+set m3_gap 0.036
+foreach side {west east} {
+  set rows [lmap row [$block getRows] { if {[string match bus_${side}_* [$row getName]]} { set row } else continue }]
+  set bottom [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+  set top [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
+  set pair_width [ord::microns_to_dbu [expr {2 * $m3_width + $m3_gap}]]
+  set x [expr {$side eq "west" ? [$core xMin] : [$core xMax] - $pair_width}]
+  foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M3] $x $bottom [expr {$x + [ord::microns_to_dbu $m3_width]}] $top STRIPE
+    set x [expr {$x + [ord::microns_to_dbu [expr {$m3_width + $m3_gap}]]}]
+  }
+}
+pdngen -reset
+define_pdn_grid -existing
+add_pdn_connect -layers {M2 M3}
+add_pdn_connect -layers {M3 M8} -cut_pitch 0.078
+pdngen -dont_add_pins
 
 # Scan flops. The synchronizer flops stay plain, so that each first stage feeds only its second stage.
 set scan_keep_out {*_sync.stage*}

@@ -118,9 +118,28 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -
   error "the constraints leave paths or ports untimed"
 }
 
-# Port buffers, except on the bus: its pins face the lane pins across the 2 um edge margin,
-# which has no rows, and each lane registers the bus right at its edge.
-set_dont_touch [get_nets {pt_in[*] pt_out[*]}]
+# Bus port buffers in the columns of the west and east margins, each level with its lane pin. They and
+# their nets are kept from repair, which would otherwise drag them into the strip.
+set bus_buffer BUFx4_ASAP7_75t_R
+foreach {port lane_index side} {pt_in 0 west pt_out end east} {
+  set lane [lindex [instances_of rbc_lane] $lane_index]
+  set rows [lmap row [$block getRows] { if {[string match bus_${side}_* [$row getName]]} { set row } else continue }]
+  set column_x [ord::dbu_to_microns [[[lindex $rows 0] getBBox] xMin]]
+  set column_end [ord::dbu_to_microns [[[lindex $rows 0] getBBox] xMax]]
+  set buffer_x [expr {($column_x + $column_end) / 2}]
+  foreach bus_port [get_ports $port*] {
+    set name [get_full_name $bus_port]
+    set pin_box [[$lane findITerm $name] getBBox]
+    set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    set port_net [get_nets -of_objects $bus_port]
+    set buffer [insert_buffer -buffer_cell $bus_buffer -net $port_net -location [list $buffer_x $y] \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [get_full_name $buffer]]]]
+  }
+}
+
+# Other port buffers
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # Repair
