@@ -26,3 +26,46 @@ foreach corner $corners {
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_dont_use $::env(DONT_USE)
+
+# Clock arrival at the registers and at the macros' clock pins, midway between early and late, at
+# each corner; clock gates aside
+proc report_clock_arrival {clock} {
+  global corners
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set register_pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+      lappend register_pins $pin
+    }
+  }
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]]} {
+          lappend macro_pins $pin
+        }
+      }
+    }
+  }
+  foreach corner $corners {
+    foreach kind {register macro} {
+      set times {}
+      foreach pin [set ${kind}_pins] {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+          lappend times [expr {($early + $late) / 2}]
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set times [lsort -real $times]
+      puts [format "Clock arrival %s %s: mean %.1f, %.1f to %.1f (spread %.1f) over %d %s" $clock $corner \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end] \
+        [expr {[lindex $times end] - [lindex $times 0]}] [llength $times] \
+        [expr {$kind eq "macro" ? "macro clock pins" : "registers"}]]
+    }
+  }
+}

@@ -4,13 +4,16 @@ LANE_BUILD  := build/rbc_lane
 LANE_RTL    := $(shell jq -r '.files[]' designs/rbc_lane.json)
 LANE_MACROS := $(shell jq -r '.macros[]' designs/rbc_lane.json)
 LANE_SDC    := constraints/rbc_lane.func.sdc
+LANE_SHIFT_SDC := constraints/rbc_lane.shift.sdc
 LANE_ENV     = env BUILD_DIR=$(LANE_BUILD) MACRO_LEFS='$(call macro_lefs,$(LANE_MACROS))' \
                MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-early eq-lane
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early eq-lane \
+  eq-lane-final
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-place: $(LANE_BUILD)/3_place.odb
+lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-views: $(LANE_BUILD)/views/rbc_lane.lef
 all: lane-place lane-views
 
@@ -41,6 +44,17 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_place.key
 	@grep -E '^(Scan chain|Threshold mix)' $(LANE_BUILD)/3_place.log
 
 $(LANE_BUILD)/3_place.def: $(LANE_BUILD)/3_place.odb ;
+
+# Clock tree, port budgets from its arrival, setup and hold repair
+$(LANE_BUILD)/4_cts.key: $(LANE_BUILD)/3_place.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/config.tcl \
+	  flow/rbc_lane/4_cts.tcl $(LANE_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.key
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/4_cts.tcl,$(LANE_BUILD)/4_cts.log)
+	@grep -E '^Clock arrival' $(LANE_BUILD)/4_cts.log
+
+$(LANE_BUILD)/4_cts.def: $(LANE_BUILD)/4_cts.odb ;
 
 # Abstract and timing views for the top, each corner in a session of its own
 $(LANE_BUILD)/views.key: $(LANE_BUILD)/3_place.odb FORCE

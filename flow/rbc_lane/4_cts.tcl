@@ -1,0 +1,70 @@
+# rbc_lane clock tree: the tree, port budgets from its arrival, setup and hold repair at SS and FF
+set build $::env(BUILD_DIR)
+read_db $build/3_place.odb
+source flow/common.tcl
+source flow/rbc_lane/config.tcl
+read_sdc constraints/rbc_lane.func.sdc
+
+# The flow times scan_en as a functional input, so that its buffer tree and the hold of the shift
+# paths are repaired with the rest.
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Clock tree
+# The macros' clock pins are sinks of the same tree as the registers, so their arrival matches the
+# registers' and their 50 ps hold times need no extra buffers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size
+detailed_placement
+
+# Port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/rbc_lane.func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrival clk
+report_clock_skew -corner SS
+report_clock_skew -corner FF
+
+# Setup, then hold at both corners
+# The delay cells are freed for hold alone. Each pt_in bit needs about 60 ps at FF behind its
+# -30 ps input delay, which took over twice as many plain buffers.
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+set block [ord::get_db_block]
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# Results
+estimate_parasitics -placement
+report_design_area
+report_clock_arrival clk
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner $corners {
+  report_clock_skew -corner $corner
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 1 -format end
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
