@@ -9,6 +9,7 @@ SYNTH_TOOL   := gatesyn
 PNR_TOOL     := laypnr
 EQUIV_TOOL   := eqcheck
 SIGNOFF_TOOL := signoff
+SIM_TOOL     := poppy
 
 # Recorded in each stage key, so that a new tool version redoes the stage
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIV_TOOL) --version)
@@ -53,3 +54,9 @@ pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) 
 
 # Equivalence of a netlist with the RTL, scan_en held at 0: $(call equivalence,TOP,FILE_LIST,NETLIST,WORK_DIR)
 equivalence = tools/hooks/equivalence.sh $(1) $(2) $(3) $(4)
+
+# Four-state simulation, from X, of a file list: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
+
+# The same for a netlist with the kit's cell models, their timing off
+simulate_netlist = $(SIM_TOOL) sim -f $(1) -nospecify --top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
