@@ -334,7 +334,7 @@ module rbc_top_tb;
   longint last_beat_cycle;
 
   // Bitmap receiver
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_PATTERN, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_PATTERN, READY_LOW, READY_HOLD_LAST} ready_mode_t;
   ready_mode_t ready_mode;
   int ready_percent;
   bit [31:0] ready_pattern;
@@ -476,6 +476,10 @@ module rbc_top_tb;
     last_bm_cycle = cycle;
     beat_index++;
     if (beat_index == BEATS_PER_TILE) begin
+      // The buffer holds four tiles, so no tile behind the fourth has started its scan before this beat, and
+      // each of them takes a rule at least as new as the one confirmed now.
+      for (int i = 4; i < model.tiles.size(); i++)
+        if (model.tiles[i].start_tag < confirmed_rule) model.tiles[i].start_tag = confirmed_rule;
       beat_index = 0;
       tiles_out++;
       void'(model.tiles.pop_front());
@@ -546,6 +550,7 @@ module rbc_top_tb;
       READY_HIGH:    bm_ready = 1'b1;
       READY_RANDOM:  bm_ready = chance(ready_percent);
       READY_PATTERN: bm_ready = ready_pattern[int'((cycle - ready_origin + ready_phase) % ready_pattern_length)];
+      READY_HOLD_LAST: bm_ready = (beat_index != BEATS_PER_TILE - 1);
       default:       bm_ready = 1'b0;
     endcase
   endtask
@@ -648,10 +653,11 @@ module rbc_top_tb;
     else if (slave_error !== expect_error) error($sformatf("APB write to %h: pslverr %b", address, slave_error));
   endtask
 
-  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0);
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 1'b0,
+                          input bit now = 1'b0);
     bit slave_error;
     bit done;
-    apb_access(1'b0, address, '0, data, slave_error, done);
+    apb_access(1'b0, address, '0, data, slave_error, done, now);
     if (!done) error($sformatf("APB read of %h did not complete", address));
     else if (slave_error !== expect_error) error($sformatf("APB read of %h: pslverr %b", address, slave_error));
   endtask
@@ -1155,6 +1161,47 @@ module rbc_top_tb;
     end
     wait_drained();
     check_counters();
+
+    // a tile waiting behind a full buffer, released just after RULE_PENDING reads 0
+    for (int round = 0; round < 6; round++) rule_behind_full_buffer();
+    check_counters();
+  endtask
+
+  // Four tiles fill the buffer with bm_ready low and a fifth waits closed in the lanes. The oldest tile's last
+  // beat is held while a new RULE is written and STATUS is polled, and it is taken in the cycle after
+  // RULE_PENDING reads 0. The waiting tile then starts its scan and must use the new rule alone, which the
+  // scoreboard enforces at that last beat.
+  task automatic rule_behind_full_buffer();
+    bit [15:0] old_rule;
+    bit [15:0] new_rule;
+    bit [31:0] status;
+    int reads;
+    ready_mode = READY_LOW;
+    source.skip_percent = 0;
+    for (int tile = 0; tile < 5; tile++) source.push_layered_tile(random_range(6, 16));
+    source.flush_beat();
+    while (source.beats.size() > 0 || model.tiles.size() < 5) @(posedge clk);
+    clocks(4 * 2048 / P + 256);
+
+    ready_mode = READY_HOLD_LAST;
+    while (!(beat_index == BEATS_PER_TILE - 1 && bm_valid === 1'b1)) @(posedge clk);
+    clocks(random_range(0, 40));
+
+    old_rule = rule_history[rule_history.size() - 1];
+    do new_rule = 16'(random_word());
+    while (model.tiles[4].rules_agree(old_rule, new_rule));
+    apb_write(ADDRESS_RULE, {16'h0, new_rule});
+    reads = 0;
+    do begin
+      apb_read(ADDRESS_STATUS, status, 1'b0, 1'b1);
+      reads++;
+    end while (status[1:0] !== 2'b01 && reads < 40);
+    if (status[1:0] !== 2'b01) error($sformatf("STATUS %h after a RULE write: RULE_PENDING did not clear", status));
+    ready_mode = READY_HIGH;
+
+    if (!(beat_index == BEATS_PER_TILE - 1 && bm_valid === 1'b1 && bm_last === 1'b1))
+      error("the oldest tile's last beat is not held while RULE_PENDING is polled");
+    wait_drained();
   endtask
 
   task automatic test_regs();
