@@ -981,13 +981,15 @@ module rbc_top_tb;
   endtask
 
   // Beats taken per cycle once the event FIFO and the lane queues can have filled, so that ev_ready shows the
-  // crossbar's own rate; tiles of 256 beats keep the scan and the output from limiting
+  // crossbar's own rate; tiles of 512 beats keep the scan and the output from limiting at either P
   task automatic test_rate();
-    int TILES = 16;
-    int TILE_BEATS = 256;
+    int TILES = 8;
+    int TILE_BEATS = 512;
     int SETTLE_BEATS = 1024;
     longint start_beats;
     longint window_cycle;
+    longint window_beats;
+    longint window_cycles;
     real rate;
     ready_mode = READY_HIGH;
     offer_percent = 100;
@@ -997,11 +999,14 @@ module rbc_top_tb;
       wait (beats_taken >= start_beats + SETTLE_BEATS);
       window_cycle = last_beat_cycle;
       wait_drained();
-      rate = real'(beats_taken - start_beats - SETTLE_BEATS) / real'(last_beat_cycle - window_cycle);
-      $display("NOTE %s rows: %0.3f beats per cycle after the first %0d", pass == 1 ? "random" : "alternating lane",
-               rate, SETTLE_BEATS);
-      if (pass == 0 && rate < 0.9) error($sformatf("%0.3f beats per cycle on alternating lanes, below 0.9", rate));
-      if (pass == 1 && rate < 0.7) error($sformatf("%0.3f beats per cycle on random rows, below 0.7", rate));
+      window_beats = beats_taken - start_beats - SETTLE_BEATS;
+      window_cycles = last_beat_cycle - window_cycle;
+      rate = real'(window_beats) / real'(window_cycles);
+      $display("NOTE %s rows: %0d beats in %0d cycles after the first %0d, %0.4f per cycle",
+               pass == 1 ? "random" : "alternating lane", window_beats, window_cycles, SETTLE_BEATS, rate);
+      if (pass == 0 && window_beats != window_cycles)
+        error($sformatf("%0.4f beats per cycle on alternating lanes, expected one per cycle", rate));
+      if (pass == 1 && rate < 0.85) error($sformatf("%0.4f beats per cycle on random rows, below 0.85", rate));
     end
     check_counters();
   endtask
