@@ -758,6 +758,27 @@ module rbc_top_tb;
                       slave_error));
   endtask
 
+  // STATUS from the first pclk cycle after a reset is released: RULE_PENDING reads 1 until the core holds the
+  // rule and then stays 0, and CORE_READY follows the core, low at first and rising once after a core reset,
+  // high throughout when the core kept running
+  task automatic watch_status(bit core_running, string what);
+    bit [31:0] status;
+    bit [31:0] previous;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(ADDRESS_STATUS, status, 1'b0, 1'b1);
+      if (status[31:2] !== '0) error($sformatf("STATUS %h %s: bits other than 1:0 set", status, what));
+      if (i == 0 && status[1:0] !== {1'b1, core_running})
+        error($sformatf("STATUS %h in the first cycle %s, expected %h", status, what, {1'b1, core_running}));
+      if (i > 0 && previous[1] === 1'b0 && status[1] !== 1'b0)
+        error($sformatf("STATUS %h %s: RULE_PENDING set again with no RULE write", status, what));
+      if ((core_running || (i > 0 && previous[0] === 1'b1)) && status[0] !== 1'b1)
+        error($sformatf("STATUS %h %s: CORE_READY low with the core running", status, what));
+      if (status === 32'h1) return;
+      previous = status;
+    end
+    error($sformatf("STATUS %h %s: not settled to CORE_READY alone after 100 reads", status, what));
+  endtask
+
   task automatic wait_core_ready();
     bit [31:0] status;
     for (int i = 0; i < 60; i++) begin
@@ -1282,23 +1303,31 @@ module rbc_top_tb;
     wait_drained();
     check_counters();
 
-    // a long core reset: CORE_READY falls, a RULE written meanwhile stays pending, the APB registers keep their
-    // values and the counters clear
+    // an APB reset in mid-traffic: RULE_PENDING until the core holds the default rule, CORE_READY unchanged
+    write_rule(16'h0A0A);
+    for (int tile = 0; tile < 3; tile++) source.push_layered_tile(random_range(10, 30));
+    source.flush_beat();
+    clocks(random_range(20, 120));
+    apb_reset();
+    watch_status(1'b1, "after an APB reset");
+    apb_expect(ADDRESS_RULE, {16'h0, DEFAULT_RULE}, "RULE after an APB reset");
+    wait_drained();
+    check_counters();
+
+    // a long core reset: CORE_READY falls and RULE_PENDING rises, a RULE written meanwhile stays pending, the
+    // APB registers keep their values and the counters clear
     write_rule(16'h0A0A);
     fork
       core_reset(400.0);
       begin
         #150.0;
-        apb_read(ADDRESS_STATUS, data);
-        if (data[0] !== 1'b0) error($sformatf("STATUS %h in a core reset, CORE_READY expected 0", data));
+        apb_expect(ADDRESS_STATUS, 32'h2, "STATUS in a core reset");
         apb_write(ADDRESS_RULE, 32'h0000_8001);
         pclocks(8);
-        apb_read(ADDRESS_STATUS, data);
-        if (data[1:0] !== 2'b10)
-          error($sformatf("STATUS %h in a core reset after a RULE write, expected RULE_PENDING", data));
+        apb_expect(ADDRESS_STATUS, 32'h2, "STATUS in a core reset after a RULE write");
       end
     join
-    wait_core_ready();
+    watch_status(1'b0, "after a core reset");
     apb_expect(ADDRESS_RULE, 32'h0000_8001, "RULE after a core reset");
     check_counters();
     source.push_layered_tile(20);
@@ -1374,8 +1403,7 @@ module rbc_top_tb;
     off_clock_edges();
     rst_n = 1'b1;
     apb_presetn = 1'b1;
-    wait_core_ready();
-    wait_rule_taken();
+    watch_status(1'b0, "after power-up");
     $display("NOTE test %s, seed %0d, pclk phase %0.3f ns, ev_ready %0d cycles after the release", test_name, seed,
              pclk_phase_ns, ready_latency);
 
