@@ -8,6 +8,25 @@ check_stage_name = $(if $(filter place,$(CHECK_STAGE)),3_place,6_final)
 LANE_CHECK_DEF = build/rbc_lane/$(check_stage_name).def
 TOP_CHECK_DEF = build/rbc_top/$(check_stage_name).def
 
+# Before routing, the placed databases give the netlists and parasitics estimated from placement.
+# They are written afresh on every run, from whatever database the layout flow left.
+ifeq ($(CHECK_STAGE),place)
+CHECK_LANE := $(CHECKS_BUILD)/place/rbc_lane
+CHECK_TOP := $(CHECKS_BUILD)/place/rbc_top
+FLAT_CLOCK_TREE := 0
+placed_netlists = \
+  env DESIGN=rbc_lane OUTPUT_DIR=$(CHECKS_BUILD)/place MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
+    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_lane.log) && \
+  env DESIGN=rbc_top OUTPUT_DIR=$(CHECKS_BUILD)/place \
+    MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
+    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_top.log)
+else
+CHECK_LANE := build/rbc_lane/6_final
+CHECK_TOP := build/rbc_top/6_final
+FLAT_CLOCK_TREE := 1
+placed_netlists = true
+endif
+
 .PHONY: own-checks own-check-cases
 own-checks:
 own-check-cases:
@@ -63,26 +82,7 @@ check-outline-case:
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
 FLAT_MACROS = $(LANE_MACROS) $(TOP_MEMORIES)
 FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' MACRO_LIBS='$(call macro_libs,$(FLAT_MACROS))' \
-  LANE_NETLIST=$(FLAT_LANE).v LANE_SPEF=$(FLAT_LANE).spef TOP_NETLIST=$(FLAT_TOP).v TOP_SPEF=$(FLAT_TOP).spef
-
-# Before routing, the placed databases give the netlists and parasitics estimated from placement.
-# They are written afresh on every run, from whatever database the layout flow left.
-ifeq ($(CHECK_STAGE),place)
-FLAT_LANE := $(CHECKS_BUILD)/place/rbc_lane
-FLAT_TOP := $(CHECKS_BUILD)/place/rbc_top
-FLAT_CLOCK_TREE := 0
-flat_inputs = \
-  env DESIGN=rbc_lane OUTPUT_DIR=$(CHECKS_BUILD)/place MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
-    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_lane.log) && \
-  env DESIGN=rbc_top OUTPUT_DIR=$(CHECKS_BUILD)/place \
-    MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
-    $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_top.log)
-else
-FLAT_LANE := build/rbc_lane/6_final
-FLAT_TOP := build/rbc_top/6_final
-FLAT_CLOCK_TREE := 1
-flat_inputs = true
-endif
+  LANE_NETLIST=$(CHECK_LANE).v LANE_SPEF=$(CHECK_LANE).spef TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef
 
 .PHONY: check-flat-timing check-flat-timing-case
 own-checks: check-flat-timing
@@ -92,7 +92,7 @@ check-flat-timing check-flat-timing-case: VT_FLAVOURS = RVT LVT SLVT
 # Every session runs, and the check fails after the last if any failed.
 check-flat-timing:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
-	$(flat_inputs)
+	$(placed_netlists)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
 	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/rbc_top.$$mode.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	    REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
@@ -104,8 +104,53 @@ check-flat-timing:
 # A 700 ps core clock must fail setup at SS.
 check-flat-timing-case:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
-	$(flat_inputs)
+	$(placed_netlists)
 	sed -f tests/cases/clock_700ps.sed constraints/rbc_top.func.sdc > $(FLAT_BUILD)/clock_700ps.sdc
 	! $(FLAT_ENV) MODE=func CORNER=SS SDC=$(FLAT_BUILD)/clock_700ps.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	  REPORT=$(FLAT_BUILD)/clock_700ps.rpt $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/clock_700ps.log)
 	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/clock_700ps.rpt
+
+# Scan shift through every chain of both levels' netlists, from X, with lengths and polarities as the stitch
+# reported them in the placement logs
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+macro_models = $(foreach name,$(1),tb/macros/$(name).sv)
+
+# The kit models its RVT cells only. LVT and SLVT cells have the same function, so the netlist copies
+# take the RVT names.
+scan_netlist = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)) $(1) \
+  tests/scan_shifter.sv tests/scan_lane_tb.sv > $(SCAN_BUILD)/lane.f
+
+.PHONY: check-scan-shift check-scan-shift-case
+own-checks: check-scan-shift
+own-check-cases: check-scan-shift-case
+
+check-scan-shift:
+	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
+	$(placed_netlists)
+	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
+	$(call scan_netlist,$(CHECK_TOP).v,$(SCAN_BUILD)/rbc_top.v)
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log > $(SCAN_BUILD)/lane.args
+	awk -v level=rbc_top -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log build/rbc_top/3_place.log \
+	  > $(SCAN_BUILD)/top.args
+	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane.v)
+	printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) $(SCAN_BUILD)/rbc_lane.v \
+	  $(SCAN_BUILD)/rbc_top.v tests/scan_shifter.sv tests/scan_top_tb.sv > $(SCAN_BUILD)/top.f
+	@failed=0; for level in lane top; do \
+	  $(call simulate_netlist,$(SCAN_BUILD)/$$level.f,scan_$${level}_tb,$$(cat $(SCAN_BUILD)/$$level.args),$(SCAN_BUILD)/$$level.log) && \
+	    grep -q '^SCAN PASS' $(SCAN_BUILD)/$$level.log || failed=1; \
+	  grep -E '^(SCAN|ERROR)' $(SCAN_BUILD)/$$level.log || echo "FAIL scan $$level: no result, see $(SCAN_BUILD)/$$level.log"; \
+	done; exit $$failed
+
+# A lane netlist with one chain cut must fail on that chain alone.
+check-scan-shift-case:
+	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
+	$(placed_netlists)
+	awk -f tests/cases/broken_chain.awk $(CHECK_LANE).v > $(SCAN_BUILD)/broken_chain.v
+	$(call scan_netlist,$(SCAN_BUILD)/broken_chain.v,$(SCAN_BUILD)/rbc_lane_broken.v)
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log > $(SCAN_BUILD)/lane.args
+	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane_broken.v)
+	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/broken_chain.log)
+	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/broken_chain.log
