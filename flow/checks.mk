@@ -154,3 +154,36 @@ check-scan-shift-case:
 	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane_broken.v)
 	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/broken_chain.log)
 	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/broken_chain.log
+
+# Four-state runs of both levels' RTL from X, with light traffic: every control output is known in every
+# cycle after reset
+XPROP_BUILD := $(CHECKS_BUILD)/xprop
+XPROP_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE_MACROS)) tests/xprop_lane_tb.sv \
+  > $(XPROP_BUILD)/$(2).f
+
+.PHONY: check-xprop check-xprop-case
+own-checks: check-xprop
+own-check-cases: check-xprop-case
+
+check-xprop:
+	@mkdir -p $(XPROP_BUILD)
+	$(call xprop_lane_files,$(shell jq -r '.files[]' designs/rbc_lane.json),lane)
+	printf '%s\n' $(shell jq -r '.files[]' designs/rbc_top.json) $(XPROP_MODELS) \
+	  $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) tests/xprop_top_tb.sv > $(XPROP_BUILD)/top.f
+	@failed=0; for level in lane top; do \
+	  $(call simulate,$(XPROP_BUILD)/$$level.f,xprop_$${level}_tb,,$(XPROP_BUILD)/$$level.log) && \
+	    grep -q '^XPROP PASS' $(XPROP_BUILD)/$$level.log || failed=1; \
+	  grep -E '^(ERROR|XPROP|[a-z]+ traffic)' $(XPROP_BUILD)/$$level.log || \
+	    echo "FAIL xprop $$level: no result, see $(XPROP_BUILD)/$$level.log"; \
+	done; exit $$failed
+
+# A lane whose tile flag has no reset must fail on swap_ready.
+check-xprop-case:
+	@mkdir -p $(XPROP_BUILD)
+	sed -f tests/cases/lane_ctrl_no_reset.sed rtl/rbc_lane_ctrl.sv > $(XPROP_BUILD)/rbc_lane_ctrl.sv
+	$(call xprop_lane_files,$(patsubst rtl/rbc_lane_ctrl.sv,$(XPROP_BUILD)/rbc_lane_ctrl.sv,$(shell jq -r '.files[]' designs/rbc_lane.json)),no_reset)
+	! $(call simulate,$(XPROP_BUILD)/no_reset.f,xprop_lane_tb,,$(XPROP_BUILD)/no_reset.log)
+	grep 'swap_ready x' $(XPROP_BUILD)/no_reset.log | head -n 1
+	grep '^XPROP FAIL: a control output was unknown' $(XPROP_BUILD)/no_reset.log
