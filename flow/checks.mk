@@ -27,16 +27,25 @@ FLAT_CLOCK_TREE := 1
 placed_netlists = true
 endif
 
+# Each check runs even when one before it fails, and the aggregate closes with the count.
+# The floorplan and scan targets of the placed levels join them.
+OWN_CHECKS := check-floorplan
+OWN_CHECK_CASES := check-floorplan-case
+
 .PHONY: own-checks own-check-cases
-own-checks:
-own-check-cases:
+own-checks own-check-cases:
+	@passed=0; failed=0; for target in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECK_CASES)); do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "--- $$target FAILED"; fi; \
+	done; echo "$@: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SLVT share of the cells at each level
 SLVT_LIMIT_PCT := 25
 
 .PHONY: check-slvt check-slvt-case
-own-checks: check-slvt
-own-check-cases: check-slvt-case
+OWN_CHECKS += check-slvt
+OWN_CHECK_CASES += check-slvt-case
 
 check-slvt:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
@@ -51,8 +60,8 @@ check-slvt-case:
 IR_LIMIT_PCT := 3.0
 
 .PHONY: check-ir-sum check-ir-sum-case
-own-checks: check-ir-sum
-own-check-cases: check-ir-sum-case
+OWN_CHECKS += check-ir-sum
+OWN_CHECK_CASES += check-ir-sum-case
 
 check-ir-sum:
 	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane/report.json build/signoff/rbc_top/report.json
@@ -65,8 +74,8 @@ check-ir-sum-case:
 
 # Lane outline in its layout and its abstract, against the outline fixed at RTL freeze
 .PHONY: check-outline check-outline-case
-own-checks: check-outline
-own-check-cases: check-outline-case
+OWN_CHECKS += check-outline
+OWN_CHECK_CASES += check-outline-case
 
 check-outline:
 	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(LANE_CHECK_DEF) build/rbc_lane/views/rbc_lane.lef
@@ -85,8 +94,8 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' MACRO
   LANE_NETLIST=$(CHECK_LANE).v LANE_SPEF=$(CHECK_LANE).spef TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef
 
 .PHONY: check-flat-timing check-flat-timing-case
-own-checks: check-flat-timing
-own-check-cases: check-flat-timing-case
+OWN_CHECKS += check-flat-timing
+OWN_CHECK_CASES += check-flat-timing-case
 check-flat-timing check-flat-timing-case: VT_FLAVOURS = RVT LVT SLVT
 
 # Every session runs, and the check fails after the last if any failed.
@@ -124,8 +133,8 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
   tests/scan_shifter.sv tests/scan_lane_tb.sv > $(SCAN_BUILD)/lane.f
 
 .PHONY: check-scan-shift check-scan-shift-case
-own-checks: check-scan-shift
-own-check-cases: check-scan-shift-case
+OWN_CHECKS += check-scan-shift
+OWN_CHECK_CASES += check-scan-shift-case
 
 check-scan-shift:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
@@ -164,8 +173,8 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
   > $(XPROP_BUILD)/$(2).f
 
 .PHONY: check-xprop check-xprop-case
-own-checks: check-xprop
-own-check-cases: check-xprop-case
+OWN_CHECKS += check-xprop
+OWN_CHECK_CASES += check-xprop-case
 
 check-xprop:
 	@mkdir -p $(XPROP_BUILD)
