@@ -263,7 +263,9 @@ register is ignored without an error.
        configuration and has cleared its memories. Bit 1 RULE_PENDING: a RULE
        value has not yet reached the core. It is 1 after either reset until
        the core holds the rule, so a tile whose scan starts after
-       RULE_PENDING reads 0 uses the new value. Bit 2 CLEAR_PENDING, as CTRL bit 0.
+       RULE_PENDING reads 0 uses the new value. After ``rst_n`` falls it
+       rises within three ``apb_pclk`` cycles, the time that the APB domain
+       takes to see the core reset. Bit 2 CLEAR_PENDING, as CTRL bit 0.
    * - 0x010
      - TILES
      - RO
