@@ -68,3 +68,14 @@ check-floorplan-case: $(TOP_BUILD)/3_place.def
 	! python3 flow/check_floorplan.py rbc_top $(TOP_BUILD)/moved_bus_pin.def $(TOP_CHECK_LEFS) \
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef > $(TOP_BUILD)/moved_bus_pin.log
 	grep 'FAIL pins: pt_in\[7\]' $(TOP_BUILD)/moved_bus_pin.log
+
+# Clock tree, port budgets from its arrival, setup and hold repair
+$(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/3_place.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
+	  flow/rbc_top/cts.tcl $(TOP_SDC) tools/tools.mk)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
+	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/cts.tcl,$(TOP_BUILD)/4_cts.log)
+	@grep -E '^(Clock arrival|Lane clock)' $(TOP_BUILD)/4_cts.log
+
+$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_cts.odb ;

@@ -15,6 +15,16 @@ foreach corner $corners {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Functional constraints as the flow times them. scan_en is left free, so that its buffer tree is built
+# and the shift paths get hold repair. Its paths into the pclk registers are left out of setup: once
+# the tree is built they start at the mean clk arrival and end at pclk's under the crossing bound, and
+# sign-off never sees them, since both modes hold scan_en constant.
+proc read_flow_constraints {} {
+  read_sdc constraints/rbc_top.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
 # Instances of one master, in name order
 proc instances_of {master_name} {
   set found {}
@@ -24,4 +34,69 @@ proc instances_of {master_name} {
     }
   }
   lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree's upper levels run, instead of the platform's
+# average clock wire, which has over twice M5's resistance.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_cluster_size 40
+set setup_margin 20
+set hold_margin 15
+set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+
+# Clock arrival at each corner: the lanes' clock pins, the lanes' registers behind them (the pin plus
+# the insertion delay of the lane's view at the pin's slew), and the top's own registers
+proc liberty_insertion {file kind slew} {
+  set text [read [set channel [open $file]]]
+  close $channel
+  regexp [string cat "timing_type : ${kind}_clock_tree_path;" {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"}] \
+    $text -> template values
+  regexp [string cat {lu_table_template\(} $template {\)\s*\{[^\}]*index_1\("([^"]*)"}] $text -> index
+  set slews [split $index ,]
+  set values [split $values ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] s0 s1
+  lassign [lrange $values $i [expr {$i + 1}]] v0 v1
+  expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
+}
+
+proc report_lane_clocks {} {
+  global corners lane_views
+  set lanes [get_cells -filter "ref_name == rbc_lane" *]
+  set registers {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match ICG* $cell] && $cell ni {rbc_lane fakeregfile_64x64 fakeram7_64x256}} {
+      lappend registers $pin
+    }
+  }
+  foreach corner $corners {
+    set top [lmap pin $registers { pin_arrival $pin $corner }]
+    set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    foreach lane $lanes {
+      set pin [get_pins [get_full_name $lane]/clk]
+      set at [pin_arrival $pin $corner]
+      set slew [get_property $pin slew_max]
+      set inner {}
+      foreach kind {min max} {
+        lappend inner [liberty_insertion $lane_views/rbc_lane_$corner.lib $kind $slew]
+      }
+      puts [format "Lane clock %s %s: pin %.1f, insertion %.1f to %.1f, lane registers %.1f, top registers mean %.1f" \
+        $corner [get_full_name $lane] $at {*}$inner [expr {$at + ([lindex $inner 0] + [lindex $inner 1]) / 2}] $top_mean]
+    }
+  }
 }

@@ -2,10 +2,7 @@
 read_db build/rbc_top/2_floorplan.odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
-read_sdc constraints/rbc_top.func.sdc
-
-# The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
-unset_case_analysis [get_ports scan_en]
+read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Global placement. The strip is sparse, so a higher density keeps each unit close to its macros
