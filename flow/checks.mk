@@ -15,9 +15,10 @@ CHECK_LANE := $(CHECKS_BUILD)/place/rbc_lane
 CHECK_TOP := $(CHECKS_BUILD)/place/rbc_top
 FLAT_CLOCK_TREE := 0
 placed_netlists = \
-  env DESIGN=rbc_lane OUTPUT_DIR=$(CHECKS_BUILD)/place MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
+  env DESIGN=rbc_lane DATABASE=build/rbc_lane/3_place.odb OUTPUT_DIR=$(CHECKS_BUILD)/place \
+    MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))' \
     $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_lane.log) && \
-  env DESIGN=rbc_top OUTPUT_DIR=$(CHECKS_BUILD)/place \
+  env DESIGN=rbc_top DATABASE=build/rbc_top/3_place.odb OUTPUT_DIR=$(CHECKS_BUILD)/place \
     MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
     $(call pnr_stage,flow/checks/placed_netlist.tcl,$(CHECKS_BUILD)/place/rbc_top.log)
 else
@@ -90,8 +91,9 @@ check-outline-case:
 # Flat timing of the top with its four lanes, each mode and corner in a session of its own
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
 FLAT_MACROS = $(LANE_MACROS) $(TOP_MEMORIES)
-FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' MACRO_LIBS='$(call macro_libs,$(FLAT_MACROS))' \
-  LANE_NETLIST=$(CHECK_LANE).v LANE_SPEF=$(CHECK_LANE).spef TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef
+FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
+  MACRO_LIBS='$(call macro_libs,$(FLAT_MACROS))' LANE_NETLIST=$(CHECK_LANE).v LANE_SPEF=$(CHECK_LANE).spef \
+  TOP_NETLIST=$(CHECK_TOP).v TOP_SPEF=$(CHECK_TOP).spef
 
 .PHONY: check-flat-timing check-flat-timing-case
 OWN_CHECKS += check-flat-timing
@@ -103,6 +105,7 @@ check-flat-timing:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
+	  rm -f $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
 	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/rbc_top.$$mode.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	    REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
 	    $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log) || failed=1; \
@@ -115,6 +118,7 @@ check-flat-timing-case:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	sed -f tests/cases/clock_700ps.sed constraints/rbc_top.func.sdc > $(FLAT_BUILD)/clock_700ps.sdc
+	rm -f $(FLAT_BUILD)/clock_700ps.rpt
 	! $(FLAT_ENV) MODE=func CORNER=SS SDC=$(FLAT_BUILD)/clock_700ps.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	  REPORT=$(FLAT_BUILD)/clock_700ps.rpt $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/clock_700ps.log)
 	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/clock_700ps.rpt
@@ -148,9 +152,10 @@ check-scan-shift:
 	printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) $(SCAN_BUILD)/rbc_lane.v \
 	  $(SCAN_BUILD)/rbc_top.v tests/scan_shifter.sv tests/scan_top_tb.sv > $(SCAN_BUILD)/top.f
 	@failed=0; for level in lane top; do \
-	  $(call simulate_netlist,$(SCAN_BUILD)/$$level.f,scan_$${level}_tb,$$(cat $(SCAN_BUILD)/$$level.args),$(SCAN_BUILD)/$$level.log) && \
-	    grep -q '^SCAN PASS' $(SCAN_BUILD)/$$level.log || failed=1; \
-	  grep -E '^(SCAN|ERROR)' $(SCAN_BUILD)/$$level.log || echo "FAIL scan $$level: no result, see $(SCAN_BUILD)/$$level.log"; \
+	  log=$(SCAN_BUILD)/$$level.log; \
+	  $(call simulate_netlist,$(SCAN_BUILD)/$$level.f,scan_$${level}_tb,$$(cat $(SCAN_BUILD)/$$level.args),$$log) && \
+	    grep -q '^SCAN PASS' $$log || failed=1; \
+	  grep -E '^(SCAN|ERROR)' $$log || echo "FAIL scan $$level: no result, see $$log"; \
 	done; exit $$failed
 
 # A lane netlist with one chain cut must fail on that chain alone.
@@ -161,13 +166,14 @@ check-scan-shift-case:
 	$(call scan_netlist,$(SCAN_BUILD)/broken_chain.v,$(SCAN_BUILD)/rbc_lane_broken.v)
 	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log > $(SCAN_BUILD)/lane.args
 	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane_broken.v)
-	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/broken_chain.log)
-	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/broken_chain.log
+	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/cut.log)
+	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/cut.log
 
 # Four-state runs of both levels' RTL from X, with light traffic: every control output is known in every
 # cycle after reset
 XPROP_BUILD := $(CHECKS_BUILD)/xprop
 XPROP_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_TOP_RTL := $(shell jq -r '.files[]' designs/rbc_top.json)
 
 xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE_MACROS)) tests/xprop_lane_tb.sv \
   > $(XPROP_BUILD)/$(2).f
@@ -178,8 +184,8 @@ OWN_CHECK_CASES += check-xprop-case
 
 check-xprop:
 	@mkdir -p $(XPROP_BUILD)
-	$(call xprop_lane_files,$(shell jq -r '.files[]' designs/rbc_lane.json),lane)
-	printf '%s\n' $(shell jq -r '.files[]' designs/rbc_top.json) $(XPROP_MODELS) \
+	$(call xprop_lane_files,$(LANE_RTL),lane)
+	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
 	  $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) tests/xprop_top_tb.sv > $(XPROP_BUILD)/top.f
 	@failed=0; for level in lane top; do \
 	  $(call simulate,$(XPROP_BUILD)/$$level.f,xprop_$${level}_tb,,$(XPROP_BUILD)/$$level.log) && \
@@ -192,7 +198,7 @@ check-xprop:
 check-xprop-case:
 	@mkdir -p $(XPROP_BUILD)
 	sed -f tests/cases/lane_ctrl_no_reset.sed rtl/rbc_lane_ctrl.sv > $(XPROP_BUILD)/rbc_lane_ctrl.sv
-	$(call xprop_lane_files,$(patsubst rtl/rbc_lane_ctrl.sv,$(XPROP_BUILD)/rbc_lane_ctrl.sv,$(shell jq -r '.files[]' designs/rbc_lane.json)),no_reset)
+	$(call xprop_lane_files,$(patsubst rtl/rbc_lane_ctrl.sv,$(XPROP_BUILD)/rbc_lane_ctrl.sv,$(LANE_RTL)),no_reset)
 	! $(call simulate,$(XPROP_BUILD)/no_reset.f,xprop_lane_tb,,$(XPROP_BUILD)/no_reset.log)
 	grep 'swap_ready x' $(XPROP_BUILD)/no_reset.log | head -n 1
 	grep '^XPROP FAIL: a control output was unknown' $(XPROP_BUILD)/no_reset.log

@@ -106,7 +106,8 @@ module scan_shifter #(
                cycles - length[chain], first_wrong, seen[chain][first_wrong], length[chain],
                invert[chain] ? "inverted" : "same polarity",
                delay < 0 ? "the output follows the input at no delay" :
-               $sformatf("the output follows the input after %0d cycles, %s", delay, inverted ? "inverted" : "same polarity"));
+               $sformatf("the output follows the input after %0d cycles, %s", delay,
+                         inverted ? "inverted" : "same polarity"));
         failures++;
       end
     end

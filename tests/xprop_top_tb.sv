@@ -186,10 +186,12 @@ module xprop_top_tb;
   initial begin
     wait (rst_n === 1'b1);
     wait (!running);
-    $display("top traffic: %0d beats with %0d slots closing %0d tiles, %0d bitmap beats with %0d last, %0d APB accesses with %0d errors",
-             beats, slots, tiles_closed, bitmap_beats, last_beats, accesses, errors_seen);
+    $display("top traffic: %0d beats with %0d slots closing %0d tiles, %0d bitmap beats with %0d last, %0d APB %s",
+             beats, slots, tiles_closed, bitmap_beats, last_beats, accesses, $sformatf("accesses with %0d errors",
+             errors_seen));
     if (unknown_core || unknown_apb) begin
-      $display("XPROP FAIL: a control output was unknown in %0d clk and %0d apb_pclk cycles", unknown_core, unknown_apb);
+      $display("XPROP FAIL: a control output was unknown in %0d clk and %0d apb_pclk cycles", unknown_core,
+               unknown_apb);
     end else if (last_beats == 0 || errors_seen == 0) begin
       $error("the traffic sent no whole tile or met no unmapped address");
       $display("XPROP FAIL: too little traffic");

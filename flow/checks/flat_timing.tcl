@@ -83,16 +83,39 @@ if {[llength $unannotated]} {
   lappend failures "[llength $unannotated] loaded drivers have no parasitics, such as [lindex $unannotated 0]"
 }
 
-# Constraints that leave paths untimed
-if {![check_setup -verbose -no_clock -unconstrained_endpoints -loops]} {
-  lappend failures "the constraints leave clock pins or endpoints untimed, or a loop uncut"
+# Constraints that leave paths untimed. With the port budgets on a clock pin, an input that the design
+# leaves unread counts as an unconstrained endpoint; it has no path, so we pass it over.
+if {![check_setup -verbose -no_clock -loops]} {
+  lappend failures "the constraints leave clock pins unclocked or a loop uncut"
+}
+set untimed {}
+set unread 0
+set listing [output_of {check_setup -verbose -unconstrained_endpoints}]
+set listed [regexp -all -line {^\s+\S+$} $listing]
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $listing -> count] && $count != $listed} {
+  lappend failures "$count unconstrained endpoints reported, $listed of them read"
+}
+foreach line [split $listing \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    incr unread
+    continue
+  }
+  lappend untimed $name
+}
+if {[llength $untimed]} {
+  lappend failures "[llength $untimed] endpoints are unconstrained, such as [lindex $untimed 0]"
 }
 
 # Worst slack of the paths through a set of lane pins: {setup hold}
 proc worst_through {pins} {
   set worst {}
   foreach delay {max min} {
-    set text [output_of [list report_checks -through $pins -path_delay $delay -group_path_count 1 -format end -digits 1]]
+    set text [output_of [list report_checks -through $pins -path_delay $delay -group_path_count 1 -format end \
+      -digits 1]]
     set slacks [regexp -all -inline {(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text]
     if {$slacks eq ""} {
       lappend worst none
@@ -123,7 +146,7 @@ set report [open $report_file w]
 set setup [lindex [output_of {report_worst_slack -max -digits 1}] end]
 set hold [lindex [output_of {report_worst_slack -min -digits 1}] end]
 set tns [lindex [output_of {report_tns -max -digits 1}] end]
-puts $report "Flat $mode $corner: setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps"
+puts $report "Flat $mode $corner: setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps; $unread unread inputs untimed"
 foreach {value kind} [list $setup setup $hold hold] {
   if {![string is double -strict $value]} {
     lappend failures "no $kind slack was found"

@@ -36,9 +36,11 @@ def main():
     if len(levels) < 2:
         sys.exit(1)
 
+    for level, path in (("lane", sys.argv[2]), ("top", sys.argv[3])):
+        worst, nets = levels[level]
+        print(f"{level} {path}: {worst:.3f}%" + "".join(f", {net} {value:.3f}%" for net, value in sorted(nets.items())))
+
     (lane_worst, lane_nets), (top_worst, top_nets) = levels["lane"], levels["top"]
-    print(f"lane {sys.argv[2]}: {lane_worst:.3f}%" + "".join(f", {net} {value:.3f}%" for net, value in sorted(lane_nets.items())))
-    print(f"top {sys.argv[3]}: {top_worst:.3f}%" + "".join(f", {net} {value:.3f}%" for net, value in sorted(top_nets.items())))
 
     # The drops add net by net where both reports give each net; otherwise the worst nets add.
     if lane_nets and set(lane_nets) == set(top_nets):

@@ -1,8 +1,8 @@
-# Netlist and estimated parasitics of a placed level, for the flat timing check before routing
+# Netlist and estimated parasitics of a level before routing, for the flat timing and scan checks
 set design $::env(DESIGN)
 set output $::env(OUTPUT_DIR)
 
-read_db build/$design/3_place.odb
+read_db $::env(DATABASE)
 define_corners SS
 foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
   read_liberty $lib
