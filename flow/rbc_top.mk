@@ -2,6 +2,7 @@
 
 TOP_BUILD := build/rbc_top
 TOP_SDC   := constraints/rbc_top.func.sdc
+TOP_SHIFT_SDC := constraints/rbc_top.shift.sdc
 TOP_MEMORIES := fakeregfile_64x64 fakeram7_64x256
 
 # The lanes enter as hardened blocks, so the lane's own units stay out of the top's sources.
@@ -72,10 +73,36 @@ check-floorplan-case: $(TOP_BUILD)/3_place.def
 # Clock tree, port budgets from its arrival, setup and hold repair
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
 	$(call stage_key,$@,$(TOP_BUILD)/3_place.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/cts.tcl $(TOP_SDC) tools/tools.mk)
+	  flow/rbc_top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/cts.tcl,$(TOP_BUILD)/4_cts.log)
 	@grep -E '^(Clock arrival|Lane clock)' $(TOP_BUILD)/4_cts.log
 
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_cts.odb ;
+
+# Global route, repair on its wires, detailed route and fill
+$(TOP_BUILD)/5_route.key: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/4_cts.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
+	  flow/rbc_top/route.tcl $(TOP_SDC) tools/tools.mk)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.key
+	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/route.tcl,$(TOP_BUILD)/5_route.log)
+
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
+
+# Final database, DEF and netlist, extraction and timing of both modes
+$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stage_key,$@,$(TOP_BUILD)/5_route.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
+	  flow/rbc_top/final.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
+	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/final.tcl,$(TOP_BUILD)/6_final.log)
+	@grep -E '^(Timing of mode|worst slack|tns|Bus buffers)' $(TOP_BUILD)/6_final.log
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb

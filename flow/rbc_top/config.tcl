@@ -100,3 +100,6 @@ proc report_lane_clocks {} {
     }
   }
 }
+
+# Routing: signals up to M7, fill cells without decaps
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

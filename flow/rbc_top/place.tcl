@@ -116,8 +116,10 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_output_delay -
 }
 
 # Bus port buffers in the columns of the west and east margins, each level with its lane pin. They and
-# their nets are kept from repair, which would otherwise drag them into the strip.
-set bus_buffer BUFx4_ASAP7_75t_R
+# their nets are kept from repair, which would otherwise drag them into the strip. The lane's budgets
+# leave the top 20 ps on each side, and an LVT BUFx3 is the fastest buffer that fits two to a row
+# (about 25 ps at SS, where an RVT BUFx4 takes 45).
+set bus_buffer BUFx3_ASAP7_75t_L
 foreach {port lane_index side} {pt_in 0 west pt_out end east} {
   set lane [lindex [instances_of rbc_lane] $lane_index]
   set rows [lmap row [$block getRows] { if {[string match bus_${side}_* [$row getName]]} { set row } else continue }]
