@@ -12,7 +12,7 @@
   if (FILENAME == ARGV[1]) {
     lane_flops[chain] = flops
     lane_inverts[chain] = inverts
-    lane_chains++
+    lane_chains = chain + 1 > lane_chains ? chain + 1 : lane_chains
   } else {
     top_flops[chain] = flops
     top_inverts[chain] = inverts
