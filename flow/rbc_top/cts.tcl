@@ -27,43 +27,80 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size
 
-# Each memory clock pin hangs on the nearest leaf net of the register tree.
+# Each memory joins the register tree through a copy of the nearest leaf buffer, fed from the same net
+# and placed at the memory's clock pins, so that they arrive with the registers. Their 25 fF each would
+# slow a leaf net's edges.
+# Only leaves that buffers alone join to the clk port serve; the others lie behind clock gates.
 proc center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set leaf_drivers {}
+
+proc on_clk_port {buffer} {
+  while {[string match BUF* [[$buffer getMaster] getName]]} {
+    set net [[$buffer findITerm A] getNet]
+    if {"clk" in [lmap term [$net getBTerms] { $term getName }]} {
+      return 1
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return 0
+    }
+  }
+  return 0
+}
+set leaf_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set registers 0
   set driver ""
+  set registers 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[$iterm getInst] isBlock] == 0 && [[$iterm getMTerm] getName] eq "CLK"} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       incr registers
     }
   }
-  if {$registers && $driver ne ""} {
-    lappend leaf_drivers [list $net {*}[center [[$driver getInst] getBBox]]]
+  if {$registers && $driver ne "" && [on_clk_port $driver]} {
+    lappend leaf_buffers $driver
   }
 }
+set memories {}
 foreach iterm $memory_clock_pins {
-  lassign [center [$iterm getBBox]] x y
-  set best ""
-  foreach entry $leaf_drivers {
-    lassign $entry net leaf_x leaf_y
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {memory pins} $memories {
+  lassign [center [[lindex $pins 0] getBBox]] x y
+  set nearest ""
+  foreach leaf $leaf_buffers {
+    lassign [center [$leaf getBBox]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  $iterm connect $best
-  puts "Memory clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
- [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Memory clock: $memory beside [$nearest getName], [format %.1f [ord::dbu_to_microns $nearest_distance]] um away"
+  incr index
 }
+global_connect
 detailed_placement
 
 # Port budgets from the tree's mean arrival
