@@ -41,9 +41,12 @@ set_output_delay {*}$outside -min 0 $lane_outputs
 # Pass-through bus
 # pt_in: the top's 520 ps plus 20 ps for the top's wire to the west edge. From a neighbour lane it
 # covers that lane's output path of 943 - 400 - 30 = 513 ps plus 10 ps across the channel.
-# Its -min of -30 ps leaves room for the top's clock tree reaching the neighbour lanes apart.
 # pt_out: the top's 380 ps plus 20 ps for the top's wire from the east edge.
+# The 30 ps by which the top's clock tree may reach neighbour lanes apart is held by the sender:
+# pt_out changes no earlier than 30 ps after the mean arrival, which its flop and output buffer
+# give unasked (about 75 ps at FF), and pt_in takes new data from the mean arrival on. Held at
+# pt_in instead, it cost about 60 ps of delay cells in each of the 256 bits.
 set_input_delay {*}$outside -max 540 [get_ports {pt_in[*]}]
-set_input_delay {*}$outside -min -30 [get_ports {pt_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {pt_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {pt_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {pt_out[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {pt_out[*]}]

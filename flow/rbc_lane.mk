@@ -14,6 +14,7 @@ lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-place: $(LANE_BUILD)/3_place.odb
 lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-route: $(LANE_BUILD)/5_route.odb
 lane-views: $(LANE_BUILD)/views/rbc_lane.lef
 all: lane-place lane-views
 
@@ -55,6 +56,17 @@ $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.key
 	@grep -E '^Clock arrival' $(LANE_BUILD)/4_cts.log
 
 $(LANE_BUILD)/4_cts.def: $(LANE_BUILD)/4_cts.odb ;
+
+# Global and detailed route, fill
+$(LANE_BUILD)/5_route.key: $(LANE_BUILD)/4_cts.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/4_cts.def flow/common.tcl flow/rbc_lane/config.tcl \
+	  flow/rbc_lane/5_route.tcl $(LANE_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.key
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/5_route.tcl,$(LANE_BUILD)/5_route.log)
+	@grep -E '^(worst slack|Antenna check)' $(LANE_BUILD)/5_route.log
+
+$(LANE_BUILD)/5_route.def: $(LANE_BUILD)/5_route.odb ;
 
 # Abstract and timing views for the top, each corner in a session of its own
 $(LANE_BUILD)/views.key: $(LANE_BUILD)/3_place.odb FORCE

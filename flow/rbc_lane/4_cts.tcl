@@ -29,12 +29,16 @@ report_clock_skew -corner SS
 report_clock_skew -corner FF
 
 # Setup, then hold at both corners
-# The delay cells are freed for hold alone. Each pt_in bit needs about 60 ps at FF behind its
-# -30 ps input delay, which took over twice as many plain buffers.
+# The delay cells are freed for hold alone. The bus registers in the west strip are clocked about
+# 10 ps after the mean at FF, so each pt_in bit needs 25 to 40 ps there, and delay cells do that
+# with about half as many cells as plain buffers.
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# The delay cells' pins lie at their edges, and two in a row break M1 spacing: a site apart they route.
+set_placement_padding -masters [get_lib_cells $hold_cells] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

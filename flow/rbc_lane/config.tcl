@@ -6,7 +6,10 @@ set target_utilization 0.52
 set core_margin 1.08
 set macro_master fakeregfile_128x64
 set macro_halo 1.0
-set bank_channel 9.0
+# The channel is 8.94 um, not 9, so that no M5 track crosses a macro's 24 nm pins in either column:
+# where one did, the router dropped a via onto the pin whose M4 end broke spacing to the macro's
+# own supply rails, 628 times at the second column.
+set bank_channel 8.94
 set bus_strip_width 6.0
 set bus_pin_layer M6
 set south_pin_layer M5
@@ -29,4 +32,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_cluster_size 40
 set hold_margin 15
-set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+# Hold repair may use the delay cells, all but HB4xp67, whose input pin breaks M1 corner spacing
+# wherever a wire reaches it.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_L}
+
+# Routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set read_pin_span 10.0
+set read_pin_adjustment 0.4
