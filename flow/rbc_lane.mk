@@ -15,8 +15,9 @@ lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-place: $(LANE_BUILD)/3_place.odb
 lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-route: $(LANE_BUILD)/5_route.odb
+lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/rbc_lane.lef
 lane-views: $(LANE_BUILD)/views/rbc_lane.lef
-all: lane-place lane-views
+all: lane-final
 
 # Synthesis
 $(LANE_BUILD)/1_synth.key: FORCE
@@ -68,9 +69,32 @@ $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.key
 
 $(LANE_BUILD)/5_route.def: $(LANE_BUILD)/5_route.odb ;
 
-# Abstract and timing views for the top, each corner in a session of its own
-$(LANE_BUILD)/views.key: $(LANE_BUILD)/3_place.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/views.tcl $(LANE_SDC) tools/tools.mk)
+# Final database, DEF, netlist and parasitics, then timing in each mode
+$(LANE_BUILD)/6_final.key: $(LANE_BUILD)/5_route.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/5_route.def flow/common.tcl flow/rbc_lane/config.tcl \
+	  flow/rbc_lane/6_final.tcl flow/rbc_lane/6_report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.key
+	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/6_final.tcl,$(LANE_BUILD)/6_final.log)
+	$(LANE_ENV) MODE=func $(call pnr_stage,flow/rbc_lane/6_report.tcl,$(LANE_BUILD)/6_report_func.log)
+	$(LANE_ENV) MODE=shift $(call pnr_stage,flow/rbc_lane/6_report.tcl,$(LANE_BUILD)/6_report_shift.log)
+	@grep -E '^(Clock arrival|worst slack|tns)' $(LANE_BUILD)/6_report_func.log $(LANE_BUILD)/6_report_shift.log
+
+$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb ;
+
+# GDS. The bank macros have no layout and stay black boxes.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LANE_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py --def $< --top rbc_lane --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS)) --cells $(LANE_CELL_GDS) \
+	  --allow-empty 'fakeregfile_.*' --out $@
+
+# Abstract and timing views for the top from the final layout, each corner in a session of its own
+$(LANE_BUILD)/views.key: $(LANE_BUILD)/6_final.odb FORCE
+	$(call stage_key,$@,$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.spef flow/common.tcl \
+	  flow/rbc_lane/views.tcl $(LANE_SDC) tools/tools.mk)
 
 $(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
 	$(LANE_ENV) CORNERS=FF $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_FF.log)

@@ -1,8 +1,9 @@
-# rbc_lane abstract and timing view for the top, at the one corner that CORNERS names
+# rbc_lane abstract and timing view for the top, from the final layout at the one corner that CORNERS names
 set build $::env(BUILD_DIR)
 set corner $::env(CORNERS)
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 source flow/common.tcl
+read_spef -corner $corner $build/6_final.spef
 
 # The views come from the functional constraints without the port drivers, whose delay the
 # timing model would otherwise count into every arc.
@@ -17,9 +18,11 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $views/rbc_lane.views.sdc
+set_propagated_clock [all_clocks]
+report_clock_arrival clk
 
-estimate_parasitics -placement
 write_timing_model -corner $corner -library_name rbc_lane_$corner $views/rbc_lane_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rbc_lane.lef

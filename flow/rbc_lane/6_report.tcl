@@ -1,0 +1,31 @@
+# rbc_lane final timing in the mode that MODE names, with the SPEF read for each corner
+set build $::env(BUILD_DIR)
+set mode $::env(MODE)
+read_db $build/6_final.odb
+source flow/common.tcl
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/rbc_lane.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Clock
+report_clock_arrival clk
+foreach corner $corners {
+  report_clock_skew -corner $corner
+}
+
+# Slack and limits
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
