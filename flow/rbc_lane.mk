@@ -104,10 +104,14 @@ $(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
 $(LANE_BUILD)/views/rbc_lane_SS.lib $(LANE_BUILD)/views/rbc_lane_TT.lib $(LANE_BUILD)/views/rbc_lane_FF.lib: \
   $(LANE_BUILD)/views/rbc_lane.lef ;
 
-# Checks: equivalence of the placed netlist, and sign-off's early check of the placed DEF
+# Checks: equivalence of the placed and the final netlist, and sign-off's early check of the placed DEF
 eq-lane: $(LANE_BUILD)/3_place.odb
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist.log)
+	$(LANE_ENV) STAGE=3_place $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist.log)
 	$(LANE_ENV) $(call equivalence,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/eq/3_place.v,$(LANE_BUILD)/eq/run)
+
+eq-lane-final: $(LANE_BUILD)/6_final.odb
+	$(LANE_ENV) STAGE=6_final $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist_final.log)
+	$(LANE_ENV) $(call equivalence,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/eq/6_final.v,$(LANE_BUILD)/eq/final)
 
 lane-early: $(LANE_BUILD)/3_place.def
 	$(SIGNOFF_TOOL) run signoff/rbc_lane.toml --early $<

@@ -1,6 +1,8 @@
-# rbc_lane placed netlist for the equivalence check, without the scan outputs and taps
+# rbc_lane netlist of the stage that STAGE names for the equivalence check, without the scan
+# outputs, taps and fill
 set build $::env(BUILD_DIR)
-read_db $build/3_place.odb
+set stage $::env(STAGE)
+read_db $build/$stage.odb
 source flow/common.tcl
 
 # The RTL ties the scan outputs to 0, so the check compares the netlist without them.
@@ -12,4 +14,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 file mkdir $build/eq
-write_verilog -remove_cells {TAPCELL*} $build/eq/3_place.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/eq/$stage.v
