@@ -106,3 +106,15 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
+
+# GDS with the lane's layout merged in. The memories have no layout and stay black boxes. The DEF reader
+# takes LEF paths from the DEF's folder, so the lane's abstract goes in by its full path.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/gds.py build/rbc_lane/6_final.gds
+	$(LAYOUT_PYTHON) flow/gds.py --def $< --top rbc_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) $(abspath $(LANE_VIEWS)/rbc_lane.lef) \
+	  --cells $(TOP_CELL_GDS) --blocks build/rbc_lane/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@
+
+top-final: $(TOP_BUILD)/6_final.gds

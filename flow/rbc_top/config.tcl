@@ -25,6 +25,16 @@ proc read_flow_constraints {} {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
+# Placement padding: a site each side of every cell keeps M1 pin access open where the hold cells of
+# the memory inputs crowd the channels. The bus buffers stand two to a row and keep none.
+proc pad_cells {} {
+  set_placement_padding -global -left 1 -right 1
+  set bus_buffers [get_cells -quiet {pt_in_buffer* pt_out_buffer*}]
+  if {[llength $bus_buffers]} {
+    set_placement_padding -instances $bus_buffers -left 0 -right 0
+  }
+}
+
 # Instances of one master, in name order
 proc instances_of {master_name} {
   set found {}

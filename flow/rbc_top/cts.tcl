@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/rbc_top/config.tcl
 read_flow_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+pad_cells
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Memory clock pins leave the net while the tree is built. The tree builder would give them a tree of

@@ -142,6 +142,7 @@ foreach {port lane_index side} {pt_in 0 west pt_out end east} {
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # Repair
+pad_cells
 estimate_parasitics -placement
 repair_design
 detailed_placement

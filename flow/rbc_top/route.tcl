@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+pad_cells
 
 # Global route
 global_route -congestion_report_file build/rbc_top/5_route_congestion.rpt -verbose
