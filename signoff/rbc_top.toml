@@ -32,3 +32,10 @@ name = "rbc_lane"
 lef = "build/rbc_lane/views/rbc_lane.lef"
 gds = "build/rbc_lane/6_final.gds"
 lib = { slow = "build/rbc_lane/views/rbc_lane_SS.lib", typical = "build/rbc_lane/views/rbc_lane_TT.lib", fast = "build/rbc_lane/views/rbc_lane_FF.lib" }
+
+# Scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
