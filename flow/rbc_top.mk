@@ -117,4 +117,5 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/gds.py build/rbc_lane/6_
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) $(abspath $(LANE_VIEWS)/rbc_lane.lef) \
 	  --cells $(TOP_CELL_GDS) --blocks build/rbc_lane/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@
 
-top-final: $(TOP_BUILD)/6_final.gds
+.PHONY: top-gds
+top-gds: $(TOP_BUILD)/6_final.gds

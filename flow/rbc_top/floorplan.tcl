@@ -191,21 +191,64 @@ define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram7_64x256}
 add_pdn_connect -grid memories -layers {M4 M5}
 pdngen
 
-# Bus columns: the core grid leaves them hanging on long M5 straps, so each column gets an M3 pair
-# along its outer edge that drops from every M8 strap. No other supply wire is on M3, so the vias of a
-# grid over the existing wires land in the columns alone.
-set m3_width 0.072
-set m3_gap 0.036
+# Bus columns: the core grid leaves them hanging on long M5 straps, so each column gets an M3 strap of
+# each net that drops from every M8 strap. The M8 straps, which pdngen trims to the last
+# M7 strap, are carried out to the core's edges over the columns. No other supply wire is on M3, so the
+# vias of a grid over the existing wires land in the columns alone.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set extension [odb::dbSWire_create $net ROUTED]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+        continue
+      }
+      if {[$box xMin] > [$core xMin]} {
+        odb::dbSBox_create $extension [$box getTechLayer] [$core xMin] [$box yMin] [$box xMin] [$box yMax] STRIPE
+      }
+      if {[$box xMax] < [$core xMax]} {
+        odb::dbSBox_create $extension [$box getTechLayer] [$box xMax] [$box yMin] [$core xMax] [$box yMax] STRIPE
+      }
+    }
+  }
+}
+# Each M3 strap keeps as far as the column allows from the M5 straps, whose rail vias block a stack
+# that comes near them, and from the other M3 strap.
+set m3_width [ord::microns_to_dbu 0.072]
+set m3_pitch [ord::microns_to_dbu 0.036]
 foreach side {west east} {
   set rows [lmap row [$block getRows] { if {[string match bus_${side}_* [$row getName]]} { set row } else continue }]
   set bottom [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
   set top [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
-  set pair_width [ord::microns_to_dbu [expr {2 * $m3_width + $m3_gap}]]
-  set x [expr {$side eq "west" ? [$core xMin] : [$core xMax] - $pair_width}]
+  set left [[[lindex $rows 0] getBBox] xMin]
+  set right [[[lindex $rows 0] getBBox] xMax]
+  set taken {}
   foreach net_name {VDD VSS} {
-    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-    odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M3] $x $bottom [expr {$x + [ord::microns_to_dbu $m3_width]}] $top STRIPE
-    set x [expr {$x + [ord::microns_to_dbu [expr {$m3_width + $m3_gap}]]}]
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] > $left && [$box xMin] < $right
+            && [$box yMin] < $top && [$box yMax] > $bottom} {
+          lappend taken [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set best_x ""
+    for {set x $left} {$x + $m3_width <= $right} {incr x $m3_pitch} {
+      set clearance [expr {min($x - $left, $right - $x - $m3_width) + 10 * $m3_pitch}]
+      foreach span $taken {
+        lassign $span x0 x1
+        set clearance [expr {min($clearance, max($x0 - $x - $m3_width, $x - $x1))}]
+      }
+      if {$best_x eq "" || $clearance > $best_clearance} {
+        set best_x $x
+        set best_clearance $clearance
+      }
+    }
+    odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] [[ord::get_db_tech] findLayer M3] \
+      $best_x $bottom [expr {$best_x + $m3_width}] $top STRIPE
+    lappend taken [list $best_x [expr {$best_x + $m3_width}]]
   }
 }
 pdngen -reset
