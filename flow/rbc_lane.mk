@@ -47,38 +47,44 @@ $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_place.key
 
 $(LANE_BUILD)/3_place.def: $(LANE_BUILD)/3_place.odb ;
 
+# Timing of a stage in both modes, each in a session of its own: $(call lane_report,STAGE)
+define lane_report
+$(LANE_ENV) STAGE=$(1) MODE=func $(call pnr_stage,flow/rbc_lane/report.tcl,$(LANE_BUILD)/$(1)_func.rpt)
+$(LANE_ENV) STAGE=$(1) MODE=shift $(call pnr_stage,flow/rbc_lane/report.tcl,$(LANE_BUILD)/$(1)_shift.rpt)
+@grep -H -E '^(Clock arrival|worst slack|tns)' $(LANE_BUILD)/$(1)_func.rpt $(LANE_BUILD)/$(1)_shift.rpt
+endef
+
 # Clock tree, port budgets from its arrival, setup and hold repair
 $(LANE_BUILD)/4_cts.key: $(LANE_BUILD)/3_place.odb FORCE
 	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/4_cts.tcl $(LANE_SDC) tools/tools.mk)
+	  flow/rbc_lane/4_cts.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.key
 	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/4_cts.tcl,$(LANE_BUILD)/4_cts.log)
-	@grep -E '^Clock arrival' $(LANE_BUILD)/4_cts.log
+	$(call lane_report,4_cts)
 
 $(LANE_BUILD)/4_cts.def: $(LANE_BUILD)/4_cts.odb ;
 
 # Global and detailed route, fill
 $(LANE_BUILD)/5_route.key: $(LANE_BUILD)/4_cts.odb FORCE
 	$(call stage_key,$@,$(LANE_BUILD)/4_cts.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/5_route.tcl $(LANE_SDC) tools/tools.mk)
+	  flow/rbc_lane/5_route.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
 
 $(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.key
 	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/5_route.tcl,$(LANE_BUILD)/5_route.log)
-	@grep -E '^(worst slack|Antenna check)' $(LANE_BUILD)/5_route.log
+	@grep -E '^Antenna check' $(LANE_BUILD)/5_route.log
+	$(call lane_report,5_route)
 
 $(LANE_BUILD)/5_route.def: $(LANE_BUILD)/5_route.odb ;
 
 # Final database, DEF, netlist and parasitics, then timing in each mode
 $(LANE_BUILD)/6_final.key: $(LANE_BUILD)/5_route.odb FORCE
 	$(call stage_key,$@,$(LANE_BUILD)/5_route.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/6_final.tcl flow/rbc_lane/6_report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
+	  flow/rbc_lane/6_final.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.key
 	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/6_final.tcl,$(LANE_BUILD)/6_final.log)
-	$(LANE_ENV) MODE=func $(call pnr_stage,flow/rbc_lane/6_report.tcl,$(LANE_BUILD)/6_report_func.log)
-	$(LANE_ENV) MODE=shift $(call pnr_stage,flow/rbc_lane/6_report.tcl,$(LANE_BUILD)/6_report_shift.log)
-	@grep -E '^(Clock arrival|worst slack|tns)' $(LANE_BUILD)/6_report_func.log $(LANE_BUILD)/6_report_shift.log
+	$(call lane_report,6_final)
 
 $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb ;
 

@@ -19,11 +19,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 detailed_placement
 
 # Port budgets from the tree's mean arrival
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/rbc_lane.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_arrival clk
 report_clock_skew -corner SS
 report_clock_skew -corner FF

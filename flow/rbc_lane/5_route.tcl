@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 read_db $build/4_cts.odb
 source flow/common.tcl
 source flow/rbc_lane/config.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/rbc_lane.func.sdc
 unset_case_analysis [get_ports scan_en]

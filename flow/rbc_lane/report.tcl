@@ -1,10 +1,20 @@
-# rbc_lane final timing in the mode that MODE names, with the SPEF read for each corner
+# rbc_lane timing of the stage that STAGE names, in the mode that MODE names, at both corners
 set build $::env(BUILD_DIR)
+set stage $::env(STAGE)
 set mode $::env(MODE)
-read_db $build/6_final.odb
+read_db $build/$stage.odb
 source flow/common.tcl
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
+
+# Parasitics before the constraints, whose port budgets read the clock arrival: the final SPEF
+# for each corner, the routed wires, or estimates on the placement
+if {[file exists $build/$stage.spef]} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/$stage.spef
+  }
+} elseif {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc constraints/rbc_lane.$mode.sdc
