@@ -54,12 +54,15 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_cluster_size 40
+set lane_clock_buffer BUFx6f_ASAP7_75t_L
+set lane_clock_step 8
 set setup_margin 20
 set hold_margin 15
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 
 # Clock arrival at each corner: the lanes' clock pins, the lanes' registers behind them (the pin plus
-# the insertion delay of the lane's view at the pin's slew), and the top's own registers
+# the insertion delay of the lane's view at the pin's slew), and the top's own registers. Returns how
+# far each lane's registers arrive ahead of the top's, by corner and lane.
 proc liberty_insertion {file kind slew} {
   set text [read [set channel [open $file]]]
   close $channel
@@ -94,6 +97,7 @@ proc report_lane_clocks {} {
       lappend registers $pin
     }
   }
+  set early {}
   foreach corner $corners {
     set top [lmap pin $registers { pin_arrival $pin $corner }]
     set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
@@ -105,10 +109,13 @@ proc report_lane_clocks {} {
       foreach kind {min max} {
         lappend inner [liberty_insertion $lane_views/rbc_lane_$corner.lib $kind $slew]
       }
+      set lane_mean [expr {$at + ([lindex $inner 0] + [lindex $inner 1]) / 2}]
       puts [format "Lane clock %s %s: pin %.1f, insertion %.1f to %.1f, lane registers %.1f, top registers mean %.1f" \
-        $corner [get_full_name $lane] $at {*}$inner [expr {$at + ([lindex $inner 0] + [lindex $inner 1]) / 2}] $top_mean]
+        $corner [get_full_name $lane] $at {*}$inner $lane_mean $top_mean]
+      dict set early $corner [get_full_name $lane] [expr {$top_mean - $lane_mean}]
     }
   }
+  return $early
 }
 
 # Routing: signals up to M7, fill cells without decaps

@@ -112,6 +112,18 @@ estimate_parasitics -placement
 report_clock_arrival clk
 report_clock_arrival pclk
 
+# The tree balances each lane's latest registers with the top's, which leaves the lanes' mean some
+# 15 ps early at SS. A buffer at a lane's clock pin, where it is over half a buffer early, brings the
+# two means together.
+dict for {lane early} [dict get [report_lane_clocks] SS] {
+  if {$early > $lane_clock_step} {
+    insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins $lane/clk] \
+      -buffer_name ${lane}_clock_delay -net_name ${lane}_clock_delay
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Setup, then hold at both corners, with the delay cells freed for hold alone
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
