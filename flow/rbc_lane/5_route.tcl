@@ -52,7 +52,8 @@ report_worst_slack -min -digits 1
 puts "Antenna check: [check_antennas] nets over the rules; ASAP7's technology LEF has no antenna rules"
 
 # Detailed route
-detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] end]
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/5_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 if {[file size $build/5_route_drc.rpt] > 0} {
   error "the detailed route left violations, listed in $build/5_route_drc.rpt"
 }
