@@ -48,6 +48,9 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
 # Synthesis of one level: $(call synthesize,TOP,FILE_LIST,LOG)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(3) 2>&1 && tools/hooks/check_stage_log.sh $(3)
 
+# The tool's own options that layout scripts add to stock commands
+export PNR_OPTIONS := tools/pnr_options.tcl
+
 # One place-and-route stage: $(call pnr_stage,SCRIPT,LOG)
 pnr_stage = $(PNR_TOOL) -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null && \
   tools/hooks/check_stage_log.sh $(2)
