@@ -57,7 +57,8 @@ endef
 # Clock tree, port budgets from its arrival, setup and hold repair
 $(LANE_BUILD)/4_cts.key: $(LANE_BUILD)/3_place.odb FORCE
 	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/4_cts.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
+	  flow/rbc_lane/4_cts.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk \
+	  tools/pnr_options.tcl)
 
 $(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.key
 	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/4_cts.tcl,$(LANE_BUILD)/4_cts.log)

@@ -14,8 +14,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Clock tree
 # The macros' clock pins are sinks of the same tree as the registers, so their arrival matches the
 # registers' and their 50 ps hold times need no extra buffers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size
+set tree_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  {*}$tree_options
 detailed_placement
 
 # Port budgets from the tree's mean arrival

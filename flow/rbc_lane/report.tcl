@@ -12,7 +12,11 @@ if {[file exists $build/$stage.spef]} {
     read_spef -corner $corner $build/$stage.spef
   }
 } elseif {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/${stage}_$mode.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/${stage}_$mode.spef
+  }
 } else {
   estimate_parasitics -placement
 }
