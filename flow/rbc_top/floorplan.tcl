@@ -194,7 +194,8 @@ pdngen
 # Bus columns: the core grid leaves them hanging on long M5 straps, so each column gets an M3 strap of
 # each net that drops from every M8 strap. The M8 straps, which pdngen trims to the last
 # M7 strap, are carried out to the core's edges over the columns. No other supply wire is on M3, so the
-# vias of a grid over the existing wires land in the columns alone.
+# vias of a grid over the existing wires land in the columns alone. Two rows of cuts keep the M4 and M6
+# landings of each stack under those layers' widest vertical extent (0.48 and 0.64 um).
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set extension [odb::dbSWire_create $net ROUTED]
@@ -254,7 +255,7 @@ foreach side {west east} {
 pdngen -reset
 define_pdn_grid -existing
 add_pdn_connect -layers {M2 M3}
-add_pdn_connect -layers {M3 M8} -cut_pitch 0.078
+add_pdn_connect -layers {M3 M8} -cut_pitch 0.078 -max_rows 2
 pdngen -dont_add_pins
 
 # Scan flops. The synchronizer flops stay plain, so that each first stage feeds only its second stage.

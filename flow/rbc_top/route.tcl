@@ -30,7 +30,8 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
 # Detailed route
-detailed_route -output_drc build/rbc_top/5_route_drc.rpt -bottom_routing_layer M1 \
+# M1 carries no wires, only the cells' pins: an M1 stub across a pin breaks the deck's V0 width rule.
+detailed_route -output_drc build/rbc_top/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] end]
 if {[file size build/rbc_top/5_route_drc.rpt] > 0} {
   error "detailed routing left violations, listed in build/rbc_top/5_route_drc.rpt"
