@@ -37,9 +37,9 @@ for tool in signoff verilator openroad; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
-# function: lock, design description and benches on the RTL
-signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_lane_function
-signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function
+# function: lock, design description, benches, coverage and mutants on the RTL
+signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_function
+signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
