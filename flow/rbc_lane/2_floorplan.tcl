@@ -128,8 +128,9 @@ tapcell -distance $tap_distance \
   -halo_width_y $macro_halo
 
 # Power grid
-# M1 and M2 rails, M5 straps down to the rails and onto the macros' M4 supply pins, and M6 straps
-# that are the lane's supply pins.
+# M1 and M2 rails, M5 straps down to the rails, and M6 straps that are the lane's supply pins. Over
+# each bank macro, its own denser M5 straps replace the core's and land on its M4 supply pins. They
+# keep clear of the signal pin edge, which lies east in set A (MY) and west in set B (R0).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -137,13 +138,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
-add_pdn_connect -grid banks -layers {M4 M5}
+foreach {orient offset} [list MY $bank_strap_offset_east R0 $bank_strap_offset_west] {
+  define_pdn_grid -name banks_$orient -voltage_domains CORE -macro -cells $macro_master -orient $orient \
+    -halo $macro_halo
+  add_pdn_stripe -grid banks_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch $bank_strap_pitch -offset $offset
+  add_pdn_connect -grid banks_$orient -layers {M4 M5}
+  add_pdn_connect -grid banks_$orient -layers {M5 M6}
+}
 pdngen
 
 # Bus pins

@@ -15,6 +15,16 @@ set bus_pin_layer M6
 set south_pin_layer M5
 set tap_distance 25
 
+# Power grid
+# The core's M5 pairs at 2.7 um put three into each bank channel, 1.2 um or more from the macro pin
+# edges, so that no rail there runs much over 1 um to a strap. Over a macro the pairs stand 1.35 um
+# apart and stop 1 um short of its pin edge, since each macro draws about 7 mW through its M4 pins.
+set core_strap_pitch 2.7
+set core_strap_offset 2.112
+set bank_strap_pitch 1.35
+set bank_strap_offset_east 0.298
+set bank_strap_offset_west 1.0
+
 # Placement
 # Repair aims 50 ps past the clock, the slack that the accumulate loop and the scan's rule stage
 # keep for the overflow change.
