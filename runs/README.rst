@@ -64,3 +64,21 @@ each run is in the file named in the first column.
      - not run
      - not run
      - 323.712 x 147.960 um, strip 31.2%
+   * - `lane-signoff-1 <lane-signoff-1.rst>`_
+     - c26fa93
+     - GDS, sign-off
+     - +93.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 72.000 x 89.100 um, 57.2%, IR 0.93%
+   * - `lane-signoff-2 <lane-signoff-2.rst>`_
+     - 62afd34
+     - GDS, sign-off PASS
+     - +92.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 72.000 x 89.100 um, 57.1%, IR 0.34%
