@@ -159,6 +159,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5/M6 straps in the strip, as in the lane; M6 stops below the lanes, whose own M6 straps
 # are their supply pins. M7 reaches down to those pins and up to the M8/M9 mesh over the whole die.
+# Each net has an M7 strap every 5.4 um: the drop analysis feeds a lane's current into the middle of
+# each of its M6 pin straps, and at every 10.8 um those thin straps alone took 21 mV of 28.
 set m6_pitch 5.4
 set m6_offset 0.513
 set m6_straps [expr {int(($strip_top - $core_bottom - $m6_offset) / $m6_pitch) + 1}]
@@ -168,7 +170,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset \
   -number_of_straps $m6_straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.0
 
 # The chip's bumps stand 50 um apart for each net, as 16 um pads, so an M9 strap of each net every
 # 12.5 um puts at least one under every pad.
