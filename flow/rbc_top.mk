@@ -73,7 +73,7 @@ check-floorplan-case: $(TOP_BUILD)/3_place.def
 # Clock tree, port budgets from its arrival, setup and hold repair
 $(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
 	$(call stage_key,$@,$(TOP_BUILD)/3_place.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk)
+	  flow/rbc_top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk tools/pnr_options.tcl)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
 	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/cts.tcl,$(TOP_BUILD)/4_cts.log)

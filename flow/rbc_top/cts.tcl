@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 # Clock tree
 # The lanes' clock pins are sinks with the insertion delay of the lane's timing view, so the tree
 # reaches them that much earlier than the top's registers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_cluster_size
+set tree_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  {*}$tree_options
 
 # Each memory joins the register tree through a copy of the nearest leaf buffer, fed from the same net
 # and placed at the memory's clock pins, so that they arrive with the registers. Their 25 fF each would
