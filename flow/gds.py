@@ -107,7 +107,10 @@ def main():
     for other in layout.top_cells():
         if other.cell_index() != top.cell_index():
             other.prune_cell()
-    layout.write(args.out)
+    # No time stamps, so that the same layout gives the same file and later stages are not redone
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out} with {layout.cells()} cells, {len(filled)} from the cell and block files")
 
 

@@ -11,8 +11,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Die from the synthesized area
-# The width is the top's lane pitch, so the height takes up the area at the target utilization.
+# Die: the frozen outline, with the utilization that the synthesized area gives in it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,9 +34,8 @@ set core_left $core_margin
 set core_right [expr {$core_left + floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_bottom $core_margin
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {2 * int(ceil($core_needed / ($core_right - $core_left) / (2 * $row_height)))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_top [expr {$core_bottom + $rows * $row_height}]
-set die_height [expr {$core_top + $core_margin}]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "Floorplan: cells %.1f um2 and macros %.1f um2 need a core of %.1f um2 at %.0f%%" \
   $cell_area $macro_area $core_needed [expr {100 * $target_utilization}]]

@@ -1,7 +1,9 @@
 # rbc_lane layout settings
 
 # Floorplan
+# Outline fixed at RTL freeze: 52% utilization of the first synthesized area at the top's lane pitch
 set die_width 72.0
+set die_height 89.1
 set target_utilization 0.52
 set core_margin 1.08
 set macro_master fakeregfile_128x64
