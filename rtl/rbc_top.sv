@@ -73,9 +73,15 @@ module rbc_top
   logic [3:0]         swap_ready;
   logic [3:0]         sat_event;
 
+  // The lane takes its reset as soon as the core synchronizer asserts, so that it is never
+  // out of reset while the top is in it, and releases it one register later.
+  logic [3:0] lane_reset_delayed_n;
+
   always_ff @(posedge clk) begin
-    lane_reset_n <= {4{core_reset_n}};
+    lane_reset_delayed_n <= {4{core_reset_n}};
   end
+
+  assign lane_reset_n = lane_reset_delayed_n & {4{core_reset_n}};
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -1,4 +1,4 @@
-include = "signoff/rbc_top.limits.toml"
+include = ["signoff/rbc_top.limits.toml", "signoff/rbc_top.bumps.toml"]
 design = "designs/rbc_top.json"
 
 [files]
