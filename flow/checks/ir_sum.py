@@ -10,7 +10,9 @@ def drops(path):
     with open(path) as text:
         report = json.load(text)
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if not isinstance(figure, dict) or not isinstance(figure.get("value"), (int, float)):
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)) or isinstance(figure, bool):
         raise ValueError("no figure ir_drop_pct")
     nets = {}
     for item in report.get("checks", {}).get("ir", {}).get("items", []):
@@ -20,7 +22,7 @@ def drops(path):
             if not found:
                 raise ValueError(f"unread item {name}: {item.get('text', '')[:80]!r}")
             nets[name[5:]] = float(found.group(1))
-    return float(figure["value"]), nets
+    return float(figure), nets
 
 
 def main():
