@@ -79,8 +79,9 @@ First round
      - high
      - Each bump is given as several feed points on the M9 straps under its
        16 um pad, and the split is 0.5% in the lane and 2.4% at the top.
-     - The sign-off's ``ir`` check at both levels, and a project script that
-       adds the two levels' drops against 3%, which is not built yet
+     - The sign-off's ``ir`` check at both levels and ``make check-ir-sum``.
+       With the bumps as feed points the top reads 9.02% (run *top-signoff*),
+       so the fix is not enough and the item is open.
    * - DR7
      - With ``swap_ready`` raised after the last clear and the lane link
        reopened only after ``swap``, a tile takes 133 to 138 cycles for 128
@@ -137,6 +138,6 @@ The plan carries the fixes.
      - high
      - Budgets count from the mean register arrival at each level, the top's
        tree balances its registers with the lanes' inner registers, and the
-       lane keeps a hold margin on ``pt_in``.
-     - Flat timing across both levels with extracted parasitics, not run yet
-       because it needs the first routed layouts
+       lane keeps a hold margin on the bus, now at ``pt_out``.
+     - ``make check-flat-timing``: ``pt_in`` to lane 0 +141.5 ps setup at SS
+       and +16.2 ps hold at FF (run *top-signoff*)

@@ -82,3 +82,21 @@ each run is in the file named in the first column.
      - 0
      - 0
      - 72.000 x 89.100 um, 57.1%, IR 0.34%
+   * - `top-route <top-route.rst>`_
+     - 0c20ebe
+     - GDS
+     - +57.1
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 327.168 x 147.960 um
+   * - `top-signoff <top-signoff.rst>`_
+     - 6d5b4de
+     - sign-off OPEN (IR)
+     - +64.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 327.168 x 147.960 um, 66.7%, IR 9.02%
