@@ -564,13 +564,13 @@ side gets half the period.
      - 441.5
      - 943 / 2, less 30 of uncertainty
    * - ``pt_in``
-     - 540, min −30
+     - 540
      -
      - 373
      - top 520 + 20 of top wire
    * - ``pt_out``
      -
-     - 400
+     - 400, min −30
      - 513
      - top 380 + 20 of top wire
 
@@ -580,8 +580,11 @@ The 540 ps also covers a neighbouring lane. Its ``pt_out`` path may take 943 −
 the 943 − 30 − 380 = 533 ps that the top's own budget allows.
 
 The bus paths between neighbours are short, so they are the hold risk. The
-minimum input delay of −30 ps on ``pt_in`` keeps a hold margin for the
-imbalance that the top's tree leaves between the lanes' clocks.
+sender keeps the margin for the imbalance that the top's tree leaves between
+the lanes' clocks: ``pt_out`` has a minimum output delay of −30 ps, which its
+flop and output buffer meet with about 75 ps at FF. With the margin on
+``pt_in`` instead, repair had put about 1,500 delay cells on the 256 receiving
+bits.
 
 Scan ports in shift mode get half of the 10 ns period.
 

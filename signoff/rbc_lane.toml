@@ -18,7 +18,7 @@ sdc = ["constraints/rbc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/rbc_lane.shift.sdc"]
 
-# Lane port budgets, derived from the top floorplan in the plan (Budgets). Every
+# Lane port budgets, derived from the top floorplan in Cardston-RBC plan, Budgets. Every
 # lane-to-top signal is registered on both sides and gets half the period; the
 # bus takes the top's budget plus 20 ps of top wire.
 [[timing.port]]
