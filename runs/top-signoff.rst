@@ -124,3 +124,12 @@ The project's own checks (``make own-checks``) on the same build:
      - 9.26% on VSS against 3%, open
 
 Each check was seen to fail on its own bad input (``make own-check-cases``).
+
+``make signoff`` then ran in a clean clone of commit 2c1bdcb, building both
+levels from the checkout. It gave the same verdicts, with the record check
+comparing the figures against runs/signoff.csv::
+
+  SIGNOFF PASS rbc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF OPEN rbc_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+  --- check-ir-sum FAILED
+  own-checks: 6 passed, 1 failed
