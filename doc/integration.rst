@@ -1,0 +1,488 @@
+Cardston-RBC integration
+========================
+
+Cardston-RBC goes into the chip as one hardened block, ``rbc_top``, of
+327.168 x 147.960 um in ASAP7. Its four lanes (``rbc_lane``, 72.000 x
+89.100 um) are hardened blocks of their own, placed and routed inside it at
+x = 4.032, 86.400, 168.768 and 251.136 um and y = 56.640 um, all unmirrored.
+The chip places ``rbc_top`` alone, and needs the lane's views only to time the
+block flat or to read its netlist. What each port does is specified in
+*Cardston-RBC interface*, and the floorplan and budgets are derived in
+*Cardston-RBC plan*. This note gives what chip integration needs beyond them.
+
+Unless a section names another run, the figures come from the frozen set of
+views, written by ``make handoff`` from the build of commit 6d5b4de (RTL
+freeze). The sources of both layouts are unchanged from that commit to
+d8077bb, and the lane's layout has been the same since 62afd34
+(*lane-signoff-2*).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels under build/handoff/, one
+folder for each set of layouts. The set ``frozen`` is made from the layouts in
+build/rbc_lane and build/rbc_top. The overflow ECO's layouts will get a set
+``eco`` with the same files, from a call of the same rules with its own build
+folders. The target reads what the layout flow has built and never starts the
+flow. A set is written again only when one of its sources changes, and a set
+whose sources are missing fails.
+
+.. list-table:: Files of each level, for example build/handoff/frozen/rbc_top/
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Routed layout with the kit's cells. The top's holds the lane's layout
+       in each lane. The memories (``fakeregfile_*``, ``fakeram7_*``) are
+       empty cells, because the kit has no layout for them.
+   * - ``LEVEL.lef``
+     - Abstract: outline, signal and supply pins, and every layer that the
+       level uses blocked over the whole outline (lane M1 to M6, top M1 to
+       M9)
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing model of functional mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - ``LEVEL.v``
+     - Flat netlist without fill and tap cells. The memories, and in the top
+       the lanes, are instances of their cells.
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of every signal net
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the two modes, as in constraints/
+
+Every file of build/handoff is listed with its size and SHA-256 in
+build/handoff/MANIFEST, which ``make handoff`` writes last. The target then
+checks that every view of every set is present, not empty and as listed (``make
+handoff-check`` repeats that check). ``make handoff-check-case`` runs the
+check on a copy of the frozen set with one Liberty file removed and one
+netlist emptied, where it must fail on both. Logs, the top's views SDC and
+the key of each set lie in build/handoff/logs/.
+
+The lane's abstract and Liberty files are the ones that the flow writes for
+the top (build/rbc_lane/views/), copied unchanged. The top's are written by
+flow/handoff/top_views.tcl in the same way. Each Liberty file comes from a
+session that loads its corner alone, since with several corners loaded every
+view takes the slow corner's clock-to-output. Each is written from the
+functional SDC without its ``set_driving_cell`` line, because the timing
+model would otherwise count the clock port's driver into every arc. The clock
+pin of a view is therefore ideal, and the chip's own clock driver adds to the
+insertion delays below.
+
+The parasitics are extracted again from each level's final DEF as the
+sign-off extracts them, with OpenROAD's extractor, the kit's rules and the
+kit's via resistances (flow/handoff/extract.tcl). Sign-off times the slow
+corner at maximum RC and the fast one at minimum RC, but ASAP7 has one set of
+extraction rules, so the three SPEF files of a level are the same extraction.
+On the frozen set the netlists and SPEF files are equal to the ones that the
+whole sign-off runs timed (build/signoff/NAME/layout/final.v and
+parasitics/SS.spef), but for the date line of the SPEF. To time the block
+flat, read both netlists, link ``rbc_top``, read the top's SPEF, and read the
+lane's SPEF once for each lane with ``read_spef -path u_lane0`` and so on.
+
+The SDC files are in picoseconds and femtofarads. They take ``at_mean_arrival``
+from the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which returns
+``-clock clk`` before the clock tree is built and adds a ``-reference_pin`` at
+the registers' mean clock arrival after it. The chip's constraints must stand
+in for that helper. The mode is set by case analysis on ``scan_en``.
+
+Pins
+----
+
+Positions are pin centres in micrometres from the level's lower-left corner,
+as the frozen set's LEF files give them. Each south pin is a 24 nm wide M5
+shape at the edge, and each bus pin a 32 nm high M6 shape. The bus pins lie in
+bit order, bit 0 lowest, and ``pt_out[i]`` is at the height of ``pt_in[i]``.
+The top's bus pins are 56.640 um above the lane's, the lanes' own offset, so
+every bit runs straight across the die on one track.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Pins
+     - Edge, layer
+     - Position
+   * - ``clk``
+     - south, M5
+     - x = 36.012
+   * - ``rst_n``, ``ev_valid``, ``ev_data[15:0]``, ``ev_credit``, ``swap``,
+       ``swap_ready``, ``sat_event``, ``scan_en``
+     - south, M5
+     - x = 3.180 to 23.436
+   * - ``rule[15:0]``
+     - south, M5
+     - x = 30.060 to 32.940
+   * - ``px_valid``, ``px_data[15:0]``
+     - south, M5
+     - x = 38.028 to 40.908
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south, M5
+     - x = 8.076 to 63.900
+   * - ``pt_in[255:0]``
+     - west, M6
+     - y = 18.832 to 87.760
+   * - ``pt_out[255:0]``
+     - east, M6
+     - as ``pt_in``
+   * - ``VDD``, ``VSS``
+     - M6 straps
+     - 16 of VDD and 17 of VSS across x = 1.080 to 70.944, 0.288 um wide,
+       every 5.4 um from y = 1.833 (VDD) and 1.449 (VSS) at their lower edges
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Pins
+     - Edge, layer
+     - Position
+   * - ``ev_valid``, ``ev_ready``, ``ev_data[127:0]``
+     - south, M5
+     - x = 37.836 to 115.788
+   * - ``rst_n``, ``apb_presetn``, ``apb_pclk`` and the other ``apb_`` pins
+     - south, M5
+     - x = 113.676 to 131.148
+   * - ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``
+     - south, M5
+     - x = 113.772 to 213.516
+   * - ``clk``
+     - south, M5
+     - x = 163.596
+   * - ``bm_valid``, ``bm_ready``, ``bm_last``, ``bm_data[63:0]``
+     - south, M5
+     - x = 276.684 to 292.236
+   * - ``pt_in[255:0]``
+     - west, M6
+     - y = 75.472 to 144.400
+   * - ``pt_out[255:0]``
+     - east, M6
+     - as ``pt_in``
+   * - ``VDD``, ``VSS``
+     - M9 straps
+     - 26 of each, 1.6 um wide, from y = 1.071 to 146.889, every 12.5 um from
+       x = 10.330 (VDD) and 4.080 (VSS) at their centres
+
+The top's M8 and M9 mesh is being redesigned, so its supply straps will move.
+The top LEF of each set gives them.
+
+Timing budgets
+--------------
+
+Both levels run ``clk`` at 943 ps in functional mode and both clocks at 10 ns
+in shift mode, with 30 ps of setup and 8 ps of hold uncertainty. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF. Each budget
+below is an input or output delay counted from the mean clock arrival at the
+registers of its own level, and the sign-off holds the SDC to the limits of
+signoff/rbc_lane.toml and signoff/rbc_top.toml. The top's tree balances its
+registers with the lanes' (see Clocks), so the lane's budgets are also what
+the top sees at the lane pins.
+
+.. list-table:: Lane, functional mode (ps, maximum and minimum)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``rst_n``, ``ev_valid``, ``ev_data``, ``swap``, ``rule``,
+       ``scan_en``, ``scan_in``
+     - 471.5, 0
+     -
+   * - ``ev_credit``, ``px_valid``, ``px_data``, ``swap_ready``,
+       ``sat_event``, ``scan_out``
+     -
+     - 471.5, 0
+   * - ``pt_in``
+     - 540, 0
+     -
+   * - ``pt_out``
+     -
+     - 400, -30
+
+.. list-table:: Top, functional mode (ps, maximum and minimum)
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``ev_valid``, ``ev_data``
+     - ``clk``
+     - 425, 0
+     -
+   * - ``ev_ready``
+     - ``clk``
+     -
+     - 425, 0
+   * - ``bm_ready``
+     - ``clk``
+     - 470, 0
+     -
+   * - ``bm_valid``, ``bm_data``, ``bm_last``
+     - ``clk``
+     -
+     - 470, 0
+   * - ``pt_in``
+     - ``clk``
+     - 520, 0
+     -
+   * - ``pt_out``
+     - ``clk``
+     -
+     - 380, 0
+   * - ``scan_en``, ``scan_in[17:0]``
+     - ``clk``
+     - 471.5, 0
+     -
+   * - ``scan_out[17:0]``
+     - ``clk``
+     -
+     - 471.5, 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``scan_in[18]``
+     - ``pclk``
+     - 5000, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_out[18]``
+     - ``pclk``
+     -
+     - 5000, 0
+
+In shift mode the data and scan ports of either level get half the 10 ns
+period, 5000 ps as maximum and 0 as minimum, in the clock of their own group. At the top,
+``rst_n`` and ``apb_presetn`` have no clocked budget in either mode. Each
+reaches every reset synchronizer and gated ready output within 943 ps,
+ignoring clock latency, with no hold check, and the crossings between ``clk``
+and ``pclk`` have the same bound.
+
+Clocks
+------
+
+Each lane has its own clock tree, and the top's tree drives the four lane
+clock pins and the top's own registers. The top balances its registers with
+the registers inside the lanes. It adds the insertion delay of the lane's
+Liberty view, at the slew of each lane's clock pin, to that pin's arrival, and
+a ``BUFx6f_ASAP7_75t_L`` at each lane clock pin delays the lanes towards the
+top's mean arrival.
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock, level
+     - SS
+     - TT
+     - FF
+   * - ``clk``, lane, ideal pin
+     - 128.8
+     - 95.9
+     - 77.9
+   * - ``clk``, lane, pin driven by ``BUFx4_ASAP7_75t_R``
+     - 139.9
+     - 102.9
+     - 82.7
+   * - ``clk``, top, ideal pin
+     - 237.2
+     - 181.2
+     - 149.7
+   * - ``clk``, top, pin driven by ``BUFx4_ASAP7_75t_R``
+     - 260.2
+     - 194.9
+     - 158.9
+   * - ``pclk``, top, ideal pin
+     - 115.8
+     - 87.3
+     - 71.5
+   * - ``pclk``, top, pin driven by ``BUFx4_ASAP7_75t_R``
+     - 129.2
+     - 95.8
+     - 77.3
+
+The ideal rows are those of the sessions that wrote the views, the lane's
+(``make lane-views`` at 62afd34, logs in build/rbc_lane) and the top's
+(``make handoff``, logs in build/handoff/logs/frozen). The driven rows are the
+clock arrival figures of the whole sign-off runs, the lane's at 65b1f82 and
+the top's at 6d5b4de (*top-signoff*). Each Liberty view gives its insertion delay as its minimum
+and maximum clock tree paths.
+
+After routing, the lanes' registers arrive 265.4 to 267.2 ps after the clock
+pin at SS, against 259.7 ps for the top's, and 160.4 to 162.0 ps at FF against
+158.2 ps (``make top-final`` at 6d5b4de, build/rbc_top/6_final.log). The
+lanes are therefore 6 to 8 ps late at SS and 2 to 4 ps late at FF. The
+sign-off's clock check, which holds the registers on port paths near the mean
+arrival at every corner, passed at both levels.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Assertion and release
+     - Length
+   * - ``rst_n``
+     - Asserted asynchronously, ``ev_ready`` falls at once. Released through
+       the core reset synchronizer in ``clk``.
+     - At least 60 ns, with both clocks running
+   * - ``apb_presetn``
+     - Asserted asynchronously, ``apb_pready`` falls at once. Released
+       through the APB reset synchronizer in ``apb_pclk``.
+     - At least 60 ns, with both clocks running
+   * - Lane ``rst_n``
+     - Synchronous, from one top register for each lane, combined with the
+       core synchronizer's output so that it asserts at once and releases a
+       cycle after it
+     - Inside the block
+
+``apb_pclk`` must run for the core to leave reset, because the core fetches
+its configuration from the APB domain. After ``rst_n`` is released the lanes
+clear their memories for 128 cycles, and ``ev_ready`` rises within 400
+``clk`` cycles. The two reset synchronizers are the only registers with an
+asynchronous reset.
+
+Scan chains
+-----------
+
+The block has 19 chains, numbered as in *Cardston-RBC interface*, Top ports.
+Each lane chain comes straight out to a port pair of its own, so chain 4l + c
+is chain c of lane l. The lengths are those of the stitch after the first
+global placement (build/rbc_lane/3_place.log of the build of 65b1f82 and
+build/rbc_top/3_place.log of 6d5b4de).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Level
+   * - 4l, 4l + 2, for lane l = 0 to 3
+     - 366
+     - ``clk``
+     - lane
+   * - 4l + 1, 4l + 3
+     - 365
+     - ``clk``
+     - lane
+   * - 16, 17
+     - 1,309
+     - ``clk``
+     - top
+   * - 18
+     - 168
+     - ``apb_pclk``
+     - top
+
+No chain inverts, and a bit shifted into ``scan_in[n]`` leaves ``scan_out[n]``
+after as many shift edges as the chain has flops. The project's own scan check
+shifted every chain of both netlists that way (*top-signoff*). Shift mode holds
+``scan_en`` at 1 and runs ``clk`` and ``apb_pclk`` at 10 ns, and chain 18
+shifts on ``apb_pclk`` alone. The 18 flops of the top's synchronizers, reset
+and two-flop alike, stay out of the chains.
+
+Power
+-----
+
+Sign-off counts each memory at its Liberty power on the workload, at TT in
+functional mode, plus the figure that the limits add to it (``macro_mw``). Each
+hardened lane counts at the total of its own sign-off run. The requirement
+gives the memories' power instead, as 1.4 mW for each ``fakeregfile_128x64``,
+0.9 mW for each ``fakeregfile_64x64`` and 3.0 mW for each
+``fakeram7_64x256``. Counted with those figures a lane draws about a quarter
+of what the sign-off counts, while its logic is the same in both counts.
+
+``python3 flow/power_table.py signoff/NAME.toml`` prints a level's table from
+its whole sign-off run (report.json and power/instances.tsv under
+build/signoff/NAME). It fails when its memories and lanes do not add up to the
+report's macro power. The lane's table below was printed from the lane's whole
+sign-off run at 65b1f82 (``signoff run signoff/rbc_lane.toml``), whose
+figures are those of *lane-signoff-2*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 15 15 15 15
+
+   * - Item
+     - Count
+     - Liberty (mW)
+     - Added (mW)
+     - Sign-off (mW)
+     - Stated (mW)
+   * - Logic: cells, clock tree and wires
+     -
+     - 4.97
+     - 0.00
+     - 4.97
+     - 4.97
+   * - ``fakeregfile_128x64``
+     - 8
+     - 46.72
+     - 11.20
+     - 57.92
+     - 11.20
+   * - Total
+     -
+     - 51.68
+     - 11.20
+     - 62.88
+     - 16.17
+
+The top's table comes from the same script on the top's whole sign-off run
+(``signoff run signoff/rbc_top.toml``), once that run is repeated on the new
+mesh.
+
+Static IR drop
+--------------
+
+The sign-off feeds the top's mesh from the chip's bumps as we assume them,
+and chip integration must confirm that pattern. Each net has a bump every
+50 um in x and in y. The VDD bumps stand at x = 25 + 50i and y = 25 + 50j um
+from the die's lower-left corner, and the VSS bumps 25 um east of them, at
+x = 50 + 50i. On this die that gives 21 VDD bumps in 7 columns and 18 VSS
+bumps in 6 columns, each in 3 rows. A bump is a 16 um pad. Every M9 strap of
+its net that passes under the pad is fed at three points, at the pad's centre
+height and 6 um above and below it, because a single point per bump would
+carry a bump's current in one strap and overstate the drop.
+flow/bump_sources.py writes those points from the top's final DEF into
+signoff/rbc_top.bumps.toml (``make bump-sources``).
+
+The sign-off computes the static drop from each instance's power on the
+workload, counted as in the table above, with the kit's resistances. The lane
+is fed over its M6 supply pins and the top at the bump points. The limits are
+0.5% of the supply for the lane and 2.4% for the top, 3% in all (*Cardston-RBC
+plan*, Power grid and IR drop). The drop of each level is the figure
+``ir_drop_pct`` of its whole sign-off run, and the top's run is being repeated
+with the new mesh.
+
+Not checked
+-----------
+
+- The bump pattern, its origin on the die and the pad size, which chip
+  integration has not yet confirmed.
+- Current density and electromigration. The ASAP7 technology LEF has no
+  current limits, and the sign-off does not judge them.
+- Dynamic drop.
+- SDF. None is written, and the block is timed from Liberty or from the
+  netlists with their SPEF.
+- The ECO's views, until its layouts exist.
+- Timing in shift mode through the views. The Liberty files are of
+  functional mode only.
+- The Liberty files against flat timing of the block at chip level. The timing
+  model leaves out the SDC's exceptions that are given with ``-to``, such as
+  the crossing bounds, as the place-and-route tool warns, so it can be tighter
+  than the block.
+- The lane's Liberty files against the SPEF handed over. They were written
+  from the layout flow's own extraction, which gives the lane about 6% more wire capacitance than the SPEF handed
+  over (13.38 pF against 12.59 pF). Written again from the SPEF handed over,
+  in a session of its own on the frozen lane, the SS view's arcs moved by at
+  most 8.8 ps (clock to ``pt_out[132]``), its setup checks by at most 4.0 ps
+  and its hold checks by at most 3.0 ps.
+- The memories' layouts, which the kit does not have, and their timing
+  beyond the kit's typical view. DRC ran on the windows that the sign-off
+  samples (*top-signoff*).
