@@ -538,9 +538,9 @@ All budgets count from the mean clock arrival at the registers of the level
 concerned. Because the top's tree balances its registers with the lanes' inner
 registers, the two references coincide, and the top's clock delay to the lane
 pins is common to both ends of every lane-to-top path. It is therefore already
-in the budgets below, and the 20 ps added on the bus covers only the top's
-wire. Leaving that delay out was a review case (*Cardston-RBC design review*,
-R2-3).
+in the budgets below, and what is added on the bus covers only the top's wire
+and port buffer. Leaving that delay out was a review case (*Cardston-RBC
+design review*, R2-3).
 
 Lane ports
 ~~~~~~~~~~
@@ -576,8 +576,9 @@ side gets half the period.
 
 The 540 ps also covers a neighbouring lane. Its ``pt_out`` path may take 943 −
 30 − 400 = 513 ps, and 10 ps of channel brings that to 523 ps, 17 ps inside
-540. At the east die edge, lane 3's 513 ps plus the 20 ps of top wire equal
-the 943 − 30 − 380 = 533 ps that the top's own budget allows.
+540. At the east die edge, lane 3's path plus the top's wire must fit in the
+943 − 30 − 380 = 533 ps that the top's own budget allows, which the bus
+allowance below checks.
 
 The bus paths between neighbours are short, so they are the hold risk. The
 sender keeps the margin for the imbalance that the top's tree leaves between
@@ -587,6 +588,66 @@ flop and output buffer meet with about 75 ps at FF. With the margin on
 bits.
 
 Scan ports in shift mode get half of the 10 ns period.
+
+Bus allowance
+~~~~~~~~~~~~~
+
+The 20 ps of top wire assumed a bare wire from the die edge to the lane pin.
+Sign-off wants a buffer at every port that switches, so each bus port of the
+top drives an LVT ``BUFx3`` in a column beside the outer lane, and that buffer
+alone takes more than 20 ps at SS. We therefore take the allowance from the
+routed top. The lane is not reopened, so its slack at the budgets it was
+closed with must cover the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 24
+
+   * - Item
+     - ``pt_in`` (ps)
+     - ``pt_out`` (ps)
+     - Basis
+   * - Top port to lane pin at SS with 5% OCV, worst of 256 bits
+     - 25.9
+     - 29.9
+     - run *top-signoff*
+   * - Allowance, rounded up, with 5 ps kept for later top layouts
+     - 35
+     - 35
+     -
+   * - Lane budget that the allowance gives, 520 + 35 and 380 + 35
+     - 555
+     - 415
+     -
+   * - Lane's worst setup slack at SS, at the 540 and 400 it was closed with
+     - +155.1
+     - +220.1
+     - lane sign-off at 65b1f82
+   * - The same against the allowance, 15 ps less
+     - +140.1
+     - +205.1
+     -
+   * - Lane's worst hold slack at FF
+     - +17.5
+     - +48.3
+     - lane sign-off at 65b1f82
+   * - Top port to lane pin at FF, least of 256 bits
+     - 10.5
+     - 13.3
+     - run *top-signoff*
+
+At the east die edge, lane 3's worst ``pt_out`` path takes 513 − 220.1 = 292.9
+ps, and with 35 ps of top wire it arrives at 327.9 ps of the 533 ps. Hold
+gains from the buffer, because its delay only adds to the arrival on the far
+side, so the minimum budgets stay at 0 and −30 ps. The lane-to-lane bits cross
+the channels without a buffer and keep the 10 ps above.
+
+The top figures were measured with the timer on the routed top of run
+*top-signoff* (build of commit 6d5b4de), from the arrival at each bus port to
+the arrival at the lane pin, with the top's functional constraints and
+parasitics. The lane figures are the bus paths of the lane's whole sign-off
+run at commit 65b1f82, whose layout that top contains (``pt_in[240]`` and
+``pt_out[102]`` at SS, ``pt_in[153]`` and ``pt_out[163]`` at FF).
 
 Accumulate loop
 ~~~~~~~~~~~~~~~

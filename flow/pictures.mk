@@ -1,11 +1,24 @@
 # Layout pictures for the documents, drawn from each level's final DEF
 
-PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
+PICTURE_DIR  ?= doc/pictures
+PICTURE_LEFS  = $(TECH_LEF) $(CELL_LEFS)
+PICTURE_ENV   = QT_QPA_PLATFORM=offscreen BUS_PORTS='pt_*'
 
+# Label pattern, text and place (in, or above the instances)
+LANE_LABELS = u_bank0.u_ram_a.* A0 in  u_bank0.u_ram_b.* B0 in  u_bank1.u_ram_a.* A1 in  u_bank1.u_ram_b.* B1 in \
+  u_bank2.u_ram_a.* A2 in  u_bank2.u_ram_b.* B2 in  u_bank3.u_ram_a.* A3 in  u_bank3.u_ram_b.* B3 in \
+  u_ingress.* ingress in  u_scan.* scan in
+TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_lane3 {lane 3} in \
+  u_fifo.*.u_macro {event FIFO} above  u_out_asm.*.u_macro {output buffer} in \
+  u_xbar.* crossbar in  u_apb_regs.* APB in
+
+# The pictures draw whatever layout is built, and never start a layout run of their own.
 .PHONY: pictures
-pictures: build/rbc_lane/6_final.def build/rbc_top/6_final.def
-	@mkdir -p doc/pictures
-	QT_QPA_PLATFORM=offscreen DEF=$(LANE_BUILD)/6_final.def PNG=doc/pictures/rbc_lane.png \
+pictures:
+	@mkdir -p $(PICTURE_DIR)
+	$(PICTURE_ENV) DEF=$(LANE_BUILD)/6_final.def PNG=$(PICTURE_DIR)/rbc_lane.png WIDTH=600 LABEL_SIZE=11 \
+	  BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
 	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/6_final.def PNG=doc/pictures/rbc_top.png \
+	$(PICTURE_ENV) DEF=$(TOP_BUILD)/6_final.def PNG=$(PICTURE_DIR)/rbc_top.png WIDTH=800 LABEL_SIZE=12 \
+	  BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
 	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' openroad -no_splash -exit flow/picture.tcl

@@ -87,10 +87,67 @@ Excerpt of the report::
   N/A   record       18 figures were written to runs/signoff.csv, not compared
   SIGNOFF OPEN rbc_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The surviving control mutant inverts ``config_done`` in the APB registers. It
-clears STATUS.RULE_PENDING about 20 ns sooner, but still after the core holds
-the rule, which the specification allows; no test within the specification
-can see it. The bar (14 of 20) still holds.
+The control mutant that survived this run inverts ``config_done`` in the APB
+registers. It lets STATUS.RULE_PENDING fall without waiting for the core's
+acknowledgement, two ``apb_pclk`` cycles (20 ns) sooner and still after the
+core holds the rule. The specification now gives the cycle in which
+RULE_PENDING may first read 0 after a RULE write (*Cardston-RBC interface*,
+APB registers, STATUS), which the RTL meets unchanged, and the bench's ``regs``
+test reads STATUS in every cycle from the second to the eleventh after such a
+write. The mutant reads 0 in the fourth cycle and fails. With that test,
+``signoff run signoff/rbc_top.toml --only mutants`` on the same RTL catches 20
+of 20 control mutants and 30 of 30 in all (one of each draw proved equivalent,
+one set aside by rule), and ``--only bench`` passes its 14 items.
+
+The 496 excepted endpoints of the whole run come from six lines in each mode,
+the same three pairs in both SDC files. Each pair bounds a crossing or the
+resets to one core period and drops the hold check, so both lines of a pair
+cover the same endpoints. There is no ``set_clock_groups``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - Lines, func and shift
+     - Exception
+     - Endpoints per mode
+     - Endpoints
+   * - 79, 80 and 55, 56
+     - ``set_max_delay 943`` and ``set_false_path -hold``, ``clk`` to ``pclk``
+     - 100 and 100
+     - D of ``copy[95:0]``, the counter snapshot taken on its request, and the
+       first flop of the two-flop synchronizers of ``core_ready``,
+       ``config_ack``, ``snapshot_request`` and the core reset in ``pclk``
+   * - 81, 82 and 57, 58
+     - The same, ``pclk`` to ``clk``
+     - 20 and 20
+     - D of ``core_rule[15:0]`` and ``counter_clear``, taken on the
+       configuration request, and the first flop of the two-flop
+       synchronizers of ``config_request``, ``snapshot_ack`` and the APB reset
+       in ``clk``
+   * - 88, 89 and 63, 64
+     - The same, from ``rst_n`` and ``apb_presetn``
+     - 4 and 4
+     - RESETN of both flops of the reset synchronizers ``u_core_reset_sync``
+       and ``u_apb_reset_sync``
+   * - All
+     -
+     - 248 and 248
+     - 496 in both modes
+
+The counts are those of the sign-off's timing audit in this run, which gives
+the endpoints that each SDC line covers at SS. A timer session of our own on
+the routed top (OpenROAD, the final DEF and SPEF at SS) found the same 100, 20
+and 4 endpoints in func mode. In shift mode, with ``scan_en`` at 1, only the
+four synchronizer flops among the first pair's 100 endpoints have a timed path,
+while the audit counts every endpoint that the line matches. No exception
+reaches a synchronous path: the crossing lines each name two different clocks,
+and the resets have no input delay, so the bound is their only timing. In the
+same session the ``clk``-to-``clk`` and ``pclk``-to-``pclk`` endpoints (7,458
+and 377 in func, 2,962 and 174 in shift) and their worst setup and hold slacks
+came out the same with and without the six lines. That session's clocks are set
+up more simply than sign-off's, so only its counts and comparisons are used
+here.
 
 The project's own checks (``make own-checks``) on the same build:
 

@@ -565,6 +565,7 @@ module rbc_top_tb;
   bit [31:0] apb_response_data;
   bit apb_response_error;
   bit apb_response_done;
+  realtime apb_response_time;
 
   initial begin
     apb_request = 1'b0;
@@ -601,6 +602,7 @@ module rbc_top_tb;
         if (apb_presetn !== 1'b1) break;
         if (apb_pready === 1'b1) begin
           apb_response_done = 1'b1;
+          apb_response_time = $realtime;
           break;
         end
         waited++;
@@ -1230,6 +1232,27 @@ module rbc_top_tb;
     wait_drained();
   endtask
 
+  // A RULE write into an idle handshake: RULE_PENDING reads 1 in every read that completes within five pclk
+  // cycles of the write and 0 in every later one. Back-to-back reads see the even cycles after the write, and
+  // reads that start one cycle later see the odd ones.
+  task automatic rule_pending_window(bit back_to_back);
+    bit [31:0] status;
+    realtime written;
+    int cycles;
+    wait_rule_taken();
+    apb_expect(ADDRESS_STATUS, 32'h1, "STATUS before a RULE write");
+    apb_write(ADDRESS_RULE, {16'h0, 16'(random_word())});
+    written = apb_response_time;
+    for (int i = 0; i < 5; i++) begin
+      apb_read(ADDRESS_STATUS, status, 1'b0, back_to_back || i > 0);
+      cycles = int'((apb_response_time - written) / PCLK_PERIOD_NS);
+      if (cycles <= 5 && status[2:1] !== 2'b01)
+        error($sformatf("STATUS %h %0d pclk cycles after a RULE write, expected RULE_PENDING alone", status, cycles));
+      if (cycles >= 6 && status[2:1] !== 2'b00)
+        error($sformatf("STATUS %h %0d pclk cycles after a RULE write, expected nothing pending", status, cycles));
+    end
+  endtask
+
   task automatic test_regs();
     bit [31:0] data;
     bit [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h3FF};
@@ -1272,6 +1295,8 @@ module rbc_top_tb;
     apb_expect(ADDRESS_TILES, 32'h0, "TILES after a write");
     apb_expect(ADDRESS_EVENTS, 32'h0, "EVENTS after a write");
     apb_expect(ADDRESS_SATURATIONS, 32'h0, "SATURATIONS after a write");
+    rule_pending_window(1'b1);
+    rule_pending_window(1'b0);
     write_rule(DEFAULT_RULE);
 
     // counters against the model, and EVENTS and SATURATIONS past 16 bits
