@@ -141,3 +141,44 @@ The plan carries the fixes.
        lane keeps a hold margin on the bus, now at ``pt_out``.
      - ``make check-flat-timing``: ``pt_in`` to lane 0 +141.5 ps setup at SS
        and +16.2 ps hold at FF (run *top-signoff*)
+
+Late change and power grid
+--------------------------
+
+A third round read the plan for the overflow change and the power grid after
+the first full pass, with the measured figures. Both cases were upheld.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The ECO may touch 3% of the lane's placed cells, about 210. A flag for
+       every pixel and layer, carried through the two scan stages after the
+       read data, costs about 400 cells, because the raw nibbles are gone
+       after the read data stage.
+     - high
+     - The form of the change is chosen by its cell count, measured on the
+       synthesized patched lane against the frozen netlist before any ECO
+       script is written. A miss after three forms stays listed with its
+       best figure.
+     - Run *eco-sizing*, and the touched-cell goal of the ECO sign-off
+   * - R3-2
+     - Fed at its bumps, the top read 9.02% of drop on VSS against 2.4%, and
+       6.67 points of it arose in the M8/M9 mesh: each bump fed one 1.6 um
+       M9 strap, and its current ran along that strap to the next M8
+       crossing. Fed at every M9 strap instead, it read 2.35%, which hides
+       the mesh.
+     - high
+     - Sign-off stays fed at the bumps. M8 and M9 carry only supply, as
+       straps of the widest width the rules allow (2 um) at 6 um per net, so
+       every pad covers two or three straps of its net. M7 is dense over the
+       lanes and M5 to M7 over the memories, with a strap centred where the
+       analysis feeds each macro's current.
+     - ``ir`` in the top's whole sign-off run and ``make check-ir-sum``
+       (run *top-ir*)

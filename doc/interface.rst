@@ -140,20 +140,84 @@ to and including the next one. A valid slot with neither crossing nor end of
 tile does nothing. A tile may be empty, and a beat may close several tiles.
 
 Each pixel holds a signed 4-bit count for each layer, starting at 0 in every
-tile. A crossing adds its sign to the count of its layer at its pixel, and the
-result saturates at +7 and at -7. The code -8 is never produced. A crossing
-whose count was already +7 and adds +1, or was -7 and adds -1, is a saturating
-update: the count is unchanged and the update is counted in SATURATIONS.
+tile. A crossing adds its sign to the count of its layer at its pixel. Counts
+run from -7 to +7, and the code -8 marks a count that has overflowed. A
+crossing that would take a count past +7 or -7 is a saturating update. It
+writes -8 and is counted in SATURATIONS. A count at -8 keeps that value under
+every later crossing of either sign, and those crossings are not counted.
+
+.. list-table:: Count update
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Count before
+     - Crossing
+     - Count after
+     - SATURATIONS
+   * - -7 to +6
+     - +1
+     - one higher
+     - unchanged
+   * - -6 to +7
+     - -1
+     - one lower
+     - unchanged
+   * - +7
+     - +1
+     - -8
+     - one more
+   * - -7
+     - -1
+     - -8
+     - one more
+   * - -8
+     - +1 or -1
+     - -8
+     - unchanged
+
+Before the overflow change, a saturating update leaves the count at +7 or -7
+and is counted in the same way, so -8 never arises.
+
+Example: nine crossings of +1 and then one of -1 arrive on one pixel and
+layer. The first seven take the count to +7, and the eighth writes -8 and adds
+one to SATURATIONS. The last two leave the count at -8 and add nothing.
 
 The winding count of layer *l* at column *c* of a row is the sum of that
-layer's counts at columns 0 to *c* of the same row, inclusive. Layer *l* covers
-the pixel when its winding count is not zero. The four coverage bits form the
-index *n* = 8·cover3 + 4·cover2 + 2·cover1 + cover0, and the pixel is exposed
-when bit *n* of the tile's rule is 1 (see RULE).
+layer's counts at columns 0 to *c* of the same row, inclusive, in which -8
+counts as -8. Layer *l* covers the pixel when its winding count is not zero,
+or when its count is -8 at any of those columns. An overflow thus covers its
+layer from its own column to column 127 of its row, whatever the winding
+count, and leaves the columns before it, the other rows and the other tiles
+as they were. The four coverage bits, including those that an overflow sets,
+form the index *n* = 8·cover3 + 4·cover2 + 2·cover1 + cover0, and the pixel is
+exposed when bit *n* of the tile's rule is 1 (see RULE).
 
 Example: a row with +1 on layer 0 at column 10 and -1 on layer 0 at column 20
 has layer 0 covering columns 10 to 19. Under the default rule 0xFFFE those ten
 pixels are exposed and the rest of the row is not.
+
+Example: in one tile, row 5 takes eight crossings of +1 on layer 2 at column
+40, then seven of +1 at column 45 and one at column 50. Row 6 takes +1 on
+layer 2 at column 10 and -1 at column 20. Row 5 of the next tile has no
+crossing on layer 2. Under rule 0xF0F0, which exposes where layer 2 covers,
+the rows show the following.
+
+.. list-table:: Overflow on layer 2
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Row
+     - Winding count of layer 2
+     - Exposed columns
+   * - 5
+     - 0 up to column 39, -8 from 40, -1 from 45, 0 from 50
+     - 40 to 127
+   * - 6
+     - 1 from column 10 to 19, 0 elsewhere
+     - 10 to 19
+   * - 5 of the next tile
+     - 0
+     - none
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -165,8 +229,8 @@ Requests that meet
    * - Case
      - Outcome
    * - Several crossings on one pixel and layer, in one beat or in many
-     - Applied one by one in arrival order (beat order, then slot order), each
-       saturating, so +7 followed by +1 and then -1 gives +6.
+     - Applied one by one in arrival order (beat order, then slot order), so
+       +7 followed by +1 and then -1 gives -8 (+6 before the overflow change).
    * - Crossings behind an end-of-tile slot in the same beat
      - They belong to the next tile.
    * - A slot with both crossing and end of tile
@@ -263,7 +327,13 @@ register is ignored without an error.
        configuration and has cleared its memories. Bit 1 RULE_PENDING: a RULE
        value has not yet reached the core. It is 1 after either reset until
        the core holds the rule, so a tile whose scan starts after
-       RULE_PENDING reads 0 uses the new value. After ``rst_n`` falls it
+       RULE_PENDING reads 0 uses the new value. It falls when the core's
+       acknowledgement has come back through the synchronizers. After a
+       RULE write that follows a read of RULE_PENDING and CLEAR_PENDING as 0,
+       with no reset and no other write of RULE or CTRL in between, a read
+       that completes within five ``apb_pclk`` cycles of the write returns
+       RULE_PENDING as 1, and a read that completes six or more cycles after
+       it returns 0. After ``rst_n`` falls RULE_PENDING
        rises within three ``apb_pclk`` cycles, the time that the APB domain
        takes to see the core reset. Bit 2 CLEAR_PENDING, as CTRL bit 0.
    * - 0x010
@@ -280,7 +350,8 @@ register is ignored without an error.
      - SATURATIONS
      - RO
      - 0
-     - Saturating updates in all four lanes
+     - Saturating updates in all four lanes, each of which wrote -8 into a
+       count that did not hold it
 
 The counters are 32 bits wide and wrap. They live in the core domain and are
 copied to the APB domain as one snapshot, so the three values read together
@@ -333,13 +404,14 @@ fetches its configuration from the APB domain.
      - ``ev_ready`` falls as soon as ``rst_n`` falls, so no beat is taken in
        that cycle. ``bm_valid`` is low from the next rising edge of ``clk``.
        The event FIFO, the lanes, the output buffer and the core counters are
-       cleared, and every tile not yet fully sent is lost. A tile whose beats
-       were partly sent ends without ``bm_last``, so the receiver must drop a
-       partial tile when it sees a core reset. STATUS.CORE_READY falls. The
-       APB registers keep their values. After the release the core fetches
-       RULE from the APB domain and the lanes clear their memories, which
-       takes 128 cycles and needs no longer reset. ``ev_ready`` then rises,
-       within 400 ``clk`` cycles of the release.
+       cleared, and every tile not yet fully sent is lost, with any count at
+       -8 that it holds. A tile whose beats were partly sent ends without
+       ``bm_last``, so the receiver must drop a partial tile when it sees a
+       core reset. STATUS.CORE_READY falls. The APB registers keep their
+       values. After the release the core fetches RULE from the APB domain
+       and the lanes clear their memories, which takes 128 cycles and needs
+       no longer reset, so the next tile starts with every count at 0.
+       ``ev_ready`` then rises, within 400 ``clk`` cycles of the release.
    * - ``apb_presetn`` alone
      - ``apb_pready`` falls as soon as ``apb_presetn`` falls, so no access
        completes in that cycle. CTRL, RULE and the counter copies return to
@@ -349,6 +421,13 @@ fetches its configuration from the APB domain.
        counter copies show the core's counts again after the next snapshot.
    * - both
      - As both rows above.
+
+Example: a core reset arrives while row 9 of the tile being accumulated holds
+-8 on layer 3 at column 100. That tile is lost. In the first tile after the
+release, row 9 takes +1 on layer 3 at column 20 and -1 at column 30. Layer 3
+covers columns 20 to 29 of that row and no others, because the lost tile
+leaves nothing behind. The same holds when the reset arrives while the lanes
+scan a row that holds -8.
 
 An access in the first ``apb_pclk`` cycle after ``apb_presetn`` is released,
 and a beat offered in the first ``clk`` cycle after ``rst_n`` is released, are
@@ -469,7 +548,7 @@ come in order of local row, then column: in cycle *j* of the scan,
 P·(*j* mod (128/P)) + *i*. The lane never stalls a scan.
 
 ``sat_event`` is high for one cycle, a fixed time after the update, for each
-saturating update.
+saturating update. An update to a count at -8 gives no pulse.
 
 A lane reset (``rst_n`` low at a rising edge) drops the queue, the tile being
 accumulated and the tile being scanned, and lowers ``px_valid``,
