@@ -17,17 +17,17 @@ rbc_top,bench_cycles,5169
 rbc_top,bench_lane_pixels_per_cycle,16
 rbc_top,bench_pass_through_cycles,4
 rbc_top,bench_pixels_per_cycle,62.119
-rbc_top,cell_area_um2,1749.31
+rbc_top,cell_area_um2,1747.33
 rbc_top,core_area_um2,46591.2
 rbc_top,die_area_um2,48407.8
 rbc_top,excepted_endpoints,496
 rbc_top,exceptions,14
-rbc_top,hold_slack_ns,0.012559
+rbc_top,hold_slack_ns,0.013969
 rbc_top,lane_throughput_ratio,0.970609
 rbc_top,max_delays_ns,0.943
 rbc_top,period_ns,0.943
-rbc_top,power_mw,281.624
-rbc_top,setup_slack_ns,0.064491
+rbc_top,power_mw,281.453
+rbc_top,setup_slack_ns,0.087706
 rbc_top,synth_cells,7113
 rbc_top,timed_endpoints,15692
-rbc_top,wire_length_um,104827
+rbc_top,wire_length_um,109867
