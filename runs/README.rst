@@ -100,3 +100,30 @@ each run is in the file named in the first column.
      - 0
      - 0
      - 327.168 x 147.960 um, 66.7%, IR 9.02%
+   * - `top-ir <top-ir.rst>`_, probes base to mesh3
+     - 6d5b4de layout
+     - drop probe, grid rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IR 9.02% to 1.74% (worst net)
+   * - `top-ir <top-ir.rst>`_
+     - 008f559
+     - GDS, sign-off (pending row left)
+     - +87.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 327.168 x 147.960 um, IR 1.73% VDD, 1.54% VSS
+   * - `eco-sizing <eco-sizing.rst>`_
+     - 4ebe743
+     - synthesis of the patched lane
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 421 cells touched against 229 (3%)
