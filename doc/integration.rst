@@ -434,8 +434,31 @@ figures are those of *lane-signoff-2*.
      - 16.17
 
 The top's table comes from the same script on the top's whole sign-off run
-(``signoff run signoff/rbc_top.toml``), once that run is repeated on the new
-mesh.
+on the build of 008f559 (``signoff run signoff/rbc_top.toml --record``, run
+*top-ir*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Sign-off (mW)
+     - Memories as specified (mW)
+   * - Top logic: cells, clock tree and wires
+     - 4.44
+     - 4.44
+   * - ``fakeram7_64x256``, 2
+     - 11.98
+     - 6.00
+   * - ``fakeregfile_64x64``, 2
+     - 13.50
+     - 1.80
+   * - ``rbc_lane``, 4
+     - 251.54
+     - 64.66
+   * - Total
+     - 281.45
+     - 76.90
 
 Static IR drop
 --------------
@@ -457,8 +480,35 @@ workload, counted as in the table above, with the kit's resistances. The lane
 is fed over its M6 supply pins and the top at the bump points. The limits are
 0.5% of the supply for the lane and 2.4% for the top, 3% in all (*Cardston-RBC
 plan*, Power grid and IR drop). The drop of each level is the figure
-``ir_drop_pct`` of its whole sign-off run, and the top's run is being repeated
-with the new mesh.
+``ir_drop_pct`` of its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - ``rbc_lane``, fed at its M6 pins
+     - 0.34%
+     - 0.23%
+     - lane sign-off at 62afd34 (*lane-signoff-2*)
+   * - ``rbc_top``, fed at the bumps
+     - 1.73% (12.1 mV at lane 2)
+     - 1.54% (10.8 mV at the event FIFO)
+     - top sign-off on the build of 008f559 (*top-ir*)
+   * - Sum (``make check-ir-sum``)
+     - 2.07%
+     - 1.77%
+     - both runs above, against 3%
+
+The top's M8 and M9 carry only supply, as 2 um straps at 6 um per net, so
+each 16 um pad covers two or three straps of its net. Over the lanes M7 is a
+dense mesh (0.544 um straps at 1.28 um per net), and over each memory M5, M6
+and M7 are dense too. A bump origin other than the one assumed moves the drop:
+the lanes read 4 to 6 mV on a net whose bump stands near their midline, and
+12 mV where the nearest bump of the net is 20 to 30 um away.
 
 Not checked
 -----------
