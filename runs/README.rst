@@ -127,3 +127,12 @@ each run is in the file named in the first column.
      - n/a
      - n/a
      - 421 cells touched against 229 (3%)
+   * - `closure-signoff <closure-signoff.rst>`_
+     - 670c13e
+     - GDS, sign-off PASS at both levels
+     - +87.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - top IR 1.73%, lane 0.34%, sum 2.07%
