@@ -43,7 +43,8 @@
       "+test=workload",
       "+test=overflow +seed=7",
       "+test=overflow_forward +seed=8",
-      "+test=overflow_random +seed=9"
+      "+test=overflow_random +seed=9",
+      "+test=overflow_word +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,7 +12,7 @@
  
    logic           clk;
    logic           rst_n;
-@@ -148,6 +153,83 @@
+@@ -148,6 +153,115 @@
        send_crossing(layer, local_row, last, 1'b1, 1'b0, gap);
      endfunction
  
@@ -43,6 +43,38 @@
 +        last = column + 1 + random_range(1, 4);
 +        send_eight(layer, local_row, column + 1, last < COLUMNS ? last : COLUMNS - 1);
 +      end
++      for (int other = 0; other < LAYERS; other++)
++        if (other != layer && chance(50)) send_span(other, local_row);
++    endfunction
++
++    // A row whose layer overflows at the column after +7 and +1 earlier in the row, so that its winding count is
++    // 0 from the column on and the layer covers those pixels because of the -8 alone. At column 0 or 1 the +7
++    // goes to the other of the two and the +1 to column 2, which leaves the count at 0 from column 2 on.
++    function void send_word_overflow_row(int layer, int local_row, int column, bit sign);
++      int seven;
++      int one;
++      bit early;
++      if (column < 2) begin
++        seven = 1 - column;
++        one = 2;
++      end else begin
++        seven = chance(50) ? column - 1 : random_range(0, column - 1);
++        do one = random_range(0, column - 1);
++        while (one == seven);
++        if (chance(50)) begin
++          int swapped;
++          swapped = one;
++          one = seven;
++          seven = swapped;
++        end
++      end
++
++      early = chance(50);
++      if (early) send_overflow(layer, local_row, column, sign, random_range(1, 3), random_range(0, 1));
++      repeat (COUNT_LIMIT) send_crossing(layer, local_row, seven, 1'b0);
++      send_crossing(layer, local_row, one, 1'b0);
++      if (!early) send_overflow(layer, local_row, column, sign, random_range(1, 3), random_range(0, 1));
++
 +      for (int other = 0; other < LAYERS; other++)
 +        if (other != layer && chance(50)) send_span(other, local_row);
 +    endfunction
@@ -96,7 +128,7 @@
      function void send_random_tile(int size, int hot_percent, int gap_percent);
        int hot_row;
        int hot_column;
-@@ -528,7 +610,7 @@
+@@ -528,7 +642,7 @@
      wait_idle();
    endtask
  
@@ -105,7 +137,7 @@
    task automatic test_saturate();
      rule_random = 1'b1;
      swap_wait_min = 0;
-@@ -604,6 +686,146 @@
+@@ -604,6 +718,172 @@
      end
    endtask
  
@@ -214,6 +246,32 @@
 +    source.send_eight(layer, k, column + 1, COLUMNS - 1);
 +  endtask
 +
++  // A -8 at each place of a word, in each word of the first, a middle and the last chunk, on each layer. The
++  // winding count is 0 from the -8 on, so only the overflow covers the rest of the row, and each tile holds one
++  // layer's overflows under the rule that shows that layer alone.
++  task automatic test_overflow_word();
++    rule_random = 1'b0;
++    spurious_swap_percent = 0;
++    swap_wait_min = 0;
++    swap_wait_max = 4;
++    for (int layer = 0; layer < LAYERS; layer++) begin
++      rule_value = LAYER_RULES[layer];
++      for (int place = 0; place < 3; place++) begin
++        int chunk;
++        case (place)
++          0: chunk = 0;
++          1: chunk = random_range(1, COLUMNS / P - 2);
++          default: chunk = COLUMNS / P - 1;
++        endcase
++        for (int k = 0; k < LANE_ROWS; k++)
++          source.send_word_overflow_row(layer, k, P * chunk + 4 * ((k / 4) % (P / 4)) + k % 4,
++                                        (k + k / 4 + place) % 2 == 1);
++        source.send_marker();
++      end
++      wait_idle();
++    end
++  endtask
++
 +  // Random tiles with overflowing runs under random rules and swap timing, then lane resets at random points of
 +  // the scan of a tile whose every row overflows in its first chunk, while the next such tile accumulates. The
 +  // tiles after each reset are mostly empty and scanned under the union rule, so any coverage left over from
@@ -252,13 +310,14 @@
    // Tiles of 128 crossings spread over the rows, sent back to back
    task automatic test_workload();
      int tiles;
-@@ -688,6 +910,9 @@
+@@ -688,6 +968,10 @@
        "swap":     test_swap();
        "reset":    test_reset();
        "workload": test_workload();
 +      "overflow": test_overflow();
 +      "overflow_forward": test_overflow_forward();
 +      "overflow_random": test_overflow_random();
++      "overflow_word": test_overflow_word();
        default:    error({"unknown test ", test_name});
      endcase
  
@@ -275,11 +334,15 @@
    logic           clk;
    logic           rst_n;
    logic           ev_valid;
-@@ -294,7 +298,101 @@
+@@ -294,19 +298,120 @@
          end
      endfunction
  
 -    // One pixel per lane held at +7, so that all but the first seven crossings of each saturate
+-    function void push_saturating_tile(int count);
+-      int column;
+-      column = random_range(0, COLUMNS - 1);
+-      for (int b = 0; b < count; b++) begin
 +    // Dense workload tile: 128 crossings a lane as in the workload tile, but three rows in four take nine of one
 +    // sign on one pixel, which overflows at the eighth, and the fourth row takes five of alternating sign. A row's
 +    // crossings come in consecutive beats, or in turn with the lane's other rows.
@@ -316,10 +379,11 @@
 +      last.end_of_tile = 1'b1;
 +      order[LANES - 1].push_back(last);
 +      for (int b = 0; b < order[0].size(); b++) begin
-+        bit [127:0] beat;
+         bit [127:0] beat;
+-        for (int lane = 0; lane < LANES; lane++) beat[32 * lane +: 32] = make_slot(1'b0, 1'b1, 1'b0, 0, lane, column);
 +        for (int lane = 0; lane < LANES; lane++) beat[32 * lane +: 32] = order[lane][b];
-+        beats.push_back(beat);
-+      end
+         beats.push_back(beat);
+       end
 +    endfunction
 +
 +    // +8 on one layer over two pixels, +7 on the first, inside the columns given
@@ -370,15 +434,34 @@
 +        repeat (COUNT_LIMIT + 1) push_crossing(layer, row, column, sign);
 +        push_crossing(layer, row, column, !sign);
 +      end
-+      push_marker();
-+      flush_beat();
+       push_marker();
+       flush_beat();
+     endfunction
+ 
++    // Every count of the tile overflows once, from eight crossings of one sign in consecutive beats. Each beat
++    // holds one slot for each lane, so that the lanes take a beat per cycle.
++    function void push_overflowed_tile();
++      for (int k = 0; k < LANE_ROWS; k++)
++        for (int column = 0; column < COLUMNS; column++)
++          for (int layer = 0; layer < LAYERS; layer++) begin
++            bit [LANES-1:0] signs;
++            signs = LANES'(random_word());
++            for (int i = 0; i <= COUNT_LIMIT; i++) begin
++              bit [127:0] beat;
++              bit last;
++              last = k == LANE_ROWS - 1 && column == COLUMNS - 1 && layer == LAYERS - 1 && i == COUNT_LIMIT;
++              for (int lane = 0; lane < LANES; lane++)
++                beat[32 * lane +: 32] = make_slot(last && lane == LANES - 1, 1'b1, signs[lane], layer,
++                                                  LANES * k + lane, column);
++              beats.push_back(beat);
++            end
++          end
 +    endfunction
 +
-+    // One pixel per lane taking every crossing, so that the eighth of each overflows and the rest meet -8
-     function void push_saturating_tile(int count);
-       int column;
-       column = random_range(0, COLUMNS - 1);
-@@ -792,14 +890,17 @@
+     // Rate tile: beats to lanes 0,0,1,1 and 2,2,3,3 in turn, or to random rows
+     function void push_rate_tile(int count, bit random_rows);
+       for (int b = 0; b < count; b++) begin
+@@ -792,14 +897,17 @@
  
    // Tests
  
@@ -398,7 +481,7 @@
      wait_drained();
      if (tiles_out != tiles) error($sformatf("%0d tiles out, expected %0d", tiles_out, tiles));
      pixels_per_cycle = 64.0 * real'(bm_beats) / real'(last_bm_cycle - first_bm_cycle + 1);
-@@ -869,7 +970,7 @@
+@@ -869,7 +977,7 @@
      source.flush_beat();
      wait_drained();
  
@@ -407,7 +490,7 @@
      repeat (7) source.push_crossing(1, 10, 30, 1'b0);
      source.push_crossing(1, 10, 30, 1'b0);
      source.push_idle_slot();
-@@ -1034,6 +1135,81 @@
+@@ -1034,6 +1142,81 @@
      check_counters();
    endtask
  
@@ -489,16 +572,39 @@
    // rst_n alone at several offsets within a cycle, in mid-traffic
    task automatic test_rst_core();
      real offsets [5] = '{0.05, 0.3, 0.5, 0.72, 0.95};
-@@ -1299,7 +1475,7 @@
+@@ -1299,14 +1482,19 @@
      rule_pending_window(1'b0);
      write_rule(DEFAULT_RULE);
  
 -    // counters against the model, and EVENTS and SATURATIONS past 16 bits
-+    // counters against the model, and EVENTS past 16 bits
++    // counters against the model, then EVENTS and SATURATIONS past 16 bits. Each count saturates only once, so
++    // this takes two tiles in which every count overflows (65,536 updates in 131,072 beats, one a cycle).
      for (int tile = 0; tile < 5; tile++) source.push_random_tile(random_range(50, 300), 30);
      source.flush_beat();
      wait_drained();
-@@ -1434,6 +1610,8 @@
+     check_counters();
+-    source.push_saturating_tile(16400);
+-    wait_drained();
++    for (int tile = 0; tile < 2; tile++) source.push_overflowed_tile();
++    wait_drained(source.beats.size() + 2000);
++    if (model.saturations < 32'h0001_0000)
++      error($sformatf("%0d saturating updates, too few to carry into the upper half of SATURATIONS",
++                      model.saturations));
+     check_counters();
++    $display("NOTE SATURATIONS %0d and EVENTS %0d at cycle %0d", model.saturations, model.events, cycle);
+ 
+     // CTRL.CLEAR reads 1 until the clear reaches the core
+     begin
+@@ -1363,7 +1551,7 @@
+   // Watchdog
+   initial begin
+     longint limit;
+-    limit = 150000;
++    limit = 200000;
+     void'($value$plusargs("cycles=%d", limit));
+     #(period_ns * limit);
+     error($sformatf("watchdog: the run did not finish in %0d cycles", limit));
+@@ -1434,6 +1622,8 @@
  
      case (test_name)
        "workload":  test_workload();
