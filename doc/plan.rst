@@ -755,3 +755,14 @@ touch at most 3% of the lane's instances. We keep 50 ps of setup slack on the
 accumulate loop and on the scan's nonzero and rule stage, and we keep the lane
 at 52% utilization, so the new cells fit beside that logic without moving the
 macros or pins.
+
+We count the touched instances the way sign-off's frozen check counts them,
+from the final DEF of the signed-off lane and that of the ECO lane. Every cell
+that is added, removed, given another master or moved to another place
+counts once, whatever caused it, so the cells of the change, the
+buffers and delay cells of repair and any neighbour that legalization pushes
+aside all count. Fill and taps do not. The share is taken of the signed-off
+lane's 7,654 placed cells (the eight macros aside), and the goal
+``touched_pct`` of the ECO lane's sign-off bounds it at 3%. Before any layout,
+the count script gives the share of the logic alone from the two netlists, so
+a form of the change can be sized from its RTL.

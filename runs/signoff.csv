@@ -13,6 +13,21 @@ rbc_lane,setup_slack_ns,0.092878
 rbc_lane,synth_cells,5987
 rbc_lane,timed_endpoints,8720
 rbc_lane,wire_length_um,76004.3
+rbc_lane_eco,bench_cycles,2389
+rbc_lane_eco,bench_pixels_per_cycle,15.769
+rbc_lane_eco,cell_area_um2,1210.37
+rbc_lane_eco,core_area_um2,6070.32
+rbc_lane_eco,die_area_um2,6415.2
+rbc_lane_eco,excepted_endpoints,0
+rbc_lane_eco,exceptions,2
+rbc_lane_eco,hold_slack_ns,0.012864
+rbc_lane_eco,period_ns,0.943
+rbc_lane_eco,power_mw,62.9937
+rbc_lane_eco,setup_slack_ns,0.04558
+rbc_lane_eco,synth_cells,6422
+rbc_lane_eco,timed_endpoints,8960
+rbc_lane_eco,touched_pct,5.6833
+rbc_lane_eco,wire_length_um,79449.7
 rbc_top,bench_cycles,5169
 rbc_top,bench_lane_pixels_per_cycle,16
 rbc_top,bench_pass_through_cycles,4

@@ -8,7 +8,7 @@ import sys
 
 from netlist import Netlist, NetlistError, Simulation, read_library_or_exit, register_name, pin_base
 from prove import Prover
-from write_eco import write_eco_netlist
+from write_eco import Change, write_change, write_eco_netlist
 
 # Ranks of frozen nets that a copied cone may start from, best first
 ANCHORS = ("register data", "register output", "port", "macro output", "logic")
@@ -29,6 +29,7 @@ def parse_arguments():
     parser.add_argument("--share", type=float, default=0.03, help="share of the base cells that may change")
     parser.add_argument("--report", help="file for the report, as well as standard output")
     parser.add_argument("--eco-netlist", help="frozen netlist with the change applied")
+    parser.add_argument("--change", help="list of edits that apply the change to a layout of the frozen netlist")
     return parser.parse_args()
 
 
@@ -262,8 +263,14 @@ def main():
         with open(args.report, "w") as report:
             report.write(text)
 
-    if args.eco_netlist:
-        write_eco_netlist(args.eco_netlist, frozen, old, new, copied, taps, changed, set(dead))
+    change = Change(frozen, old, new, copied, taps, changed, set(dead))
+    try:
+        if args.eco_netlist:
+            write_eco_netlist(args.eco_netlist, change)
+        if args.change:
+            write_change(args.change, change)
+    except NetlistError as error:
+        sys.exit(f"error: {error}")
 
 
 if __name__ == "__main__":

@@ -35,7 +35,14 @@ foreach {label patterns} $groups {
     exit 1
   }
   set worst [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+  dict set worst_slack $label [get_property $worst slack]
   puts [format "Group %s: %d endpoints, worst setup slack %.1f ps at %s" $label [llength $pins] \
     [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
   report_checks -path_delay max -to $pins -fields {fanout} -digits 1
+}
+
+# The stages that keep 50 ps for the overflow change
+foreach label {accumulate coverage rule} {
+  set slack [dict get $worst_slack $label]
+  puts [format "Kept %s: %.1f ps, %s" $label $slack [expr {$slack >= 50.0 ? "at least 50 ps" : "under 50 ps"}]]
 }

@@ -28,6 +28,7 @@ class LibCell:
         self.functions = {}
         self.state = None
         self.next_state = None
+        self.clock = None
         self.gate = False
 
     @property
@@ -84,6 +85,8 @@ def read_liberty(paths):
                             cell.functions[args] = value
                         elif kind == "ff" and key == "next_state":
                             cell.next_state = value
+                        elif kind == "ff" and key == "clocked_on":
+                            cell.clock = value
                         elif key.startswith("clock_gate"):
                             cell.gate = True
                 if "clock_gating_integrated_cell" in line and cell is not None:
