@@ -98,10 +98,10 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 .PHONY: check-flat-timing check-flat-timing-case
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
-check-flat-timing check-flat-timing-case: VT_FLAVOURS = RVT LVT SLVT
+check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case: VT_FLAVOURS = RVT LVT SLVT
 
 # Every session runs, and the check fails after the last if any failed.
-check-flat-timing:
+check-flat-timing check-flat-timing-eco:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
@@ -114,7 +114,7 @@ check-flat-timing:
 	done; done; exit $$failed
 
 # A 700 ps core clock must fail setup at SS.
-check-flat-timing-case:
+check-flat-timing-case check-flat-timing-eco-case:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	sed -f tests/cases/clock_700ps.sed constraints/rbc_top.func.sdc > $(FLAT_BUILD)/clock_700ps.sdc
@@ -202,3 +202,77 @@ check-xprop-case:
 	! $(call simulate,$(XPROP_BUILD)/no_reset.f,xprop_lane_tb,,$(XPROP_BUILD)/no_reset.log)
 	grep 'swap_ready x' $(XPROP_BUILD)/no_reset.log | head -n 1
 	grep '^XPROP FAIL: a control output was unknown' $(XPROP_BUILD)/no_reset.log
+
+# The ECO design: the same checks on the ECO lane and the ECO top, from their final layouts, with the
+# ECO lane's extracted parasitics and both ECO levels' whole sign-off runs. TOP_ECO_LANE names the
+# lane build, as for the top's ECO stage.
+ECO_LANE_CHECK = $(TOP_ECO_LANE)/6_final
+ECO_TOP_CHECK = $(TOP_ECO_BUILD)/6_final
+ECO_LANE_CHECK_LEF = $(TOP_ECO_LANE)/views/rbc_lane.lef
+
+.PHONY: check-flat-timing-eco check-flat-timing-eco-case check-ir-sum-eco check-outline-eco check-outline-eco-case \
+  check-floorplan-eco check-floorplan-eco-case check-slvt-eco check-slvt-eco-case
+OWN_CHECKS += check-flat-timing-eco check-ir-sum-eco check-outline-eco check-floorplan-eco check-slvt-eco
+OWN_CHECK_CASES += check-flat-timing-eco-case check-outline-eco-case check-floorplan-eco-case check-slvt-eco-case
+
+# Flat timing, with the recipes of the frozen design's check
+check-flat-timing-eco check-flat-timing-eco-case: CHECK_LANE = $(ECO_LANE_CHECK)
+check-flat-timing-eco check-flat-timing-eco-case: CHECK_TOP = $(ECO_TOP_CHECK)
+check-flat-timing-eco check-flat-timing-eco-case: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_eco
+check-flat-timing-eco check-flat-timing-eco-case: FLAT_CLOCK_TREE = 1
+check-flat-timing-eco check-flat-timing-eco-case: placed_netlists = true
+
+# The IR sum's own case does not depend on the design.
+check-ir-sum-eco:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_eco/report.json \
+	  build/signoff/rbc_top_eco/report.json
+
+check-outline-eco:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(ECO_LANE_CHECK).def $(ECO_LANE_CHECK_LEF)
+
+check-outline-eco-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/lane_taller_die.awk $(ECO_LANE_CHECK).def > $(CHECKS_BUILD)/lane_eco_taller_die.def
+	! python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(CHECKS_BUILD)/lane_eco_taller_die.def \
+	  $(ECO_LANE_CHECK_LEF) > $(CHECKS_BUILD)/lane_eco_outline.log
+	grep 'FAIL .*lane_eco_taller_die.def: .*height .*, recorded 89.100' $(CHECKS_BUILD)/lane_eco_outline.log
+
+check-floorplan-eco:
+	python3 flow/check_floorplan.py rbc_lane $(ECO_LANE_CHECK).def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
+	python3 flow/check_floorplan.py rbc_top $(ECO_TOP_CHECK).def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(ECO_LANE_CHECK_LEF)
+
+# The ECO top with one bus pin moved off its lane's track must fail on that pin.
+check-floorplan-eco-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_moved_bus_pin.awk $(ECO_TOP_CHECK).def > $(CHECKS_BUILD)/eco_moved_bus_pin.def
+	! python3 flow/check_floorplan.py rbc_top $(CHECKS_BUILD)/eco_moved_bus_pin.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(ECO_LANE_CHECK_LEF) > $(CHECKS_BUILD)/eco_moved_bus_pin.log
+	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/eco_moved_bus_pin.log
+
+check-slvt-eco:
+	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(ECO_LANE_CHECK).def $(ECO_TOP_CHECK).def
+
+check-slvt-eco-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/slvt_cells.awk $(ECO_LANE_CHECK).def > $(CHECKS_BUILD)/lane_eco_slvt.def
+	! python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/lane_eco_slvt.def \
+	  > $(CHECKS_BUILD)/lane_eco_slvt.log
+	grep 'FAIL .*lane_eco_slvt.def: SLVT .*(limit 25%)' $(CHECKS_BUILD)/lane_eco_slvt.log
+
+# The ECO top against the signed-off top. While the top's ECO stage changes none of its own cells,
+# its layout equals the signed-off one, which sign-off's frozen check refuses to compare, so this
+# check shows the equality instead. It fails once the two differ, since sign-off then judges them.
+.PHONY: check-top-eco-unchanged check-top-eco-unchanged-case
+OWN_CHECKS += check-top-eco-unchanged
+OWN_CHECK_CASES += check-top-eco-unchanged-case
+
+check-top-eco-unchanged:
+	python3 flow/checks/same_layout.py build/rbc_top/6_final.def $(ECO_TOP_CHECK).def
+
+check-top-eco-unchanged-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_moved_bus_pin.awk $(ECO_TOP_CHECK).def > $(CHECKS_BUILD)/eco_top_changed.def
+	! python3 flow/checks/same_layout.py build/rbc_top/6_final.def $(CHECKS_BUILD)/eco_top_changed.def \
+	  > $(CHECKS_BUILD)/eco_top_changed.log
+	grep 'FAIL .*eco_top_changed.def differs from .*6_final.def at line' $(CHECKS_BUILD)/eco_top_changed.log

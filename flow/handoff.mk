@@ -81,6 +81,7 @@ $(addprefix $(HANDOFF)/$(1)/rbc_top/rbc_top,_SS.lib _TT.lib _FF.lib): $(HANDOFF)
 endef
 
 $(eval $(call handoff_set,frozen,build/rbc_lane,build/rbc_top))
+$(eval $(call handoff_set,eco,build/rbc_lane_eco,build/rbc_top_eco))
 
 HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_FILES_$(set)))
 

@@ -118,6 +118,8 @@ lane-eco-slack: $(ECO_LANE)/6_final.odb
 	@grep -H -E '^(Group|Kept)' $(ECO_LANE)/loop_slack_frozen.log $(ECO_LANE)/loop_slack_eco.log
 
 # Scan shift through every chain of the ECO lane, with the lengths that its placement step reported
+OWN_CHECKS += check-scan-shift-eco
+OWN_CHECK_CASES += check-scan-shift-eco-case
 check-scan-shift-eco: $(ECO_LANE)/6_final.odb
 	@mkdir -p $(ECO_LANE)/scan
 	$(call scan_netlist,$(ECO_LANE)/6_final.v,$(ECO_LANE)/scan/rbc_lane.v)

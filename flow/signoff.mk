@@ -1,12 +1,21 @@
-# Sign-off of both levels: layouts to GDS and views, lane first, then each level's whole run and the
-# project's own checks. Every run goes ahead when one before it fails, and the target fails after the last.
+# Sign-off of the frozen design and then of the ECO design: each level's layout to GDS and views and its
+# whole run, lane first, and then the project's own checks on both designs. Every build and run goes
+# ahead when one before it fails, and the target fails after the last.
+
+# A failed step leaves this mark. The runs stay on lines of their own, so that make -n prints them
+# without running them.
+SIGNOFF_FAILED := build/signoff.failed
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory build/rbc_lane/6_final.gds build/rbc_lane/views/rbc_lane.lef
-	$(MAKE) --no-print-directory build/rbc_top/6_final.gds
-	@failed=0; \
-	$(SIGNOFF_TOOL) run signoff/rbc_lane.toml || failed=1; \
-	$(SIGNOFF_TOOL) run signoff/rbc_top.toml || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	exit $$failed
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory build/rbc_lane/6_final.gds build/rbc_lane/views/rbc_lane.lef || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory build/rbc_top/6_final.gds || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF_TOOL) run signoff/rbc_lane.toml || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF_TOOL) run signoff/rbc_top.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory lane-eco || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory top-eco || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF_TOOL) run signoff/rbc_lane_eco.toml || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF_TOOL) run signoff/rbc_top_eco.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then rm $(SIGNOFF_FAILED); echo "signoff: a build, run or check failed"; exit 1; fi

@@ -46,3 +46,21 @@ rbc_top,setup_slack_ns,0.087706
 rbc_top,synth_cells,7113
 rbc_top,timed_endpoints,15692
 rbc_top,wire_length_um,109867
+rbc_top_eco,bench_cycles,5169
+rbc_top_eco,bench_lane_pixels_per_cycle,16
+rbc_top_eco,bench_pass_through_cycles,4
+rbc_top_eco,bench_pixels_per_cycle,62.119
+rbc_top_eco,cell_area_um2,1747.33
+rbc_top_eco,core_area_um2,46591.2
+rbc_top_eco,die_area_um2,48407.8
+rbc_top_eco,excepted_endpoints,496
+rbc_top_eco,exceptions,14
+rbc_top_eco,hold_slack_ns,0.013969
+rbc_top_eco,lane_throughput_ratio,0.970609
+rbc_top_eco,max_delays_ns,0.943
+rbc_top_eco,period_ns,0.943
+rbc_top_eco,power_mw,281.892
+rbc_top_eco,setup_slack_ns,0.087706
+rbc_top_eco,synth_cells,7113
+rbc_top_eco,timed_endpoints,15692
+rbc_top_eco,wire_length_um,109867
