@@ -510,6 +510,43 @@ and M7 are dense too. A bump origin other than the one assumed moves the drop:
 the lanes read 4 to 6 mV on a net whose bump stands near their midline, and
 12 mV where the nearest bump of the net is 20 to 30 um away.
 
+After the overflow ECO
+----------------------
+
+The ECO set (build/handoff/eco/) holds the same files from the ECO lane
+(``make lane-eco``, build/rbc_lane_eco) and the ECO top (``make top-eco``,
+build/rbc_top_eco). The lane keeps its outline, pins, pin order and macro
+placement, so its abstract equals the frozen one, and the top's DEF, netlist
+and SPEF equal the frozen top's. What chip integration must take again is the
+lane's Liberty, netlist, SPEF and GDS, and the top's GDS, which merges the ECO
+lane.
+
+.. list-table:: Frozen and ECO design (runs *closure-signoff*, *lane-eco*, *top-eco*)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Frozen
+     - After the ECO
+   * - Lane setup, hold at SS and FF
+     - +92.9 ps, +12.4 ps
+     - +45.6 ps, +12.9 ps
+   * - Flat timing, func SS setup
+     - +82.5 ps
+     - +24.2 ps (inside a lane)
+   * - Flat timing, func FF hold
+     - +14.4 ps
+     - +14.4 ps
+   * - Lane power on its workload
+     - 62.88 mW
+     - 62.99 mW
+   * - IR drop, lane plus top (VDD)
+     - 2.067%
+     - 2.070%
+   * - Lane scan chains 0 to 3, flops each
+     - 366, 365, 366, 365
+     - 366, 375, 398, 383 (60 new flops stitched in, ``make check-scan-shift-eco``)
+
 Not checked
 -----------
 
@@ -520,7 +557,6 @@ Not checked
 - Dynamic drop.
 - SDF. None is written, and the block is timed from Liberty or from the
   netlists with their SPEF.
-- The ECO's views, until its layouts exist.
 - Timing in shift mode through the views. The Liberty files are of
   functional mode only.
 - The Liberty files against flat timing of the block at chip level. The timing

@@ -136,3 +136,21 @@ each run is in the file named in the first column.
      - 0
      - 0
      - top IR 1.73%, lane 0.34%, sum 2.07%
+   * - `lane-eco <lane-eco.rst>`_
+     - d2c524e and stage files
+     - ECO to GDS, sign-off OPEN (touched share)
+     - +45.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 435 cells added, 5.68% of 7,654; IR 0.34%
+   * - `top-eco <top-eco.rst>`_
+     - 371113b
+     - ECO views at the top, sign-off (frozen tool row, levels open)
+     - +87.7
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - no top cell changed; IR 1.734%, sum 2.070%; flat +24.2 ps
