@@ -154,3 +154,12 @@ each run is in the file named in the first column.
      - 0
      - 0
      - no top cell changed; IR 1.734%, sum 2.070%; flat +24.2 ps
+   * - `eco-signoff <eco-signoff.rst>`_
+     - 371113b
+     - GDS, sign-off of four levels
+     - +45.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - frozen PASS and PASS, ECO OPEN and OPEN
