@@ -71,8 +71,9 @@ at SS and FF, scan shift through every chain of both levels and of the ECO
 lane, four-state outputs after reset, SLVT share, IR sum, lane outline and
 floorplan of both designs, and the ECO top's equality with the signed-off top.
 
-The ECO lane's flat setup at SS (+24.2 ps, inside a lane at
-``u_scan.word_sum[103]``) is below its own run's +45.6 ps: the read-data stage
-that the change loads has no 50 ps reserve, and the flat run times the lane
-with its neighbours' clock tree. The accumulate loop keeps 63.5 ps and the
-coverage and rule stages 163.3 and 353.6 ps (run *lane-eco*).
+The flat setup at SS after the ECO (+24.2 ps) is set by a path inside a lane,
+ending at ``u_scan.word_sum[103]`` in the read-data stage that the change
+loads, and lies 21 ps below the ECO lane's own run (+45.6 ps). That stage
+keeps no 50 ps reserve in the plan, and the difference between the two timers
+on it was not analysed. The accumulate loop keeps 63.5 ps and the coverage
+and rule stages 163.3 and 353.6 ps (run *lane-eco*).
