@@ -1,5 +1,5 @@
 All four levels: whole sign-off from a clean clone, before and after the ECO
-===========================================================================
+============================================================================
 
 ``make signoff`` ran in a fresh clone of commit 371113b with an empty build
 folder and took 20 min 20 s. It built and signed off the frozen lane and top,

@@ -1,5 +1,5 @@
 Lane ECO: the overflow change laid into the signed-off lane
-==========================================================
+===========================================================
 
 The overflow change (form E of *Overflow change: size of the ECO*) reaches the
 lane as an ECO on the signed-off routed database ``build/rbc_lane/6_final.odb``.
