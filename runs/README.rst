@@ -163,3 +163,12 @@ each run is in the file named in the first column.
      - 0
      - 0
      - frozen PASS and PASS, ECO OPEN and OPEN
+   * - `release-1.0 <release-1.0.rst>`_
+     - 371113b
+     - release runs of four levels
+     - +45.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - frozen PASS and PASS, ECO FAIL and FAIL (touched share, frozen)
