@@ -1,6 +1,9 @@
-# Synthesis of one level: gatesyn tools/synth.tcl TOP FILE_LIST
+# Synthesis of one level: gatesyn tools/synth.tcl TOP FILE_LIST, into SYNTH_DIR (default build/TOP)
 lassign $argv top file_list
 set out build/$top
+if {[info exists ::env(SYNTH_DIR)]} {
+  set out $::env(SYNTH_DIR)
+}
 
 set_thread_count $::env(THREADS)
 

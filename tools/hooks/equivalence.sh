@@ -1,5 +1,6 @@
 #!/bin/bash
-# Equivalence of a netlist with the RTL: equivalence.sh TOP FILE_LIST NETLIST WORK_DIR
+# Equivalence of a netlist with the RTL: equivalence.sh TOP FILE_LIST NETLIST WORK_DIR, guided by the
+# synthesis stages in SYNTH_DIR (default build/TOP)
 # The netlist must already lack the scan outputs, which the RTL ties to 0.
 set -euo pipefail
 top=$1
@@ -13,7 +14,7 @@ work=$(realpath "$work")
 rm -rf "$work/ref" "$work/net" "$work/stages"
 mkdir -p "$work/ref" "$work/net"
 cp "$netlist" "$work/net/net.v"
-cp -r "build/$top/synth/stages" "$work/stages"
+cp -r "${SYNTH_DIR:-build/$top}/synth/stages" "$work/stages"
 
 libs=()
 for lib in $LIBS_SS $MACRO_LIBS; do
