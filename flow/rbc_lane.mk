@@ -1,124 +1,155 @@
-# rbc_lane: synthesis, floorplan, placement, views and checks
+# Lane levels: synthesis, floorplan, placement, views and checks
+#
+# A lane level is set by its design description (sources and macros), its build folder, the make
+# prefix of its targets and its floorplan settings. Its layout scripts are the folder of the
+# description's flow configuration, so every lane level runs the same scripts.
 
-LANE_BUILD  := build/rbc_lane
-LANE_RTL    := $(shell jq -r '.files[]' designs/rbc_lane.json)
-LANE_MACROS := $(shell jq -r '.macros[]' designs/rbc_lane.json)
-LANE_SDC    := constraints/rbc_lane.func.sdc
+LANE_SDC       := constraints/rbc_lane.func.sdc
 LANE_SHIFT_SDC := constraints/rbc_lane.shift.sdc
-LANE_ENV     = env BUILD_DIR=$(LANE_BUILD) MACRO_LEFS='$(call macro_lefs,$(LANE_MACROS))' \
-               MACRO_LIBS='$(call macro_libs,$(LANE_MACROS))'
+LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+LANE_CELL_GDS   = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early eq-lane \
-  eq-lane-final
-lane-synth: $(LANE_BUILD)/1_synth.v
-lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
-lane-place: $(LANE_BUILD)/3_place.odb
-lane-cts: $(LANE_BUILD)/4_cts.odb
-lane-route: $(LANE_BUILD)/5_route.odb
-lane-final: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/views/rbc_lane.lef
-lane-views: $(LANE_BUILD)/views/rbc_lane.lef
-all: lane-final
-
-# Synthesis
-$(LANE_BUILD)/1_synth.key: FORCE
-	$(call stage_key,$@,tools/synth.tcl tools/tools.mk $(LANE_RTL) $(LANE_SDC))
-
-$(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.key
-	@mkdir -p $(LANE_BUILD)/synth
-	@printf '%s\n' $(LANE_RTL) > $(LANE_BUILD)/synth/files.f
-	$(LANE_ENV) $(call synthesize,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/1_synth.log)
-
-# Floorplan
-$(LANE_BUILD)/2_floorplan.key: $(LANE_BUILD)/1_synth.v FORCE
-	$(call stage_key,$@,$< flow/common.tcl flow/rbc_lane/config.tcl flow/rbc_lane/2_floorplan.tcl \
-	  flow/scan_swap.tcl $(LANE_SDC) tools/tools.mk)
-
-$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/2_floorplan.key
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/2_floorplan.tcl,$(LANE_BUILD)/2_floorplan.log)
-
-# Placement
-$(LANE_BUILD)/3_place.key: $(LANE_BUILD)/2_floorplan.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/2_floorplan.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/3_place.tcl flow/scan_stitch.tcl $(LANE_SDC) tools/tools.mk)
-
-$(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_place.key
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/3_place.tcl,$(LANE_BUILD)/3_place.log)
-	@grep -E '^(Scan chain|Threshold mix)' $(LANE_BUILD)/3_place.log
-
-$(LANE_BUILD)/3_place.def: $(LANE_BUILD)/3_place.odb ;
-
-# Timing of a stage in both modes, each in a session of its own: $(call lane_report,STAGE)
+# Timing of a stage in both modes, each in a session of its own: $(call lane_report,LEVEL,STAGE)
 define lane_report
-$(LANE_ENV) STAGE=$(1) MODE=func $(call pnr_stage,flow/rbc_lane/report.tcl,$(LANE_BUILD)/$(1)_func.rpt)
-$(LANE_ENV) STAGE=$(1) MODE=shift $(call pnr_stage,flow/rbc_lane/report.tcl,$(LANE_BUILD)/$(1)_shift.rpt)
-@grep -H -E '^(Clock arrival|worst slack|tns)' $(LANE_BUILD)/$(1)_func.rpt $(LANE_BUILD)/$(1)_shift.rpt
+$($(1)_ENV) STAGE=$(2) MODE=func $(call pnr_stage,$($(1)_FLOW)/report.tcl,$($(1)_BUILD)/$(2)_func.rpt)
+$($(1)_ENV) STAGE=$(2) MODE=shift $(call pnr_stage,$($(1)_FLOW)/report.tcl,$($(1)_BUILD)/$(2)_shift.rpt)
+@grep -H -E '^(Clock arrival|worst slack|tns)' $($(1)_BUILD)/$(2)_func.rpt $($(1)_BUILD)/$(2)_shift.rpt
 endef
 
+# $(call lane_level,LEVEL,PREFIX,SOURCES_TARGET,FLOORPLAN_FROM)
+# SOURCES_TARGET lays out the sources before synthesis; FLOORPLAN_FROM is the DEF whose outline and
+# signal pins the level takes.
+define lane_level
+$(1)_BUILD  := build/$(1)
+$(1)_RTL    := $$(shell jq -r '.files[]' designs/$(1).json)
+$(1)_MACROS := $$(shell jq -r '.macros[]' designs/$(1).json)
+$(1)_FLOW   := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' designs/$(1).json)))
+$(1)_TCL     = flow/common.tcl $$($(1)_FLOW)/config.tcl $(LANE_SDC) tools/tools.mk
+$(1)_ENV     = env BUILD_DIR=$$($(1)_BUILD) SYNTH_DIR=$$($(1)_BUILD) $(if $(4),FLOORPLAN_FROM=$(4)) \
+               MACRO_LEFS='$$(call macro_lefs,$$($(1)_MACROS))' MACRO_LIBS='$$(call macro_libs,$$($(1)_MACROS))'
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-views $(2)-early eq-$(2) \
+  eq-$(2)-final
+$(2)-synth: $$($(1)_BUILD)/1_synth.v
+$(2)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
+$(2)-place: $$($(1)_BUILD)/3_place.odb
+$(2)-cts: $$($(1)_BUILD)/4_cts.odb
+$(2)-route: $$($(1)_BUILD)/5_route.odb
+$(2)-final: $$($(1)_BUILD)/6_final.gds $$($(1)_BUILD)/views/rbc_lane.lef
+$(2)-views: $$($(1)_BUILD)/views/rbc_lane.lef
+all: $(2)-final
+
+# Synthesis
+$$($(1)_BUILD)/1_synth.key: $(3) FORCE
+	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $(LANE_SDC))
+
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.key
+	@mkdir -p $$($(1)_BUILD)/synth
+	@printf '%s\n' $$($(1)_RTL) > $$($(1)_BUILD)/synth/files.f
+	$$($(1)_ENV) $$(call synthesize,rbc_lane,$$($(1)_BUILD)/synth/files.f,$$($(1)_BUILD)/1_synth.log)
+
+# Floorplan
+$$($(1)_BUILD)/2_floorplan.key: $$($(1)_BUILD)/1_synth.v $(4) FORCE
+	$$(call stage_key,$$@,$$< $(4) $$($(1)_TCL) $$($(1)_FLOW)/2_floorplan.tcl flow/floorplan_from.tcl \
+	  flow/scan_swap.tcl)
+
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/2_floorplan.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/2_floorplan.tcl,$$($(1)_BUILD)/2_floorplan.log)
+
+$$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
+
+# Placement
+$$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/3_place.tcl flow/scan_stitch.tcl)
+
+$$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/3_place.tcl,$$($(1)_BUILD)/3_place.log)
+	@grep -E '^(Scan chain|Threshold mix)' $$($(1)_BUILD)/3_place.log
+
+$$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
+
 # Clock tree, port budgets from its arrival, setup and hold repair
-$(LANE_BUILD)/4_cts.key: $(LANE_BUILD)/3_place.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/3_place.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/4_cts.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk \
-	  tools/pnr_options.tcl)
+$$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/4_cts.tcl \
+	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC) tools/pnr_options.tcl)
 
-$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/4_cts.key
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/4_cts.tcl,$(LANE_BUILD)/4_cts.log)
-	$(call lane_report,4_cts)
+$$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/4_cts.tcl,$$($(1)_BUILD)/4_cts.log)
+	$$(call lane_report,$(1),4_cts)
 
-$(LANE_BUILD)/4_cts.def: $(LANE_BUILD)/4_cts.odb ;
+$$($(1)_BUILD)/4_cts.def: $$($(1)_BUILD)/4_cts.odb ;
 
 # Global and detailed route, fill
-$(LANE_BUILD)/5_route.key: $(LANE_BUILD)/4_cts.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/4_cts.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/5_route.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
+$$($(1)_BUILD)/5_route.key: $$($(1)_BUILD)/4_cts.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/4_cts.def $$($(1)_TCL) $$($(1)_FLOW)/5_route.tcl \
+	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC))
 
-$(LANE_BUILD)/5_route.odb: $(LANE_BUILD)/5_route.key
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/5_route.tcl,$(LANE_BUILD)/5_route.log)
-	@grep -E '^Antenna check' $(LANE_BUILD)/5_route.log
-	$(call lane_report,5_route)
+$$($(1)_BUILD)/5_route.odb: $$($(1)_BUILD)/5_route.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/5_route.tcl,$$($(1)_BUILD)/5_route.log)
+	@grep -E '^Antenna check' $$($(1)_BUILD)/5_route.log
+	$$(call lane_report,$(1),5_route)
 
-$(LANE_BUILD)/5_route.def: $(LANE_BUILD)/5_route.odb ;
+$$($(1)_BUILD)/5_route.def: $$($(1)_BUILD)/5_route.odb ;
 
 # Final database, DEF, netlist and parasitics, then timing in each mode
-$(LANE_BUILD)/6_final.key: $(LANE_BUILD)/5_route.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/5_route.def flow/common.tcl flow/rbc_lane/config.tcl \
-	  flow/rbc_lane/6_final.tcl flow/rbc_lane/report.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) tools/tools.mk)
+$$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/5_route.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/6_final.tcl \
+	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC))
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/6_final.key
-	$(LANE_ENV) $(call pnr_stage,flow/rbc_lane/6_final.tcl,$(LANE_BUILD)/6_final.log)
-	$(call lane_report,6_final)
+$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/6_final.tcl,$$($(1)_BUILD)/6_final.log)
+	$$(call lane_report,$(1),6_final)
 
-$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb ;
+$$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb ;
 
 # GDS. The bank macros have no layout and stay black boxes.
-LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LANE_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-
-$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def flow/gds.py
-	$(LAYOUT_PYTHON) flow/gds.py --def $< --top rbc_lane --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS)) --cells $(LANE_CELL_GDS) \
-	  --allow-empty 'fakeregfile_.*' --out $@
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/gds.py
+	$$(LAYOUT_PYTHON) flow/gds.py --def $$< --top rbc_lane --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)) --cells $$(LANE_CELL_GDS) \
+	  --allow-empty 'fakeregfile_.*' --out $$@
 
 # Abstract and timing views for the top from the final layout, each corner in a session of its own
-$(LANE_BUILD)/views.key: $(LANE_BUILD)/6_final.odb FORCE
-	$(call stage_key,$@,$(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.spef flow/common.tcl \
-	  flow/rbc_lane/views.tcl $(LANE_SDC) tools/tools.mk)
+$$($(1)_BUILD)/views.key: $$($(1)_BUILD)/6_final.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.spef flow/common.tcl \
+	  $$($(1)_FLOW)/views.tcl $(LANE_SDC) tools/tools.mk)
 
-$(LANE_BUILD)/views/rbc_lane.lef: $(LANE_BUILD)/views.key
-	$(LANE_ENV) CORNERS=FF $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_FF.log)
-	$(LANE_ENV) CORNERS=TT $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_TT.log)
-	$(LANE_ENV) CORNERS=SS $(call pnr_stage,flow/rbc_lane/views.tcl,$(LANE_BUILD)/views_SS.log)
+$$($(1)_BUILD)/views/rbc_lane.lef: $$($(1)_BUILD)/views.key
+	$$($(1)_ENV) CORNERS=FF $$(call pnr_stage,$$($(1)_FLOW)/views.tcl,$$($(1)_BUILD)/views_FF.log)
+	$$($(1)_ENV) CORNERS=TT $$(call pnr_stage,$$($(1)_FLOW)/views.tcl,$$($(1)_BUILD)/views_TT.log)
+	$$($(1)_ENV) CORNERS=SS $$(call pnr_stage,$$($(1)_FLOW)/views.tcl,$$($(1)_BUILD)/views_SS.log)
 
-$(LANE_BUILD)/views/rbc_lane_SS.lib $(LANE_BUILD)/views/rbc_lane_TT.lib $(LANE_BUILD)/views/rbc_lane_FF.lib: \
-  $(LANE_BUILD)/views/rbc_lane.lef ;
+$$($(1)_BUILD)/views/rbc_lane_SS.lib $$($(1)_BUILD)/views/rbc_lane_TT.lib $$($(1)_BUILD)/views/rbc_lane_FF.lib: \
+  $$($(1)_BUILD)/views/rbc_lane.lef ;
 
 # Checks: equivalence of the placed and the final netlist, and sign-off's early check of the placed DEF
-eq-lane: $(LANE_BUILD)/3_place.odb
-	$(LANE_ENV) STAGE=3_place $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist.log)
-	$(LANE_ENV) $(call equivalence,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/eq/3_place.v,$(LANE_BUILD)/eq/run)
+eq-$(2): $$($(1)_BUILD)/3_place.odb
+	$$($(1)_ENV) STAGE=3_place $$(call pnr_stage,$$($(1)_FLOW)/eq_netlist.tcl,$$($(1)_BUILD)/eq_netlist.log)
+	$$($(1)_ENV) $$(call equivalence,rbc_lane,$$($(1)_BUILD)/synth/files.f,$$($(1)_BUILD)/eq/3_place.v,$$($(1)_BUILD)/eq/run)
 
-eq-lane-final: $(LANE_BUILD)/6_final.odb
-	$(LANE_ENV) STAGE=6_final $(call pnr_stage,flow/rbc_lane/eq_netlist.tcl,$(LANE_BUILD)/eq_netlist_final.log)
-	$(LANE_ENV) $(call equivalence,rbc_lane,$(LANE_BUILD)/synth/files.f,$(LANE_BUILD)/eq/6_final.v,$(LANE_BUILD)/eq/final)
+eq-$(2)-final: $$($(1)_BUILD)/6_final.odb
+	$$($(1)_ENV) STAGE=6_final $$(call pnr_stage,$$($(1)_FLOW)/eq_netlist.tcl,$$($(1)_BUILD)/eq_netlist_final.log)
+	$$($(1)_ENV) $$(call equivalence,rbc_lane,$$($(1)_BUILD)/synth/files.f,$$($(1)_BUILD)/eq/6_final.v,$$($(1)_BUILD)/eq/final)
 
-lane-early: $(LANE_BUILD)/3_place.def
-	$(SIGNOFF_TOOL) run signoff/rbc_lane.toml --early $<
+$(2)-early: $$($(1)_BUILD)/3_place.def
+	$$(SIGNOFF_TOOL) run signoff/$(1).toml --early $$< --out build/signoff/$(1).early
+endef
+
+# Release 1.0's lane, and revision B's on release 1.0's outline and pins
+$(eval $(call lane_level,rbc_lane,lane,,))
+$(eval $(call lane_level,rbc_lane_b,lane-b,eco-tree,build/rbc_lane/2_floorplan.def))
+
+# Names that the other make files use for release 1.0's lane
+LANE_BUILD  := $(rbc_lane_BUILD)
+LANE_RTL    := $(rbc_lane_RTL)
+LANE_MACROS := $(rbc_lane_MACROS)
+LANE_ENV     = $(rbc_lane_ENV)
+
+# Setup slack of the accumulate loop and the scan's stages after placement and after routing, in
+# release 1.0's lane and revision B's
+.PHONY: lane-b-slack
+lane-b-slack: $(rbc_lane_b_BUILD)/6_final.odb $(rbc_lane_BUILD)/6_final.odb
+	@for level in rbc_lane rbc_lane_b; do for stage in 3_place 6_final; do \
+	  $(rbc_lane_ENV) BUILD_DIR=build/$$level STAGE=$$stage \
+	    $(call pnr_stage,flow/eco/loop_slack.tcl,$(rbc_lane_b_BUILD)/loop_slack_$${level}_$$stage.log) || exit 1; \
+	done; done
+	@grep -H -E '^(Group|Kept)' $(rbc_lane_b_BUILD)/loop_slack_*.log

@@ -1,57 +1,124 @@
-# rbc_top: synthesis with hardened lanes, floorplan, placement and the floorplan check
+# Top levels: synthesis with hardened lanes, floorplan, placement, clock tree, routing and GDS
+#
+# A top level is set by its design description, its build folder, the make prefix of its targets, the
+# lane build whose views and layout it takes, and its floorplan settings. Its layout scripts are the
+# folder of the description's flow configuration, so every top level runs the same scripts.
 
-TOP_BUILD := build/rbc_top
-TOP_SDC   := constraints/rbc_top.func.sdc
+TOP_SDC       := constraints/rbc_top.func.sdc
 TOP_SHIFT_SDC := constraints/rbc_top.shift.sdc
-TOP_MEMORIES := fakeregfile_64x64 fakeram7_64x256
+TOP_MEMORIES  := fakeregfile_64x64 fakeram7_64x256
+TOP_CELL_GDS   = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 # The lanes enter as hardened blocks, so the lane's own units stay out of the top's sources.
-# A scratch abstract serves while the lane has no views: make top-place LANE_VIEWS=build/rbc_top/scratch
+# A scratch abstract serves release 1.0's top while the lane has no views:
+# make top-place LANE_VIEWS=build/rbc_top/scratch
 LANE_VIEWS ?= build/rbc_lane/views
-TOP_LANE_UNITS := $(filter-out rtl/rbc_pkg.sv rtl/rbc_clock_gate.sv,$(shell jq -r '.files[]' designs/rbc_lane.json))
-TOP_RTL := $(filter-out $(TOP_LANE_UNITS),$(shell jq -r '.files[]' designs/rbc_top.json))
-TOP_VIEWS := $(LANE_VIEWS)/rbc_lane.lef $(LANE_VIEWS)/rbc_lane_SS.lib $(LANE_VIEWS)/rbc_lane_FF.lib
-TOP_VIEWS_TARGET := $(if $(filter build/rbc_lane/views,$(LANE_VIEWS)),lane-views)
 
-TOP_ENV = env LANE_VIEWS=$(LANE_VIEWS) \
-  MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' \
-  MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES))'
+# $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
+define top_level
+$(1)_BUILD := build/$(1)
+$(1)_LANE  := build/$(3)
+$(1)_LANE_VIEWS := $(4)
+$(1)_FLOW  := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' designs/$(1).json)))
+$(1)_LANE_UNITS := $$(filter-out %/rbc_pkg.sv %/rbc_clock_gate.sv,$$(shell jq -r '.files[]' designs/$(3).json))
+$(1)_RTL   := $$(filter-out $$($(1)_LANE_UNITS),$$(shell jq -r '.files[]' designs/$(1).json))
+$(1)_VIEWS := $(4)/rbc_lane.lef $(4)/rbc_lane_SS.lib $(4)/rbc_lane_FF.lib
+$(1)_TCL    = $$($(1)_VIEWS) flow/common.tcl $$($(1)_FLOW)/config.tcl $(TOP_SDC) tools/tools.mk
+$(1)_ENV    = env BUILD_DIR=$$($(1)_BUILD) LANE_VIEWS=$(4) $(if $(6),FLOORPLAN_FROM=$(6)) \
+              MACRO_LEFS='$$(call macro_lefs,$(TOP_MEMORIES)) $(4)/rbc_lane.lef' \
+              MACRO_LIBS='$$(call macro_libs,$(TOP_MEMORIES))'
 
-.PHONY: top-synth top-floorplan top-place check-floorplan check-floorplan-case
-top-synth: $(TOP_BUILD)/1_synth.v
-top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-top-place: $(TOP_BUILD)/3_place.odb
-all: top-place
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds $(2)-early
+$(2)-synth: $$($(1)_BUILD)/1_synth.v
+$(2)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
+$(2)-place: $$($(1)_BUILD)/3_place.odb
+$(2)-cts: $$($(1)_BUILD)/4_cts.odb
+$(2)-route: $$($(1)_BUILD)/5_route.odb
+$(2)-final: $$($(1)_BUILD)/6_final.odb
+$(2)-gds: $$($(1)_BUILD)/6_final.gds
+all: $(2)-place
 
 # Synthesis, with the lane's slow view as the model of each lane
-$(TOP_BUILD)/1_synth.key: FORCE $(TOP_VIEWS_TARGET)
-	$(call stage_key,$@,tools/synth.tcl tools/tools.mk $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS))
+$$($(1)_BUILD)/1_synth.key: FORCE $(5) $$(if $$(filter build/$(3)/views,$(4)),$(4)/rbc_lane.lef)
+	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $(TOP_SDC) $$($(1)_VIEWS))
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.key
-	@mkdir -p $(TOP_BUILD)/synth
-	@printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.f
-	env MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' \
-	  MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane_SS.lib' \
-	  $(call synthesize,rbc_top,$(TOP_BUILD)/synth/files.f,$(TOP_BUILD)/1_synth.log)
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.key
+	@mkdir -p $$($(1)_BUILD)/synth
+	@printf '%s\n' $$($(1)_RTL) > $$($(1)_BUILD)/synth/files.f
+	env SYNTH_DIR=$$($(1)_BUILD) MACRO_LEFS='$$(call macro_lefs,$(TOP_MEMORIES)) $(4)/rbc_lane.lef' \
+	  MACRO_LIBS='$$(call macro_libs,$(TOP_MEMORIES)) $(4)/rbc_lane_SS.lib' \
+	  $$(call synthesize,rbc_top,$$($(1)_BUILD)/synth/files.f,$$($(1)_BUILD)/1_synth.log)
 
 # Floorplan
-$(TOP_BUILD)/2_floorplan.key: $(TOP_BUILD)/1_synth.v FORCE
-	$(call stage_key,$@,$< $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl flow/rbc_top/floorplan.tcl \
-	  flow/scan_swap.tcl $(TOP_SDC) tools/tools.mk)
+$$($(1)_BUILD)/2_floorplan.key: $$($(1)_BUILD)/1_synth.v $(6) FORCE
+	$$(call stage_key,$$@,$$< $(6) $$($(1)_TCL) $$($(1)_FLOW)/floorplan.tcl $$($(1)_FLOW)/pdn.tcl \
+	  flow/floorplan_from.tcl flow/scan_swap.tcl)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.key
-	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/floorplan.tcl,$(TOP_BUILD)/2_floorplan.log)
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/2_floorplan.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/floorplan.tcl,$$($(1)_BUILD)/2_floorplan.log)
+
+$$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 
 # Placement
-$(TOP_BUILD)/3_place.key: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/2_floorplan.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/place.tcl $(TOP_SDC) tools/tools.mk)
+$$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/place.tcl)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.key
-	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/place.tcl,$(TOP_BUILD)/3_place.log)
-	@grep -E '^(Scan chain|Placed)' $(TOP_BUILD)/3_place.log
+$$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/place.tcl,$$($(1)_BUILD)/3_place.log)
+	@grep -E '^(Scan chain|Placed)' $$($(1)_BUILD)/3_place.log
 
-$(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb ;
+$$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
+
+# Clock tree, port budgets from its arrival, setup and hold repair
+$$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl $(TOP_SHIFT_SDC) \
+	  tools/pnr_options.tcl)
+
+$$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/cts.tcl,$$($(1)_BUILD)/4_cts.log)
+	@grep -E '^(Clock arrival|Lane clock)' $$($(1)_BUILD)/4_cts.log
+
+$$($(1)_BUILD)/4_cts.def: $$($(1)_BUILD)/4_cts.odb ;
+
+# Global route, repair on its wires, detailed route and fill
+$$($(1)_BUILD)/5_route.key: $$($(1)_BUILD)/4_cts.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/4_cts.def $$($(1)_TCL) $$($(1)_FLOW)/route.tcl)
+
+$$($(1)_BUILD)/5_route.odb: $$($(1)_BUILD)/5_route.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/route.tcl,$$($(1)_BUILD)/5_route.log)
+
+$$($(1)_BUILD)/5_route.def: $$($(1)_BUILD)/5_route.odb ;
+
+# Final database, DEF and netlist, extraction and timing of both modes
+$$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/5_route.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/final.tcl $(TOP_SHIFT_SDC))
+
+$$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/final.tcl,$$($(1)_BUILD)/6_final.log)
+	@grep -E '^(Timing of mode|worst slack|tns|Bus buffers)' $$($(1)_BUILD)/6_final.log
+
+$$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb ;
+
+# GDS with the lane's layout merged in. The memories have no layout and stay black boxes. The DEF reader
+# takes LEF paths from the DEF's folder, so the lane's abstract goes in by its full path.
+$$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/gds.py $$($(1)_LANE)/6_final.gds
+	$$(LAYOUT_PYTHON) flow/gds.py --def $$< --top rbc_top --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(TOP_MEMORIES)) $$(abspath $(4)/rbc_lane.lef) \
+	  --cells $$(TOP_CELL_GDS) --blocks $$($(1)_LANE)/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' \
+	  --out $$@
+
+$(2)-early: $$($(1)_BUILD)/3_place.def
+	$$(SIGNOFF_TOOL) run signoff/$(1).toml --early $$< --out build/signoff/$(1).early
+endef
+
+# Release 1.0's top, and revision B's on release 1.0's outline and pins with revision B's lanes
+$(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),,))
+$(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree,build/rbc_top/2_floorplan.def))
+
+# Names that the other make files use for release 1.0's top
+TOP_BUILD := $(rbc_top_BUILD)
+TOP_RTL   := $(rbc_top_RTL)
+TOP_ENV    = $(rbc_top_ENV)
 
 # Floorplan and scan targets of both placed levels
 TOP_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
@@ -70,52 +137,3 @@ check-floorplan-case: $(TOP_BUILD)/3_place.def
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef > $(TOP_BUILD)/moved_bus_pin.log
 	grep 'FAIL pins: pt_in\[7\]' $(TOP_BUILD)/moved_bus_pin.log
 
-# Clock tree, port budgets from its arrival, setup and hold repair
-$(TOP_BUILD)/4_cts.key: $(TOP_BUILD)/3_place.odb FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/3_place.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/cts.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk tools/pnr_options.tcl)
-
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.key
-	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/cts.tcl,$(TOP_BUILD)/4_cts.log)
-	@grep -E '^(Clock arrival|Lane clock)' $(TOP_BUILD)/4_cts.log
-
-$(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/4_cts.odb ;
-
-# Global route, repair on its wires, detailed route and fill
-$(TOP_BUILD)/5_route.key: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/4_cts.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/route.tcl $(TOP_SDC) tools/tools.mk)
-
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.key
-	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/route.tcl,$(TOP_BUILD)/5_route.log)
-
-$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
-
-# Final database, DEF and netlist, extraction and timing of both modes
-$(TOP_BUILD)/6_final.key: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stage_key,$@,$(TOP_BUILD)/5_route.def $(TOP_VIEWS) flow/common.tcl flow/rbc_top/config.tcl \
-	  flow/rbc_top/final.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/tools.mk)
-
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.key
-	$(TOP_ENV) $(call pnr_stage,flow/rbc_top/final.tcl,$(TOP_BUILD)/6_final.log)
-	@grep -E '^(Timing of mode|worst slack|tns|Bus buffers)' $(TOP_BUILD)/6_final.log
-
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
-
-.PHONY: top-cts top-route top-final
-top-cts: $(TOP_BUILD)/4_cts.odb
-top-route: $(TOP_BUILD)/5_route.odb
-top-final: $(TOP_BUILD)/6_final.odb
-
-# GDS with the lane's layout merged in. The memories have no layout and stay black boxes. The DEF reader
-# takes LEF paths from the DEF's folder, so the lane's abstract goes in by its full path.
-LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-TOP_CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
-
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/gds.py build/rbc_lane/6_final.gds
-	$(LAYOUT_PYTHON) flow/gds.py --def $< --top rbc_top --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) $(abspath $(LANE_VIEWS)/rbc_lane.lef) \
-	  --cells $(TOP_CELL_GDS) --blocks build/rbc_lane/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' --out $@
-
-.PHONY: top-gds
-top-gds: $(TOP_BUILD)/6_final.gds

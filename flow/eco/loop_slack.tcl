@@ -1,6 +1,6 @@
 # Setup slack at SS of the lane's accumulate loop, of the scan's data, coverage and rule stages and
-# of the row carry, in a routed database (BUILD_DIR, STAGE) or a netlist with ideal clocks and wires
-# (NETLIST)
+# of the row carry, in a placed or routed database (BUILD_DIR, STAGE) or a netlist with ideal clocks and
+# wires (NETLIST)
 set ::env(CORNERS) SS
 if {[info exists ::env(NETLIST)]} {
   source flow/common.tcl
@@ -10,9 +10,16 @@ if {[info exists ::env(NETLIST)]} {
 } else {
   read_db $::env(BUILD_DIR)/$::env(STAGE).odb
   source flow/common.tcl
-  read_spef -corner SS $::env(BUILD_DIR)/$::env(STAGE).spef
-  read_sdc constraints/rbc_lane.func.sdc
-  set_propagated_clock [all_clocks]
+  set spef $::env(BUILD_DIR)/$::env(STAGE).spef
+  if {[file exists $spef]} {
+    read_spef -corner SS $spef
+    read_sdc constraints/rbc_lane.func.sdc
+    set_propagated_clock [all_clocks]
+  } else {
+    # Placed database: wires estimated from placement, clocks ideal ahead of the tree
+    read_sdc constraints/rbc_lane.func.sdc
+    estimate_parasitics -placement
+  }
 }
 
 # Endpoints by register name

@@ -3,6 +3,12 @@ source flow/common.tcl
 source flow/rbc_lane/config.tcl
 set build $::env(BUILD_DIR)
 
+# A revision takes its outline and signal pins from the layout that it follows
+if {[info exists ::env(FLOORPLAN_FROM)]} {
+  source flow/floorplan_from.tcl
+  lassign [def_die_size $::env(FLOORPLAN_FROM)] die_width die_height
+}
+
 read_verilog $build/1_synth.v
 link_design rbc_lane
 read_sdc constraints/rbc_lane.func.sdc
@@ -229,7 +235,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
 set_io_pin_constraint -pin_names {ev_valid ev_data[*] ev_credit} -region bottom:[expr {$core_left}]-[expr {$middle - 2}]
 set_io_pin_constraint -pin_names {px_valid px_data[*]} -region bottom:[expr {$middle + 2}]-[expr {$core_right}]
 set_io_pin_constraint -pin_names {rst_n swap rule[*] swap_ready sat_event scan_en} -region bottom:*
-place_pins -hor_layers M4 -ver_layers $south_pin_layer -corner_avoidance $core_margin
+if {[info exists ::env(FLOORPLAN_FROM)]} {
+  copy_pins $::env(FLOORPLAN_FROM)
+} else {
+  place_pins -hor_layers M4 -ver_layers $south_pin_layer -corner_avoidance $core_margin
+}
 
 # Bus register strip
 # The bus registers take the strip along the west edge beside their pins, since pt_in leaves

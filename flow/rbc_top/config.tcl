@@ -2,6 +2,9 @@
 
 set design rbc_top
 set build_dir build/rbc_top
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set lane_views $::env(LANE_VIEWS)
 
 set_thread_count $::env(THREADS)

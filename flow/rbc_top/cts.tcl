@@ -1,5 +1,5 @@
 # rbc_top clock tree: the tree with the lanes as sinks, port budgets from its arrival, setup and hold repair
-read_db build/rbc_top/3_place.odb
+read_db $::env(BUILD_DIR)/3_place.odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
 read_flow_constraints
@@ -184,5 +184,5 @@ foreach corner $corners {
 }
 puts "Clock tree: [llength [[ord::get_db_block] getInsts]] instances"
 
-write_db build/rbc_top/4_cts.odb
-write_def build/rbc_top/4_cts.def
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def

@@ -1,18 +1,18 @@
 # rbc_top final: database, DEF and netlist as routed, extraction, and timing of both modes at SS and FF
-read_db build/rbc_top/5_route.odb
+read_db $::env(BUILD_DIR)/5_route.odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
 
 # The DEF comes ahead of extraction, which drops the router's patches.
-write_db build/rbc_top/6_final.odb
-write_def build/rbc_top/6_final.def
-write_verilog build/rbc_top/6_final.v
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
 
 # Extraction, read back for each corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef build/rbc_top/6_final.spef
+write_spef $build_dir/6_final.spef
 foreach corner $corners {
-  read_spef -corner $corner build/rbc_top/6_final.spef
+  read_spef -corner $corner $build_dir/6_final.spef
 }
 
 proc report_mode {mode} {
@@ -67,6 +67,6 @@ set_mode shift
 read_sdc constraints/rbc_top.shift.sdc
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner build/rbc_top/6_final.spef
+  read_spef -corner $corner $build_dir/6_final.spef
 }
 report_mode shift

@@ -32,6 +32,12 @@ set row_height 0.27
 set north_margin 2.0
 set die_height [expr {ceil(($lane_y + $lane_height + $north_margin) / $row_height) * $row_height}]
 
+# A revision takes its outline and signal pins from the layout that it follows
+if {[info exists ::env(FLOORPLAN_FROM)]} {
+  source flow/floorplan_from.tcl
+  lassign [def_die_size $::env(FLOORPLAN_FROM)] die_width die_height
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -149,7 +155,11 @@ set_io_pin_constraint -region bottom:[expr {$fifo_end + 2}]-[expr {$fifo_end + 8
 set_io_pin_constraint -region bottom:[expr {$die_middle - 50}]-[expr {$die_middle + 50}] \
   -pin_names [get_ports {rst_n apb_* scan_*}]
 set_io_pin_constraint -region bottom:$output_start-[expr {$die_width - 2}] -pin_names [get_ports bm_*]
-place_pins -hor_layers M4 -ver_layers M5
+if {[info exists ::env(FLOORPLAN_FROM)]} {
+  copy_pins $::env(FLOORPLAN_FROM)
+} else {
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 source flow/rbc_top/pdn.tcl
 

@@ -1,5 +1,5 @@
 # rbc_top placement
-read_db build/rbc_top/2_floorplan.odb
+read_db $::env(BUILD_DIR)/2_floorplan.odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
 read_flow_constraints

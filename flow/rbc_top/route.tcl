@@ -1,5 +1,5 @@
 # rbc_top routing: global route, repair on its wires, detailed route and fill
-read_db build/rbc_top/4_cts.odb
+read_db $::env(BUILD_DIR)/4_cts.odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
 set ::clock_tree_built 1
@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 pad_cells
 
 # Global route
-global_route -congestion_report_file build/rbc_top/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -23,7 +23,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file build/rbc_top/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -31,10 +31,10 @@ report_worst_slack -min -digits 1
 
 # Detailed route
 # M1 carries no wires, only the cells' pins: an M1 stub across a pin breaks the deck's V0 width rule.
-detailed_route -output_drc build/rbc_top/5_route_drc.rpt -bottom_routing_layer M2 \
+detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer [lindex [split $signal_layers -] end]
-if {[file size build/rbc_top/5_route_drc.rpt] > 0} {
-  error "detailed routing left violations, listed in build/rbc_top/5_route_drc.rpt"
+if {[file size $build_dir/5_route_drc.rpt] > 0} {
+  error "detailed routing left violations, listed in $build_dir/5_route_drc.rpt"
 }
 
 # Fill
@@ -42,5 +42,5 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db build/rbc_top/5_route.odb
-write_def build/rbc_top/5_route.def
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def
