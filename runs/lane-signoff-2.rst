@@ -29,7 +29,8 @@ runs/signoff.csv, which later runs are held to within 2%.
    * - Coverage, mutants
      - 100% of lines and branches, 29 of 30 and 20 of 20
    * - Synthesized cells
-     - 5,987 (limit 44,000 x 1.5)
+     - 5,987 (the limit of this run's lock, 44,000 x 1.5; the locked limit is now 12,000, copied in
+       05b28e3)
 
 Excerpt of the report::
 
