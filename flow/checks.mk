@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt:
+check-slvt check-slvt-b:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -98,10 +98,11 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 .PHONY: check-flat-timing check-flat-timing-case
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
-check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case: VT_FLAVOURS = RVT LVT SLVT
+check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b: \
+  VT_FLAVOURS = RVT LVT SLVT
 
 # Every session runs, and the check fails after the last if any failed.
-check-flat-timing check-flat-timing-eco:
+check-flat-timing check-flat-timing-eco check-flat-timing-b:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
@@ -126,6 +127,8 @@ check-flat-timing-case check-flat-timing-eco-case:
 # Scan shift through every chain of both levels' netlists, from X, with lengths and polarities as the stitch
 # reported them in the placement logs
 SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_LANE_LOG := build/rbc_lane/3_place.log
+SCAN_TOP_LOG := build/rbc_top/3_place.log
 KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 macro_models = $(foreach name,$(1),tb/macros/$(name).sv)
 
@@ -140,14 +143,13 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
 OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
-check-scan-shift:
+check-scan-shift check-scan-shift-b:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
 	$(call scan_netlist,$(CHECK_TOP).v,$(SCAN_BUILD)/rbc_top.v)
-	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log > $(SCAN_BUILD)/lane.args
-	awk -v level=rbc_top -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log build/rbc_top/3_place.log \
-	  > $(SCAN_BUILD)/top.args
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) > $(SCAN_BUILD)/lane.args
+	awk -v level=rbc_top -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) $(SCAN_TOP_LOG) > $(SCAN_BUILD)/top.args
 	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane.v)
 	printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) $(SCAN_BUILD)/rbc_lane.v \
 	  $(SCAN_BUILD)/rbc_top.v tests/scan_shifter.sv tests/scan_top_tb.sv > $(SCAN_BUILD)/top.f
@@ -164,7 +166,7 @@ check-scan-shift-case:
 	$(placed_netlists)
 	awk -f tests/cases/broken_chain.awk $(CHECK_LANE).v > $(SCAN_BUILD)/broken_chain.v
 	$(call scan_netlist,$(SCAN_BUILD)/broken_chain.v,$(SCAN_BUILD)/rbc_lane_broken.v)
-	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk build/rbc_lane/3_place.log > $(SCAN_BUILD)/lane.args
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) > $(SCAN_BUILD)/lane.args
 	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane_broken.v)
 	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/cut.log)
 	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/cut.log
@@ -174,6 +176,7 @@ check-scan-shift-case:
 XPROP_BUILD := $(CHECKS_BUILD)/xprop
 XPROP_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_TOP_RTL := $(shell jq -r '.files[]' designs/rbc_top.json)
+XPROP_LANE_RTL = $(LANE_RTL)
 
 xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE_MACROS)) tests/xprop_lane_tb.sv \
   > $(XPROP_BUILD)/$(2).f
@@ -182,9 +185,9 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop:
+check-xprop check-xprop-b:
 	@mkdir -p $(XPROP_BUILD)
-	$(call xprop_lane_files,$(LANE_RTL),lane)
+	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
 	  $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) tests/xprop_top_tb.sv > $(XPROP_BUILD)/top.f
 	@failed=0; for level in lane top; do \
@@ -276,3 +279,66 @@ check-top-eco-unchanged-case:
 	! python3 flow/checks/same_layout.py build/rbc_top/6_final.def $(CHECKS_BUILD)/eco_top_changed.def \
 	  > $(CHECKS_BUILD)/eco_top_changed.log
 	grep 'FAIL .*eco_top_changed.def differs from .*6_final.def at line' $(CHECKS_BUILD)/eco_top_changed.log
+
+# Revision B: the same checks on revision B's lane and top, from their final layouts and whole sign-off
+# runs, and the check that both levels keep release 1.0's floorplan
+REVB_LANE := build/rbc_lane_b
+REVB_TOP := build/rbc_top_b
+
+.PHONY: check-flat-timing-b check-scan-shift-b check-xprop-b check-slvt-b check-ir-sum-b check-outline-b \
+  check-floorplan-b check-floorplan-b-case check-same-floorplan check-same-floorplan-case
+OWN_CHECKS += check-flat-timing-b check-scan-shift-b check-xprop-b check-slvt-b check-ir-sum-b check-outline-b \
+  check-floorplan-b check-same-floorplan
+OWN_CHECK_CASES += check-floorplan-b-case check-same-floorplan-case
+
+check-flat-timing-b check-scan-shift-b: CHECK_LANE = $(REVB_LANE)/6_final
+check-flat-timing-b check-scan-shift-b: CHECK_TOP = $(REVB_TOP)/6_final
+check-flat-timing-b check-scan-shift-b: placed_netlists = true
+check-flat-timing-b: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_b
+check-flat-timing-b: FLAT_CLOCK_TREE = 1
+check-scan-shift-b: SCAN_BUILD = $(CHECKS_BUILD)/scan_b
+check-scan-shift-b: SCAN_LANE_LOG = $(REVB_LANE)/3_place.log
+check-scan-shift-b: SCAN_TOP_LOG = $(REVB_TOP)/3_place.log
+check-xprop-b: XPROP_BUILD = $(CHECKS_BUILD)/xprop_b
+check-xprop-b: XPROP_LANE_RTL = $(rbc_lane_b_RTL)
+check-xprop-b: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_b.json)
+check-xprop-b: eco-tree
+check-slvt-b: LANE_CHECK_DEF = $(REVB_LANE)/6_final.def
+check-slvt-b: TOP_CHECK_DEF = $(REVB_TOP)/6_final.def
+
+check-ir-sum-b:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_b/report.json build/signoff/rbc_top_b/report.json
+
+check-outline-b:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(REVB_LANE)/6_final.def $(REVB_LANE)/views/rbc_lane.lef
+
+check-floorplan-b:
+	python3 flow/check_floorplan.py rbc_lane $(REVB_LANE)/3_place.def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
+	python3 flow/check_floorplan.py rbc_top $(REVB_TOP)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVB_LANE)/views/rbc_lane.lef
+
+# Revision B's top with one bus pin moved off its lane's track must fail on that pin.
+check-floorplan-b-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_moved_bus_pin.awk $(REVB_TOP)/3_place.def > $(CHECKS_BUILD)/revb_moved_bus_pin.def
+	! python3 flow/check_floorplan.py rbc_top $(CHECKS_BUILD)/revb_moved_bus_pin.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVB_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/revb_moved_bus_pin.log
+	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/revb_moved_bus_pin.log
+
+# Release 1.0's outline, pins, macro places, rows, regions and supply wiring in revision B's placed DEFs,
+# and its abstracts' size and pins in revision B's. The top's abstracts are those of the hand-off sets.
+check-same-floorplan:
+	@failed=0; \
+	python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def $(REVB_LANE)/3_place.def \
+	  build/rbc_lane/views/rbc_lane.lef $(REVB_LANE)/views/rbc_lane.lef || failed=1; \
+	python3 flow/checks/same_floorplan.py --macros 'rbc_lane|fakeregfile_.*|fakeram7_.*' build/rbc_top/3_place.def \
+	  $(REVB_TOP)/3_place.def build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef || failed=1; \
+	exit $$failed
+
+# Revision B's lane with one pin moved a track east must fail on that pin.
+check-same-floorplan-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/lane_moved_pin.awk $(REVB_LANE)/3_place.def > $(CHECKS_BUILD)/revb_moved_pin.def
+	! python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def \
+	  $(CHECKS_BUILD)/revb_moved_pin.def > $(CHECKS_BUILD)/revb_moved_pin.log
+	grep 'FAIL floorplan: pin ev_credit differs' $(CHECKS_BUILD)/revb_moved_pin.log
