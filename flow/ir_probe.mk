@@ -1,9 +1,10 @@
-# Drop probe of the top, a diagnostic ahead of sign-off: make top-ir-probe PROBE=NAME [PROBE_ODB=...] [REGRID=1]
+# Drop probe of the top, a diagnostic ahead of sign-off:
+# make top-ir-probe PROBE=NAME [PROBE_ODB=...] [REGRID=1 [SHIFT=FRACTION]] [PROBE_DIR=...]
 # Instance powers come from the last whole sign-off run of each level.
 
 PROBE ?= probe
 PROBE_ODB ?= build/rbc_top/6_final.odb
-PROBE_DIR = build/ir_probe/$(PROBE)
+PROBE_DIR ?= build/ir_probe/$(PROBE)
 PROBE_SOURCE_SIZE ?= 1.6
 
 # The solver is OpenROAD's, as in sign-off: on the same layout and powers the router's own read 27.1 mV
@@ -13,7 +14,7 @@ PROBE_SOLVER := openroad
 .PHONY: top-ir-probe
 top-ir-probe:
 	@mkdir -p $(PROBE_DIR)
-	$(TOP_ENV) CORNERS=SS ODB=$(PROBE_ODB) OUT=$(PROBE_DIR) $(if $(REGRID),REGRID=1) \
+	$(TOP_ENV) CORNERS=SS ODB=$(PROBE_ODB) OUT=$(PROBE_DIR) $(if $(REGRID),REGRID=1) $(if $(SHIFT),SHIFT=$(SHIFT)) \
 	  $(call pnr_stage,flow/ir_probe/regrid.tcl,$(PROBE_DIR)/regrid.log)
 	python3 flow/bump_sources.py $(PROBE_DIR)/grid.def $(PROBE_DIR)/bumps.toml
 	python3 flow/ir_probe/inputs.py build/signoff/rbc_top build/signoff/rbc_lane signoff/rbc_top.limits.toml \

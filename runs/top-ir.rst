@@ -163,3 +163,81 @@ the specification's figure (1.4 mW per 128x64, 0.9 mW per 64x64, 3.0 mW per
 With the memories as specified the top would draw about 27% of what the
 sign-off counts, so a drop met at the sign-off's power is met at the stated
 power too.
+
+Alignment with the feed points
+------------------------------
+
+The drop analysis feeds each lane's current into the middle of each of its
+M6 pin straps, and each memory's current into the middle of each of its M4
+pin straps. The top's grid is drawn to match. A VSS strap of the lanes' dense
+M7 is centred 35.991 um into each lane, on the middle of the VSS pin straps,
+and a VSS strap of M5 is centred on each memory's middle. A lane's real current
+enters along the whole length of its pin straps, so the drop at the bumps
+must not rest on that alignment.
+
+``make top-ir-probe REGRID=1 SHIFT=F`` rebuilds the grid with every strap of
+the lane and memory grids moved by the fraction F of its own pitch. All else
+is built by ``flow/rbc_top/pdn.tcl`` unchanged. Without ``SHIFT`` the rebuilt
+supply wiring matches the routed layout's byte for byte (the SPECIALNETS
+sections of both DEFs).
+
+The middle of the lane's VDD pin straps lies 21 nm from that of its VSS pin
+straps (36.012 um against 35.991 um), and the two nets' M7 straps alternate
+0.64 um apart. Only one net can therefore sit on its feed points. The signed-off
+grid puts VSS on them and leaves VDD 0.62 um off. Half a pitch (0.64 um for the
+M7 over the lanes and the M6 and M7 over the memories, 0.576 um for the
+memories' M5) swaps the two nets, so VDD lies on the feed points and VSS 0.64 um
+off them. A quarter of a pitch leaves both nets about 0.32 um off.
+
+.. list-table:: Probe on the routed top with the grid rebuilt, worst drop in % of 0.7 V (mV)
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Case
+     - VDD
+     - VSS
+     - Worst at
+   * - As routed, no rebuild
+     - 1.74 (12.20)
+     - 1.55 (10.87)
+     - VDD ``u_lane2`` feed point, VSS FIFO macro ``u_fifo.u_ram_high``
+   * - Aligned, as signed off
+     - 1.74 (12.20)
+     - 1.55 (10.87)
+     - as above
+   * - Shifted by a quarter pitch
+     - 1.72 (12.04)
+     - 1.51 (10.55)
+     - VDD ``u_lane2``, VSS ``u_lane1``, both at the feed point
+   * - Shifted by half a pitch
+     - 1.57 (10.99)
+     - 1.74 (12.18)
+     - VDD ``u_lane2``, VSS ``u_lane1``, both at the feed point
+
+Each rail moves by about 1.2 mV between its aligned case and its case 0.64 um
+off. VDD falls from 12.20 to 10.99 mV and VSS rises from 10.87 to 12.18 mV.
+In the half-pitch case the VSS drop grows most at the lanes (``u_lane1`` 10.75
+to 12.18 mV, ``u_lane2`` 4.32 to 6.03 mV, ``u_lane3`` 9.20 to 10.41 mV) and at
+the FIFO macro (10.87 to 11.62 mV). The worse rail reads 1.74% in both
+alignments, 4.6 mV under the top's share of 2.4% (16.8 mV). The grid is
+therefore left as signed off, and no stronger grid was tried.
+
+The aligned figures are the probe's and stand about 0.1 mV above the whole
+run's 1.731% and 1.538%, at the same places.
+
+All four runs read the routed layout whose DEF the sign-off read
+(``build/rbc_top/6_final.odb``) and the instance powers of the last whole runs
+of both levels. They ran on the checkout at b19e158 with the ``SHIFT`` setting
+of the probe not yet committed. The commands were::
+
+  make top-ir-probe PROBE_DIR=build/hir/routed
+  make top-ir-probe THREADS=1 REGRID=1 PROBE_DIR=build/hir/aligned
+  make top-ir-probe THREADS=1 REGRID=1 SHIFT=0.25 PROBE_DIR=build/hir/quarter
+  make top-ir-probe THREADS=1 REGRID=1 SHIFT=0.5 PROBE_DIR=build/hir/half
+
+The number of strap segments changes a little with the offset. The half-pitch
+grid has 400 segments of VSS M7 against 406, and 139 of VSS M6 against 143,
+and where each one went was not traced. The shifted grids were neither routed
+nor checked for DRC, since they serve only as a probe. The probe feeds a lane's
+current at points, as the sign-off does, so a lane's current spread along the
+whole of its pin straps was not modelled.
