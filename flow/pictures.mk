@@ -12,13 +12,19 @@ TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_la
   u_fifo.*.u_macro {event FIFO} above  u_out_asm.*.u_macro {output buffer} in \
   u_xbar.* crossbar in  u_apb_regs.* APB in
 
-# The pictures draw whatever layout is built, and never start a layout run of their own.
+# The pictures draw whatever layout is built, and never start a layout run of their own. Release 1.0's
+# levels keep their names, and revision B's take the suffix _b.
 .PHONY: pictures
 pictures:
 	@mkdir -p $(PICTURE_DIR)
-	$(PICTURE_ENV) DEF=$(LANE_BUILD)/6_final.def PNG=$(PICTURE_DIR)/rbc_lane.png WIDTH=600 LABEL_SIZE=11 \
-	  BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
-	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl
-	$(PICTURE_ENV) DEF=$(TOP_BUILD)/6_final.def PNG=$(PICTURE_DIR)/rbc_top.png WIDTH=800 LABEL_SIZE=12 \
-	  BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
-	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef' openroad -no_splash -exit flow/picture.tcl
+	@for level in rbc_lane rbc_lane_b; do \
+	  $(PICTURE_ENV) DEF=build/$$level/6_final.def PNG=$(PICTURE_DIR)/$$level.png WIDTH=600 LABEL_SIZE=11 \
+	    BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
+	    LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl || exit 1; \
+	done
+	@for level in rbc_top:rbc_lane rbc_top_b:rbc_lane_b; do \
+	  $(PICTURE_ENV) DEF=build/$${level%:*}/6_final.def PNG=$(PICTURE_DIR)/$${level%:*}.png WIDTH=800 LABEL_SIZE=12 \
+	    BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
+	    LEFS="$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/$${level#*:}/views/rbc_lane.lef" \
+	    openroad -no_splash -exit flow/picture.tcl || exit 1; \
+	done
