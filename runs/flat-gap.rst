@@ -283,5 +283,29 @@ Not checked
 Revision B
 ----------
 
-This section is filled in once revision B's layouts and the sign-off runs of
-both its levels exist.
+``make flat-gap GAP_LANE=rbc_lane_b GAP_TOP=rbc_top_b`` on the build of
+97e4f64, after the whole sign-off runs of both revision B levels (lane +85.7 ps,
+top +67.5 ps), gave::
+
+  # flat SS, worst setup slack 57.51 ps, lane parasitics build/rbc_lane_b/6_final.spef
+  # flat SS, worst setup slack 63.14 ps, lane parasitics build/signoff/rbc_lane_b/parasitics/SS.spef
+  start                            end                                                flat  flat so     lane  lane so
+  bm_ready                         u_out_read.u_current_gate.u_icg                    57.5     63.1        -        -
+  u_scan.word_sum[78]$_DFF_P_      u_scan.g_prefix[12].g_layer[3].held[6]$_DFF_P_     83.1     90.5     83.2     90.6
+  u_scan.row_base[22]$_SDFFE_PP0P_ u_scan.row_base[32]$_SDFFE_PP0P_                   83.8     88.4     83.8     88.4
+
+Here the flat worst is not a lane path. It runs from the top's ``bm_ready``
+input to the clock gate of the output reader, as in the frozen design, and the
+top's own sign-off times it at +67.5 ps. The 10.0 ps between the two are 5.6 ps
+of extraction (63.1 on sign-off's SPEF) and 4.4 ps of the input budget's
+reference: the budget counts from the mean clock arrival, which in the flat
+netlist also averages the lanes' registers.
+
+The lane's own +85.7 ps path starts at its ``swap`` input on the 471.5 ps port
+budget and ends at ``u_ingress.read_pointer[3]``, as in the frozen lane. In
+the flat design ``swap`` comes from a top register and keeps more. Inside the
+lanes, flat and alone agree within 0.1 ps on either SPEF (83.1 against 83.2
+on the layout's, 90.5 against 90.6 on sign-off's), so the lane boundary and the
+top's clock tree cost nothing, and the only gap is the extraction, 7.4 ps on
+this path. The overflow change's stages are not the worst: the accumulate loop
+keeps 118.7 ps after routing (``make lane-b-slack``).

@@ -13,6 +13,20 @@ rbc_lane,setup_slack_ns,0.092878
 rbc_lane,synth_cells,5987
 rbc_lane,timed_endpoints,8720
 rbc_lane,wire_length_um,76004.3
+rbc_lane_b,bench_cycles,2389
+rbc_lane_b,bench_pixels_per_cycle,15.769
+rbc_lane_b,cell_area_um2,1212.62
+rbc_lane_b,core_area_um2,6070.32
+rbc_lane_b,die_area_um2,6415.2
+rbc_lane_b,excepted_endpoints,0
+rbc_lane_b,exceptions,2
+rbc_lane_b,hold_slack_ns,0.014558
+rbc_lane_b,period_ns,0.943
+rbc_lane_b,power_mw,62.9912
+rbc_lane_b,setup_slack_ns,0.085668
+rbc_lane_b,synth_cells,6422
+rbc_lane_b,timed_endpoints,8960
+rbc_lane_b,wire_length_um,77378.6
 rbc_lane_eco,bench_cycles,2389
 rbc_lane_eco,bench_pixels_per_cycle,15.769
 rbc_lane_eco,cell_area_um2,1210.37
@@ -46,6 +60,24 @@ rbc_top,setup_slack_ns,0.087706
 rbc_top,synth_cells,7113
 rbc_top,timed_endpoints,15692
 rbc_top,wire_length_um,109867
+rbc_top_b,bench_cycles,5169
+rbc_top_b,bench_lane_pixels_per_cycle,16
+rbc_top_b,bench_pass_through_cycles,4
+rbc_top_b,bench_pixels_per_cycle,62.119
+rbc_top_b,cell_area_um2,1738.99
+rbc_top_b,core_area_um2,46591.2
+rbc_top_b,die_area_um2,48407.8
+rbc_top_b,excepted_endpoints,496
+rbc_top_b,exceptions,14
+rbc_top_b,hold_slack_ns,0.01372
+rbc_top_b,lane_throughput_ratio,0.970609
+rbc_top_b,max_delays_ns,0.943
+rbc_top_b,period_ns,0.943
+rbc_top_b,power_mw,281.961
+rbc_top_b,setup_slack_ns,0.067456
+rbc_top_b,synth_cells,7127
+rbc_top_b,timed_endpoints,15692
+rbc_top_b,wire_length_um,109299
 rbc_top_eco,bench_cycles,5169
 rbc_top_eco,bench_lane_pixels_per_cycle,16
 rbc_top_eco,bench_pass_through_cycles,4
