@@ -172,3 +172,21 @@ each run is in the file named in the first column.
      - 0
      - 0
      - frozen PASS and PASS, ECO FAIL and FAIL (touched share, frozen)
+   * - `revision-b <revision-b.rst>`_
+     - 87c92b1
+     - revision B to GDS, sign-off PASS at both levels
+     - +67.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - lane 58.1%, IR 0.24%; top IR 1.73%, sum 1.975%; flat +57.5 ps
+   * - `flat-gap <flat-gap.rst>`_
+     - 956da7e and 97e4f64 builds
+     - flat timing against each level's own run
+     - +24.2 (ECO flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gap is extraction (21.4 ps ECO) and budget reference

@@ -41,12 +41,20 @@ done
 signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_function
 signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
 
+# revision B: the frozen sources with the overflow patches, the same checks
+step revb_sources make eco-tree
+signoff_step lane_b_function run signoff/rbc_lane_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_b_function
+signoff_step top_b_function run signoff/rbc_top_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_b_function
+
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
 step lane_equivalence make eq-lane
+step lane_b_place make lane-b-place
+step lane_b_equivalence make eq-lane-b
 
 # constraints and taps before routing, at both levels
 signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
+signoff_step lane_b_early run signoff/rbc_lane_b.toml --early build/rbc_lane_b/3_place.def --out build/ci/signoff_lane_b_early
 step top_place make top-place
 signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.def --out build/ci/signoff_top_early
 
