@@ -766,3 +766,19 @@ lane's 7,654 placed cells (the eight macros aside), and the goal
 ``touched_pct`` of the ECO lane's sign-off bounds it at 3%. Before any layout,
 the count script gives the share of the logic alone from the two netlists, so
 a form of the change can be sized from its RTL.
+
+Revision B
+----------
+
+The ECO cannot meet the 3% share, so revision B takes the overflow change in
+a full implementation. Its sources are the frozen RTL, model and benches with
+the patches of eco/ applied, so the change keeps one source. The levels
+``rbc_lane_b`` and ``rbc_top_b`` have the same limits as ``rbc_lane`` and
+``rbc_top`` and are built by the same layout scripts from synthesis on.
+
+We keep the sector floorplan. Each revision B floorplan takes its outline and
+signal pins from release 1.0's floorplan DEF instead of the pin placer, whose
+choice follows the netlist, and the scripts place the macros and build the
+supply grid as before. Cells, scan chains, clock trees and routes are new. The
+top is timed flat with the revision B lanes, and chip integration takes
+revision B's views once it is signed off. Nothing changes at the pins.
