@@ -21,11 +21,13 @@ Views
 
 ``make handoff`` writes the views of both levels under build/handoff/, one
 folder for each set of layouts. The set ``frozen`` is made from the layouts in
-build/rbc_lane and build/rbc_top. The overflow ECO's layouts will get a set
-``eco`` with the same files, from a call of the same rules with its own build
-folders. The target reads what the layout flow has built and never starts the
-flow. A set is written again only when one of its sources changes, and a set
-whose sources are missing fails.
+build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
+(build/rbc_lane_eco, build/rbc_top_eco) and ``revb`` from revision B's
+(build/rbc_lane_b, build/rbc_top_b), each by a call of the same rules. The
+target reads what the layout flow has built and never starts the flow. A set
+is written again only when one of its sources changes, and a set whose sources
+are missing fails. ``SETS`` limits the target to some sets, for example
+``make handoff SETS='frozen eco'`` while revision B's layouts are not built.
 
 .. list-table:: Files of each level, for example build/handoff/frozen/rbc_top/
    :header-rows: 1
@@ -50,7 +52,8 @@ whose sources are missing fails.
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - Parasitics of every signal net
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - Constraints of the two modes, as in constraints/
+     - Constraints of the two modes, written for the set's layout so that
+       they read no other file (see Constraints)
 
 Every file of build/handoff is listed with its size and SHA-256 in
 build/handoff/MANIFEST, which ``make handoff`` writes last. The target then
@@ -81,11 +84,158 @@ parasitics/SS.spef), but for the date line of the SPEF. To time the block
 flat, read both netlists, link ``rbc_top``, read the top's SPEF, and read the
 lane's SPEF once for each lane with ``read_spef -path u_lane0`` and so on.
 
-The SDC files are in picoseconds and femtofarads. They take ``at_mean_arrival``
-from the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which returns
-``-clock clk`` before the clock tree is built and adds a ``-reference_pin`` at
-the registers' mean clock arrival after it. The chip's constraints must stand
-in for that helper. The mode is set by case analysis on ``scan_en``.
+Constraints
+-----------
+
+The SDC files of a set are in picoseconds and femtofarads, and the mode is set
+by case analysis on ``scan_en``. They are the constraints of constraints/ with
+one change. The port budgets count from the mean clock arrival at the level's
+registers (see Timing budgets), and constraints/ get that reference from the
+sign-off command's SDC helper, a file on the build machine that the layout
+flow and the sign-off keep reading. ``make handoff`` therefore writes each SDC
+again with the reference spelled out as a register's clock pin
+(flow/handoff/standalone_sdc.tcl). The first line of the file says that it is
+generated, and a comment above each reference gives the mean arrival at each
+corner. In the frozen lane's functional SDC it reads::
+
+   # clk counts from u_scan.g_prefix[15].g_layer[3].held[7]$_DFF_P_/CLK. Its early and late arrivals stay within 0.18 ps of those
+   # of the register nearest the mean arrival at each corner (139.9, 102.9, 82.7 ps at SS, TT, FF over 1462 registers).
+   set outside [list -clock clk -reference_pin [get_pins {u_scan.g_prefix[15].g_layer[3].held[7]$_DFF_P_/CLK}]]
+
+A reference pin follows the corner and the chip's clock tree, where a number
+would hold at one corner only. The generator times the set's final DEF with
+the set's SPEF at SS, TT and FF in one session, and takes the clock arrival
+midway between early and late at every register of the clock's rising edge,
+macros and clock gates aside. The sign-off times each corner alone, and its
+helper takes the register nearest the mean at that corner, which is a
+different register at each corner. An SDC serves every corner, so it names the
+register whose early and late arrivals stay closest to those of the three. The
+largest gap is the offset below, and a path that starts or ends at a port
+moves by at most that much against the sign-off. Both modes of a level take
+the same register.
+
+.. list-table:: Reference registers (run *handoff-timing*)
+   :header-rows: 1
+   :widths: 10 12 8 56 14
+
+   * - Set
+     - Level
+     - Clock
+     - Register
+     - Offset (ps)
+   * - frozen
+     - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.g_prefix[15].g_layer[3].held[7]$_DFF_P_``
+     - 0.18
+   * - frozen, eco
+     - ``rbc_top``
+     - ``clk``
+     - ``u_fifo.fill[6]$_SDFFE_PP0P_``
+     - 0.58
+   * - frozen, eco
+     - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.copy[28]$_DFF_P_``
+     - 0.08
+   * - eco
+     - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.g_prefix[2].g_layer[1].held[3]$_DFF_P_``
+     - 0.40
+   * - revb
+     - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.word_sum[215]$_DFF_P_``
+     - 0.73
+   * - revb
+     - ``rbc_top``
+     - ``clk``
+     - ``u_xbar.g_lane[1].g_bank[1].g_entry[1].stored[2]$_DFF_P_``
+     - 0.17
+   * - revb
+     - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.apb_prdata[8]$_DFFE_PP_``
+     - 0.00
+
+The block is timed as the sign-off times it, with clocks propagated and
+on-chip variation. In OpenROAD the SPEF must be read again after the SDC,
+because the SDC's output loads are timed only then. The kit's sequential
+Liberty needs one change for OpenSTA, the timer inside OpenROAD. Each clock gate
+(``ICGx*``) has a falling arc from ``CLK`` to ``GCLK`` under the condition
+``(ENA) + (!ENA * SE)`` beside its unconditional arc. In shift mode
+``scan_en`` holds ``SE`` at 1, the condition is true, and the timer then
+drops the unconditional arc, so every register behind a gate is clocked by the
+falling edge alone. flow/handoff/clock_gate_arcs.awk writes copies of the
+``SEQ`` files without that condition into build/handoff_liberty/ (10 lines in
+each file), which is how the sign-off reads the kit too. With the kit's files
+unchanged, the frozen lane's shift setup slack at SS reads +9,156 ps instead
+of +4,621 ps.
+
+``make handoff-timing`` times every set from its own files. Each level, mode
+and corner (SS, TT and FF) gets a fresh openroad session that reads the set's
+netlist, SPEF and SDC, for the top also the set's lane LEF and Liberty, and
+the kit's LEF and Liberty (the sequential files as above) with the memories'
+views. The check compares the worst setup and hold slack with the figures of
+each level's sign-off run in build/signoff/NAME/report.json, where NAME is
+``rbc_lane`` and ``rbc_top`` for the frozen set, ``rbc_lane_eco`` and
+``rbc_top_eco`` for the ECO set and ``rbc_lane_b`` and ``rbc_top_b`` for
+revision B. It fails when a slack differs by more than 1.0 ps, when a figure
+or a session is missing, and when an SDC reads another file (``source``,
+``read_sdc``, ``include``) or calls the helper, in which case that mode is not
+timed. The tolerance is there for the reference offsets above, at most
+0.73 ps, and is kept close to them, so that little else between the hand-off
+and the sign-off (netlist, parasitics, constraints or Liberty) can hide under
+it. ``make
+handoff-timing-case`` runs the check on a copy of the frozen set whose lane
+functional SDC is the one in constraints/, where it must fail on the line that
+sources the helper and leave that mode untimed.
+
+.. list-table:: Hand-off timing against sign-off (ps, run *handoff-timing*)
+   :header-rows: 1
+   :widths: 10 12 20 20 38
+
+   * - Set
+     - Level
+     - Setup, func SS: sign-off, hand-off
+     - Hold, func FF: sign-off, hand-off
+     - Largest difference of the 12 slacks (2 modes, 3 corners, setup and hold)
+   * - frozen
+     - ``rbc_lane``
+     - +92.9, +93.0
+     - +12.4, +12.2
+     - 0.18
+   * - frozen
+     - ``rbc_top``
+     - +87.7, +88.0
+     - +14.0, +14.0
+     - 0.58
+   * - eco
+     - ``rbc_lane``
+     - +45.6, +45.6
+     - +12.9, +12.8
+     - 0.40
+   * - eco
+     - ``rbc_top``
+     - +87.7, +88.0
+     - +14.0, +14.0
+     - 0.58
+   * - revb
+     - ``rbc_lane``
+     - +85.7, +85.0
+     - +14.6, +14.6
+     - 0.73
+   * - revb
+     - ``rbc_top``
+     - +67.5, +67.4
+     - +13.7, +13.8
+     - 0.17
+
+The run *handoff-timing* is ``make handoff`` and then ``make handoff-timing``
+and ``make handoff-timing-case`` on commit ebd4e00 with the standalone SDCs
+added, on the layouts and sign-off runs in build/ at the time. Each set's
+sources had the hashes that its sign-off runs record, and no layout was built.
 
 Pins
 ----
@@ -557,6 +707,8 @@ Not checked
 - Dynamic drop.
 - SDF. None is written, and the block is timed from Liberty or from the
   netlists with their SPEF.
+- The standalone SDCs in a timer other than OpenROAD's, and at chip level,
+  where the chip's clock tree drives the block's clock pins.
 - Timing in shift mode through the views. The Liberty files are of
   functional mode only.
 - The Liberty files against flat timing of the block at chip level. The timing

@@ -7,8 +7,28 @@ HANDOFF_SETS :=
 
 # The sets read what the layout flow has built and never start it. Each set's key holds the hashes of
 # its sources, so a set is written again only when one of them changes.
-handoff_extract = openroad -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null && \
+handoff_session = openroad -threads $(THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null && \
   tools/hooks/check_stage_log.sh $(2)
+
+# The kit's sequential Liberty for OpenSTA, without the condition on each clock gate's falling arc. With
+# the condition, a gate whose SE pin scan_en holds at 1 loses its rising arc in shift mode, and every
+# register behind it is clocked by the falling edge alone. The sign-off reads the kit the same way.
+HANDOFF_LIBERTY := build/handoff_liberty
+handoff_libs = $(foreach lib,$(LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+HANDOFF_SEQ_LIBS := $(filter $(HANDOFF_LIBERTY)/%,$(foreach corner,SS TT FF,$(call handoff_libs,$(corner))))
+handoff_corner_libs = LIBS_SS='$(call handoff_libs,SS)' LIBS_TT='$(call handoff_libs,TT)' LIBS_FF='$(call handoff_libs,FF)'
+
+$(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib flow/handoff/clock_gate_arcs.awk
+	@mkdir -p $(@D)
+	awk -f flow/handoff/clock_gate_arcs.awk $< > $@
+
+# Standalone SDC of one level and mode, with the clock references of the set's layout in place of the
+# SDC helper: $(call handoff_sdc,SET,LEVEL,MODE,LAYOUT_BUILD,MACRO_LEFS,MACRO_LIBS[,LANE_VIEWS])
+handoff_sdc = env $(handoff_corner_libs) LEVEL=$(2) DEF=$(4)/6_final.def MACRO_LEFS='$(5)' MACRO_LIBS='$(6)' \
+  $(if $(7),LANE_VIEWS=$(7)) \
+  VIEWS=$(HANDOFF)/$(1)/$(2) SDC=constraints/$(2).$(3).sdc OUTPUT=$(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc \
+  WORK_SDC=$(HANDOFF_LOGS)/$(1)/$(2).$(3).ideal.sdc \
+  $(call handoff_session,flow/handoff/standalone_sdc.tcl,$(HANDOFF_LOGS)/$(1)/$(2).$(3)_sdc.log)
 
 # One corner's view of the top: $(call handoff_top_view,SET,LANE_BUILD,TOP_BUILD,CORNER)
 handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) \
@@ -20,55 +40,62 @@ handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) \
 # One set: $(call handoff_set,NAME,LANE_BUILD,TOP_BUILD)
 define handoff_set
 HANDOFF_SETS += $(1)
+HANDOFF_SIGNOFF_$(1) := $(notdir $(2)) $(notdir $(3))
 HANDOFF_FILES_$(1) := $(foreach level,rbc_lane rbc_top,$(addprefix $(1)/$(level)/$(level),$(HANDOFF_SUFFIXES)))
 
-# Lane: layout, views and constraints as the flow wrote them, netlist and parasitics extracted again
+# Lane: layout and views as the flow wrote them, netlist and parasitics extracted again, and the
+# standalone constraints
 $(HANDOFF_LOGS)/$(1)/rbc_lane.key: FORCE
 	$$(call stage_key,$$@,$(2)/6_final.def $(2)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
-	  constraints/rbc_lane.func.sdc constraints/rbc_lane.shift.sdc flow/handoff/extract.tcl)
+	  constraints/rbc_lane.func.sdc constraints/rbc_lane.shift.sdc flow/handoff/extract.tcl \
+	  flow/handoff/standalone_sdc.tcl)
 
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.gds: $(HANDOFF_LOGS)/$(1)/rbc_lane.key
 	@mkdir -p $$(@D)
 	cp $(2)/6_final.gds $$@
 	cp $(2)/views/rbc_lane.lef $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib \
-	  $(2)/views/rbc_lane_FF.lib constraints/rbc_lane.func.sdc constraints/rbc_lane.shift.sdc $$(@D)/
+	  $(2)/views/rbc_lane_FF.lib $$(@D)/
 
-$(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,.lef _SS.lib _TT.lib _FF.lib .func.sdc .shift.sdc): \
-  $(HANDOFF)/$(1)/rbc_lane/rbc_lane.gds ;
+$(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,.lef _SS.lib _TT.lib _FF.lib): $(HANDOFF)/$(1)/rbc_lane/rbc_lane.gds ;
 
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v: $(HANDOFF_LOGS)/$(1)/rbc_lane.key
 	@mkdir -p $$(@D)
 	env DEF=$(2)/6_final.def MACRO_LEFS='$$(call macro_lefs,$$(LANE_MACROS))' NETLIST=$$@ \
-	  SPEF=$$(@D)/rbc_lane_SS.spef $$(call handoff_extract,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_lane.extract.log)
+	  SPEF=$$(@D)/rbc_lane_SS.spef $$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_lane.extract.log)
 	cp $$(@D)/rbc_lane_SS.spef $$(@D)/rbc_lane_TT.spef
 	cp $$(@D)/rbc_lane_SS.spef $$(@D)/rbc_lane_FF.spef
 
 $(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,_SS.spef _TT.spef _FF.spef): $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v ;
 
-# Top: layout and constraints as the flow wrote them, netlist and parasitics extracted again, and the
-# views written here with the set's lane views
+$(HANDOFF)/$(1)/rbc_lane/rbc_lane.func.sdc $(HANDOFF)/$(1)/rbc_lane/rbc_lane.shift.sdc: \
+  $(HANDOFF)/$(1)/rbc_lane/rbc_lane.%.sdc: $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v $(HANDOFF_SEQ_LIBS)
+	$$(call handoff_sdc,$(1),rbc_lane,$$*,$(2),$$(call macro_lefs,$$(LANE_MACROS)),$$(call macro_libs,$$(LANE_MACROS)))
+
+# Top: layout as the flow wrote it, netlist and parasitics extracted again, and the views and
+# standalone constraints written here with the set's lane views
 $(HANDOFF_LOGS)/$(1)/rbc_top.key: FORCE
 	$$(call stage_key,$$@,$(3)/6_final.def $(3)/6_final.odb $(3)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
 	  constraints/rbc_top.func.sdc constraints/rbc_top.shift.sdc flow/handoff/extract.tcl \
-	  flow/handoff/top_views.tcl flow/common.tcl flow/rbc_top/config.tcl tools/tools.mk)
+	  flow/handoff/top_views.tcl flow/handoff/standalone_sdc.tcl flow/common.tcl flow/rbc_top/config.tcl tools/tools.mk)
 
 $(HANDOFF)/$(1)/rbc_top/rbc_top.gds: $(HANDOFF_LOGS)/$(1)/rbc_top.key
 	@mkdir -p $$(@D)
 	cp $(3)/6_final.gds $$@
-	cp constraints/rbc_top.func.sdc constraints/rbc_top.shift.sdc $$(@D)/
-
-$(addprefix $(HANDOFF)/$(1)/rbc_top/rbc_top,.func.sdc .shift.sdc): $(HANDOFF)/$(1)/rbc_top/rbc_top.gds ;
 
 $(HANDOFF)/$(1)/rbc_top/rbc_top.v: $(HANDOFF_LOGS)/$(1)/rbc_top.key
 	@mkdir -p $$(@D)
 	env DEF=$(3)/6_final.def MACRO_LEFS='$$(call macro_lefs,$$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef' NETLIST=$$@ \
-	  SPEF=$$(@D)/rbc_top_SS.spef $$(call handoff_extract,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_top.extract.log)
+	  SPEF=$$(@D)/rbc_top_SS.spef $$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_top.extract.log)
 	cp $$(@D)/rbc_top_SS.spef $$(@D)/rbc_top_TT.spef
 	cp $$(@D)/rbc_top_SS.spef $$(@D)/rbc_top_FF.spef
 
 $(addprefix $(HANDOFF)/$(1)/rbc_top/rbc_top,_SS.spef _TT.spef _FF.spef): $(HANDOFF)/$(1)/rbc_top/rbc_top.v ;
+
+$(HANDOFF)/$(1)/rbc_top/rbc_top.func.sdc $(HANDOFF)/$(1)/rbc_top/rbc_top.shift.sdc: \
+  $(HANDOFF)/$(1)/rbc_top/rbc_top.%.sdc: $(HANDOFF)/$(1)/rbc_top/rbc_top.v $(HANDOFF_SEQ_LIBS)
+	$$(call handoff_sdc,$(1),rbc_top,$$*,$(3),$$(call macro_lefs,$$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef,$$(call macro_libs,$$(TOP_MEMORIES)),$(2)/views)
 
 # Each corner's view in a session of its own: with several corners loaded, every view gets the slow
 # corner's clock-to-output.
@@ -82,10 +109,14 @@ endef
 
 $(eval $(call handoff_set,frozen,build/rbc_lane,build/rbc_top))
 $(eval $(call handoff_set,eco,build/rbc_lane_eco,build/rbc_top_eco))
+$(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
 
-HANDOFF_FILES := $(foreach set,$(HANDOFF_SETS),$(HANDOFF_FILES_$(set)))
+# SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
+SETS ?= $(HANDOFF_SETS)
+$(if $(filter-out $(HANDOFF_SETS),$(SETS)),$(error SETS: no hand-off set $(filter-out $(HANDOFF_SETS),$(SETS))))
+HANDOFF_FILES := $(foreach set,$(SETS),$(HANDOFF_FILES_$(set)))
 
-# Every set, then the manifest of the whole folder and the check of each set's files against it
+# The sets, then the manifest of the whole folder and the check of each set's files against it
 .PHONY: handoff handoff-check handoff-check-case
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 	python3 flow/handoff/manifest.py write $(HANDOFF)
@@ -107,3 +138,56 @@ handoff-check-case:
 	  status=$$?; rm -rf $(HANDOFF_CASE); [ $$status -ne 0 ]
 	grep 'FAIL handoff: frozen/rbc_top/rbc_top_FF.lib is missing' $(HANDOFF_LOGS)/case.log
 	grep 'FAIL handoff: frozen/rbc_lane/rbc_lane.v is empty' $(HANDOFF_LOGS)/case.log
+
+# Timing of each set from its own files and the kit's, against the sign-off runs of its levels. The
+# tolerance covers the reference registers. A standalone SDC names one register for each clock at every
+# corner, where the sign-off takes the register nearest the mean at each corner alone, and a port path
+# moves by the difference of their arrivals. That is at most 0.73 ps on the three sets, in revision B's
+# lane, as each SDC's comment gives it.
+HANDOFF_TIMING := build/handoff_timing
+HANDOFF_TIMING_CORNERS := SS TT FF
+HANDOFF_TIMING_TOLERANCE_PS := 1.0
+handoff_macros_rbc_lane = $(LANE_MACROS)
+handoff_macros_rbc_top = $(TOP_MEMORIES)
+
+# One session: $(call handoff_timing_session,SET_DIR,RESULT_DIR,LEVEL,MODE,CORNER)
+handoff_timing_session = env $(handoff_corner_libs) SET_DIR=$(1) LEVEL=$(3) MODE=$(4) CORNER=$(5) RESULT=$(2)/$(3).$(4)_$(5).slack \
+  MACRO_LEFS='$(call macro_lefs,$(handoff_macros_$(3)))' MACRO_LIBS='$(call macro_libs,$(handoff_macros_$(3)))' \
+  $(call handoff_session,flow/handoff/timing.tcl,$(2)/$(3).$(4)_$(5).log)
+
+# One set: $(call handoff_timing,SET_DIR,RESULT_DIR,SET,LANE_SIGNOFF,TOP_SIGNOFF)
+# Every session runs. A mode whose SDC reads another file is not timed, since its session would read more
+# than the set. A session that fails leaves no figure, and the comparison fails on the missing ones.
+handoff_timing = rm -rf $(2) && mkdir -p $(2) && \
+  python3 flow/handoff/timing_check.py sdc $(1) > $(2)/sdc.log; cat $(2)/sdc.log; \
+  $(foreach level,rbc_lane rbc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+    if grep -q '/$(level)/$(level)\.$(mode)\.sdc ' $(2)/sdc.log; then echo "$(level) $(mode) $(corner): not timed"; \
+    else $(call handoff_timing_session,$(1),$(2),$(level),$(mode),$(corner)) || { rm -f $(2)/$(level).$(mode)_$(corner).slack; \
+      echo "FAIL handoff timing: $(level) $(mode) $(corner), see $(2)/$(level).$(mode)_$(corner).log"; }; fi;))) \
+  python3 flow/handoff/timing_check.py compare $(HANDOFF_TIMING_TOLERANCE_PS) $(3) $(2) \
+    build/signoff/$(4)/report.json build/signoff/$(5)/report.json > $(2)/compare.log; \
+  status=$$?; cat $(2)/compare.log; [ $$status -eq 0 ]
+
+.PHONY: handoff-timing handoff-timing-case $(addprefix handoff-timing-,$(HANDOFF_SETS))
+handoff-timing: $(HANDOFF_SEQ_LIBS)
+	@failed=0; for set in $(SETS); do $(MAKE) --no-print-directory handoff-timing-$$set || failed=1; done; \
+	  exit $$failed
+
+$(foreach set,$(HANDOFF_SETS),handoff-timing-$(set)): handoff-timing-%: $(HANDOFF_SEQ_LIBS)
+	$(call handoff_timing,$(HANDOFF)/$*,$(HANDOFF_TIMING)/$*,$*,$(word 1,$(HANDOFF_SIGNOFF_$*)),$(word 2,$(HANDOFF_SIGNOFF_$*)))
+
+# A copy of the frozen set whose lane SDC still sources the SDC helper must fail on that line, and leave
+# the lane's functional mode untimed.
+HANDOFF_TIMING_CASE := $(HANDOFF_TIMING)/case
+
+handoff-timing-case: $(HANDOFF_SEQ_LIBS)
+	rm -rf $(HANDOFF_TIMING_CASE) && mkdir -p $(HANDOFF_TIMING_CASE)/frozen
+	cp -rs $(abspath $(HANDOFF)/frozen/rbc_lane) $(abspath $(HANDOFF)/frozen/rbc_top) $(HANDOFF_TIMING_CASE)/frozen/
+	rm $(HANDOFF_TIMING_CASE)/frozen/rbc_lane/rbc_lane.func.sdc
+	cp constraints/rbc_lane.func.sdc $(HANDOFF_TIMING_CASE)/frozen/rbc_lane/
+	! ( $(call handoff_timing,$(HANDOFF_TIMING_CASE)/frozen,$(HANDOFF_TIMING_CASE)/results,frozen,rbc_lane,rbc_top) ) \
+	  > $(HANDOFF_TIMING_CASE)/case.log
+	grep 'FAIL handoff timing: frozen/rbc_lane/rbc_lane.func.sdc line [0-9]* reads .*sdc.tcl by source' \
+	  $(HANDOFF_TIMING_CASE)/case.log
+	grep 'FAIL handoff timing: frozen rbc_lane func SS setup: no hand-off figure' $(HANDOFF_TIMING_CASE)/case.log
+	grep 'handoff timing frozen: FAIL' $(HANDOFF_TIMING_CASE)/case.log
