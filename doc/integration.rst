@@ -10,11 +10,18 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
+Chip integration takes revision B's views (the set ``revb``), which hold the
+overflow change and are signed off at both levels (run *revision-b*). Nothing
+differs from release 1.0 at the pins: the outline, every pin with its layer
+and place, the lanes' and memories' placement and the supply pins are the
+same, as ``make check-same-floorplan`` shows on both levels' placed DEFs and
+abstracts. What changes for the chip is listed under Revision B below.
+
 Unless a section names another run, the figures come from the frozen set of
 views, written by ``make handoff`` from the build of commit 6d5b4de (RTL
 freeze). The sources of both layouts are unchanged from that commit to
 d8077bb, and the lane's layout has been the same since 62afd34
-(*lane-signoff-2*).
+(*lane-signoff-2*). Revision B's figures are in its own section.
 
 Views
 -----
@@ -311,11 +318,8 @@ every bit runs straight across the die on one track.
      - as ``pt_in``
    * - ``VDD``, ``VSS``
      - M9 straps
-     - 26 of each, 1.6 um wide, from y = 1.071 to 146.889, every 12.5 um from
-       x = 10.330 (VDD) and 4.080 (VSS) at their centres
-
-The top's M8 and M9 mesh is being redesigned, so its supply straps will move.
-The top LEF of each set gives them.
+     - 54 of each, 2 um wide, from y = 1.071 to 146.889, every 6 um from
+       x = 5.080 (VDD) and 2.080 (VSS) at their centres
 
 Timing budgets
 --------------
@@ -439,9 +443,9 @@ top's mean arrival.
      - 181.2
      - 149.7
    * - ``clk``, top, pin driven by ``BUFx4_ASAP7_75t_R``
-     - 260.2
-     - 194.9
-     - 158.9
+     - 267.4
+     - 205.1
+     - 169.7
    * - ``pclk``, top, ideal pin
      - 115.8
      - 87.3
@@ -455,7 +459,7 @@ The ideal rows are those of the sessions that wrote the views, the lane's
 (``make lane-views`` at 62afd34, logs in build/rbc_lane) and the top's
 (``make handoff``, logs in build/handoff/logs/frozen). The driven rows are the
 clock arrival figures of the whole sign-off runs, the lane's at 65b1f82 and
-the top's at 6d5b4de (*top-signoff*). Each Liberty view gives its insertion delay as its minimum
+the top's on the build of 008f559 (*top-ir*), the signed-off top. Each Liberty view gives its insertion delay as its minimum
 and maximum clock tree paths.
 
 After routing, the lanes' registers arrive 265.4 to 267.2 ps after the clock
@@ -696,6 +700,51 @@ lane.
    * - Lane scan chains 0 to 3, flops each
      - 366, 365, 366, 365
      - 366, 375, 398, 383 (60 new flops stitched in, ``make check-scan-shift-eco``)
+
+Revision B
+----------
+
+Revision B's set (build/handoff/revb/) is made from build/rbc_lane_b and
+build/rbc_top_b, both rebuilt from synthesis with the overflow change in
+release 1.0's floorplan. The abstracts of both levels equal release 1.0's in
+size and pins, so the chip's floorplan and routing to the block stay as they
+are. Every other view is new: the GDS, Liberty, netlists and SPEF of both
+levels, and the SDCs, whose reference registers are in the table under
+Constraints. The chains keep their ports and order but not their lengths. The
+figures come from the whole sign-off runs on the build of 87c92b1 (run
+*revision-b*) and from ``make handoff-timing``.
+
+.. list-table:: Release 1.0 and revision B
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Revision B
+   * - Lane setup at SS, hold
+     - +92.9 ps, +12.4 ps
+     - +85.7 ps, +14.6 ps
+   * - Top setup at SS, hold
+     - +87.7 ps, +14.0 ps
+     - +67.5 ps, +13.7 ps
+   * - Flat timing, func SS setup, FF hold
+     - +82.5 ps, +14.4 ps
+     - +57.5 ps, +13.8 ps
+   * - Mean clock arrival at the registers, lane (SS, TT, FF)
+     - 139.9, 102.9, 82.7 ps
+     - 140.0, 101.6, 80.6 ps
+   * - Mean clock arrival at the registers, top ``clk`` (SS, TT, FF)
+     - 267.4, 205.1, 169.7 ps
+     - 253.4, 192.1, 157.7 ps
+   * - Lane scan chains 0 to 3, flops each
+     - 366, 365, 366, 365
+     - 381, 380, 381, 380
+   * - Power on the workload, lane and top as sign-off counts it
+     - 62.88 mW, 281.45 mW
+     - 62.99 mW, 281.96 mW
+   * - IR drop, lane and top (VDD), sum
+     - 0.34%, 1.73%, 2.07%
+     - 0.24%, 1.73%, 1.98%
 
 Not checked
 -----------

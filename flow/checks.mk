@@ -327,7 +327,7 @@ check-floorplan-b-case:
 
 # Release 1.0's outline, pins, macro places, rows, regions and supply wiring in revision B's placed DEFs,
 # and its abstracts' size and pins in revision B's. The top's abstracts are those of the hand-off sets.
-check-same-floorplan:
+check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef
 	@failed=0; \
 	python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def $(REVB_LANE)/3_place.def \
 	  build/rbc_lane/views/rbc_lane.lef $(REVB_LANE)/views/rbc_lane.lef || failed=1; \
@@ -342,3 +342,8 @@ check-same-floorplan-case:
 	! python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def \
 	  $(CHECKS_BUILD)/revb_moved_pin.def > $(CHECKS_BUILD)/revb_moved_pin.log
 	grep 'FAIL floorplan: pin ev_credit differs' $(CHECKS_BUILD)/revb_moved_pin.log
+
+# The hand-off sets: every file present and as listed, and each set timed from its own files against
+# the sign-off runs of its levels
+OWN_CHECKS += handoff-check handoff-timing
+OWN_CHECK_CASES += handoff-check-case handoff-timing-case
