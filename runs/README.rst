@@ -190,3 +190,21 @@ each run is in the file named in the first column.
      - n/a
      - n/a
      - gap is extraction (21.4 ps ECO) and budget reference
+   * - `handoff-timing <handoff-timing.rst>`_
+     - ebd4e00 with the hand-off scripts
+     - hand-off sets timed from their own files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72 slacks within 1.0 ps of sign-off (largest 0.73 ps)
+   * - `release-1.1 <release-1.1.rst>`_
+     - 9a21d9b
+     - make signoff from a clean clone, release runs of revision B
+     - +67.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - revision B PASS and PASS (release), own checks 24 of 24
