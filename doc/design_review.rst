@@ -182,3 +182,54 @@ the first full pass, with the measured figures. Both cases were upheld.
        analysis feeds each macro's current.
      - ``ir`` in the top's whole sign-off run and ``make check-ir-sum``
        (run *top-ir*)
+
+Release 1.0 review
+------------------
+
+The review of release 1.0 raised four findings against the hand-off, the run
+records and the grid. Each has its run, check or correction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The hand-off SDC sources the sign-off command's helper by a path on
+       the build machine, so chip integration cannot read it.
+     - high
+     - ``make handoff`` writes a standalone SDC for each level and mode, with
+       the budgets' reference written out as a register's clock pin. The
+       flow and the sign-off keep the helper.
+     - ``make handoff-timing``: every set timed from its own files within
+       1.0 ps of the sign-off, failing on an SDC that sources the helper (run
+       *handoff-timing*)
+   * - R4-2
+     - The ECO's flat setup (+24.2 ps) is 21 ps below the ECO lane's own
+       run (+45.6 ps), with no cause found.
+     - medium
+     - None needed. The flat check reads the layout flow's SPEF, which gives
+       the nets about 11% more capacitance than the sign-off's extraction.
+       On the sign-off's SPEF the flat path gives +45.6 ps. Revision B's gap
+       is a top path, with 5.6 ps of extraction and 4.4 ps of the budget's
+       reference.
+     - ``make flat-gap`` (run *flat-gap*)
+   * - R4-3
+     - The top's grid lines up with the points where the drop analysis feeds
+       the lanes' and memories' current, so the drop at the bumps might
+       depend on that alignment.
+     - medium
+     - None needed. With the lane and memory grids moved by half their pitch
+       the probe read 1.57% on VDD and 1.74% on VSS, against 1.74% and 1.55%
+       aligned, both under 2.4%.
+     - ``make top-ir-probe REGRID=1 SHIFT=0.5`` (run *top-ir*)
+   * - R4-4
+     - A run record gives the cell limit as 44,000 x 1.5, where the locked
+       limit is now 12,000.
+     - low
+     - The figure is marked as the limit of that run's lock.
+     - Run *lane-signoff-2*
