@@ -16,3 +16,19 @@ eco-tree:
 	@mkdir -p $(ECO_TREE) && rsync -rc --delete $(ECO_BUILD)/tree.new/ $(ECO_TREE)/
 	@rm -rf $(ECO_BUILD)/tree.new
 	@echo "eco-tree: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
+
+# Revision C: revision B's sources with the patches of eco/revc/ applied, in a copy of their own
+REVC_BUILD   := build/revc
+REVC_TREE    := $(REVC_BUILD)/tree
+REVC_PATCHES := $(sort $(wildcard eco/revc/*.patch))
+
+.PHONY: revc-tree
+revc-tree: eco-tree
+	@rm -rf $(REVC_BUILD)/tree.new && mkdir -p $(REVC_BUILD)/tree.new
+	@cp -r $(ECO_TREE)/. $(REVC_BUILD)/tree.new/
+	@for p in $(REVC_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(REVC_BUILD)/tree.new < $$p || exit 1; \
+	done
+	@mkdir -p $(REVC_TREE) && rsync -rc --delete $(REVC_BUILD)/tree.new/ $(REVC_TREE)/
+	@rm -rf $(REVC_BUILD)/tree.new
+	@echo "revc-tree: $(words $(REVC_PATCHES)) patches applied in $(REVC_TREE)"

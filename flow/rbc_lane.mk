@@ -60,7 +60,8 @@ $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 
 # Placement
 $$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/3_place.tcl flow/scan_stitch.tcl)
+	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/3_place.tcl flow/scan_stitch.tcl \
+	  flow/memory_clock.tcl)
 
 $$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/3_place.tcl,$$($(1)_BUILD)/3_place.log)
@@ -70,7 +71,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/4_cts.tcl \
+	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/4_cts.tcl flow/memory_clock.tcl \
 	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC) tools/pnr_options.tcl)
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
@@ -134,9 +135,10 @@ $(2)-early: $$($(1)_BUILD)/3_place.def
 	$$(SIGNOFF_TOOL) run signoff/$(1).toml --early $$< --out build/signoff/$(1).early
 endef
 
-# Release 1.0's lane, and revision B's on release 1.0's outline and pins
+# Release 1.0's lane, and revisions B and C on release 1.0's outline and pins
 $(eval $(call lane_level,rbc_lane,lane,,))
 $(eval $(call lane_level,rbc_lane_b,lane-b,eco-tree,build/rbc_lane/2_floorplan.def))
+$(eval $(call lane_level,rbc_lane_c,lane-c,revc-tree,build/rbc_lane/2_floorplan.def))
 
 # Names that the other make files use for release 1.0's lane
 LANE_BUILD  := $(rbc_lane_BUILD)
@@ -148,8 +150,18 @@ LANE_ENV     = $(rbc_lane_ENV)
 # release 1.0's lane and revision B's
 .PHONY: lane-b-slack
 lane-b-slack: $(rbc_lane_b_BUILD)/6_final.odb $(rbc_lane_BUILD)/6_final.odb
-	@for level in rbc_lane rbc_lane_b; do for stage in 3_place 6_final; do \
+	@for level in rbc_lane rbc_lane_b; do for stage in 4_cts 6_final; do \
 	  $(rbc_lane_ENV) BUILD_DIR=build/$$level STAGE=$$stage \
 	    $(call pnr_stage,flow/eco/loop_slack.tcl,$(rbc_lane_b_BUILD)/loop_slack_$${level}_$$stage.log) || exit 1; \
 	done; done
 	@grep -H -E '^(Group|Kept)' $(rbc_lane_b_BUILD)/loop_slack_*.log
+
+# Memory timing of revision B and revision C after the clock tree and after routing: the loop, read data,
+# memory and gate enables, hold into the memories and the memory clock arrival
+.PHONY: lane-c-memory-timing
+lane-c-memory-timing: $(rbc_lane_b_BUILD)/6_final.odb $(rbc_lane_c_BUILD)/6_final.odb
+	@for level in rbc_lane_b rbc_lane_c; do for stage in 4_cts 6_final; do \
+	  $(rbc_lane_c_ENV) LEVEL=lane BUILD_DIR=build/$$level STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_c_BUILD)/memory_timing_$${level}_$$stage.log) || exit 1; \
+	done; done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Memories)' $(rbc_lane_c_BUILD)/memory_timing_*.log

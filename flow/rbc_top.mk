@@ -61,7 +61,7 @@ $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 
 # Placement
 $$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/place.tcl)
+	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/place.tcl flow/memory_clock.tcl)
 
 $$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/place.tcl,$$($(1)_BUILD)/3_place.log)
@@ -71,7 +71,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl $(TOP_SHIFT_SDC) \
+	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl flow/memory_clock.tcl $(TOP_SHIFT_SDC) \
 	  tools/pnr_options.tcl)
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
@@ -114,6 +114,7 @@ endef
 # Release 1.0's top, and revision B's on release 1.0's outline and pins with revision B's lanes
 $(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),,))
 $(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree,build/rbc_top/2_floorplan.def))
+$(eval $(call top_level,rbc_top_c,top-c,rbc_lane_c,build/rbc_lane_c/views,revc-tree,build/rbc_top/2_floorplan.def))
 
 # Names that the other make files use for release 1.0's top
 TOP_BUILD := $(rbc_top_BUILD)

@@ -11,6 +11,8 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Global placement, then the scan chains by the flops' places
 global_placement -timing_driven -density $place_density
+source flow/memory_clock.tcl
+place_memory_clock_gates $memory_gate_cell $macro_halo
 source flow/scan_stitch.tcl
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops]} {
   error "the constraints leave paths or ports untimed"

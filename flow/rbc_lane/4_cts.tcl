@@ -18,8 +18,11 @@ set tree_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
 }
+source flow/memory_clock.tcl
+set memory_gates [detach_memory_clock_gates]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   {*}$tree_options
+attach_memory_clock_gates $memory_gates clk
 detailed_placement
 
 # Port budgets from the tree's mean arrival

@@ -42,6 +42,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
+# Memory clock gates, where a level has them, drive one 25 fF macro clock pin each and take the
+# place of a leaf buffer.
+set memory_gate_cell ICGx5_ASAP7_75t_L
 set clock_cluster_size 40
 set hold_margin 15
 # Hold repair may use the delay cells, all but HB4xp67, whose input pin breaks M1 corner spacing

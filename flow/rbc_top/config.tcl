@@ -56,6 +56,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
+# Memory clock gates, where a level has them, stand a macro halo from their memory's clock pin and
+# take the place of a leaf buffer.
+set memory_gate_cell ICGx5_ASAP7_75t_L
+set memory_halo 2.0
 set clock_cluster_size 40
 set lane_clock_buffer BUFx6f_ASAP7_75t_L
 set lane_clock_step 8

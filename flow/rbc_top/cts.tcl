@@ -9,12 +9,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # Memory clock pins leave the net while the tree is built. The tree builder would give them a tree of
 # their own with the lanes, well ahead of the registers, so they join the register tree afterwards.
+# Memories behind clock gates keep their gates, whose clock pins leave the net instead.
+source flow/memory_clock.tcl
+set memory_gates [detach_memory_clock_gates]
+set gated_pins [lmap entry [memory_clock_gates] { lindex $entry 1 }]
 set block [ord::get_db_block]
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rbc_lane"} {
     foreach iterm [$inst getITerms] {
-      if {[string match *clk [[$iterm getMTerm] getName]]} {
+      if {[string match *clk [[$iterm getMTerm] getName]] && $iterm ni $gated_pins} {
         lappend memory_clock_pins $iterm
         $iterm disconnect
       }
@@ -105,6 +109,7 @@ dict for {memory pins} $memories {
   puts "Memory clock: $memory beside [$nearest getName], [format %.1f [ord::dbu_to_microns $nearest_distance]] um away"
   incr index
 }
+attach_memory_clock_gates $memory_gates clk
 global_connect
 detailed_placement
 

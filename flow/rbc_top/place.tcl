@@ -8,6 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement. The strip is sparse, so a higher density keeps each unit close to its macros
 # and lane pins instead of spreading it over the whole strip.
 global_placement -timing_driven -routability_driven -density 0.55
+source flow/memory_clock.tcl
+place_memory_clock_gates $memory_gate_cell $memory_halo
 
 # Scan chains by location
 # The lane chains 0 to 15 pass through the netlist already. The top's clk flops split at their median x
