@@ -60,7 +60,10 @@ if {$level eq "lane"} {
 }
 show "Setup SS read data" [worst_path max SS -from [get_cells $memories]]
 foreach memory $memories {
-  set enables [get_pins -quiet -of_objects [get_cells $memory] -filter "name =~ *en_in"]
+  set enables {}
+  foreach name {ren_in wen_in ce_in we_in} {
+    lappend enables {*}[get_pins -quiet $memory/$name]
+  }
   show "Setup SS enables $memory" [worst_path max SS -to $enables]
   if {[dict exists $gates $memory]} {
     foreach gate [dict get $gates $memory] {
@@ -69,8 +72,11 @@ foreach memory $memories {
   }
 }
 if {$level eq "top"} {
-  show "Setup SS FIFO pop to read enables" [worst_path max SS \
-    -to [get_pins -of_objects [get_cells u_fifo.u_ram_*.u_macro] -filter "name == ren_in"]]
+  set fifo_reads {}
+  foreach memory [lsearch -all -inline -glob $memories u_fifo.*] {
+    lappend fifo_reads [get_pins -of_objects [get_cells $memory] -filter "name == ren_in"]
+  }
+  show "Setup SS FIFO pop to read enables" [worst_path max SS -to $fifo_reads]
 }
 
 # Hold at FF into each memory

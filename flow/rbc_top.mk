@@ -138,3 +138,15 @@ check-floorplan-case: $(TOP_BUILD)/3_place.def
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(LANE_VIEWS)/rbc_lane.lef > $(TOP_BUILD)/moved_bus_pin.log
 	grep 'FAIL pins: pt_in\[7\]' $(TOP_BUILD)/moved_bus_pin.log
 
+
+# Memory timing of revision B's and revision C's top after the clock tree and after routing: read data,
+# memory and gate enables, the FIFO's pop, hold into the memories and the memory clock arrival
+.PHONY: top-c-memory-timing
+top-c-memory-timing: $(rbc_top_b_BUILD)/6_final.odb $(rbc_top_c_BUILD)/6_final.odb
+	@for stage in 4_cts 6_final; do \
+	  $(rbc_top_b_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_c_BUILD)/memory_timing_rbc_top_b_$$stage.log) || exit 1; \
+	  $(rbc_top_c_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_c_BUILD)/memory_timing_rbc_top_c_$$stage.log) || exit 1; \
+	done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Memories)' $(rbc_top_c_BUILD)/memory_timing_*.log

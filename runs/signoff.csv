@@ -27,6 +27,20 @@ rbc_lane_b,setup_slack_ns,0.085668
 rbc_lane_b,synth_cells,6422
 rbc_lane_b,timed_endpoints,8960
 rbc_lane_b,wire_length_um,77378.6
+rbc_lane_c,bench_cycles,2389
+rbc_lane_c,bench_pixels_per_cycle,15.769
+rbc_lane_c,cell_area_um2,1221.1
+rbc_lane_c,core_area_um2,6070.32
+rbc_lane_c,die_area_um2,6415.2
+rbc_lane_c,excepted_endpoints,0
+rbc_lane_c,exceptions,2
+rbc_lane_c,hold_slack_ns,0.010088
+rbc_lane_c,period_ns,0.943
+rbc_lane_c,power_mw,42.88
+rbc_lane_c,setup_slack_ns,0.086343
+rbc_lane_c,synth_cells,6392
+rbc_lane_c,timed_endpoints,8992
+rbc_lane_c,wire_length_um,76629.5
 rbc_lane_eco,bench_cycles,2389
 rbc_lane_eco,bench_pixels_per_cycle,15.769
 rbc_lane_eco,cell_area_um2,1210.37
