@@ -208,3 +208,68 @@ each run is in the file named in the first column.
      - 0
      - 0
      - revision B PASS and PASS (release), own checks 24 of 24
+
+Status
+------
+
+Closed:
+
+- the specification (*Cardston-RBC interface*, with the overflow change), the
+  plan (*Cardston-RBC plan*, with revision B) and the review record
+  (*Cardston-RBC design review*);
+- the reference model, the RTL and both testbenches;
+- release 1.0's levels, routed with GDS and signed off, with the top's supply
+  mesh designed for the chip's bumps (run *top-ir*);
+- the overflow change as patches in eco/ with its tests, laid into the
+  signed-off lane by ``make lane-eco``;
+- revision B, the same change in a full implementation, signed off at both
+  levels (run *revision-b*);
+- the hand-off views of all three designs with standalone SDCs, timed from the
+  hand-off files alone within 1.0 ps of the sign-off (``make handoff``,
+  ``make handoff-timing``, *Cardston-RBC integration*);
+- the project's own checks on all three designs, each seen to fail on its own
+  bad input (*Cardston-RBC verification*, Own checks).
+
+The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
+72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
+synthesized area (run *lane-place*). It is recorded in
+flow/rbc_lane/config.tcl and checked by ``make check-outline``.
+
+Both levels came out far smaller than planned (lane 5,987 cells against
+22,000, top 7,113 against 11,000), with the larger of the two allowed pixel
+rates. The lane outline follows the real area, and nothing was added to reach
+the planned size.
+
+Release 1.1 (commit 9a21d9b) holds revision B: the frozen RTL, model and
+benches with the patches of eco/ applied, synthesized, placed, routed and
+signed off from scratch in release 1.0's floorplan (levels ``rbc_lane_b`` and
+``rbc_top_b``). Its outline, pins, macro placement and supply grid are release
+1.0's at both levels (``make check-same-floorplan``), so nothing changes at the
+pins. The same checkout still builds release 1.0's levels and its ECO, and
+``make signoff`` in the clean clone of 9a21d9b gave the same verdicts and
+figures for them as before (frozen PASS and PASS, ECO OPEN and OPEN, run
+*release-1.1*).
+
+The ECO design keeps the figures that release 1.0 recorded (run
+*eco-signoff*). The 21 ps between the ECO lane's own setup (+45.6 ps) and its
+flat timing (+24.2 ps) is the layout flow's extraction, which the flat check
+reads, against the sign-off's (run *flat-gap*).
+
+The drop at the bumps does not depend on where the top's grid meets the points
+at which the analysis feeds the lanes' and memories' current. With the lane
+and memory grids moved by half their pitch the probe read 1.57% on VDD and
+1.74% on VSS, against 1.74% and 1.55% aligned (run *top-ir*).
+
+Two items stay open in signoff/pending, both on release 1.0's ECO and
+unchanged:
+
+- the ECO's touched share, 5.68% against 3%, whose floor is the 128 cells that
+  find a -8 in a chunk's 64 nibbles, a gate in front of each of the 64
+  coverage registers and 60 flops that carry the first overflow to the
+  coverage stage (run *eco-sizing*);
+- the frozen check of the ECO top, which the command still refuses on a layout
+  equal to its start. It was tried again with signoff 1.6d, and ``make
+  check-top-eco-unchanged`` stands in.
+
+Nothing of revision B is open. Revision C (``rbc_lane_c``, ``rbc_top_c``,
+release 1.2) is being built and has not been run.

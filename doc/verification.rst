@@ -1,0 +1,66 @@
+Cardston-RBC verification
+=========================
+
+Each level is tested at the RTL by a self-checking testbench against the
+reference model (tb/rbc_lane_tb.sv, tb/rbc_top_tb.sv, model/rbc_model.sv),
+with behavioural models of the memory macros in tb/macros/. The sign-off
+command runs both benches and scores them by line and branch coverage and by
+mutants of the RTL, against the locked limits in signoff/. On top of the
+sign-off, the project runs its own checks on the layouts and the hand-off
+views.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the steps below and closes with a count of passed and failed
+steps:
+
+- the sign-off command's lock, design, bench, coverage and mutant checks on
+  the RTL of both levels, for release 1.0 and for revision B (after ``make
+  eco-tree`` lays out revision B's sources);
+- the lane's flow through placement, which stops on an unconstrained endpoint,
+  a constraint that matches nothing, an illegal macro or an unconnected supply,
+  and the equivalence of its placed netlist with the RTL, for both lanes;
+- the top's flow through placement, with the lanes as hardened blocks;
+- the early sign-off check of constraints and taps on release 1.0's placed
+  levels and revision B's placed lane;
+- the floorplan and scan check of both placed levels (``make check-floorplan``).
+
+The clean-clone CI run of 19d47f9 passed 14 of 14 steps in 7 min 4 s.
+
+Own checks
+----------
+
+``make own-checks`` runs the project's own checks on all three designs
+(release 1.0, its ECO and revision B), and ``make signoff`` ends with them:
+
+- flat timing across both levels in both modes at SS and FF;
+- scan shift through every chain;
+- four-state control outputs after reset;
+- SLVT share;
+- IR sum of both levels;
+- lane outline, floorplan and scan targets;
+- the ECO top's equality with the signed-off one;
+- revision B's floorplan against release 1.0's;
+- the hand-off sets.
+
+``make own-check-cases`` runs each check on its own bad input, where it must
+fail. All 17 cases failed as they should in run *release-1.1*.
+
+Mutants
+-------
+
+One mutant survives within the bars at the lane, in release 1.0, in the ECO
+and in revision B: the read enable of bank 3's set B macro held at 1
+(``u_bank3.u_ram_b.read_enable``), so that macro reads a word in every cycle.
+
+*Cardston-RBC interface* describes the lane only at its ports (Lane ports,
+Lane operation) and says nothing of banks or of when a macro is read, so there
+is no rule for a testbench to check. No output can show the mutant either.
+Each pipeline takes a bank's read data through a select that it registers with
+its own read of that bank, and that select is 0 in every other cycle, so a
+word read without a request is masked before it reaches the accumulate or the
+scan pipeline. The extra reads change only the macro's read power.
+
+The sign-off's bench rules also keep a testbench out of the lane's hierarchy,
+so a check on the read enables could only sit in the RTL, which is frozen.
