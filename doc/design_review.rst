@@ -233,3 +233,57 @@ records and the grid. Each has its run, check or correction.
      - low
      - The figure is marked as the limit of that run's lock.
      - Run *lane-signoff-2*
+
+Revision C
+----------
+
+Working the memory clock gates of revision C through the top's long paths and
+the clock tree gave two cases. The plan carries both fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR10
+     - The event FIFO starts the next head's read in the cycle after a pop, so
+       its read enable depends on the crossbar's pop, which ends the room
+       check, one of the top's long paths. As the enable of the read gate,
+       that path must also meet the gate's setup at the gate's clock pin,
+       which the clock reaches a gate delay before the memory clock pin.
+       However the tree is balanced, the path loses the gate delay and the
+       gate's setup at SS.
+     - high
+     - A gate need only be open in each cycle in which its port is enabled.
+       The FIFO's read gates take a registered signal that covers every read
+       of the next cycle, the FIFO holding a written beat, and the pop stays
+       off every gate enable. The macros' ``ren_in`` pins still select each
+       read.
+     - The top's pop-to-enable paths and every gate enable, timed after the
+       clock tree and after routing beside revision B
+       (``make top-c-memory-timing``, run *revision-c*), the assertion in
+       ``rbc_ram_64x64``, and ``slack`` in the top's sign-off. The top has
+       not been run yet.
+   * - DR11
+     - If the tree balances the gates' clock pins with the registers, each
+       memory clock pin is reached a gate delay late. Every hold check at FF
+       from a register into a macro input (write data, addresses, enables)
+       then needs that much more, which hold repair pays in delay cells near
+       the macro pins.
+     - medium
+     - The memory clock pins are balanced with the registers that drive them,
+       as in revision B. Each gate stands beside its macro's clock pin and
+       joins the tree after it is built, where the memory's clock pins come
+       closest to the registers' mean arrival, so the gate enables pay the
+       gate delay instead.
+     - Hold at FF into the macro inputs and the clock arrival at the memory
+       clock pins against the registers, after routing beside revision B
+       (``make lane-c-memory-timing``, ``make top-c-memory-timing``, run
+       *revision-c*), and ``slack`` in both levels' sign-off. The lane's
+       memory inputs keep +31.8 ps or more against revision B's +33.8 ps,
+       with its memory clock pins −10.9 to +15.3 ps from the registers'
+       mean. The top has not been run yet.

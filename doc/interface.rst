@@ -554,3 +554,22 @@ A lane reset (``rst_n`` low at a rising edge) drops the queue, the tile being
 accumulated and the tile being scanned, and lowers ``px_valid``,
 ``swap_ready``, ``ev_credit`` and ``sat_event`` at that edge. The pass-through
 register ignores it.
+
+Memory clocks
+-------------
+
+In revision C (``rbc_lane_c``, ``rbc_top_c``) each memory port is clocked
+through a clock gate in its wrapper, only in the cycles in which it is used.
+The read and write ports of the lane banks and the single port of the output
+buffer are clocked in the cycles in which they are enabled. The event FIFO's
+write port is clocked in the cycles in which it writes, and its read port in
+every cycle in which the FIFO holds a written beat.
+
+A port whose clock is stopped keeps its read data at the word of its last
+read, as an idle port did before. No pipeline uses that word. Each pipeline
+selects read data by a register that it loaded with its own read, so it takes
+the data only in the cycle after that read.
+
+In shift mode (``scan_en`` high) the memory clock gates are all open, so the
+memories are clocked in each cycle, as in revision B. The gates add no port,
+and nothing seen at the ports or registers of either level changes.

@@ -370,7 +370,10 @@ port pair of its own. That gives 19 chains in all, numbered as in
 Clock gates are ``ICGx*`` cells behind ``rbc_clock_gate``, with SE on
 ``scan_en`` so that every gated clock runs in shift mode. They gate register
 groups of 32 bits or more that share one enable, such as the scan pipeline,
-the queue storage and the output assembly words.
+the queue storage and the output assembly words. Revision C adds one gate for
+each memory clock pin, inside the memory's wrapper (see Revision C). Their SE
+is on ``scan_en`` too, so in shift mode the memories are clocked in each cycle,
+as in revision B.
 
 Clock trees
 ~~~~~~~~~~~
@@ -782,3 +785,230 @@ choice follows the netlist, and the scripts place the macros and build the
 supply grid as before. Cells, scan chains, clock trees and routes are new. The
 top is timed flat with the revision B lanes, and chip integration takes
 revision B's views once it is signed off. Nothing changes at the pins.
+
+Revision C
+----------
+
+Revision C recovers power by clocking each memory port only when it is used.
+Its sources are revision B's with the patch of eco/revc applied
+(``make revc-tree``), and the levels ``rbc_lane_c`` and ``rbc_top_c`` are
+built by the same layout scripts. The floorplan is release 1.0's, as revision
+B keeps it: outline, pins, macros, the top's lane and macro placement and the
+supply mesh. Nothing changes at the ports of either level.
+
+Cause
+~~~~~
+
+On the sustained workload (bench run ``test=workload``) the signed-off
+revision B lane draws 62.99 mW and the top 281.96 mW (run *release-1.1*). The
+lane's power report shows where it goes.
+
+.. list-table:: Revision B lane on the workload
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - mW
+     - Basis
+   * - Eight ``fakeregfile_128x64`` by their Liberty view, 8 x 5.84
+     - 46.72
+     - run *release-1.1*
+   * - Memory power that the sign-off adds, 8 x 1.4 mW as the specification
+       gives it
+     - 11.20
+     - specification
+   * - Logic, clock tree and wires
+     - 5.07
+     - run *release-1.1*
+   * - Lane
+     - 62.99
+     - run *release-1.1*
+
+Almost all of the 46.72 mW is clock. The kit's abstract view of
+``fakeregfile_128x64`` charges 1.345 pJ at each rising and each falling edge
+of ``rclk`` and of ``wclk``, whether or not the port is enabled. At 1.06 GHz
+that is 2 x 1.345 pJ x 1.0604 GHz = 2.85 mW for each clock pin and 5.71 mW
+for the macro, which is the internal power that the report gives each macro.
+The rest of its 5.84 mW is 0.13 mW of leakage. The wrappers tie both clocks to
+``clk``, so every memory is clocked in every cycle. In the accumulate set an
+event reads one bank and writes it back a cycle later, so three of the four
+macros are clocked for nothing, and the scan set is idle once its tile has
+been scanned. The top's own memories are clocked the same way.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory port's clock passes through an ``rbc_clock_gate`` inside its
+wrapper, with SE on ``scan_en``. The lane has 16 gates and the top 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Wrapper
+     - Clock pin
+     - Gate enable
+   * - ``rbc_ram_128x64`` (lane banks)
+     - ``rclk``
+     - Read enable
+   * -
+     - ``wclk``
+     - Write enable
+   * - ``rbc_ram_64x64`` (event FIFO)
+     - ``rclk``
+     - ``read_clock_enable``, the FIFO holds a written beat
+   * -
+     - ``wclk``
+     - Write enable
+   * - ``rbc_ram_64x256`` (output buffer)
+     - ``clk``
+     - Chip enable
+
+The macros' enable pins stay connected as before, so they still select every
+read and write. A gate therefore only has to be open in every cycle in which
+its port is enabled, and may be open in others. A port that is not clocked
+keeps its read data, because the macro's output register is not clocked. Each
+pipeline already masks read data by the select that it registered with its
+own read, so that word is never used. In shift mode ``scan_en`` opens every
+gate, and the memories are clocked in each cycle as in revision B.
+
+The lane banks' enables and the output buffer's enable come early from
+registers, so each of those gates takes its port's own enable. The FIFO's read
+enable comes late. The next head's read must start in the cycle after a pop,
+so ``read_issue`` depends on the crossbar's pop, which is decided at the end
+of the room check, one of the top's long paths. As a gate enable that path
+would also have to meet the gate's setup at the gate's clock pin, which the
+clock reaches a gate delay before the memory's (*Cardston-RBC design review*,
+DR10). The FIFO's read gates therefore take
+``read_clock_enable = stored != 0``, decoded from the stored-beat count
+register. It is high whenever the FIFO holds a written beat, which covers every
+read of the next cycle. The pop stays
+off every gate enable and selects the read only at the macros' ``ren_in``
+pins. An assertion in ``rbc_ram_64x64`` states that ``read_enable`` implies
+``read_clock_enable``. The price is a read clock that also runs while beats
+wait behind a head that is held, which the estimate below does not count on.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Each lane applies at most one event a cycle, so the accumulate set clocks at
+most one read port and one write port a cycle, which is one macro's worth. The
+scan reads all four banks of its set and clears each word a cycle later, so
+the scan set clocks at most four macros' worth. Every other figure is revision
+B's.
+
+.. list-table:: Revision C lane on the workload, upper bound
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - mW
+     - Basis
+   * - Accumulate set, one read and one write port, one macro's worth
+     - 5.71
+     - *estimate*
+   * - Scan set, four read and four write ports, 4 x 5.71
+     - 22.82
+     - *estimate*
+   * - Leakage of the eight macros, 8 x 0.13
+     - 1.03
+     - run *release-1.1*
+   * - Memories by their Liberty view
+     - 29.56
+     - *estimate*
+   * - Memory power that the sign-off adds, 8 x 1.4
+     - 11.20
+     - specification
+   * - Logic, clock tree and wires
+     - 5.07
+     - run *release-1.1*
+   * - Lane, at most
+     - 45.83
+     - *estimate*, 27% under 62.99
+
+The gates' own power is left out. Each puts its own clock pin on the tree in
+place of a 25 fF macro clock pin, so the tree's load falls. Each lane saves at
+least 62.99 − 45.83 = 17.16 mW, so the top saves at least 4 x 17.16 = 68.6 mW
+and reaches 281.96 − 68.6 = 213.3 mW or less *(estimate)*. The top's own
+memories (17.7 mW by their Liberty view in revision B) save more, which the
+estimate does not count. These figures rest on the kit's abstract memory views
+and are estimates.
+
+The specification limits revision C's power to 20% under revision B on the
+workload run of the unchanged testbench, with the workload's cycle count and
+pixel rate kept at revision B's.
+
+.. list-table:: Limits of revision C on the workload
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rbc_lane_c``
+     - ``rbc_top_c``
+   * - Power, 80% of revision B's
+     - at most 50.39 mW
+     - at most 225.56 mW
+   * - Cycles
+     - at most 2,389
+     - at most 5,169
+   * - Pixels a cycle
+     - at least 15.769
+     - at least 62.119
+   * - Pass-through latency
+     -
+     - at most 7 cycles
+
+Clock tree
+~~~~~~~~~~
+
+A gate adds its delay between the tree and the memory clock pin. If the tree
+balanced the gates' clock pins with the registers, every memory clock pin
+would be a gate delay late, and every hold check at FF from a register into a
+memory input would need that much more (*Cardston-RBC design review*, DR11).
+We balance the memory clock pins with the registers that drive them instead,
+as in revision B.
+
+The flow places each gate beside its memory's clock pin, outside the macro's
+edge. In the lane that is the bank channel, and at the top it is 2 um from the
+FIFO and output macros. The gates leave the clock net while the tree is
+built. Each memory's gates are then joined to one of the nets that feed the
+leaf buffer nearest to them, up to the first level below the root, so the
+root and port nets stay unloaded. Each candidate is tried in place, and the
+one at which the memory's clock pins come closest to the registers' mean
+arrival at SS is kept (flow/memory_clock.tcl). The gate enables then pay the
+gate delay and the gate's setup, which is why no gate may take its enable from
+a long path.
+
+The memory gates are ``ICGx5`` LVT. In the kit's SS LVT tables an ICG that
+drives a macro's 25 fF clock pin from a 20 ps clock slew takes about 78 ps as
+``ICGx1``, 63 ps as ``ICGx3`` and 51 ps as ``ICGx5``.
+
+``make lane-c-memory-timing`` times the memories of revision B's and revision
+C's lanes after the clock tree and after routing. The routed lanes compare as
+follows (run *revision-c*).
+
+.. list-table:: Lane memory timing after routing
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Revision B
+     - Revision C
+   * - Memory clock pins against the mean arrival of the registers that feed
+       or take the memory, at SS
+     - −1.7 to +5.7 ps
+     - −10.9 to +15.3 ps
+   * - Accumulate loop, setup at SS
+     - +118.7 ps
+     - +106.2 ps
+   * - Read data, setup at SS
+     - +90.5 ps
+     - +90.9 ps
+   * - Gate enables, setup at SS
+     -
+     - +285.4 ps or more
+   * - Memory inputs, hold at FF
+     - +33.8 ps or more
+     - +31.8 ps or more
+
+The top's memory timing has not been measured yet.
