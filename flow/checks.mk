@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt check-slvt-b:
+check-slvt check-slvt-b check-slvt-c:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -98,11 +98,12 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 .PHONY: check-flat-timing check-flat-timing-case
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
-check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b: \
+check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b \
+  check-flat-timing-c: \
   VT_FLAVOURS = RVT LVT SLVT
 
 # Every session runs, and the check fails after the last if any failed.
-check-flat-timing check-flat-timing-eco check-flat-timing-b:
+check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@failed=0; for mode in func shift; do for corner in SS FF; do \
@@ -143,7 +144,7 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
 OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
-check-scan-shift check-scan-shift-b:
+check-scan-shift check-scan-shift-b check-scan-shift-c:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
@@ -185,7 +186,7 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop check-xprop-b:
+check-xprop check-xprop-b check-xprop-c:
 	@mkdir -p $(XPROP_BUILD)
 	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
@@ -325,15 +326,18 @@ check-floorplan-b-case:
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVB_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/revb_moved_bus_pin.log
 	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/revb_moved_bus_pin.log
 
-# Release 1.0's outline, pins, macro places, rows, regions and supply wiring in revision B's placed DEFs,
-# and its abstracts' size and pins in revision B's. The top's abstracts are those of the hand-off sets.
-check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef
-	@failed=0; \
-	python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def $(REVB_LANE)/3_place.def \
-	  build/rbc_lane/views/rbc_lane.lef $(REVB_LANE)/views/rbc_lane.lef || failed=1; \
-	python3 flow/checks/same_floorplan.py --macros 'rbc_lane|fakeregfile_.*|fakeram7_.*' build/rbc_top/3_place.def \
-	  $(REVB_TOP)/3_place.def build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef || failed=1; \
-	exit $$failed
+# Release 1.0's outline, pins, macro places, rows, regions and supply wiring in the placed DEFs of revisions
+# B and C, and its abstracts' size and pins in theirs. The top's abstracts are those of the hand-off sets.
+check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef \
+  build/handoff/revc/rbc_top/rbc_top.lef
+	@failed=0; for revision in b c; do \
+	  python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def \
+	    build/rbc_lane_$$revision/3_place.def build/rbc_lane/views/rbc_lane.lef \
+	    build/rbc_lane_$$revision/views/rbc_lane.lef || failed=1; \
+	  python3 flow/checks/same_floorplan.py --macros 'rbc_lane|fakeregfile_.*|fakeram7_.*' build/rbc_top/3_place.def \
+	    build/rbc_top_$$revision/3_place.def build/handoff/frozen/rbc_top/rbc_top.lef \
+	    build/handoff/rev$$revision/rbc_top/rbc_top.lef || failed=1; \
+	done; exit $$failed
 
 # Revision B's lane with one pin moved a track east must fail on that pin.
 check-same-floorplan-case:
@@ -342,6 +346,41 @@ check-same-floorplan-case:
 	! python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def \
 	  $(CHECKS_BUILD)/revb_moved_pin.def > $(CHECKS_BUILD)/revb_moved_pin.log
 	grep 'FAIL floorplan: pin ev_credit differs' $(CHECKS_BUILD)/revb_moved_pin.log
+
+# Revision C: the same checks on revision C's lane and top
+REVC_LANE := build/rbc_lane_c
+REVC_TOP := build/rbc_top_c
+
+.PHONY: check-flat-timing-c check-scan-shift-c check-xprop-c check-slvt-c check-ir-sum-c check-outline-c \
+  check-floorplan-c
+OWN_CHECKS += check-flat-timing-c check-scan-shift-c check-xprop-c check-slvt-c check-ir-sum-c check-outline-c \
+  check-floorplan-c
+
+check-flat-timing-c check-scan-shift-c: CHECK_LANE = $(REVC_LANE)/6_final
+check-flat-timing-c check-scan-shift-c: CHECK_TOP = $(REVC_TOP)/6_final
+check-flat-timing-c check-scan-shift-c: placed_netlists = true
+check-flat-timing-c: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_c
+check-flat-timing-c: FLAT_CLOCK_TREE = 1
+check-scan-shift-c: SCAN_BUILD = $(CHECKS_BUILD)/scan_c
+check-scan-shift-c: SCAN_LANE_LOG = $(REVC_LANE)/3_place.log
+check-scan-shift-c: SCAN_TOP_LOG = $(REVC_TOP)/3_place.log
+check-xprop-c: XPROP_BUILD = $(CHECKS_BUILD)/xprop_c
+check-xprop-c: XPROP_LANE_RTL = $(rbc_lane_c_RTL)
+check-xprop-c: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_c.json)
+check-xprop-c: revc-tree
+check-slvt-c: LANE_CHECK_DEF = $(REVC_LANE)/6_final.def
+check-slvt-c: TOP_CHECK_DEF = $(REVC_TOP)/6_final.def
+
+check-ir-sum-c:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_c/report.json build/signoff/rbc_top_c/report.json
+
+check-outline-c:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(REVC_LANE)/6_final.def $(REVC_LANE)/views/rbc_lane.lef
+
+check-floorplan-c:
+	python3 flow/check_floorplan.py rbc_lane $(REVC_LANE)/3_place.def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
+	python3 flow/check_floorplan.py rbc_top $(REVC_TOP)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVC_LANE)/views/rbc_lane.lef
 
 # The hand-off sets: every file present and as listed, and each set timed from its own files against
 # the sign-off runs of its levels

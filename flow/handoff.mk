@@ -110,6 +110,7 @@ endef
 $(eval $(call handoff_set,frozen,build/rbc_lane,build/rbc_top))
 $(eval $(call handoff_set,eco,build/rbc_lane_eco,build/rbc_top_eco))
 $(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
+$(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)

@@ -46,15 +46,23 @@ step revb_sources make eco-tree
 signoff_step lane_b_function run signoff/rbc_lane_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_b_function
 signoff_step top_b_function run signoff/rbc_top_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_b_function
 
+# revision C: revision B's sources with the memory clock gates, the same checks
+step revc_sources make revc-tree
+signoff_step lane_c_function run signoff/rbc_lane_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_c_function
+signoff_step top_c_function run signoff/rbc_top_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_c_function
+
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
 step lane_equivalence make eq-lane
 step lane_b_place make lane-b-place
 step lane_b_equivalence make eq-lane-b
+step lane_c_place make lane-c-place
+step lane_c_equivalence make eq-lane-c
 
 # constraints and taps before routing, at both levels
 signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
 signoff_step lane_b_early run signoff/rbc_lane_b.toml --early build/rbc_lane_b/3_place.def --out build/ci/signoff_lane_b_early
+signoff_step lane_c_early run signoff/rbc_lane_c.toml --early build/rbc_lane_c/3_place.def --out build/ci/signoff_lane_c_early
 step top_place make top-place
 signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.def --out build/ci/signoff_top_early
 
