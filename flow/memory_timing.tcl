@@ -10,6 +10,7 @@ set spef $::env(BUILD_DIR)/$::env(STAGE).spef
 if {$level eq "top"} {
   source flow/rbc_top/config.tcl
 }
+set ::clock_tree_built 1
 read_sdc constraints/rbc_$level.func.sdc
 if {[file exists $spef]} {
   foreach corner $corners {
@@ -77,6 +78,37 @@ if {$level eq "top"} {
     lappend fifo_reads [get_pins -of_objects [get_cells $memory] -filter "name == ren_in"]
   }
   show "Setup SS FIFO pop to read enables" [worst_path max SS -to $fifo_reads]
+}
+
+# Every clock gate: its clock pin against the registers' mean arrival at SS, the setup slack of its enable
+# and the hold delay cells in its enable's fan-in
+set times {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  if {![regexp {^(ICG|fake|rbc_lane)} [get_property [$pin instance] ref_name]]} {
+    lappend times [rise_arrival $pin SS clk]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+puts [format "Register mean arrival SS: %.1f ps over %d registers" $register_mean [llength $times]]
+foreach cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $cell]
+  if {[catch {rise_arrival [get_pins $name/CLK] SS clk}]} {
+    puts "Clock gate $name: not on clk's tree"
+    continue
+  }
+  set path [worst_path max SS -to [get_pins $name/ENA]]
+  set delay_cells [lsearch -all -inline -glob [lmap fanin [get_fanin -to [get_pins $name/ENA] -only_cells] \
+    { get_property $fanin ref_name }] HB*]
+  if {$path eq ""} {
+    puts "Clock gate $name: no path to its enable"
+    exit 1
+  }
+  puts [format "Clock gate %-52s clock %+6.1f ps from the mean, enable setup %6.1f ps, %d hold delay cells" \
+    $name [expr {[rise_arrival [get_pins $name/CLK] SS clk] - $register_mean}] [get_property $path slack] \
+    [llength $delay_cells]]
 }
 
 # Hold at FF into each memory

@@ -164,4 +164,4 @@ lane-c-memory-timing: $(rbc_lane_b_BUILD)/6_final.odb $(rbc_lane_c_BUILD)/6_fina
 	  $(rbc_lane_c_ENV) LEVEL=lane BUILD_DIR=build/$$level STAGE=$$stage \
 	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_c_BUILD)/memory_timing_$${level}_$$stage.log) || exit 1; \
 	done; done
-	@grep -H -E '^(Setup|Hold|Clock arrival|Memories)' $(rbc_lane_c_BUILD)/memory_timing_*.log
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_lane_c_BUILD)/memory_timing_*.log

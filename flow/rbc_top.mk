@@ -149,4 +149,4 @@ top-c-memory-timing: $(rbc_top_b_BUILD)/6_final.odb $(rbc_top_c_BUILD)/6_final.o
 	  $(rbc_top_c_ENV) LEVEL=top STAGE=$$stage \
 	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_c_BUILD)/memory_timing_rbc_top_c_$$stage.log) || exit 1; \
 	done
-	@grep -H -E '^(Setup|Hold|Clock arrival|Memories)' $(rbc_top_c_BUILD)/memory_timing_*.log
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_top_c_BUILD)/memory_timing_*.log
