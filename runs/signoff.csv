@@ -92,6 +92,24 @@ rbc_top_b,setup_slack_ns,0.067456
 rbc_top_b,synth_cells,7127
 rbc_top_b,timed_endpoints,15692
 rbc_top_b,wire_length_um,109299
+rbc_top_c,bench_cycles,5169
+rbc_top_c,bench_lane_pixels_per_cycle,16
+rbc_top_c,bench_pass_through_cycles,4
+rbc_top_c,bench_pixels_per_cycle,62.119
+rbc_top_c,cell_area_um2,1727.66
+rbc_top_c,core_area_um2,46591.2
+rbc_top_c,die_area_um2,48407.8
+rbc_top_c,excepted_endpoints,496
+rbc_top_c,exceptions,14
+rbc_top_c,hold_slack_ns,0.012998
+rbc_top_c,lane_throughput_ratio,0.970609
+rbc_top_c,max_delays_ns,0.943
+rbc_top_c,period_ns,0.943
+rbc_top_c,power_mw,194.565
+rbc_top_c,setup_slack_ns,0.056783
+rbc_top_c,synth_cells,7117
+rbc_top_c,timed_endpoints,15704
+rbc_top_c,wire_length_um,108321
 rbc_top_eco,bench_cycles,5169
 rbc_top_eco,bench_lane_pixels_per_cycle,16
 rbc_top_eco,bench_pass_through_cycles,4
