@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""Power of a level as the sign-off counts it and with each memory at its stated figure, as an RST table.
+"""Power of a level from its sign-off runs, one column group per run, as an RST table.
 
-Usage: power_table.py [--runs build/signoff] signoff/NAME.toml
+Usage: power_table.py [--runs build/signoff] signoff/NAME.toml [signoff/NAME.toml ...]
 """
 
 import argparse
 import csv
+import gzip
 import json
 import os
+import re
 import sys
+import textwrap
 import tomllib
 
 # Memory power as the requirement states it, in mW per instance
@@ -17,6 +20,15 @@ STATED_MW = {
     "fakeregfile_64x64": 0.9,
     "fakeram7_64x256": 3.0,
 }
+
+# Largest difference in mW between a sum of ours and the report's figure
+TOLERANCE_MW = 0.01
+
+ESTIMATE = " (estimate)"
+
+
+class RunError(Exception):
+    pass
 
 
 def load_config(path):
@@ -35,71 +47,318 @@ def load_config(path):
     return name, config, macro_mw
 
 
+def read_report(run, name):
+    path = os.path.join(run, "report.json")
+    if not os.path.isfile(path):
+        raise RunError(f"{name}: no sign-off run, {path} is missing")
+    with open(path) as stream:
+        try:
+            report = json.load(stream)
+        except ValueError as error:
+            raise RunError(f"{path} can't be read: {error}")
+    if report.get("name") != name:
+        raise RunError(f"{path} belongs to {report.get('name')!r}, not {name}")
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass":
+        status = power.get("status") if power else "missing"
+        raise RunError(f"{name}: the run's power check is {status}, so its power figures can't be used")
+    figures = report.get("figures", {})
+    for figure in ("power_mw", "macro_power_mw", "clock_power_mw"):
+        if not isinstance(figures.get(figure), (int, float)):
+            raise RunError(f"{name}: {path} has no figure {figure}")
+    return report
+
+
+def finished_log(path):
+    if not os.path.isfile(path):
+        raise RunError(f"{path} is missing")
+    with open(path) as stream:
+        text = stream.read()
+    if "SCRIPT FINISHED" not in text:
+        raise RunError(f"{path} did not finish")
+    return text
+
+
+def read_instances(run):
+    """Each instance's cell and total power in mW, as the sign-off's power report gives it."""
+    power = os.path.join(run, "power")
+    finished_log(os.path.join(power, "power.log"))
+    path = os.path.join(power, "instances.tsv")
+    instances = {}
+    with open(path, newline="") as stream:
+        for line, row in enumerate(csv.DictReader(stream, delimiter="\t"), 2):
+            try:
+                instances[row["instance"]] = (row["cell"], float(row["total_w"]) * 1000)
+            except (KeyError, TypeError, ValueError):
+                raise RunError(f"{path}:{line} has no instance, cell and total_w")
+    if not instances:
+        raise RunError(f"{path} holds no instance")
+    return instances
+
+
+def read_clock_group(run):
+    """The instances that the sign-off counts as clock power: every cell with a clock on an output."""
+    text = finished_log(os.path.join(run, "power", "clocks.log"))
+    return {line.split(maxsplit=2)[2].strip() for line in text.splitlines() if line.startswith("GROUP clock ")}
+
+
+def read_liberty(run, cells):
+    """Output pins, clock pins and whether it is an integrated clock gate, for each of the cells."""
+    script = os.path.join(run, "power", "power.tcl")
+    with open(script) as stream:
+        found = re.search(r"set ::so::libs \[list ([^]]*)\]", stream.read())
+    if not found:
+        raise RunError(f"{script} names no Liberty file")
+    token = re.compile(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)|\bpin\s*\(\s*"?([^")\s]+)"?\s*\)'
+                       r'|\bdirection\s*:\s*"?(\w+)|\b(clock)\s*:\s*"?true|\b(clock_gating_integrated_cell)\s*:')
+    views = {}
+    for path in re.findall(r'"([^"]+)"', found.group(1)):
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as stream:
+            text = stream.read()
+        cell = pin = None
+        for match in token.finditer(text):
+            if match.group(1):
+                cell = match.group(1) if match.group(1) in cells else None
+                pin = None
+                if cell:
+                    views[cell] = {"outputs": set(), "clocks": set(), "gate": False}
+            elif not cell:
+                continue
+            elif match.group(2):
+                pin = match.group(2)
+            elif match.group(3) == "output" and pin:
+                views[cell]["outputs"].add(pin)
+            elif match.group(4) and pin:
+                views[cell]["clocks"].add(pin)
+            elif match.group(5):
+                views[cell]["gate"] = True
+    missing = set(cells) - set(views)
+    if missing:
+        raise RunError(f"{run}: no Liberty view of {', '.join(sorted(missing))}")
+    return views
+
+
+def read_netlist(run):
+    """Each instance's pin connections, and each net's instance pins, from the final netlist."""
+    path = os.path.join(run, "layout", "final.v")
+    with open(path) as stream:
+        text = stream.read()
+    statement = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+    pins, nets = {}, {}
+    for match in statement.finditer(text):
+        instance = match.group(2).lstrip("\\")
+        pins[instance] = {}
+        for pin, net in connection.findall(match.group(3)):
+            net = net.strip()
+            if net and not net.startswith("{"):
+                pins[instance][pin] = net
+                nets.setdefault(net, []).append((instance, pin))
+    if not pins:
+        raise RunError(f"{path} holds no instance")
+    return pins, nets
+
+
+def clocks_memories_only(gate, pins, nets, instances, clock_group, views, memories):
+    """Whether every pin that the gate clocks, directly or through clock buffers, is a memory clock pin."""
+    cells = [gate]
+    while cells:
+        cell = cells.pop()
+        outputs = views[instances[cell][0]]["outputs"]
+        for pin, net in pins[cell].items():
+            if pin not in outputs:
+                continue
+            for load, load_pin in nets[net]:
+                load_cell = instances.get(load, ("",))[0]
+                if load == cell:
+                    continue
+                if load_cell in memories and load_pin in views[load_cell]["clocks"]:
+                    continue
+                if load in clock_group and not views[load_cell]["gate"]:
+                    cells.append(load)
+                    continue
+                return False
+    return True
+
+
+def memory_clock_gates(run, instances, clock_group, memories):
+    """Clock gates whose gated clock goes to memory clock pins alone, directly or through clock buffers."""
+    pins, nets = read_netlist(run)
+    clock_cells = {instances[name][0] for name in clock_group if name in instances}
+    views = read_liberty(run, clock_cells | memories)
+    gates = set()
+    for memory, (cell, _) in instances.items():
+        if cell not in memories:
+            continue
+        if memory not in pins:
+            raise RunError(f"{run}: memory {memory} is not in the final netlist")
+        if not views[cell]["clocks"]:
+            raise RunError(f"{run}: the Liberty view of {cell} has no clock pin")
+        for clock_pin in views[cell]["clocks"]:
+            net = pins[memory].get(clock_pin)
+            for _ in range(64):
+                drivers = [name for name, pin in nets.get(net, [])
+                           if name in clock_group and pin in views[instances[name][0]]["outputs"]]
+                if len(drivers) != 1:
+                    break
+                driver = drivers[0]
+                if views[instances[driver][0]]["gate"]:
+                    if clocks_memories_only(driver, pins, nets, instances, clock_group, views, memories):
+                        gates.add(driver)
+                    break
+                inputs = [net for pin, net in pins[driver].items()
+                          if pin not in views[instances[driver][0]]["outputs"]]
+                if len(inputs) != 1:
+                    break
+                net = inputs[0]
+    return gates
+
+
 def level_power(config_path, runs):
-    """Rows of one level: (item, count, Liberty, added, sign-off and stated mW), logic first, total last."""
+    """Rows of one level: (item, count, Liberty, added, sign-off and stated mW), total last."""
     name, config, macro_mw = load_config(config_path)
     run = os.path.join(runs, name)
-    with open(os.path.join(run, "report.json")) as stream:
-        report = json.load(stream)
+    report = read_report(run, name)
     figures = report["figures"]
-    blocks = {macro["name"] for macro in config.get("macro", []) if "lib" in macro}
+    instances = read_instances(run)
+    clock_group = read_clock_group(run)
+    blocks = {macro["name"]: macro for macro in config.get("macro", []) if "lib" in macro}
+    memories = {cell for cell, _ in instances.values() if cell in STATED_MW or cell in macro_mw}
+    unstated = memories - set(STATED_MW)
+    if unstated:
+        raise RunError(f"{name}: {', '.join(sorted(unstated))} has no stated power")
 
-    # Each instance's power, as the sign-off's power report gives it
-    memories = {}
+    clock_mw = sum(instances[instance][1] for instance in clock_group if instance in instances)
+    if abs(clock_mw - figures["clock_power_mw"]) > TOLERANCE_MW:
+        raise RunError(f"{name}: the clock group adds up to {clock_mw:.3f} mW, the report says "
+                       f"{figures['clock_power_mw']:.3f} mW")
+    gates = memory_clock_gates(run, instances, clock_group, memories)
+
+    # Instances by row
+    memory_rows = {}
     block_counts = {}
-    with open(os.path.join(run, "power", "instances.tsv"), newline="") as stream:
-        for row in csv.DictReader(stream, delimiter="\t"):
-            cell = row["cell"]
-            if cell in blocks:
-                block_counts[cell] = block_counts.get(cell, 0) + 1
-            elif cell in STATED_MW or cell in macro_mw:
-                count, liberty_w = memories.get(cell, (0, 0.0))
-                memories[cell] = (count + 1, liberty_w + float(row["total_w"]))
+    gate_mw = tree_mw = logic_mw = 0.0
+    tree_count = 0
+    for instance, (cell, mw) in instances.items():
+        if cell in blocks:
+            block_counts[cell] = block_counts.get(cell, 0) + 1
+        elif cell in memories:
+            count, liberty = memory_rows.get(cell, (0, 0.0))
+            memory_rows[cell] = (count + 1, liberty + mw)
+        elif instance in gates:
+            gate_mw += mw
+        elif instance in clock_group:
+            tree_mw += mw
+            tree_count += 1
+        else:
+            logic_mw += mw
 
     rows = []
-    logic = figures["power_mw"] - figures["macro_power_mw"]
-    rows.append(("Logic: cells, clock tree and wires", "", logic, 0.0, logic, logic))
     counted = 0.0
-    for cell, (count, liberty_w) in sorted(memories.items()):
-        if cell not in STATED_MW:
-            raise ValueError(f"{cell} has no stated power")
-        liberty, added = liberty_w * 1000, count * macro_mw.get(cell, 0.0)
+    for cell, (count, liberty) in sorted(memory_rows.items()):
+        added = count * macro_mw.get(cell, 0.0)
         counted += liberty + added
-        rows.append((f"``{cell}``", count, liberty, added, liberty + added, count * STATED_MW[cell]))
+        rows.append((f"``{cell}``{ESTIMATE}", count, liberty, added, liberty + added, count * STATED_MW[cell]))
+    rows.append(("Memory clock gates", len(gates), gate_mw, 0.0, gate_mw, gate_mw))
+    rows.append(("Clock tree: buffers and other clock gates", tree_count, tree_mw, 0.0, tree_mw, tree_mw))
+    rows.append(("Other logic: registers, gates and wires", "", logic_mw, 0.0, logic_mw, logic_mw))
 
     # A hardened block counts with its own run's power, and with its own memories as stated.
     for block, count in sorted(block_counts.items()):
-        block_rows = level_power(os.path.join(os.path.dirname(config_path), f"{block}.toml"), runs)
+        block_report = blocks[block].get("report")
+        if not block_report:
+            raise RunError(f"{name}: {block} names no sign-off report of its own")
+        block_run = os.path.dirname(block_report)
+        block_name = os.path.basename(block_run)
+        block_rows = level_power(os.path.join(os.path.dirname(config_path), f"{block_name}.toml"),
+                                 os.path.dirname(block_run))
         liberty, added, signoff, stated = block_rows[-1][2:]
         counted += count * signoff
-        rows.append((f"``{block}``", count, count * liberty, count * added, count * signoff, count * stated))
+        rows.append((f"``{block}``, by its own run{ESTIMATE}", count,
+                     count * liberty, count * added, count * signoff, count * stated))
 
-    if abs(counted - figures["macro_power_mw"]) > 0.01:
-        raise ValueError(f"{name}: the macros add up to {counted:.3f} mW, the report says "
-                         f"{figures['macro_power_mw']:.3f} mW")
-    rows.append(("Total", "", *(sum(row[column] for row in rows) for column in range(2, 6))))
+    if abs(counted - figures["macro_power_mw"]) > TOLERANCE_MW:
+        raise RunError(f"{name}: the macros add up to {counted:.3f} mW, the report says "
+                       f"{figures['macro_power_mw']:.3f} mW")
+    total = tuple(sum(row[column] for row in rows) for column in range(2, 6))
+    if abs(total[2] - figures["power_mw"]) > TOLERANCE_MW:
+        raise RunError(f"{name}: the rows add up to {total[2]:.3f} mW, the report says "
+                       f"{figures['power_mw']:.3f} mW")
+    rows.append((f"Total{ESTIMATE}", "", *total))
     return rows
+
+
+def print_table(levels):
+    """The levels' rows side by side, by item, with the notes that the figures need."""
+    items = []
+    for _, _, _, rows in levels:
+        for row in rows:
+            if row[0] not in items:
+                items.append(row[0])
+    columns = ("Count", "Liberty (mW)", "Added (mW)", "Sign-off (mW)", "Stated (mW)")
+    width = max(12, 60 // len(levels) // len(columns))
+    tops = ", ".join(sorted({f"``{report['top']}``" for _, _, report, _ in levels}))
+    names = " beside ".join(name for name, _, _, _ in levels)
+    print(f".. list-table:: Power of {tops} on the sign-off workload, {'runs' if len(levels) > 1 else 'run'} {names}")
+    print("   :header-rows: 2")
+    print(f"   :widths: 34 {' '.join([str(width)] * len(columns) * len(levels))}")
+    print()
+    table = [[""], ["Item"]]
+    for name, _, report, _ in levels:
+        table[0] += [f"{name} (verdict {report['verdict']})"] + [""] * (len(columns) - 1)
+        table[1] += columns
+    for item in items:
+        cells = [item]
+        for _, _, _, rows in levels:
+            row = next((row for row in rows if row[0] == item), None)
+            if row is None:
+                cells += ["none"] * len(columns)
+            else:
+                cells += [str(row[1])] + [f"{mw:.2f}" for mw in row[2:]]
+        table.append(cells)
+    for cells in table:
+        print(f"   * - {cells[0]}".rstrip())
+        for cell in cells[1:]:
+            print(f"     - {cell}".rstrip())
+
+    notes = [
+        "Rows marked (estimate) rest on the kit's abstract memory views, whose Liberty power and the "
+        "limits' ``macro_mw`` stand in for a real memory, so their figures are estimates.",
+        "Memory clock gates are the clock gates whose gated clock goes to memory clock pins alone, "
+        "directly or through clock buffers, in the run's final netlist. The clock tree is every other "
+        "cell with a clock on an output, as the sign-off counts its clock power.",
+    ]
+    for name, config, report, _ in levels:
+        for macro in config.get("macro", []):
+            if "report" in macro:
+                block_run = os.path.basename(os.path.dirname(macro["report"]))
+                notes.append(f"In {name} each ``{macro['name']}`` counts with the power of run {block_run}.")
+        if report["verdict"] != "PASS":
+            failed = [check for check, result in report["checks"].items()
+                      if result.get("status") in ("fail", "error")]
+            notes.append(f"Run {name} has the verdict {report['verdict']}, from the checks "
+                         f"{', '.join(failed) or 'none'}.")
+    for note in notes:
+        print()
+        print(textwrap.fill(note, 100))
+    print()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--runs", default="build/signoff", help="folder of the sign-off runs")
-    parser.add_argument("config", help="the level's sign-off configuration")
+    parser.add_argument("configs", nargs="+", help="the sign-off configurations, one column group each")
     arguments = parser.parse_args()
     try:
-        rows = level_power(arguments.config, arguments.runs)
-    except (OSError, KeyError, ValueError) as error:
+        levels = []
+        for path in arguments.configs:
+            name, config, _ = load_config(path)
+            rows = level_power(path, arguments.runs)
+            report = read_report(os.path.join(arguments.runs, name), name)
+            levels.append((name, config, report, rows))
+    except (OSError, KeyError, ValueError, RunError) as error:
         sys.exit(f"power_table: {error}")
-
-    print(".. list-table::")
-    print("   :header-rows: 1")
-    print("   :widths: 32 8 15 15 15 15")
-    print()
-    heading = ("Item", "Count", "Liberty (mW)", "Added (mW)", "Sign-off (mW)", "Stated (mW)")
-    for cells in [heading] + [(row[0], str(row[1])) + tuple(f"{mw:.2f}" for mw in row[2:]) for row in rows]:
-        print(f"   * - {cells[0]}")
-        for cell in cells[1:]:
-            print(f"     - {cell}".rstrip())
+    print_table(levels)
 
 
 if __name__ == "__main__":
