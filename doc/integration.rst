@@ -10,12 +10,16 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-Chip integration takes revision B's views (the set ``revb``), which hold the
-overflow change and are signed off at both levels (run *revision-b*). Nothing
-differs from release 1.0 at the pins: the outline, every pin with its layer
-and place, the lanes' and memories' placement and the supply pins are the
-same, as ``make check-same-floorplan`` shows on both levels' placed DEFs and
-abstracts. What changes for the chip is listed under Revision B below.
+Chip integration takes revision C's views (the set ``revc``), which hold the
+overflow change and the memory clock gating and are signed off at both levels
+(run *revision-c*). For the chip's power budget the block draws 194.57 mW on
+the sustained workload, of which each lane draws 42.88 mW, as the sign-off
+counts them (estimates, since they rest on the kit's abstract memory views).
+Nothing differs from release 1.0 at the pins: the outline, every pin with its
+layer and place, the lanes' and memories' placement and the supply pins are
+the same, as ``make check-same-floorplan`` shows on revision B's and revision
+C's placed DEFs and abstracts. What changes for the chip is listed under
+Revision B and Revision C below.
 
 Unless a section names another run, the figures come from the frozen set of
 views, written by ``make handoff`` from the build of commit 6d5b4de (RTL
@@ -187,12 +191,13 @@ the kit's LEF and Liberty (the sequential files as above) with the memories'
 views. The check compares the worst setup and hold slack with the figures of
 each level's sign-off run in build/signoff/NAME/report.json, where NAME is
 ``rbc_lane`` and ``rbc_top`` for the frozen set, ``rbc_lane_eco`` and
-``rbc_top_eco`` for the ECO set and ``rbc_lane_b`` and ``rbc_top_b`` for
-revision B. It fails when a slack differs by more than 1.0 ps, when a figure
+``rbc_top_eco`` for the ECO set, ``rbc_lane_b`` and ``rbc_top_b`` for
+revision B and ``rbc_lane_c`` and ``rbc_top_c`` for revision C. It fails when a slack
+differs by more than 1.5 ps, when a figure
 or a session is missing, and when an SDC reads another file (``source``,
 ``read_sdc``, ``include``) or calls the helper, in which case that mode is not
 timed. The tolerance is there for the reference offsets above, at most
-0.73 ps, and is kept close to them, so that little else between the hand-off
+1.31 ps (revision C's top), and is kept close to them, so that little else between the hand-off
 and the sign-off (netlist, parasitics, constraints or Liberty) can hide under
 it. ``make
 handoff-timing-case`` runs the check on a copy of the frozen set whose lane
@@ -745,6 +750,51 @@ figures come from the whole sign-off runs on the build of 87c92b1 (run
    * - IR drop, lane and top (VDD), sum
      - 0.34%, 1.73%, 2.07%
      - 0.24%, 1.73%, 1.98%
+
+Revision C
+----------
+
+Revision C's set (build/handoff/revc/) is made from build/rbc_lane_c and
+build/rbc_top_c, rebuilt from synthesis with a clock gate in front of every
+memory clock pin, in release 1.0's floorplan. The abstracts of both levels
+equal release 1.0's in size and pins. Every other view is new. The memory
+gates are inside the lanes and the top, so the chip sees no new pin and no new
+clock. Their SE is on ``scan_en``, so every memory is clocked in shift mode as
+before. The figures come from the whole sign-off runs of run *revision-c* and
+from ``make handoff-timing``, which timed the set within 1.294 ps of the
+sign-off (tolerance 1.5 ps).
+
+.. list-table:: Revision B and revision C
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision B
+     - Revision C
+   * - Lane setup at SS, hold
+     - +85.7 ps, +14.6 ps
+     - +86.3 ps, +10.1 ps
+   * - Top setup at SS, hold
+     - +67.5 ps, +13.7 ps
+     - +56.8 ps, +13.0 ps
+   * - Flat timing, func SS setup, FF hold
+     - +57.5 ps, +13.8 ps
+     - +52.7 ps, +13.2 ps
+   * - Mean clock arrival at the registers, lane (SS, TT, FF)
+     - 140.0, 101.6, 80.6 ps
+     - 136.8, 100.6, 81.2 ps
+   * - Mean clock arrival at the registers, top ``clk`` (SS, TT, FF)
+     - 253.4, 192.1, 157.7 ps
+     - 252.9, 190.4, 156.0 ps
+   * - Lane scan chains 0 to 3, flops each
+     - 381, 380, 381, 380
+     - 381, 380, 381, 380
+   * - Power on the workload, lane and top as sign-off counts it
+     - 62.99 mW, 281.96 mW
+     - 42.88 mW, 194.57 mW
+   * - IR drop, lane and top (worst rail), sum
+     - 0.24%, 1.73%, 1.98%
+     - 0.24%, 1.25%, 1.46%
 
 Not checked
 -----------

@@ -64,3 +64,15 @@ scan pipeline. The extra reads change only the macro's read power.
 
 The sign-off's bench rules also keep a testbench out of the lane's hierarchy,
 so a check on the read enables could only sit in the RTL, which is frozen.
+
+In revision C each survivor is a stuck-at-1 on a macro's enable pin alone, one
+per level: the lane's on ``ren_in`` of bank 3's set B macro, and the top's on
+``wen_in`` of lane 2's bank 2 set B macro (run *revision-c*). The mutation
+sits on the net at the macro's pin, and the memory clock gate in front of the
+macro keeps the true enable. The macro therefore gets no clock edge in a cycle
+in which its enable is low, so the stuck pin changes nothing in function mode.
+Revision C keeps the macros' enable pins connected, as *Cardston-RBC plan*,
+Revision C asks, which makes them redundant with the gates outside shift
+mode. The benches are locked for revision C, so the survivors are listed here
+and not met by a bench change. Both levels stay above the bars (29 of 30 and
+20 of 20 control mutants).

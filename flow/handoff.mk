@@ -143,11 +143,11 @@ handoff-check-case:
 # Timing of each set from its own files and the kit's, against the sign-off runs of its levels. The
 # tolerance covers the reference registers. A standalone SDC names one register for each clock at every
 # corner, where the sign-off takes the register nearest the mean at each corner alone, and a port path
-# moves by the difference of their arrivals. That is at most 0.73 ps on the three sets, in revision B's
-# lane, as each SDC's comment gives it.
+# moves by the difference of their arrivals. That is at most 1.31 ps on the four sets, in revision C's
+# top, as each SDC's comment gives it.
 HANDOFF_TIMING := build/handoff_timing
 HANDOFF_TIMING_CORNERS := SS TT FF
-HANDOFF_TIMING_TOLERANCE_PS := 1.0
+HANDOFF_TIMING_TOLERANCE_PS := 1.5
 handoff_macros_rbc_lane = $(LANE_MACROS)
 handoff_macros_rbc_top = $(TOP_MEMORIES)
 

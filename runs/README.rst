@@ -208,6 +208,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - revision B PASS and PASS (release), own checks 24 of 24
+   * - `revision-c <revision-c.rst>`_
+     - 7b55ee3 build, reports from d151de3
+     - revision C to GDS, sign-off PASS at both levels
+     - +56.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - lane 42.88 mW, top 194.57 mW; IR sum 1.458%; flat +52.7 ps
 
 Status
 ------
@@ -228,7 +237,10 @@ Closed:
   hand-off files alone within 1.0 ps of the sign-off (``make handoff``,
   ``make handoff-timing``, *Cardston-RBC integration*);
 - the project's own checks on all three designs, each seen to fail on its own
-  bad input (*Cardston-RBC verification*, Own checks).
+  bad input (*Cardston-RBC verification*, Own checks);
+- revision C, memory clock gating for power, signed off at both levels with
+  the lane at 42.88 mW and the top at 194.57 mW on the workload (run
+  *revision-c*); its release is in progress.
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
