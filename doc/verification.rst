@@ -16,14 +16,15 @@ Continuous integration
 steps:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks on
-  the RTL of both levels, for release 1.0 and for revision B (after ``make
-  eco-tree`` lays out revision B's sources);
+  the RTL of both levels, for release 1.0, revision B (after ``make
+  eco-tree`` lays out revision B's sources) and revision C (after ``make
+  revc-tree``);
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
-  and the equivalence of its placed netlist with the RTL, for both lanes;
+  and the equivalence of its placed netlist with the RTL, for all three lanes;
 - the top's flow through placement, with the lanes as hardened blocks;
 - the early sign-off check of constraints and taps on release 1.0's placed
-  levels and revision B's placed lane;
+  levels and the placed lanes of revisions B and C;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
 The clean-clone CI run of 19d47f9 passed 14 of 14 steps in 7 min 4 s.
@@ -31,8 +32,9 @@ The clean-clone CI run of 19d47f9 passed 14 of 14 steps in 7 min 4 s.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all three designs
-(release 1.0, its ECO and revision B), and ``make signoff`` ends with them:
+``make own-checks`` runs the project's own checks on all four designs
+(release 1.0, its ECO, revision B and revision C), and ``make signoff`` ends
+with them:
 
 - flat timing across both levels in both modes at SS and FF;
 - scan shift through every chain;
@@ -41,7 +43,7 @@ Own checks
 - IR sum of both levels;
 - lane outline, floorplan and scan targets;
 - the ECO top's equality with the signed-off one;
-- revision B's floorplan against release 1.0's;
+- the floorplans of revisions B and C against release 1.0's;
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must

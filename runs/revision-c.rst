@@ -9,7 +9,7 @@ levels ``rbc_lane_c`` and ``rbc_top_c`` come from the same make templates and
 layout scripts as the other levels, on release 1.0's floorplan.
 
 All figures here come from builds at four threads in one working tree:
-``make lane-c-final``, ``make top-c-final`` and the top's GDS (flow as of
+``make lane-c-final``, ``make top-c-final`` and ``make top-c-gds`` (flow as of
 be8e33f, reports as of commit 7b55ee3 and later), then
 ``signoff run signoff/rbc_lane_c.toml --record`` and
 ``signoff run signoff/rbc_top_c.toml --record``, ``make lane-c-memory-timing``,
@@ -287,7 +287,8 @@ Checks on revision C
   passed, ``levels`` on the revision C lane's run, setup +56.8 ps, hold
   +13.0 ps, IR 1.248%, 194.57 mW. A run before it stopped at ``drc`` and
   ``lvs`` because the top's GDS had not been written (``make top-c-final``
-  stops at the views); it was ended and the GDS built.
+  stops at the final database, and ``make top-c-gds`` writes the GDS); it was
+  ended and the GDS built.
 * ``make eq-lane-c``: the placed netlist is equivalent to the patched RTL with
   ``scan_en`` at 0.
 * Own checks on revision C, all passed: flat timing func SS setup +52.7 ps,
