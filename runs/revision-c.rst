@@ -336,6 +336,72 @@ sign-off, largest 1.294 ps. ``make check-same-floorplan`` keeps all 593 DEF and
 580 LEF items of the lane and 849 DEF and 836 LEF items of the top for both
 revisions.
 
+Report excerpts
+---------------
+
+Routed revision C lane (``make lane-c-memory-timing``, ``memory_timing_rbc_lane_c_6_final.log``)::
+
+  Setup SS gate enable u_bank0.u_ram_a.u_read_gate.u_icg 404.7 ps u_ingress.issue_valid$_SDFF_PP0_/QN -> u_bank0.u_ram_a.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank0.u_ram_a.u_write_gate.u_icg 442.1 ps u_accum.write_valid$_SDFF_PP0_/QN -> u_bank0.u_ram_a.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank0.u_ram_b.u_read_gate.u_icg 369.7 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank0.u_ram_b.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank0.u_ram_b.u_write_gate.u_icg 415.6 ps u_accum.write_set$_DFFE_PP_/QN -> u_bank0.u_ram_b.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank1.u_ram_a.u_read_gate.u_icg 403.4 ps u_scan.read_valid$_SDFFE_PP0P_/QN -> u_bank1.u_ram_a.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank1.u_ram_a.u_write_gate.u_icg 373.7 ps u_scan.data_select_a[1]$_SDFF_PP0_/QN -> u_bank1.u_ram_a.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank1.u_ram_b.u_read_gate.u_icg 367.9 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank1.u_ram_b.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank1.u_ram_b.u_write_gate.u_icg 358.8 ps u_scan.data_select_a[1]$_SDFF_PP0_/QN -> u_bank1.u_ram_b.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank2.u_ram_a.u_read_gate.u_icg 297.6 ps u_ingress.issue_valid$_SDFF_PP0_/QN -> u_bank2.u_ram_a.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank2.u_ram_a.u_write_gate.u_icg 285.4 ps u_accum.write_valid$_SDFF_PP0_/QN -> u_bank2.u_ram_a.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank2.u_ram_b.u_read_gate.u_icg 298.5 ps u_ingress.issue_valid$_SDFF_PP0_/QN -> u_bank2.u_ram_b.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank2.u_ram_b.u_write_gate.u_icg 352.9 ps u_accum.write_valid$_SDFF_PP0_/QN -> u_bank2.u_ram_b.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank3.u_ram_a.u_read_gate.u_icg 354.5 ps u_scan.read_valid$_SDFFE_PP0P_/QN -> u_bank3.u_ram_a.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank3.u_ram_a.u_write_gate.u_icg 385.4 ps u_accum.write_bank[1]$_DFFE_PP_/QN -> u_bank3.u_ram_a.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_bank3.u_ram_b.u_read_gate.u_icg 344.6 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank3.u_ram_b.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_bank3.u_ram_b.u_write_gate.u_icg 322.0 ps u_accum.write_set$_DFFE_PP_/QN -> u_bank3.u_ram_b.u_write_gate.u_icg/ENA
+  Hold FF inputs u_bank0.u_ram_a.u_macro 31.8 ps u_ctrl.init_count[7]$_SDFFE_PP0P_/QN -> u_bank0.u_ram_a.u_macro/wen_in
+  Hold FF inputs u_bank0.u_ram_b.u_macro 35.2 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank0.u_ram_b.u_macro/ren_in
+  Hold FF inputs u_bank1.u_ram_a.u_macro 34.6 ps u_scan.read_count[3]$_DFFE_PP_/QN -> u_bank1.u_ram_a.u_macro/raddr_in[3]
+  Hold FF inputs u_bank1.u_ram_b.u_macro 35.7 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank1.u_ram_b.u_macro/ren_in
+  Hold FF inputs u_bank2.u_ram_a.u_macro 51.1 ps u_ctrl.init_count[7]$_SDFFE_PP0P_/QN -> u_bank2.u_ram_a.u_macro/wen_in
+  Hold FF inputs u_bank2.u_ram_b.u_macro 41.1 ps u_ctrl.accum_set$_SDFFE_PP0P_/QN -> u_bank2.u_ram_b.u_macro/ren_in
+  Hold FF inputs u_bank3.u_ram_a.u_macro 45.5 ps u_scan.data_select_a[3]$_SDFF_PP0_/QN -> u_bank3.u_ram_a.u_macro/wen_in
+  Hold FF inputs u_bank3.u_ram_b.u_macro 44.5 ps u_scan.data_select_a[3]$_SDFF_PP0_/QN -> u_bank3.u_ram_b.u_macro/wen_in
+  Clock arrival SS u_bank0.u_ram_a.u_macro/rclk 151.8 ps, registers around it 140.9 ps (174, 132.3 to 151.7), +10.9 ps
+  Clock arrival SS u_bank0.u_ram_a.u_macro/wclk 151.8 ps, registers around it 140.9 ps (174, 132.3 to 151.7), +10.9 ps
+  Clock arrival SS u_bank0.u_ram_b.u_macro/rclk 153.3 ps, registers around it 140.9 ps (174, 132.3 to 151.7), +12.4 ps
+  Clock arrival SS u_bank0.u_ram_b.u_macro/wclk 152.5 ps, registers around it 140.9 ps (174, 132.3 to 151.7), +11.6 ps
+  Clock arrival SS u_bank1.u_ram_a.u_macro/rclk 155.3 ps, registers around it 140.5 ps (170, 132.1 to 151.7), +14.8 ps
+  Clock arrival SS u_bank1.u_ram_a.u_macro/wclk 155.3 ps, registers around it 140.5 ps (170, 132.1 to 151.7), +14.8 ps
+  Clock arrival SS u_bank1.u_ram_b.u_macro/rclk 155.9 ps, registers around it 140.5 ps (170, 132.1 to 151.7), +15.3 ps
+  Clock arrival SS u_bank1.u_ram_b.u_macro/wclk 155.2 ps, registers around it 140.5 ps (170, 132.1 to 151.7), +14.6 ps
+  Clock arrival SS u_bank2.u_ram_a.u_macro/rclk 136.7 ps, registers around it 140.7 ps (166, 132.2 to 151.7), -4.0 ps
+  Clock arrival SS u_bank2.u_ram_a.u_macro/wclk 137.2 ps, registers around it 140.7 ps (166, 132.2 to 151.7), -3.6 ps
+  Clock arrival SS u_bank2.u_ram_b.u_macro/rclk 137.1 ps, registers around it 140.7 ps (166, 132.2 to 151.7), -3.7 ps
+  Clock arrival SS u_bank2.u_ram_b.u_macro/wclk 136.7 ps, registers around it 140.7 ps (166, 132.2 to 151.7), -4.1 ps
+  Clock arrival SS u_bank3.u_ram_a.u_macro/rclk 129.9 ps, registers around it 140.7 ps (162, 132.3 to 151.7), -10.9 ps
+  Clock arrival SS u_bank3.u_ram_a.u_macro/wclk 130.0 ps, registers around it 140.7 ps (162, 132.3 to 151.7), -10.7 ps
+  Clock arrival SS u_bank3.u_ram_b.u_macro/rclk 130.3 ps, registers around it 140.7 ps (162, 132.3 to 151.7), -10.4 ps
+  Clock arrival SS u_bank3.u_ram_b.u_macro/wclk 129.8 ps, registers around it 140.7 ps (162, 132.3 to 151.7), -10.9 ps
+
+Routed revision C top (``make top-c-memory-timing``, ``memory_timing_rbc_top_c_6_final.log``)::
+
+  Setup SS gate enable u_fifo.u_ram_high.u_read_gate.u_icg 408.0 ps u_fifo.stored[2]$_SDFFE_PP0P_/QN -> u_fifo.u_ram_high.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_fifo.u_ram_high.u_write_gate.u_icg 524.8 ps u_fifo.input_valid$_SDFF_PP0_/QN -> u_fifo.u_ram_high.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_fifo.u_ram_low.u_read_gate.u_icg 406.5 ps u_fifo.stored[2]$_SDFFE_PP0P_/QN -> u_fifo.u_ram_low.u_read_gate.u_icg/ENA
+  Setup SS gate enable u_fifo.u_ram_low.u_write_gate.u_icg 521.1 ps u_fifo.input_valid$_SDFF_PP0_/QN -> u_fifo.u_ram_low.u_write_gate.u_icg/ENA
+  Setup SS gate enable u_out_asm.u_ram0.u_clock_gate.u_icg 354.4 ps u_out_asm.chunk[0]$_SDFFE_PP0P_/QN -> u_out_asm.u_ram0.u_clock_gate.u_icg/ENA
+  Setup SS gate enable u_out_asm.u_ram1.u_clock_gate.u_icg 356.0 ps u_out_asm.chunk[0]$_SDFFE_PP0P_/QN -> u_out_asm.u_ram1.u_clock_gate.u_icg/ENA
+  Setup SS FIFO pop to read enables 277.0 ps u_xbar.g_lane[3].free[4]$_SDFF_PP1_/QN -> u_fifo.u_ram_low.u_macro/ren_in
+  Hold FF inputs u_fifo.u_ram_high.u_macro 17.4 ps u_fifo.write_pointer[3]$_SDFFE_PP0P_/QN -> u_fifo.u_ram_high.u_macro/waddr_in[3]
+  Hold FF inputs u_fifo.u_ram_low.u_macro 19.8 ps u_fifo.read_pointer[3]$_SDFFE_PP0P_/QN -> u_fifo.u_ram_low.u_macro/raddr_in[3]
+  Hold FF inputs u_out_asm.u_ram0.u_macro 24.2 ps u_out_asm.g_chunk[3].stored[25]$_DFF_P_/QN -> u_out_asm.u_ram0.u_macro/wd_in[185]
+  Hold FF inputs u_out_asm.u_ram1.u_macro 17.9 ps u_out_read.read_slot[1]$_SDFFE_PP0P_/QN -> u_out_asm.u_ram1.u_macro/ce_in
+  Clock arrival SS u_fifo.u_ram_high.u_macro/rclk 243.1 ps, registers around it 257.5 ps (161, 247.5 to 262.5), -14.4 ps
+  Clock arrival SS u_fifo.u_ram_high.u_macro/wclk 243.2 ps, registers around it 257.5 ps (161, 247.5 to 262.5), -14.3 ps
+  Clock arrival SS u_fifo.u_ram_low.u_macro/rclk 238.6 ps, registers around it 256.8 ps (173, 247.5 to 263.9), -18.2 ps
+  Clock arrival SS u_fifo.u_ram_low.u_macro/wclk 238.6 ps, registers around it 256.8 ps (173, 247.5 to 263.9), -18.2 ps
+  Clock arrival SS u_out_asm.u_ram0.u_macro/clk 239.2 ps, registers around it 256.5 ps (790, 246.7 to 260.6), -17.3 ps
+  Clock arrival SS u_out_asm.u_ram1.u_macro/clk 241.4 ps, registers around it 256.5 ps (790, 246.7 to 260.6), -15.1 ps
+
 Not checked
 -----------
 
