@@ -266,8 +266,10 @@ the clock tree gave two cases. The plan carries both fixes.
      - The top's pop-to-enable paths and every gate enable, timed after the
        clock tree and after routing beside revision B
        (``make top-c-memory-timing``, run *revision-c*), the assertion in
-       ``rbc_ram_64x64``, and ``slack`` in the top's sign-off. The top has
-       not been run yet.
+       ``rbc_ram_64x64``, and ``slack`` in the top's sign-off. The read
+       gates' enables start at ``stored`` and keep +406.5 ps after routing,
+       and the pop ends at the ``ren_in`` pins with +277.0 ps (revision B
+       +275.3 ps).
    * - DR11
      - If the tree balances the gates' clock pins with the registers, each
        memory clock pin is reached a gate delay late. Every hold check at FF
@@ -286,4 +288,5 @@ the clock tree gave two cases. The plan carries both fixes.
        *revision-c*), and ``slack`` in both levels' sign-off. The lane's
        memory inputs keep +31.8 ps or more against revision B's +33.8 ps,
        with its memory clock pins −10.9 to +15.3 ps from the registers'
-       mean. The top has not been run yet.
+       mean. The top's keep +17.4 ps (revision B +20.5 ps), with its memory
+       clock pins 14.3 to 18.2 ps before the registers' mean.

@@ -1011,4 +1011,9 @@ follows (run *revision-c*).
      - +33.8 ps or more
      - +31.8 ps or more
 
-The top's memory timing has not been measured yet.
+At the top (run *revision-c*) the four memory clock pins come 14.3 to 18.2 ps
+before the registers around them, against -47.4 to +21.2 ps in revision B,
+whose output memories had a leaf buffer of their own. The FIFO's read gates
+keep +406.5 ps from ``stored``, the pop reaches the read enable pins with
++277.0 ps (revision B +275.3 ps), and the memory inputs keep +17.4 ps of hold
+at FF (revision B +20.5 ps).

@@ -27,7 +27,7 @@ steps:
   levels and the placed lanes of revisions B and C;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
-The clean-clone CI run of 19d47f9 passed 14 of 14 steps in 7 min 4 s.
+The clean-clone CI run of 3ccedf3 passed 20 of 20 steps in 10 min 40 s.
 
 Own checks
 ----------
@@ -47,7 +47,8 @@ with them:
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 17 cases failed as they should in run *release-1.1*.
+fail. All 17 cases failed as they should in runs *release-1.1* and
+*release-1.2*.
 
 Mutants
 -------

@@ -217,6 +217,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - lane 42.88 mW, top 194.57 mW; IR sum 1.458%; flat +52.7 ps
+   * - `release-1.2 <release-1.2.rst>`_
+     - 3ccedf3
+     - make signoff from a clean clone, release runs of revision C
+     - +56.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - six levels PASS, revision C PASS and PASS (release), own checks 31 of 31
 
 Status
 ------
@@ -240,7 +249,7 @@ Closed:
   bad input (*Cardston-RBC verification*, Own checks);
 - revision C, memory clock gating for power, signed off at both levels with
   the lane at 42.88 mW and the top at 194.57 mW on the workload (run
-  *revision-c*); its release is in progress.
+  *revision-c*), released as 1.2 at commit 3ccedf3 (run *release-1.2*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
