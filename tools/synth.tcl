@@ -16,7 +16,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # Scan flops come in by swap after the floorplan, and clock gates only where the RTL places them.
-set_dont_use [concat $::env(DONT_USE) SDFH* ICG*]
+# Cells that a level keeps for setup repair (REPAIR_ONLY_CELLS) stay out of synthesis.
+set repair_only {}
+if {[info exists ::env(REPAIR_ONLY_CELLS)]} {
+  set repair_only $::env(REPAIR_ONLY_CELLS)
+}
+set_dont_use [concat $::env(DONT_USE) SDFH* ICG* $repair_only]
 
 # Sources
 set list_file [open $file_list]
@@ -30,7 +35,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+set sdc constraints/$top.func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/synth/stages
 report_results

@@ -24,7 +24,8 @@ export PLATFORM_DIR
 # Threshold flavours that synthesis and repair may use
 VT_FLAVOURS ?= RVT LVT
 
-kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+# Liberty of one corner, for the flavours given or VT_FLAVOURS: $(call kit_libs,CORNER[,FLAVOURS])
+kit_libs = $(foreach vt,$(or $(2),$(VT_FLAVOURS)), \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -35,7 +36,13 @@ export LIBS_SS := $(strip $(call kit_libs,SS))
 export LIBS_FF := $(strip $(call kit_libs,FF))
 export LIBS_TT := $(strip $(call kit_libs,TT))
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-export CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+cell_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+cell_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+export CELL_LEFS := $(call cell_lefs,$(VT_FLAVOURS))
+
+# A level with flavours of its own passes them to its stages: $(call vt_env,FLAVOURS)
+vt_env = LIBS_SS='$(strip $(call kit_libs,SS,$(1)))' LIBS_FF='$(strip $(call kit_libs,FF,$(1)))' \
+  LIBS_TT='$(strip $(call kit_libs,TT,$(1)))' CELL_LEFS='$(call cell_lefs,$(1))'
 
 # Macros of the kit: LEF and a typical-only Liberty view in ns
 macro_lefs = $(foreach name,$(1),$(LEF_DIR)/$(name).lef)
