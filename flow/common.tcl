@@ -27,6 +27,40 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_dont_use $::env(DONT_USE)
 
+# Constraints of a level in one mode: those of its grade where make names them (FUNC_SDC, SHIFT_SDC),
+# else release 1.0's
+proc level_sdc {level mode} {
+  set name [string toupper $mode]_SDC
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return constraints/$level.$mode.sdc
+}
+
+# Cells that only setup repair may use, where a level has them (revision D's SLVT). Repair first runs
+# as at every level, without them, unless the level's settings turn that pass off (repair_before_slvt),
+# and then once more with them on the paths that still fail alone. Freeing them frees their barred
+# sizes too, so the kit's bar is laid again at once.
+set repair_only_cells {}
+if {[info exists ::env(REPAIR_ONLY_CELLS)] && $::env(REPAIR_ONLY_CELLS) ne ""} {
+  set repair_only_cells $::env(REPAIR_ONLY_CELLS)
+  set_dont_use $repair_only_cells
+}
+proc repair_setup {args} {
+  global repair_only_cells clock_max_skew repair_before_slvt
+  if {![llength $repair_only_cells] || ![info exists repair_before_slvt] || $repair_before_slvt} {
+    repair_timing -setup {*}$args
+  }
+  if {![llength $repair_only_cells]} {
+    return
+  }
+  unset_dont_use $repair_only_cells
+  set_dont_use $::env(DONT_USE)
+  source $::env(PNR_OPTIONS)
+  repair_timing -setup {*}$args {*}$repair_only_options
+  set_dont_use $repair_only_cells
+}
+
 # Clock arrival at the registers and at the macros' clock pins, midway between early and late, at
 # each corner; clock gates aside
 proc report_clock_arrival {clock} {

@@ -1,7 +1,7 @@
 # Memory timing of a lane or top level (LEVEL), placed or routed (BUILD_DIR, STAGE): setup at SS of
-# the accumulate loop, the read data, the memory enables, the memory clock gates' enables and the
-# FIFO's pop, hold at FF into the memories, and the clock arrival at each memory clock pin against
-# the registers around it
+# the accumulate loop, the read data, the memory enables, all memory inputs, the memory clock
+# gates' enables and the FIFO's pop, hold at FF into the memories, and the clock arrival at
+# each memory clock pin against the registers around it
 set level $::env(LEVEL)
 read_db $::env(BUILD_DIR)/$::env(STAGE).odb
 source flow/common.tcl
@@ -11,7 +11,7 @@ if {$level eq "top"} {
   source flow/rbc_top/config.tcl
 }
 set ::clock_tree_built 1
-read_sdc constraints/rbc_$level.func.sdc
+read_sdc [level_sdc rbc_$level func]
 if {[file exists $spef]} {
   foreach corner $corners {
     read_spef -corner $corner $spef
@@ -66,6 +66,13 @@ foreach memory $memories {
     lappend enables {*}[get_pins -quiet $memory/$name]
   }
   show "Setup SS enables $memory" [worst_path max SS -to $enables]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $memory] -filter "direction == input"] {
+    if {![string match *clk [get_full_name $pin]]} {
+      lappend inputs $pin
+    }
+  }
+  show "Setup SS inputs $memory" [worst_path max SS -to $inputs]
   if {[dict exists $gates $memory]} {
     foreach gate [dict get $gates $memory] {
       show "Setup SS gate enable $gate" [worst_path max SS -to [get_pins $gate/ENA]]

@@ -7,7 +7,7 @@
 LANE_SDC       := constraints/rbc_lane.func.sdc
 LANE_SHIFT_SDC := constraints/rbc_lane.shift.sdc
 LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-LANE_CELL_GDS   = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+LANE_CELL_GDS   = $(call cell_gds,$(VT_FLAVOURS))
 
 # Timing of a stage in both modes, each in a session of its own: $(call lane_report,LEVEL,STAGE)
 define lane_report
@@ -18,15 +18,24 @@ endef
 
 # $(call lane_level,LEVEL,PREFIX,SOURCES_TARGET,FLOORPLAN_FROM)
 # SOURCES_TARGET lays out the sources before synthesis; FLOORPLAN_FROM is the DEF whose outline and
-# signal pins the level takes.
+# signal pins the level takes. A speed grade sets, ahead of the call, LEVEL_SDC and LEVEL_SHIFT_SDC
+# (its constraints), LEVEL_VT (its threshold flavours), LEVEL_REPAIR_ONLY (cells that only setup repair
+# may use) and LEVEL_SETTINGS (a settings file read after the layout settings).
 define lane_level
+$(1)_SDC         ?= $(LANE_SDC)
+$(1)_SHIFT_SDC   ?= $(LANE_SHIFT_SDC)
+$(1)_VT          ?= $(VT_FLAVOURS)
+$(1)_REPAIR_ONLY ?=
+$(1)_SETTINGS    ?=
 $(1)_BUILD  := build/$(1)
 $(1)_RTL    := $$(shell jq -r '.files[]' designs/$(1).json)
 $(1)_MACROS := $$(shell jq -r '.macros[]' designs/$(1).json)
 $(1)_FLOW   := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' designs/$(1).json)))
-$(1)_TCL     = flow/common.tcl $$($(1)_FLOW)/config.tcl $(LANE_SDC) tools/tools.mk
+$(1)_TCL     = flow/common.tcl $$($(1)_FLOW)/config.tcl $$($(1)_SDC) $$($(1)_SETTINGS) tools/tools.mk
 $(1)_ENV     = env BUILD_DIR=$$($(1)_BUILD) SYNTH_DIR=$$($(1)_BUILD) $(if $(4),FLOORPLAN_FROM=$(4)) \
-               MACRO_LEFS='$$(call macro_lefs,$$($(1)_MACROS))' MACRO_LIBS='$$(call macro_libs,$$($(1)_MACROS))'
+               MACRO_LEFS='$$(call macro_lefs,$$($(1)_MACROS))' MACRO_LIBS='$$(call macro_libs,$$($(1)_MACROS))' \
+               FUNC_SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) $$(call vt_env,$$($(1)_VT)) \
+               REPAIR_ONLY_CELLS='$$($(1)_REPAIR_ONLY)' LEVEL_SETTINGS='$$($(1)_SETTINGS)'
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-views $(2)-early eq-$(2) \
   eq-$(2)-final
@@ -41,7 +50,7 @@ all: $(2)-final
 
 # Synthesis
 $$($(1)_BUILD)/1_synth.key: $(3) FORCE
-	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $(LANE_SDC))
+	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $$($(1)_SDC))
 
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.key
 	@mkdir -p $$($(1)_BUILD)/synth
@@ -72,7 +81,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/4_cts.tcl flow/memory_clock.tcl \
-	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC) tools/pnr_options.tcl)
+	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC) tools/pnr_options.tcl)
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/4_cts.tcl,$$($(1)_BUILD)/4_cts.log)
@@ -83,7 +92,7 @@ $$($(1)_BUILD)/4_cts.def: $$($(1)_BUILD)/4_cts.odb ;
 # Global and detailed route, fill
 $$($(1)_BUILD)/5_route.key: $$($(1)_BUILD)/4_cts.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/4_cts.def $$($(1)_TCL) $$($(1)_FLOW)/5_route.tcl \
-	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC))
+	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC))
 
 $$($(1)_BUILD)/5_route.odb: $$($(1)_BUILD)/5_route.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/5_route.tcl,$$($(1)_BUILD)/5_route.log)
@@ -95,7 +104,7 @@ $$($(1)_BUILD)/5_route.def: $$($(1)_BUILD)/5_route.odb ;
 # Final database, DEF, netlist and parasitics, then timing in each mode
 $$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/5_route.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/6_final.tcl \
-	  $$($(1)_FLOW)/report.tcl $(LANE_SHIFT_SDC))
+	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/6_final.tcl,$$($(1)_BUILD)/6_final.log)
@@ -106,13 +115,13 @@ $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef:
 # GDS. The bank macros have no layout and stay black boxes.
 $$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/gds.py
 	$$(LAYOUT_PYTHON) flow/gds.py --def $$< --top rbc_lane --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$$($(1)_MACROS)) --cells $$(LANE_CELL_GDS) \
+	  --lef $$(TECH_LEF) $$(call cell_lefs,$$($(1)_VT)) $$(call macro_lefs,$$($(1)_MACROS)) --cells $$(call cell_gds,$$($(1)_VT)) \
 	  --allow-empty 'fakeregfile_.*' --out $$@
 
 # Abstract and timing views for the top from the final layout, each corner in a session of its own
 $$($(1)_BUILD)/views.key: $$($(1)_BUILD)/6_final.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.spef flow/common.tcl \
-	  $$($(1)_FLOW)/views.tcl $(LANE_SDC) tools/tools.mk)
+	  $$($(1)_FLOW)/views.tcl $$($(1)_SDC) tools/tools.mk)
 
 $$($(1)_BUILD)/views/rbc_lane.lef: $$($(1)_BUILD)/views.key
 	$$($(1)_ENV) CORNERS=FF $$(call pnr_stage,$$($(1)_FLOW)/views.tcl,$$($(1)_BUILD)/views_FF.log)
@@ -140,6 +149,13 @@ $(eval $(call lane_level,rbc_lane,lane,,))
 $(eval $(call lane_level,rbc_lane_b,lane-b,eco-tree,build/rbc_lane/2_floorplan.def))
 $(eval $(call lane_level,rbc_lane_c,lane-c,revc-tree,build/rbc_lane/2_floorplan.def))
 
+# Revision D: revision C's sources at 800 ps, with SLVT for setup repair, on release 1.0's outline and pins
+rbc_lane_d_SDC         := constraints/rbc_lane_d.func.sdc
+rbc_lane_d_VT          := RVT LVT SLVT
+rbc_lane_d_REPAIR_ONLY := *_ASAP7_75t_SL
+rbc_lane_d_SETTINGS    := flow/rbc_lane/revd.tcl
+$(eval $(call lane_level,rbc_lane_d,lane-d,revc-tree,build/rbc_lane/2_floorplan.def))
+
 # Names that the other make files use for release 1.0's lane
 LANE_BUILD  := $(rbc_lane_BUILD)
 LANE_RTL    := $(rbc_lane_RTL)
@@ -165,3 +181,33 @@ lane-c-memory-timing: $(rbc_lane_b_BUILD)/6_final.odb $(rbc_lane_c_BUILD)/6_fina
 	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_c_BUILD)/memory_timing_$${level}_$$stage.log) || exit 1; \
 	done; done
 	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_lane_c_BUILD)/memory_timing_*.log
+
+# Memory timing of revision C beside revision D after the clock tree and after routing, each with its
+# own constraints. Revision C's layout is only read, so it is no prerequisite and is never redone here.
+.PHONY: lane-d-memory-timing
+lane-d-memory-timing: $(rbc_lane_d_BUILD)/6_final.odb
+	@for stage in 4_cts 6_final; do \
+	  $(rbc_lane_c_ENV) LEVEL=lane STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_d_BUILD)/memory_timing_rbc_lane_c_$$stage.log) || exit 1; \
+	  $(rbc_lane_d_ENV) LEVEL=lane STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_d_BUILD)/memory_timing_rbc_lane_d_$$stage.log) || exit 1; \
+	done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_lane_d_BUILD)/memory_timing_*.log
+
+# Setup at SS by path class of revision D's lane, at each of the placed, clock tree and routed stages
+# that exist. LEVEL_BUILD points it at another lane level and STAGES at other stages, each of which
+# must exist: make lane-d-path-classes LEVEL_BUILD=build/rbc_lane_c STAGES=4_cts
+.PHONY: lane-d-path-classes
+lane-d-path-classes: level = $(notdir $(or $(LEVEL_BUILD),$(rbc_lane_d_BUILD)))
+lane-d-path-classes: stages = $(or $(STAGES),$(basename $(notdir $(wildcard \
+  $(foreach stage,3_place 4_cts 6_final,build/$(level)/$(stage).odb)))))
+lane-d-path-classes:
+	@test -n "$(filter rbc_lane%,$(level))" -a -n "$($(level)_ENV)" || { echo "$(level): not a lane level" >&2; exit 1; }
+	@test -n "$(stages)" || { echo "$(level): no placed stage" >&2; exit 1; }
+	@first=1; for stage in $(stages); do \
+	  log=$(rbc_lane_d_BUILD)/path_classes_$(level)_$$stage.log; \
+	  $($(level)_ENV) LEVEL=lane STAGE=$$stage $(call pnr_stage,flow/path_classes.tcl,$$log) || \
+	    { grep -E '^(Path classes|Pattern .*: no|Error)' $$log >&2; exit 1; }; \
+	  if [ $$first = 1 ]; then grep '^Pattern' $$log; first=0; fi; \
+	  grep -E '^(Level|Class|Total|Endpoints)' $$log; \
+	done

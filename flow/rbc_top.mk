@@ -7,7 +7,7 @@
 TOP_SDC       := constraints/rbc_top.func.sdc
 TOP_SHIFT_SDC := constraints/rbc_top.shift.sdc
 TOP_MEMORIES  := fakeregfile_64x64 fakeram7_64x256
-TOP_CELL_GDS   = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+TOP_CELL_GDS   = $(call cell_gds,$(VT_FLAVOURS))
 
 # The lanes enter as hardened blocks, so the lane's own units stay out of the top's sources.
 # A scratch abstract serves release 1.0's top while the lane has no views:
@@ -15,7 +15,14 @@ TOP_CELL_GDS   = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_
 LANE_VIEWS ?= build/rbc_lane/views
 
 # $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
+# A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY and LEVEL_SETTINGS ahead of
+# the call, as for a lane level.
 define top_level
+$(1)_SDC         ?= $(TOP_SDC)
+$(1)_SHIFT_SDC   ?= $(TOP_SHIFT_SDC)
+$(1)_VT          ?= $(VT_FLAVOURS)
+$(1)_REPAIR_ONLY ?=
+$(1)_SETTINGS    ?=
 $(1)_BUILD := build/$(1)
 $(1)_LANE  := build/$(3)
 $(1)_LANE_VIEWS := $(4)
@@ -23,10 +30,12 @@ $(1)_FLOW  := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' designs/$(1)
 $(1)_LANE_UNITS := $$(filter-out %/rbc_pkg.sv %/rbc_clock_gate.sv,$$(shell jq -r '.files[]' designs/$(3).json))
 $(1)_RTL   := $$(filter-out $$($(1)_LANE_UNITS),$$(shell jq -r '.files[]' designs/$(1).json))
 $(1)_VIEWS := $(4)/rbc_lane.lef $(4)/rbc_lane_SS.lib $(4)/rbc_lane_FF.lib
-$(1)_TCL    = $$($(1)_VIEWS) flow/common.tcl $$($(1)_FLOW)/config.tcl $(TOP_SDC) tools/tools.mk
+$(1)_TCL    = $$($(1)_VIEWS) flow/common.tcl $$($(1)_FLOW)/config.tcl $$($(1)_SDC) $$($(1)_SETTINGS) tools/tools.mk
 $(1)_ENV    = env BUILD_DIR=$$($(1)_BUILD) LANE_VIEWS=$(4) $(if $(6),FLOORPLAN_FROM=$(6)) \
               MACRO_LEFS='$$(call macro_lefs,$(TOP_MEMORIES)) $(4)/rbc_lane.lef' \
-              MACRO_LIBS='$$(call macro_libs,$(TOP_MEMORIES))'
+              MACRO_LIBS='$$(call macro_libs,$(TOP_MEMORIES))' \
+              FUNC_SDC=$$($(1)_SDC) SHIFT_SDC=$$($(1)_SHIFT_SDC) $$(call vt_env,$$($(1)_VT)) \
+              REPAIR_ONLY_CELLS='$$($(1)_REPAIR_ONLY)' LEVEL_SETTINGS='$$($(1)_SETTINGS)'
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-gds $(2)-early
 $(2)-synth: $$($(1)_BUILD)/1_synth.v
@@ -40,13 +49,14 @@ all: $(2)-place
 
 # Synthesis, with the lane's slow view as the model of each lane
 $$($(1)_BUILD)/1_synth.key: FORCE $(5) $$(if $$(filter build/$(3)/views,$(4)),$(4)/rbc_lane.lef)
-	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $(TOP_SDC) $$($(1)_VIEWS))
+	$$(call stage_key,$$@,tools/synth.tcl tools/tools.mk $$($(1)_RTL) $$($(1)_SDC) $$($(1)_VIEWS))
 
 $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.key
 	@mkdir -p $$($(1)_BUILD)/synth
 	@printf '%s\n' $$($(1)_RTL) > $$($(1)_BUILD)/synth/files.f
 	env SYNTH_DIR=$$($(1)_BUILD) MACRO_LEFS='$$(call macro_lefs,$(TOP_MEMORIES)) $(4)/rbc_lane.lef' \
 	  MACRO_LIBS='$$(call macro_libs,$(TOP_MEMORIES)) $(4)/rbc_lane_SS.lib' \
+	  FUNC_SDC=$$($(1)_SDC) $$(call vt_env,$$($(1)_VT)) REPAIR_ONLY_CELLS='$$($(1)_REPAIR_ONLY)' \
 	  $$(call synthesize,rbc_top,$$($(1)_BUILD)/synth/files.f,$$($(1)_BUILD)/1_synth.log)
 
 # Floorplan
@@ -71,7 +81,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl flow/memory_clock.tcl $(TOP_SHIFT_SDC) \
+	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl flow/memory_clock.tcl $$($(1)_SHIFT_SDC) \
 	  tools/pnr_options.tcl)
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
@@ -91,7 +101,7 @@ $$($(1)_BUILD)/5_route.def: $$($(1)_BUILD)/5_route.odb ;
 
 # Final database, DEF and netlist, extraction and timing of both modes
 $$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/5_route.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/final.tcl $(TOP_SHIFT_SDC))
+	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/final.tcl $$($(1)_SHIFT_SDC))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/final.tcl,$$($(1)_BUILD)/6_final.log)
@@ -103,8 +113,8 @@ $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef:
 # takes LEF paths from the DEF's folder, so the lane's abstract goes in by its full path.
 $$($(1)_BUILD)/6_final.gds: $$($(1)_BUILD)/6_final.def flow/gds.py $$($(1)_LANE)/6_final.gds
 	$$(LAYOUT_PYTHON) flow/gds.py --def $$< --top rbc_top --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(call macro_lefs,$(TOP_MEMORIES)) $$(abspath $(4)/rbc_lane.lef) \
-	  --cells $$(TOP_CELL_GDS) --blocks $$($(1)_LANE)/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' \
+	  --lef $$(TECH_LEF) $$(call cell_lefs,$$($(1)_VT)) $$(call macro_lefs,$(TOP_MEMORIES)) $$(abspath $(4)/rbc_lane.lef) \
+	  --cells $$(call cell_gds,$$($(1)_VT)) --blocks $$($(1)_LANE)/6_final.gds --allow-empty 'fakeregfile_.*|fakeram7_.*' \
 	  --out $$@
 
 $(2)-early: $$($(1)_BUILD)/3_place.def
@@ -115,6 +125,14 @@ endef
 $(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),,))
 $(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree,build/rbc_top/2_floorplan.def))
 $(eval $(call top_level,rbc_top_c,top-c,rbc_lane_c,build/rbc_lane_c/views,revc-tree,build/rbc_top/2_floorplan.def))
+
+# Revision D: revision C's sources at 800 ps with revision D's lanes, SLVT for setup repair
+rbc_top_d_SDC         := constraints/rbc_top_d.func.sdc
+rbc_top_d_SHIFT_SDC   := constraints/rbc_top_d.shift.sdc
+rbc_top_d_VT          := RVT LVT SLVT
+rbc_top_d_REPAIR_ONLY := *_ASAP7_75t_SL
+rbc_top_d_SETTINGS    := flow/rbc_top/revd.tcl
+$(eval $(call top_level,rbc_top_d,top-d,rbc_lane_d,build/rbc_lane_d/views,revc-tree,build/rbc_top/2_floorplan.def))
 
 # Names that the other make files use for release 1.0's top
 TOP_BUILD := $(rbc_top_BUILD)
@@ -150,3 +168,35 @@ top-c-memory-timing: $(rbc_top_b_BUILD)/6_final.odb $(rbc_top_c_BUILD)/6_final.o
 	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_c_BUILD)/memory_timing_rbc_top_c_$$stage.log) || exit 1; \
 	done
 	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_top_c_BUILD)/memory_timing_*.log
+
+# Memory timing of revision C's top beside revision D's after the clock tree and after routing, each
+# with its own constraints. Revision C's layout is only read, so it is no prerequisite and is never
+# redone here.
+.PHONY: top-d-memory-timing
+top-d-memory-timing: $(rbc_top_d_BUILD)/6_final.odb
+	@for stage in 4_cts 6_final; do \
+	  $(rbc_top_c_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_d_BUILD)/memory_timing_rbc_top_c_$$stage.log) || exit 1; \
+	  $(rbc_top_d_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_d_BUILD)/memory_timing_rbc_top_d_$$stage.log) || exit 1; \
+	done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_top_d_BUILD)/memory_timing_*.log
+
+# Setup at SS by path class of revision D's top, at each of the placed, clock tree and routed stages
+# that exist. LEVEL_BUILD points it at another top level and STAGES at other stages, each of which
+# must exist: make top-d-path-classes LEVEL_BUILD=build/rbc_top_c STAGES=4_cts
+.PHONY: top-d-path-classes
+top-d-path-classes: level = $(notdir $(or $(LEVEL_BUILD),$(rbc_top_d_BUILD)))
+top-d-path-classes: stages = $(or $(STAGES),$(basename $(notdir $(wildcard \
+  $(foreach stage,3_place 4_cts 6_final,build/$(level)/$(stage).odb)))))
+top-d-path-classes:
+	@test -n "$(filter rbc_top%,$(level))" -a -n "$($(level)_ENV)" || { echo "$(level): not a top level" >&2; exit 1; }
+	@test -n "$(stages)" || { echo "$(level): no placed stage" >&2; exit 1; }
+	@mkdir -p $(rbc_top_d_BUILD)
+	@first=1; for stage in $(stages); do \
+	  log=$(rbc_top_d_BUILD)/path_classes_$(level)_$$stage.log; \
+	  $($(level)_ENV) LEVEL=top STAGE=$$stage $(call pnr_stage,flow/path_classes.tcl,$$log) || \
+	    { grep -E '^(Path classes|Pattern .*: no|Error)' $$log >&2; exit 1; }; \
+	  if [ $$first = 1 ]; then grep '^Pattern' $$log; first=0; fi; \
+	  grep -E '^(Level|Class|Total|Endpoints)' $$log; \
+	done

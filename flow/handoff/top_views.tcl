@@ -7,7 +7,7 @@ read_spef -corner $corner $::env(SPEF)
 
 # Functional constraints without the port drivers, whose delay the timing model would otherwise count
 # into every arc
-set source [open constraints/rbc_top.func.sdc]
+set source [open [level_sdc rbc_top func]]
 set target [open $::env(VIEWS_SDC) w]
 foreach line [split [read $source] \n] {
   if {![string match {set_driving_cell *} $line]} {

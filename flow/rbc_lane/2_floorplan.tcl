@@ -11,7 +11,7 @@ if {[info exists ::env(FLOORPLAN_FROM)]} {
 
 read_verilog $build/1_synth.v
 link_design rbc_lane
-read_sdc constraints/rbc_lane.func.sdc
+read_sdc [level_sdc rbc_lane func]
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 read_db $build/2_floorplan.odb
 source flow/common.tcl
 source flow/rbc_lane/config.tcl
-read_sdc constraints/rbc_lane.func.sdc
+read_sdc [level_sdc rbc_lane func]
 
 # The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
 unset_case_analysis [get_ports scan_en]
@@ -26,7 +26,7 @@ detailed_placement
 
 # Setup repair on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

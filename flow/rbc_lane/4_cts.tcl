@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 read_db $build/3_place.odb
 source flow/common.tcl
 source flow/rbc_lane/config.tcl
-read_sdc constraints/rbc_lane.func.sdc
+read_sdc [level_sdc rbc_lane func]
 
 # The flow times scan_en as a functional input, so that its buffer tree and the hold of the shift
 # paths are repaired with the rest.
@@ -28,7 +28,7 @@ detailed_placement
 # Port budgets from the tree's mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/rbc_lane.func.sdc
+read_sdc [level_sdc rbc_lane func]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 report_clock_arrival clk
@@ -39,7 +39,7 @@ report_clock_skew -corner FF
 # The delay cells are freed for hold alone. The bus registers in the west strip are clocked about
 # 10 ps after the mean at FF, so each pt_in bit needs 25 to 40 ps there, and delay cells do that
 # with about half as many cells as plain buffers.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/rbc_lane/config.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/rbc_lane.func.sdc
+read_sdc [level_sdc rbc_lane func]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -34,7 +34,7 @@ report_worst_slack -min -digits 1
 
 # Repair on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -21,7 +21,7 @@ if {[file exists $build/$stage.spef]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/rbc_lane.$mode.sdc
+read_sdc [level_sdc rbc_lane $mode]
 set_propagated_clock [all_clocks]
 
 # Clock

@@ -9,7 +9,7 @@ read_spef -corner $corner $build/6_final.spef
 # timing model would otherwise count into every arc.
 set views $build/views
 file mkdir $views
-set source [open constraints/rbc_lane.func.sdc]
+set source [open [level_sdc rbc_lane func]]
 set target [open $views/rbc_lane.views.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match {set_driving_cell *} $line]} {

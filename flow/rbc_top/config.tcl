@@ -23,9 +23,33 @@ set clock_layers M4-M7
 # the tree is built they start at the mean clk arrival and end at pclk's under the crossing bound, and
 # sign-off never sees them, since both modes hold scan_en constant.
 proc read_flow_constraints {} {
-  read_sdc constraints/rbc_top.func.sdc
+  read_sdc [level_sdc rbc_top func]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# Hold repair at both corners, with the delay cells freed for hold alone. Where a level names clock gate
+# enables in hold_kept_enables, the nets of their fan-in cones are left alone, so that a delay cell that
+# registers on the same input need goes on those registers' branches and the gates keep their setup.
+proc repair_hold {} {
+  global hold_cells hold_margin hold_kept_enables
+  set kept {}
+  if {[info exists hold_kept_enables]} {
+    foreach pin [get_fanin -to [get_pins $hold_kept_enables] -flat] {
+      if {[get_property $pin direction] eq "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+        lappend kept {*}[get_nets -quiet -of_objects $pin]
+      }
+    }
+    set kept [lsort -unique $kept]
+    puts "Hold repair leaves [llength $kept] nets into [llength $hold_kept_enables] gate enables alone"
+    set_dont_touch $kept
+  }
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  if {[llength $kept]} {
+    unset_dont_touch $kept
+  }
 }
 
 # Placement padding: a site each side of every cell keeps M1 pin access open where the hold cells of
@@ -127,3 +151,8 @@ proc report_lane_clocks {} {
 
 # Routing: signals up to M7, fill cells without decaps
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# A level's own settings, where make names them (a speed grade's margins)
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

@@ -134,10 +134,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Setup, then hold at both corners, with the delay cells freed for hold alone
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 
@@ -174,12 +172,10 @@ report_lane_clocks
 # free, covers these paths already; this repairs what the shift constraints alone would add. The
 # session stays in this mode, since a second functional mode would not be the one that reports take.
 set_mode shift
-read_sdc constraints/rbc_top.shift.sdc
+read_sdc [level_sdc rbc_top shift]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

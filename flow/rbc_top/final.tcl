@@ -32,7 +32,7 @@ proc report_mode {mode} {
 
 # Functional mode as sign-off reads it, with scan_en held at 0
 set ::clock_tree_built 1
-read_sdc constraints/rbc_top.func.sdc
+read_sdc [level_sdc rbc_top func]
 set_propagated_clock [all_clocks]
 report_mode func
 report_lane_clocks
@@ -64,7 +64,7 @@ foreach {port lane} {pt_in u_lane0 pt_out u_lane3} {
 
 # Shift mode
 set_mode shift
-read_sdc constraints/rbc_top.shift.sdc
+read_sdc [level_sdc rbc_top shift]
 set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/6_final.spef

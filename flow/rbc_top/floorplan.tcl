@@ -4,7 +4,7 @@ source flow/rbc_top/config.tcl
 
 read_verilog $build_dir/1_synth.v
 link_design $design
-read_sdc constraints/rbc_top.func.sdc
+read_sdc [level_sdc rbc_top func]
 
 # Die from the lane abstract
 set lanes [instances_of rbc_lane]

@@ -149,7 +149,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20
+repair_setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -17,10 +17,8 @@ report_worst_slack -min -digits 1
 
 # Repair on the global routes
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+repair_setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion.rpt

@@ -1,0 +1,189 @@
+# Setup at SS by path class of a lane or top level (LEVEL) at one stage (BUILD_DIR, STAGE)
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set database $::env(BUILD_DIR)/$stage.odb
+if {![file exists $database]} {
+  puts "Path classes: no database $database"
+  exit 1
+}
+read_db $database
+source flow/common.tcl
+if {$level eq "top"} {
+  source flow/rbc_top/config.tcl
+}
+
+# Classes in order of precedence. Each endpoint goes to the first class that one rule matches with
+# the endpoint's worst path: a rule is a start and an end pattern, regular expressions on full pin
+# names, and an empty pattern takes any pin. A name without a hierarchy separator is a port.
+set port {^[^/]+$}
+if {$level eq "lane"} {
+  set memory {^u_bank[0-3]\.u_ram_[ab]\.u_macro}
+  set classes [list \
+    "accumulate loop" [list \
+      {} {^u_accum\.(write_value|sat_event)\S*/D$}] \
+    "read data" [list \
+      "$memory/rdata_out" {}] \
+    "scan sums" [list \
+      {} {^u_scan\.(word_sum|word_overflow|g_prefix|prefix_overflow|row_base|row_overflow|covered)\S*/D$}] \
+    "memory inputs" [list \
+      {} "$memory/" \
+      {} {^u_bank[0-3]\.u_ram_[ab]\.u_(read|write)_gate\.u_icg/ENA$}] \
+    "port paths" [list \
+      $port {} \
+      {} $port] \
+  ]
+} else {
+  set fifo_memory {^u_fifo\.u_ram_(low|high)\.u_macro}
+  set classes [list \
+    "FIFO count" [list \
+      {} {^u_fifo\.(stored|fill)\S*/D$}] \
+    "crossbar room check" [list \
+      {^u_xbar\.} {^u_fifo\.(read_pointer|head_valid)\S*/D$} \
+      {^u_xbar\.} "$fifo_memory/(ren_in|raddr_in)"] \
+    "output reader gates" [list \
+      {} {^u_out_read\.u_\w+_gate\.u_icg/ENA$} \
+      {} {^u_out_asm\.u_ram[01]\.u_clock_gate\.u_icg/ENA$}] \
+    "lanes' pins" [list \
+      {^u_lane[0-3]/} {} \
+      {} {^u_lane[0-3]/}] \
+    "port paths" [list \
+      $port {} \
+      {} $port] \
+    "memory inputs" [list \
+      {} "$fifo_memory/" \
+      {} {^u_out_asm\.u_ram[01]\.u_macro/} \
+      {} {^u_fifo\.u_ram_(low|high)\.u_(read|write)_gate\.u_icg/ENA$}] \
+  ]
+}
+proc rule_text {from to} {
+  return "from [expr {$from eq "" ? "any" : $from}] to [expr {$to eq "" ? "any" : $to}]"
+}
+foreach {class rules} $classes {
+  foreach {from to} $rules {
+    puts "Pattern $class: [rule_text $from $to]"
+  }
+}
+
+# Clocks are ideal until the tree is built, that is while registers still hang on the clock port.
+set clock_tree_built 1
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    set clock_tree_built 0
+  }
+}
+
+# Parasitics before the constraints, whose port budgets read the clock arrival
+set spef $::env(BUILD_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "extracted, $spef"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set ::clock_tree_built $clock_tree_built
+set sdc [level_sdc rbc_$level func]
+read_sdc $sdc
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  set clocks propagated
+} else {
+  set clocks ideal
+}
+puts "Level $::env(BUILD_DIR), stage $stage, constraints $sdc, parasitics $parasitics, clocks $clocks"
+
+# Worst path of every endpoint
+set worst {}
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 10000000 -endpoint_path_count 1] {
+  set end [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+    dict set worst $end [list $slack [get_full_name [get_property $path startpoint]]]
+  }
+}
+
+# Each endpoint into the first class that it matches. Every rule must match some endpoint, whatever
+# the precedence, so that a renamed register can't empty a class unseen.
+lappend classes other {{} {}}
+set members {}
+set rule_matches {}
+dict for {end entry} $worst {
+  set from [lindex $entry 1]
+  set class_found ""
+  foreach {class rules} $classes {
+    foreach {start_pattern end_pattern} $rules {
+      if {($start_pattern eq "" || [regexp -- $start_pattern $from]) &&
+          ($end_pattern eq "" || [regexp -- $end_pattern $end])} {
+        dict incr rule_matches "$class,$start_pattern,$end_pattern"
+        if {$class_found eq ""} {
+          set class_found $class
+        }
+      }
+    }
+  }
+  dict lappend members $class_found [list {*}$entry $end]
+}
+set failures 0
+foreach {class rules} $classes {
+  foreach {from to} $rules {
+    if {![dict exists $rule_matches "$class,$from,$to"]} {
+      puts "Pattern $class: no endpoint [rule_text $from $to]"
+      incr failures
+    }
+  }
+}
+
+# One line a class
+set failing_total 0
+set endpoint_total 0
+foreach {class rules} $classes {
+  if {![dict exists $members $class]} {
+    puts "Class $class: no endpoint"
+    if {$class ne "other"} {
+      incr failures
+    }
+    continue
+  }
+  set ranked [lsort -real -index 0 [dict get $members $class]]
+  lassign [lindex $ranked 0] slack from end
+  set failing 0
+  foreach entry $ranked {
+    if {[lindex $entry 0] < 0} {
+      incr failing
+    }
+  }
+  incr failing_total $failing
+  incr endpoint_total [llength $ranked]
+  puts [format "Class %s: worst %.1f ps, %d failing of %d, from %s to %s" $class $slack $failing \
+    [llength $ranked] $from $end]
+}
+
+# The classes together against the timer's own count, which takes every corner
+set failing_anywhere {}
+dict for {end entry} $worst {
+  if {[lindex $entry 0] < 0} {
+    dict set failing_anywhere $end 1
+  }
+}
+foreach corner [lsearch -all -inline -not $corners SS] {
+  foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 10000000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    if {[get_property $path slack] < 0} {
+      dict set failing_anywhere [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+}
+set timer_failing [sta::endpoint_violation_count max]
+puts [format "Total: %d endpoints, %d failing at SS, %d at any corner (%s), the timer counts %d" $endpoint_total \
+  $failing_total [dict size $failing_anywhere] $corners $timer_failing]
+puts "Endpoints without a setup path: [expr {[llength [sta::endpoints]] - $endpoint_total}] of [llength [sta::endpoints]]"
+if {[dict size $failing_anywhere] != $timer_failing} {
+  puts "Path classes: [dict size $failing_anywhere] endpoints fail setup at some corner, the timer counts $timer_failing"
+  incr failures
+}
+if {$failures} {
+  puts "Path classes: $failures failures"
+  exit 1
+}
