@@ -1,7 +1,7 @@
 # Layout pictures for the documents, drawn from each level's final DEF
 
 PICTURE_DIR  ?= doc/pictures
-PICTURE_LEFS  = $(TECH_LEF) $(CELL_LEFS)
+PICTURE_LEFS  = $(TECH_LEF) $(call cell_lefs,RVT LVT SLVT)
 PICTURE_ENV   = QT_QPA_PLATFORM=offscreen BUS_PORTS='pt_*'
 
 # Label pattern, text and place (in, or above the instances)
@@ -13,16 +13,16 @@ TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_la
   u_xbar.* crossbar in  u_apb_regs.* APB in
 
 # The pictures draw whatever layout is built, and never start a layout run of their own. Release 1.0's
-# levels keep their names, and revisions B and C take the suffixes _b and _c.
+# levels keep their names, and revisions B, C and D take the suffixes _b, _c and _d.
 .PHONY: pictures
 pictures:
 	@mkdir -p $(PICTURE_DIR)
-	@for level in rbc_lane rbc_lane_b rbc_lane_c; do \
+	@for level in rbc_lane rbc_lane_b rbc_lane_c rbc_lane_d; do \
 	  $(PICTURE_ENV) DEF=build/$$level/6_final.def PNG=$(PICTURE_DIR)/$$level.png WIDTH=600 LABEL_SIZE=11 \
 	    BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
 	    LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl || exit 1; \
 	done
-	@for level in rbc_top:rbc_lane rbc_top_b:rbc_lane_b rbc_top_c:rbc_lane_c; do \
+	@for level in rbc_top:rbc_lane rbc_top_b:rbc_lane_b rbc_top_c:rbc_lane_c rbc_top_d:rbc_lane_d; do \
 	  $(PICTURE_ENV) DEF=build/$${level%:*}/6_final.def PNG=$(PICTURE_DIR)/$${level%:*}.png WIDTH=800 LABEL_SIZE=12 \
 	    BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
 	    LEFS="$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/$${level#*:}/views/rbc_lane.lef" \

@@ -41,6 +41,20 @@ rbc_lane_c,setup_slack_ns,0.086343
 rbc_lane_c,synth_cells,6392
 rbc_lane_c,timed_endpoints,8992
 rbc_lane_c,wire_length_um,76629.5
+rbc_lane_d,bench_cycles,2389
+rbc_lane_d,bench_pixels_per_cycle,15.769
+rbc_lane_d,cell_area_um2,1233.37
+rbc_lane_d,core_area_um2,6070.32
+rbc_lane_d,die_area_um2,6415.2
+rbc_lane_d,excepted_endpoints,0
+rbc_lane_d,exceptions,2
+rbc_lane_d,hold_slack_ns,0.012728
+rbc_lane_d,period_ns,0.8
+rbc_lane_d,power_mw,50.5109
+rbc_lane_d,setup_slack_ns,0.040126
+rbc_lane_d,synth_cells,6423
+rbc_lane_d,timed_endpoints,8992
+rbc_lane_d,wire_length_um,79799.3
 rbc_lane_eco,bench_cycles,2389
 rbc_lane_eco,bench_pixels_per_cycle,15.769
 rbc_lane_eco,cell_area_um2,1210.37
@@ -110,6 +124,24 @@ rbc_top_c,setup_slack_ns,0.056783
 rbc_top_c,synth_cells,7117
 rbc_top_c,timed_endpoints,15704
 rbc_top_c,wire_length_um,108321
+rbc_top_d,bench_cycles,5256
+rbc_top_d,bench_lane_pixels_per_cycle,16
+rbc_top_d,bench_pass_through_cycles,4
+rbc_top_d,bench_pixels_per_cycle,62.119
+rbc_top_d,cell_area_um2,1885.78
+rbc_top_d,core_area_um2,46591.2
+rbc_top_d,die_area_um2,48407.8
+rbc_top_d,excepted_endpoints,496
+rbc_top_d,exceptions,14
+rbc_top_d,hold_slack_ns,0.010099
+rbc_top_d,lane_throughput_ratio,0.970609
+rbc_top_d,max_delays_ns,0.8
+rbc_top_d,period_ns,0.8
+rbc_top_d,power_mw,229.429
+rbc_top_d,setup_slack_ns,0.027993
+rbc_top_d,synth_cells,7124
+rbc_top_d,timed_endpoints,15704
+rbc_top_d,wire_length_um,111916
 rbc_top_eco,bench_cycles,5169
 rbc_top_eco,bench_lane_pixels_per_cycle,16
 rbc_top_eco,bench_pass_through_cycles,4
