@@ -107,23 +107,26 @@ foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 100
 # Each endpoint into the first class that it matches. Every rule must match some endpoint, whatever
 # the precedence, so that a renamed register can't empty a class unseen.
 lappend classes other {{} {}}
-set members {}
-set rule_matches {}
-dict for {end entry} $worst {
-  set from [lindex $entry 1]
-  set class_found ""
-  foreach {class rules} $classes {
+proc matching_rules {from end} {
+  set matches {}
+  foreach {class rules} $::classes {
     foreach {start_pattern end_pattern} $rules {
       if {($start_pattern eq "" || [regexp -- $start_pattern $from]) &&
           ($end_pattern eq "" || [regexp -- $end_pattern $end])} {
-        dict incr rule_matches "$class,$start_pattern,$end_pattern"
-        if {$class_found eq ""} {
-          set class_found $class
-        }
+        lappend matches $class "$class,$start_pattern,$end_pattern"
       }
     }
   }
-  dict lappend members $class_found [list {*}$entry $end]
+  return $matches
+}
+set members {}
+set rule_matches {}
+dict for {end entry} $worst {
+  set matches [matching_rules [lindex $entry 1] $end]
+  foreach {class rule} $matches {
+    dict incr rule_matches $rule
+  }
+  dict lappend members [lindex $matches 0] [list {*}$entry $end]
 }
 set failures 0
 foreach {class rules} $classes {
@@ -179,6 +182,67 @@ set timer_failing [sta::endpoint_violation_count max]
 puts [format "Total: %d endpoints, %d failing at SS, %d at any corner (%s), the timer counts %d" $endpoint_total \
   $failing_total [dict size $failing_anywhere] $corners $timer_failing]
 puts "Endpoints without a setup path: [expr {[llength [sta::endpoints]] - $endpoint_total}] of [llength [sta::endpoints]]"
+
+# SLVT cells by the class of the worst SS path through their outputs. A path is classed by its own
+# start and end, which need not be those of its endpoint's worst path.
+set logic_cells 0
+set slvt_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr logic_cells
+  if {$vt eq "SL"} {
+    lappend slvt_cells $inst
+  }
+}
+set slvt_by_class {}
+set kinds [dict create flops 0 buffers 0 inverters 0 other 0]
+foreach inst $slvt_cells {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  switch -regexp -- $master {
+    {^S?DF} {dict incr kinds flops}
+    {^BUF} {dict incr kinds buffers}
+    {^INV} {dict incr kinds inverters}
+    default {dict incr kinds other}
+  }
+  set outputs [get_pins -quiet [regsub -all {[][*?\\]} $name {\\&}]/* -filter "direction == output"]
+  if {![llength $outputs]} {
+    puts "Path classes: no output pin found on SLVT cell $name ($master)"
+    incr failures
+    continue
+  }
+  set through [lindex [lsort -real -index 0 [lmap path [find_timing_paths -through $outputs -path_delay max \
+    -corner SS -group_path_count 1 -endpoint_path_count 1] {
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]
+  }]] 0]
+  if {![llength $through]} {
+    puts "No setup path at SS through SLVT cell $name ($master)"
+    dict lappend slvt_by_class none [list {} $name]
+    continue
+  }
+  lassign $through slack from end
+  dict lappend slvt_by_class [lindex [matching_rules $from $end] 0] [list $slack $name]
+}
+foreach {class rules} $classes {
+  if {![dict exists $slvt_by_class $class]} {
+    puts "SLVT by class $class: 0 cells"
+    continue
+  }
+  set ranked [lsort -real -index 0 [dict get $slvt_by_class $class]]
+  puts [format "SLVT by class %s: %d cells, worst path slack through them %.1f ps" $class [llength $ranked] \
+    [lindex $ranked 0 0]]
+}
+puts "SLVT by class none: [expr {[dict exists $slvt_by_class none] ? [llength [dict get $slvt_by_class none]] : 0}]"
+puts [format "SLVT total: %d cells of %d (%.1f%%)" [llength $slvt_cells] $logic_cells \
+  [expr {$logic_cells ? 100.0 * [llength $slvt_cells] / $logic_cells : 0.0}]]
+puts [format "SLVT kinds: %d flops (SDFH*), %d buffers (BUF*), %d other logic (%d of them inverters)" \
+  [dict get $kinds flops] [dict get $kinds buffers] [expr {[dict get $kinds inverters] + [dict get $kinds other]}] \
+  [dict get $kinds inverters]]
+
 if {[dict size $failing_anywhere] != $timer_failing} {
   puts "Path classes: [dict size $failing_anywhere] endpoints fail setup at some corner, the timer counts $timer_failing"
   incr failures

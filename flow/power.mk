@@ -7,7 +7,7 @@ bump-sources: build/rbc_top/6_final.def
 # Power tables of the release record, each level's revisions side by side, from their sign-off runs
 
 POWER_LEVELS ?= rbc_lane rbc_top
-POWER_REVISIONS ?= b c
+POWER_REVISIONS ?= c d
 POWER_RUNS ?= build/signoff
 POWER_TABLES := build/power/power_tables.rst
 

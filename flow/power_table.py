@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a level from its sign-off runs, one column group per run, as an RST table.
+"""Power of a level from its sign-off runs, one column group per run, as an RST table, with the
+energy per cycle at each run's clock and the power goal of its limits.
 
 Usage: power_table.py [--runs build/signoff] signoff/NAME.toml [signoff/NAME.toml ...]
 """
@@ -14,12 +15,13 @@ import sys
 import textwrap
 import tomllib
 
-# Memory power as the requirement states it, in mW per instance
+# Memory power in mW per instance by clk period in ps: as the requirement states it at 943 ps, and
+# scaled with the clock at 800 ps, as the plan rounds it for the drop
 STATED_MW = {
-    "fakeregfile_128x64": 1.4,
-    "fakeregfile_64x64": 0.9,
-    "fakeram7_64x256": 3.0,
+    943: {"fakeregfile_128x64": 1.4, "fakeregfile_64x64": 0.9, "fakeram7_64x256": 3.0},
+    800: {"fakeregfile_128x64": 1.66, "fakeregfile_64x64": 1.07, "fakeram7_64x256": 3.54},
 }
+STATED_CELLS = {cell for figures in STATED_MW.values() for cell in figures}
 
 # Largest difference in mW between a sum of ours and the report's figure
 TOLERANCE_MW = 0.01
@@ -38,13 +40,39 @@ def load_config(path):
     includes = config.get("include", [])
     if isinstance(includes, str):
         includes = [includes]
-    macro_mw = {}
+    sources = []
     for included in includes:
         with open(included, "rb") as stream:
-            macro_mw.update(tomllib.load(stream).get("power", {}).get("macro_mw", {}))
-    macro_mw.update(config.get("power", {}).get("macro_mw", {}))
+            sources.append(tomllib.load(stream))
+    sources.append(config)
+    macro_mw = {}
+    clocks = []
+    goals = []
+    for source in sources:
+        macro_mw.update(source.get("power", {}).get("macro_mw", {}))
+        clocks += source.get("timing", {}).get("clock", [])
+        goals += source.get("goal", [])
     name = config.get("name", os.path.splitext(os.path.basename(path))[0])
-    return name, config, macro_mw
+    return name, config, macro_mw, limits_of(name, clocks, goals)
+
+
+def limits_of(name, clocks, goals):
+    """The functional clk period in ns and the power goal in mW, or None where the limits set none."""
+    periods = [clock.get("period_ns") for clock in clocks
+               if clock.get("name") == "clk" and "func" in clock.get("modes", [])]
+    if len(periods) != 1 or not isinstance(periods[0], (int, float)):
+        raise RunError(f"{name}: the limits give {len(periods)} functional periods of clk, not one")
+    maxima = [goal.get("max") for goal in goals if goal.get("figure") == "power_mw"]
+    if len(maxima) > 1 or None in maxima:
+        raise RunError(f"{name}: the limits give the power goal as {maxima}, not as one maximum")
+    return {"period_ns": float(periods[0]), "power_goal_mw": maxima[0] if maxima else None}
+
+
+def stated_figures(name, period_ns):
+    period_ps = round(period_ns * 1000)
+    if period_ps not in STATED_MW:
+        raise RunError(f"{name}: no stated memory power at a clk period of {period_ps} ps")
+    return STATED_MW[period_ps]
 
 
 def read_report(run, name):
@@ -216,15 +244,16 @@ def memory_clock_gates(run, instances, clock_group, memories):
 
 def level_power(config_path, runs):
     """Rows of one level: (item, count, Liberty, added, sign-off and stated mW), total last."""
-    name, config, macro_mw = load_config(config_path)
+    name, config, macro_mw, limits = load_config(config_path)
+    stated_mw = stated_figures(name, limits["period_ns"])
     run = os.path.join(runs, name)
     report = read_report(run, name)
     figures = report["figures"]
     instances = read_instances(run)
     clock_group = read_clock_group(run)
     blocks = {macro["name"]: macro for macro in config.get("macro", []) if "lib" in macro}
-    memories = {cell for cell, _ in instances.values() if cell in STATED_MW or cell in macro_mw}
-    unstated = memories - set(STATED_MW)
+    memories = {cell for cell, _ in instances.values() if cell in STATED_CELLS or cell in macro_mw}
+    unstated = memories - set(stated_mw)
     if unstated:
         raise RunError(f"{name}: {', '.join(sorted(unstated))} has no stated power")
 
@@ -258,7 +287,7 @@ def level_power(config_path, runs):
     for cell, (count, liberty) in sorted(memory_rows.items()):
         added = count * macro_mw.get(cell, 0.0)
         counted += liberty + added
-        rows.append((f"``{cell}``{ESTIMATE}", count, liberty, added, liberty + added, count * STATED_MW[cell]))
+        rows.append((f"``{cell}``{ESTIMATE}", count, liberty, added, liberty + added, count * stated_mw[cell]))
     rows.append(("Memory clock gates", len(gates), gate_mw, 0.0, gate_mw, gate_mw))
     rows.append(("Clock tree: buffers and other clock gates", tree_count, tree_mw, 0.0, tree_mw, tree_mw))
     rows.append(("Other logic: registers, gates and wires", "", logic_mw, 0.0, logic_mw, logic_mw))
@@ -291,31 +320,41 @@ def level_power(config_path, runs):
 def print_table(levels):
     """The levels' rows side by side, by item, with the notes that the figures need."""
     items = []
-    for _, _, _, rows in levels:
+    for _, _, _, rows, _ in levels:
         for row in rows:
             if row[0] not in items:
                 items.append(row[0])
-    columns = ("Count", "Liberty (mW)", "Added (mW)", "Sign-off (mW)", "Stated (mW)")
-    width = max(12, 60 // len(levels) // len(columns))
-    tops = ", ".join(sorted({f"``{report['top']}``" for _, _, report, _ in levels}))
-    names = " beside ".join(name for name, _, _, _ in levels)
+    columns = ("Count", "Liberty (mW)", "Added (mW)", "Sign-off (mW)", "Stated (mW)", "Sign-off (pJ/cycle)")
+    width = max(10, 60 // len(levels) // len(columns))
+    tops = ", ".join(sorted({f"``{report['top']}``" for _, _, report, _, _ in levels}))
+    names = " beside ".join(name for name, _, _, _, _ in levels)
     print(f".. list-table:: Power of {tops} on the sign-off workload, {'runs' if len(levels) > 1 else 'run'} {names}")
     print("   :header-rows: 2")
     print(f"   :widths: 34 {' '.join([str(width)] * len(columns) * len(levels))}")
     print()
     table = [[""], ["Item"]]
-    for name, _, report, _ in levels:
-        table[0] += [f"{name} (verdict {report['verdict']})"] + [""] * (len(columns) - 1)
+    for name, _, report, _, limits in levels:
+        period = limits["period_ns"]
+        table[0] += [f"{name}, clk {period * 1000:.0f} ps or {1 / period:.3f} GHz (verdict {report['verdict']})"]
+        table[0] += [""] * (len(columns) - 1)
         table[1] += columns
     for item in items:
         cells = [item]
-        for _, _, _, rows in levels:
+        for _, _, _, rows, limits in levels:
             row = next((row for row in rows if row[0] == item), None)
             if row is None:
                 cells += ["none"] * len(columns)
             else:
-                cells += [str(row[1])] + [f"{mw:.2f}" for mw in row[2:]]
+                cells += [str(row[1])] + [f"{mw:.2f}" for mw in row[2:]] + [f"{row[4] * limits['period_ns']:.2f}"]
         table.append(cells)
+    cells = ["Power goal of the limits"]
+    for _, _, _, _, limits in levels:
+        goal = limits["power_goal_mw"]
+        if goal is None:
+            cells += ["", "", "", "none", "", "none"]
+        else:
+            cells += ["", "", "", f"{goal:.2f}", "", f"{goal * limits['period_ns']:.2f}"]
+    table.append(cells)
     for cells in table:
         print(f"   * - {cells[0]}".rstrip())
         for cell in cells[1:]:
@@ -327,15 +366,18 @@ def print_table(levels):
         "Memory clock gates are the clock gates whose gated clock goes to memory clock pins alone, "
         "directly or through clock buffers, in the run's final netlist. The clock tree is every other "
         "cell with a clock on an output, as the sign-off counts its clock power.",
+        "The energy per cycle is the sign-off power divided by the clk frequency of the run's limits "
+        "(mW / GHz = pJ). The stated memory power is the requirement's at 943 ps, and at 800 ps the "
+        "same figures scaled with the clock (1.66, 1.07 and 3.54 mW).",
     ]
-    for name, config, report, _ in levels:
+    for name, config, report, _, _ in levels:
         for macro in config.get("macro", []):
             if "report" in macro:
                 block_run = os.path.basename(os.path.dirname(macro["report"]))
                 notes.append(f"In {name} each ``{macro['name']}`` counts with the power of run {block_run}.")
         if report["verdict"] != "PASS":
             failed = [check for check, result in report["checks"].items()
-                      if result.get("status") in ("fail", "error")]
+                      if result.get("status") in ("fail", "error", "open")]
             notes.append(f"Run {name} has the verdict {report['verdict']}, from the checks "
                          f"{', '.join(failed) or 'none'}.")
     for note in notes:
@@ -352,10 +394,10 @@ def main():
     try:
         levels = []
         for path in arguments.configs:
-            name, config, _ = load_config(path)
+            name, config, _, limits = load_config(path)
             rows = level_power(path, arguments.runs)
             report = read_report(os.path.join(arguments.runs, name), name)
-            levels.append((name, config, report, rows))
+            levels.append((name, config, report, rows, limits))
     except (OSError, KeyError, ValueError, RunError) as error:
         sys.exit(f"power_table: {error}")
     print_table(levels)

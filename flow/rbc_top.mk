@@ -198,5 +198,5 @@ top-d-path-classes:
 	  $($(level)_ENV) LEVEL=top STAGE=$$stage $(call pnr_stage,flow/path_classes.tcl,$$log) || \
 	    { grep -E '^(Path classes|Pattern .*: no|Error)' $$log >&2; exit 1; }; \
 	  if [ $$first = 1 ]; then grep '^Pattern' $$log; first=0; fi; \
-	  grep -E '^(Level|Class|Total|Endpoints)' $$log; \
+	  grep -E '^(Level|Class|Total|Endpoints|SLVT)' $$log; \
 	done
