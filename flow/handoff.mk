@@ -14,24 +14,39 @@ handoff_session = openroad -threads $(THREADS) -no_splash -no_init -exit -log $(
 # the condition, a gate whose SE pin scan_en holds at 1 loses its rising arc in shift mode, and every
 # register behind it is clocked by the falling edge alone. The sign-off reads the kit the same way.
 HANDOFF_LIBERTY := build/handoff_liberty
-handoff_libs = $(foreach lib,$(LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
-HANDOFF_SEQ_LIBS := $(filter $(HANDOFF_LIBERTY)/%,$(foreach corner,SS TT FF,$(call handoff_libs,$(corner))))
-handoff_corner_libs = LIBS_SS='$(call handoff_libs,SS)' LIBS_TT='$(call handoff_libs,TT)' LIBS_FF='$(call handoff_libs,FF)'
+handoff_libs = $(foreach lib,$(call kit_libs,$(1),$(2)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBERTY)/$(notdir $(lib)),$(lib)))
+handoff_seq_libs = $(filter $(HANDOFF_LIBERTY)/%,$(foreach corner,SS TT FF,$(call handoff_libs,$(corner),$(1))))
+handoff_corner_libs = LIBS_SS='$(call handoff_libs,SS,$(1))' LIBS_TT='$(call handoff_libs,TT,$(1))' \
+  LIBS_FF='$(call handoff_libs,FF,$(1))' CELL_LEFS='$(call cell_lefs,$(or $(1),$(VT_FLAVOURS)))'
+
+# A set reads the cells of every threshold flavour that its levels use, the lane's first:
+# $(call handoff_vt,LANE_BUILD,TOP_BUILD)
+handoff_level_vt = $(or $($(notdir $(1))_VT),$(VT_FLAVOURS))
+handoff_vt = $(call handoff_level_vt,$(1)) $(filter-out $(call handoff_level_vt,$(1)),$(call handoff_level_vt,$(2)))
+
+# The levels' make files are read after this one, so whatever comes from them reaches a prerequisite
+# list by a second expansion.
+.SECONDEXPANSION:
 
 $(HANDOFF_LIBERTY)/%.lib: $(LIB_DIR)/%.lib flow/handoff/clock_gate_arcs.awk
 	@mkdir -p $(@D)
 	awk -f flow/handoff/clock_gate_arcs.awk $< > $@
 
+# A level's own constraints in one mode, release 1.0's where its make files name none:
+# $(call handoff_level_sdc,LAYOUT_BUILD,LEVEL,MODE)
+handoff_level_sdc = $(or $($(notdir $(1))_$(if $(filter shift,$(3)),SHIFT_)SDC),constraints/$(2).$(3).sdc)
+
 # Standalone SDC of one level and mode, with the clock references of the set's layout in place of the
 # SDC helper: $(call handoff_sdc,SET,LEVEL,MODE,LAYOUT_BUILD,MACRO_LEFS,MACRO_LIBS[,LANE_VIEWS])
-handoff_sdc = env $(handoff_corner_libs) LEVEL=$(2) DEF=$(4)/6_final.def MACRO_LEFS='$(5)' MACRO_LIBS='$(6)' \
-  $(if $(7),LANE_VIEWS=$(7)) \
-  VIEWS=$(HANDOFF)/$(1)/$(2) SDC=constraints/$(2).$(3).sdc OUTPUT=$(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc \
+handoff_sdc = env $(call handoff_corner_libs,$(HANDOFF_VT_$(1))) LEVEL=$(2) DEF=$(4)/6_final.def \
+  MACRO_LEFS='$(5)' MACRO_LIBS='$(6)' $(if $(7),LANE_VIEWS=$(7)) \
+  VIEWS=$(HANDOFF)/$(1)/$(2) SDC=$(call handoff_level_sdc,$(4),$(2),$(3)) OUTPUT=$(HANDOFF)/$(1)/$(2)/$(2).$(3).sdc \
   WORK_SDC=$(HANDOFF_LOGS)/$(1)/$(2).$(3).ideal.sdc \
   $(call handoff_session,flow/handoff/standalone_sdc.tcl,$(HANDOFF_LOGS)/$(1)/$(2).$(3)_sdc.log)
 
 # One corner's view of the top: $(call handoff_top_view,SET,LANE_BUILD,TOP_BUILD,CORNER)
-handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) \
+handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) $(call vt_env,$(HANDOFF_VT_$(1))) \
+  FUNC_SDC=$(call handoff_level_sdc,$(3),rbc_top,func) \
   MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef' MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES))' \
   SPEF=$(HANDOFF)/$(1)/rbc_top/rbc_top_SS.spef OUTPUT_DIR=$(HANDOFF)/$(1)/rbc_top \
   VIEWS_SDC=$(HANDOFF_LOGS)/$(1)/rbc_top.views.sdc \
@@ -41,6 +56,7 @@ handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) \
 define handoff_set
 HANDOFF_SETS += $(1)
 HANDOFF_SIGNOFF_$(1) := $(notdir $(2)) $(notdir $(3))
+HANDOFF_VT_$(1) = $$(call handoff_vt,$(2),$(3))
 HANDOFF_FILES_$(1) := $(foreach level,rbc_lane rbc_top,$(addprefix $(1)/$(level)/$(level),$(HANDOFF_SUFFIXES)))
 
 # Lane: layout and views as the flow wrote them, netlist and parasitics extracted again, and the
@@ -48,7 +64,7 @@ HANDOFF_FILES_$(1) := $(foreach level,rbc_lane rbc_top,$(addprefix $(1)/$(level)
 $(HANDOFF_LOGS)/$(1)/rbc_lane.key: FORCE
 	$$(call stage_key,$$@,$(2)/6_final.def $(2)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
-	  constraints/rbc_lane.func.sdc constraints/rbc_lane.shift.sdc flow/handoff/extract.tcl \
+	  $$(call handoff_level_sdc,$(2),rbc_lane,func) $$(call handoff_level_sdc,$(2),rbc_lane,shift) flow/handoff/extract.tcl \
 	  flow/handoff/standalone_sdc.tcl)
 
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.gds: $(HANDOFF_LOGS)/$(1)/rbc_lane.key
@@ -61,7 +77,8 @@ $(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,.lef _SS.lib _TT.lib _FF.lib): $(H
 
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v: $(HANDOFF_LOGS)/$(1)/rbc_lane.key
 	@mkdir -p $$(@D)
-	env DEF=$(2)/6_final.def MACRO_LEFS='$$(call macro_lefs,$$(LANE_MACROS))' NETLIST=$$@ \
+	env DEF=$(2)/6_final.def CELL_LEFS='$$(call cell_lefs,$$(HANDOFF_VT_$(1)))' \
+	  MACRO_LEFS='$$(call macro_lefs,$$(LANE_MACROS))' NETLIST=$$@ \
 	  SPEF=$$(@D)/rbc_lane_SS.spef $$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_lane.extract.log)
 	cp $$(@D)/rbc_lane_SS.spef $$(@D)/rbc_lane_TT.spef
 	cp $$(@D)/rbc_lane_SS.spef $$(@D)/rbc_lane_FF.spef
@@ -69,7 +86,7 @@ $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v: $(HANDOFF_LOGS)/$(1)/rbc_lane.key
 $(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,_SS.spef _TT.spef _FF.spef): $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v ;
 
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.func.sdc $(HANDOFF)/$(1)/rbc_lane/rbc_lane.shift.sdc: \
-  $(HANDOFF)/$(1)/rbc_lane/rbc_lane.%.sdc: $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v $(HANDOFF_SEQ_LIBS)
+  $(HANDOFF)/$(1)/rbc_lane/rbc_lane.%.sdc: $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v $$$$(call handoff_seq_libs,$$$$(HANDOFF_VT_$(1)))
 	$$(call handoff_sdc,$(1),rbc_lane,$$*,$(2),$$(call macro_lefs,$$(LANE_MACROS)),$$(call macro_libs,$$(LANE_MACROS)))
 
 # Top: layout as the flow wrote it, netlist and parasitics extracted again, and the views and
@@ -77,7 +94,7 @@ $(HANDOFF)/$(1)/rbc_lane/rbc_lane.func.sdc $(HANDOFF)/$(1)/rbc_lane/rbc_lane.shi
 $(HANDOFF_LOGS)/$(1)/rbc_top.key: FORCE
 	$$(call stage_key,$$@,$(3)/6_final.def $(3)/6_final.odb $(3)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
-	  constraints/rbc_top.func.sdc constraints/rbc_top.shift.sdc flow/handoff/extract.tcl \
+	  $$(call handoff_level_sdc,$(3),rbc_top,func) $$(call handoff_level_sdc,$(3),rbc_top,shift) flow/handoff/extract.tcl \
 	  flow/handoff/top_views.tcl flow/handoff/standalone_sdc.tcl flow/common.tcl flow/rbc_top/config.tcl tools/tools.mk)
 
 $(HANDOFF)/$(1)/rbc_top/rbc_top.gds: $(HANDOFF_LOGS)/$(1)/rbc_top.key
@@ -86,7 +103,8 @@ $(HANDOFF)/$(1)/rbc_top/rbc_top.gds: $(HANDOFF_LOGS)/$(1)/rbc_top.key
 
 $(HANDOFF)/$(1)/rbc_top/rbc_top.v: $(HANDOFF_LOGS)/$(1)/rbc_top.key
 	@mkdir -p $$(@D)
-	env DEF=$(3)/6_final.def MACRO_LEFS='$$(call macro_lefs,$$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef' NETLIST=$$@ \
+	env DEF=$(3)/6_final.def CELL_LEFS='$$(call cell_lefs,$$(HANDOFF_VT_$(1)))' \
+	  MACRO_LEFS='$$(call macro_lefs,$$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef' NETLIST=$$@ \
 	  SPEF=$$(@D)/rbc_top_SS.spef $$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)/rbc_top.extract.log)
 	cp $$(@D)/rbc_top_SS.spef $$(@D)/rbc_top_TT.spef
 	cp $$(@D)/rbc_top_SS.spef $$(@D)/rbc_top_FF.spef
@@ -94,7 +112,7 @@ $(HANDOFF)/$(1)/rbc_top/rbc_top.v: $(HANDOFF_LOGS)/$(1)/rbc_top.key
 $(addprefix $(HANDOFF)/$(1)/rbc_top/rbc_top,_SS.spef _TT.spef _FF.spef): $(HANDOFF)/$(1)/rbc_top/rbc_top.v ;
 
 $(HANDOFF)/$(1)/rbc_top/rbc_top.func.sdc $(HANDOFF)/$(1)/rbc_top/rbc_top.shift.sdc: \
-  $(HANDOFF)/$(1)/rbc_top/rbc_top.%.sdc: $(HANDOFF)/$(1)/rbc_top/rbc_top.v $(HANDOFF_SEQ_LIBS)
+  $(HANDOFF)/$(1)/rbc_top/rbc_top.%.sdc: $(HANDOFF)/$(1)/rbc_top/rbc_top.v $$$$(call handoff_seq_libs,$$$$(HANDOFF_VT_$(1)))
 	$$(call handoff_sdc,$(1),rbc_top,$$*,$(3),$$(call macro_lefs,$$(TOP_MEMORIES)) $(2)/views/rbc_lane.lef,$$(call macro_libs,$$(TOP_MEMORIES)),$(2)/views)
 
 # Each corner's view in a session of its own: with several corners loaded, every view gets the slow
@@ -111,11 +129,13 @@ $(eval $(call handoff_set,frozen,build/rbc_lane,build/rbc_top))
 $(eval $(call handoff_set,eco,build/rbc_lane_eco,build/rbc_top_eco))
 $(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
 $(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
+$(eval $(call handoff_set,revd,build/rbc_lane_d,build/rbc_top_d))
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)
 $(if $(filter-out $(HANDOFF_SETS),$(SETS)),$(error SETS: no hand-off set $(filter-out $(HANDOFF_SETS),$(SETS))))
 HANDOFF_FILES := $(foreach set,$(SETS),$(HANDOFF_FILES_$(set)))
+HANDOFF_SEQ_LIBS = $(sort $(foreach set,$(SETS),$(call handoff_seq_libs,$(HANDOFF_VT_$(set)))))
 
 # The sets, then the manifest of the whole folder and the check of each set's files against it
 .PHONY: handoff handoff-check handoff-check-case
@@ -141,47 +161,50 @@ handoff-check-case:
 	grep 'FAIL handoff: frozen/rbc_lane/rbc_lane.v is empty' $(HANDOFF_LOGS)/case.log
 
 # Timing of each set from its own files and the kit's, against the sign-off runs of its levels. The
-# tolerance covers the reference registers. A standalone SDC names one register for each clock at every
-# corner, where the sign-off takes the register nearest the mean at each corner alone, and a port path
-# moves by the difference of their arrivals. That is at most 1.31 ps on the four sets, in revision C's
-# top, as each SDC's comment gives it.
+# tolerance covers the reference registers. The sign-off times each corner alone and counts the port
+# budgets from that corner's register nearest the mean, where a standalone SDC names one register for
+# every corner, so a port path moves by the early or late offset between the two. The reference keeps
+# the largest offset as small as one register can, and revision C's top still has its clk reference
+# 1.31 ps off, which moves its functional TT setup by 1.294 ps. The tolerance therefore stays at 1.5 ps
+# rather than 1.0 ps. Revision D's pclk reference is 1.68 ps off at SS, but no worst slack of that top
+# runs through a pclk port. Each SDC's comment gives its offset.
 HANDOFF_TIMING := build/handoff_timing
 HANDOFF_TIMING_CORNERS := SS TT FF
 HANDOFF_TIMING_TOLERANCE_PS := 1.5
 handoff_macros_rbc_lane = $(LANE_MACROS)
 handoff_macros_rbc_top = $(TOP_MEMORIES)
 
-# One session: $(call handoff_timing_session,SET_DIR,RESULT_DIR,LEVEL,MODE,CORNER)
-handoff_timing_session = env $(handoff_corner_libs) SET_DIR=$(1) LEVEL=$(3) MODE=$(4) CORNER=$(5) RESULT=$(2)/$(3).$(4)_$(5).slack \
+# One session: $(call handoff_timing_session,SET_DIR,RESULT_DIR,LEVEL,MODE,CORNER,FLAVOURS)
+handoff_timing_session = env $(call handoff_corner_libs,$(6)) SET_DIR=$(1) LEVEL=$(3) MODE=$(4) CORNER=$(5) RESULT=$(2)/$(3).$(4)_$(5).slack \
   MACRO_LEFS='$(call macro_lefs,$(handoff_macros_$(3)))' MACRO_LIBS='$(call macro_libs,$(handoff_macros_$(3)))' \
   $(call handoff_session,flow/handoff/timing.tcl,$(2)/$(3).$(4)_$(5).log)
 
-# One set: $(call handoff_timing,SET_DIR,RESULT_DIR,SET,LANE_SIGNOFF,TOP_SIGNOFF)
+# One set: $(call handoff_timing,SET_DIR,RESULT_DIR,SET,LANE_SIGNOFF,TOP_SIGNOFF[,FLAVOURS])
 # Every session runs. A mode whose SDC reads another file is not timed, since its session would read more
 # than the set. A session that fails leaves no figure, and the comparison fails on the missing ones.
 handoff_timing = rm -rf $(2) && mkdir -p $(2) && \
   python3 flow/handoff/timing_check.py sdc $(1) > $(2)/sdc.log; cat $(2)/sdc.log; \
   $(foreach level,rbc_lane rbc_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
     if grep -q '/$(level)/$(level)\.$(mode)\.sdc ' $(2)/sdc.log; then echo "$(level) $(mode) $(corner): not timed"; \
-    else $(call handoff_timing_session,$(1),$(2),$(level),$(mode),$(corner)) || { rm -f $(2)/$(level).$(mode)_$(corner).slack; \
+    else $(call handoff_timing_session,$(1),$(2),$(level),$(mode),$(corner),$(6)) || { rm -f $(2)/$(level).$(mode)_$(corner).slack; \
       echo "FAIL handoff timing: $(level) $(mode) $(corner), see $(2)/$(level).$(mode)_$(corner).log"; }; fi;))) \
   python3 flow/handoff/timing_check.py compare $(HANDOFF_TIMING_TOLERANCE_PS) $(3) $(2) \
     build/signoff/$(4)/report.json build/signoff/$(5)/report.json > $(2)/compare.log; \
   status=$$?; cat $(2)/compare.log; [ $$status -eq 0 ]
 
 .PHONY: handoff-timing handoff-timing-case $(addprefix handoff-timing-,$(HANDOFF_SETS))
-handoff-timing: $(HANDOFF_SEQ_LIBS)
+handoff-timing: $$(HANDOFF_SEQ_LIBS)
 	@failed=0; for set in $(SETS); do $(MAKE) --no-print-directory handoff-timing-$$set || failed=1; done; \
 	  exit $$failed
 
-$(foreach set,$(HANDOFF_SETS),handoff-timing-$(set)): handoff-timing-%: $(HANDOFF_SEQ_LIBS)
-	$(call handoff_timing,$(HANDOFF)/$*,$(HANDOFF_TIMING)/$*,$*,$(word 1,$(HANDOFF_SIGNOFF_$*)),$(word 2,$(HANDOFF_SIGNOFF_$*)))
+$(foreach set,$(HANDOFF_SETS),handoff-timing-$(set)): handoff-timing-%: $$(call handoff_seq_libs,$$(HANDOFF_VT_$$*))
+	$(call handoff_timing,$(HANDOFF)/$*,$(HANDOFF_TIMING)/$*,$*,$(word 1,$(HANDOFF_SIGNOFF_$*)),$(word 2,$(HANDOFF_SIGNOFF_$*)),$(HANDOFF_VT_$*))
 
 # A copy of the frozen set whose lane SDC still sources the SDC helper must fail on that line, and leave
 # the lane's functional mode untimed.
 HANDOFF_TIMING_CASE := $(HANDOFF_TIMING)/case
 
-handoff-timing-case: $(HANDOFF_SEQ_LIBS)
+handoff-timing-case: $$(call handoff_seq_libs,$$(HANDOFF_VT_frozen))
 	rm -rf $(HANDOFF_TIMING_CASE) && mkdir -p $(HANDOFF_TIMING_CASE)/frozen
 	cp -rs $(abspath $(HANDOFF)/frozen/rbc_lane) $(abspath $(HANDOFF)/frozen/rbc_top) $(HANDOFF_TIMING_CASE)/frozen/
 	rm $(HANDOFF_TIMING_CASE)/frozen/rbc_lane/rbc_lane.func.sdc

@@ -86,6 +86,9 @@ proc mean {values} {
 # register nearest it, midway between early and late, at each corner apart. An SDC serves every corner,
 # so it names for each clock the register whose early and late arrivals stay closest at every corner to
 # those of that corner's nearest register. Ties go by name (lsort is stable).
+# We do not take the register nearest the mean at every corner at once, as the helper does in a session
+# with several corners. The sign-off times each corner alone, and a port path moves by the reference's
+# early or late offset from that corner's register, which such a register can leave larger.
 foreach clock $clocks {
   set arrival {}
   set names {}
