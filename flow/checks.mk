@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt check-slvt-b check-slvt-c:
+check-slvt check-slvt-b check-slvt-c check-slvt-d:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -99,21 +99,30 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
 check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b \
-  check-flat-timing-c: \
+  check-flat-timing-c check-flat-timing-d check-flat-timing-d-case: \
   VT_FLAVOURS = RVT LVT SLVT
 
+# Top constraints of each mode. A revision with constraints of its own sets them for its targets.
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_SDC_func = $(TOP_SDC)
+FLAT_SDC_shift = $(TOP_SHIFT_SDC)
+
 # Every session runs, and the check fails after the last if any failed.
-check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c:
+flat_sessions = failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+  case $$mode in func) sdc=$(FLAT_SDC_func) ;; shift) sdc=$(FLAT_SDC_shift) ;; *) sdc= ;; esac; \
+  rm -f $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
+  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=$$sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+    REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
+    $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log) || failed=1; \
+  sed -E '/^Flat .*: (PASS|FAIL)$$/q' $(FLAT_BUILD)/$${mode}_$$corner.rpt 2>/dev/null || \
+    echo "FAIL flat $$mode $$corner: no report, see $(FLAT_BUILD)/$${mode}_$$corner.log"; \
+done; done; exit $$failed
+
+check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c check-flat-timing-d:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
-	@failed=0; for mode in func shift; do for corner in SS FF; do \
-	  rm -f $(FLAT_BUILD)/$${mode}_$$corner.rpt; \
-	  $(FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/rbc_top.$$mode.sdc CLOCK_TREE=$(FLAT_CLOCK_TREE) \
-	    REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
-	    $(call pnr_stage,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log) || failed=1; \
-	  sed -E '/^Flat .*: (PASS|FAIL)$$/q' $(FLAT_BUILD)/$${mode}_$$corner.rpt 2>/dev/null || \
-	    echo "FAIL flat $$mode $$corner: no report, see $(FLAT_BUILD)/$${mode}_$$corner.log"; \
-	done; done; exit $$failed
+	@$(flat_sessions)
 
 # A 700 ps core clock must fail setup at SS.
 check-flat-timing-case check-flat-timing-eco-case:
@@ -144,7 +153,7 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
 OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
-check-scan-shift check-scan-shift-b check-scan-shift-c:
+check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
@@ -186,7 +195,7 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop check-xprop-b check-xprop-c:
+check-xprop check-xprop-b check-xprop-c check-xprop-d:
 	@mkdir -p $(XPROP_BUILD)
 	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
@@ -327,10 +336,12 @@ check-floorplan-b-case:
 	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/revb_moved_bus_pin.log
 
 # Release 1.0's outline, pins, macro places, rows, regions and supply wiring in the placed DEFs of revisions
-# B and C, and its abstracts' size and pins in theirs. The top's abstracts are those of the hand-off sets.
-check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef build/handoff/revb/rbc_top/rbc_top.lef \
-  build/handoff/revc/rbc_top/rbc_top.lef
-	@failed=0; for revision in b c; do \
+# B, C and D, and its abstracts' size and pins in theirs. The top's abstracts are those of the hand-off sets.
+SAME_FLOORPLAN_REVISIONS := b c d
+
+check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef \
+  $(foreach revision,$(SAME_FLOORPLAN_REVISIONS),build/handoff/rev$(revision)/rbc_top/rbc_top.lef)
+	@failed=0; for revision in $(SAME_FLOORPLAN_REVISIONS); do \
 	  python3 flow/checks/same_floorplan.py --macros 'fakeregfile_.*' build/rbc_lane/3_place.def \
 	    build/rbc_lane_$$revision/3_place.def build/rbc_lane/views/rbc_lane.lef \
 	    build/rbc_lane_$$revision/views/rbc_lane.lef || failed=1; \
@@ -381,6 +392,63 @@ check-floorplan-c:
 	python3 flow/check_floorplan.py rbc_lane $(REVC_LANE)/3_place.def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
 	python3 flow/check_floorplan.py rbc_top $(REVC_TOP)/3_place.def $(TOP_CHECK_LEFS) \
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVC_LANE)/views/rbc_lane.lef
+
+# Revision D: the same checks on revision D's lane and top, the flat timing with revision D's top
+# constraints, and the drop of both levels at the memory power scaled to 800 ps
+REVD_LANE := build/rbc_lane_d
+REVD_TOP := build/rbc_top_d
+REVD_LANE_RUN := build/signoff/rbc_lane_d
+REVD_TOP_RUN := build/signoff/rbc_top_d
+REVD_TOP_SDC = $(rbc_top_d_SDC)
+REVD_TOP_SHIFT_SDC = $(rbc_top_d_SHIFT_SDC)
+
+.PHONY: check-flat-timing-d check-flat-timing-d-case check-scan-shift-d check-xprop-d check-slvt-d check-ir-sum-d \
+  check-outline-d check-floorplan-d
+OWN_CHECKS += check-flat-timing-d check-scan-shift-d check-xprop-d check-slvt-d check-ir-sum-d check-outline-d \
+  check-floorplan-d
+OWN_CHECK_CASES += check-flat-timing-d-case
+
+check-flat-timing-d check-flat-timing-d-case check-scan-shift-d: CHECK_LANE = $(REVD_LANE)/6_final
+check-flat-timing-d check-flat-timing-d-case check-scan-shift-d: CHECK_TOP = $(REVD_TOP)/6_final
+check-flat-timing-d check-flat-timing-d-case check-scan-shift-d: placed_netlists = true
+check-flat-timing-d check-flat-timing-d-case: FLAT_CLOCK_TREE = 1
+check-flat-timing-d check-flat-timing-d-case: FLAT_SDC_shift = $(REVD_TOP_SHIFT_SDC)
+check-flat-timing-d: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_d
+check-flat-timing-d: FLAT_SDC_func = $(REVD_TOP_SDC)
+check-scan-shift-d: SCAN_BUILD = $(CHECKS_BUILD)/scan_d
+check-scan-shift-d: SCAN_LANE_LOG = $(REVD_LANE)/3_place.log
+check-scan-shift-d: SCAN_TOP_LOG = $(REVD_TOP)/3_place.log
+check-xprop-d: XPROP_BUILD = $(CHECKS_BUILD)/xprop_d
+check-xprop-d: XPROP_LANE_RTL = $(rbc_lane_d_RTL)
+check-xprop-d: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_d.json)
+check-xprop-d: revc-tree
+check-slvt-d: LANE_CHECK_DEF = $(REVD_LANE)/6_final.def
+check-slvt-d: TOP_CHECK_DEF = $(REVD_TOP)/6_final.def
+check-floorplan-d: TOP_CHECK_LEFS = $(TECH_LEF) $(call cell_lefs,RVT LVT SLVT)
+
+# Revision D's layout with its own top constraints, the core clock at 700 ps, must fail setup at SS.
+check-flat-timing-d-case: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_d_case
+check-flat-timing-d-case: FLAT_MODES = func
+check-flat-timing-d-case: FLAT_CORNERS = SS
+check-flat-timing-d-case: FLAT_SDC_func = $(CHECKS_BUILD)/flat_timing_d_case/clock_700ps.sdc
+
+check-flat-timing-d-case:
+	@mkdir -p $(FLAT_BUILD)
+	sed -f tests/cases/core_clock_700ps.sed $(REVD_TOP_SDC) > $(FLAT_SDC_func)
+	grep -q 'create_clock -name clk -period 700 ' $(FLAT_SDC_func)
+	! ( $(flat_sessions) )
+	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/func_SS.rpt
+
+check-ir-sum-d:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) $(REVD_LANE_RUN)/report.json $(REVD_TOP_RUN)/report.json
+
+check-outline-d:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(REVD_LANE)/6_final.def $(REVD_LANE)/views/rbc_lane.lef
+
+check-floorplan-d:
+	python3 flow/check_floorplan.py rbc_lane $(REVD_LANE)/3_place.def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
+	python3 flow/check_floorplan.py rbc_top $(REVD_TOP)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVD_LANE)/views/rbc_lane.lef
 
 # The hand-off sets: every file present and as listed, and each set timed from its own files against
 # the sign-off runs of its levels
