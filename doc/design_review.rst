@@ -290,3 +290,70 @@ the clock tree gave two cases. The plan carries both fixes.
        with its memory clock pins −10.9 to +15.3 ps from the registers'
        mean. The top's keep +17.4 ps (revision B +20.5 ps), with its memory
        clock pins 14.3 to 18.2 ps before the registers' mean.
+
+Revision D
+----------
+
+Working the 800 ps grade through the lane's loop and the bus gave three
+cases. The plan carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - At 800 ps the accumulate loop (+106.2 ps at 943 ps) falls to −36.8 ps
+       and the read data paths to −52.1 ps. Revision C's clock construction
+       cannot give an earlier read clock, since banks 0 to 2 already hang on
+       the earliest net it may use, and a trial on the root net put every
+       register 80 ps late.
+     - medium
+     - Close both on logic, by synthesis at 800 ps and SLVT on those paths.
+       An early read clock, if needed, gets its own branch off the root.
+     - ``make lane-d-memory-timing`` (loop and read data after the clock
+       tree and after routing, beside revision C), ``slack`` in
+       ``rbc_lane_d``'s sign-off, run *revision-d*
+   * - DR13
+     - With release 1.0's 20 ps for the top's wire, a lane ``pt_out`` path
+       of 427 ps and the measured 29.9 ps from lane pin to top port make
+       456.9 ps against the 447 ps that the top's budget leaves. A
+       neighbour lane, with 10 ps of channel and 30 ps between the lanes'
+       clocks, arrives at 467 ps against 462 ps.
+     - low
+     - A 35 ps allowance, ``pt_in`` 477 ps and ``pt_out`` 358 ps. The
+       neighbour case is then 452 ps within 477 ps.
+     - ``make check-flat-timing-d`` (flat timing of both levels at SS and
+       FF), ``slack`` in both revision D sign-offs
+   * - DR14
+     - A register added to the lane's bus stage repeats in all four lanes,
+       giving 8 cycles against the limit of 7.
+     - low
+     - The bus keeps one register per lane. A stage that a report calls for
+       can only go at the top.
+     - ``bench_pass_through_cycles`` in ``rbc_top_d``'s sign-off, against
+       revision C's 4 cycles
+
+Release 1.2
+-----------
+
+Revision C's top counts its port budgets from a reference register 1.31 ps
+off the register nearest the mean, so the tolerance of ``make
+handoff-timing`` was widened from 1.0 to 1.5 ps, which gives a real
+difference more room to pass unseen. The fix is to choose each set's
+reference register so that its largest offset over the three corners is as
+small as possible, or to carry the offset in the standalone SDC, and to return
+to 1.0 ps if every set then passes. ``make handoff-timing`` covers it.
+
+The generator already chose that register: for every level its reference is
+the one whose largest early or late offset over SS, TT and FF is smallest,
+and a fixed number in the SDC cannot follow an offset that differs by corner.
+Revision C's top keeps 1.31 ps, so the tolerance stays at 1.5 ps with that
+reason beside it in flow/handoff.mk. All five sets pass within it, the
+largest difference being 1.294 ps (revision C's top) and 0.517 ps in
+revision D (run *release-1.3*). Revision D's ``pclk`` reference is 1.68 ps
+off at SS, which no worst slack crosses today, and is listed as open.

@@ -10,16 +10,20 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-Chip integration takes revision C's views (the set ``revc``), which hold the
-overflow change and the memory clock gating and are signed off at both levels
-(run *revision-c*). For the chip's power budget the block draws 194.57 mW on
-the sustained workload, of which each lane draws 42.88 mW, as the sign-off
+The sets ``frozen``, ``eco``, ``revb`` and ``revc`` run ``clk`` at 943 ps
+(1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). A chip clocked at 1.06 GHz
+takes revision C's views (the set ``revc``), which hold the overflow change
+and the memory clock gating and are signed off at both levels (run
+*revision-c*), and a chip clocked at 1.25 GHz takes revision D's (``revd``).
+For the chip's power budget revision C draws 194.57 mW on the sustained
+workload, of which each lane draws 42.88 mW, and revision D draws 229.43 mW,
+of which each lane draws 50.51 mW (run *revision-d*), as the sign-off
 counts them (estimates, since they rest on the kit's abstract memory views).
 Nothing differs from release 1.0 at the pins: the outline, every pin with its
 layer and place, the lanes' and memories' placement and the supply pins are
 the same, as ``make check-same-floorplan`` shows on revision B's and revision
 C's placed DEFs and abstracts. What changes for the chip is listed under
-Revision B and Revision C below.
+Revision B, Revision C and Revision D below.
 
 Unless a section names another run, the figures come from the frozen set of
 views, written by ``make handoff`` from the build of commit 6d5b4de (RTL
@@ -33,8 +37,10 @@ Views
 ``make handoff`` writes the views of both levels under build/handoff/, one
 folder for each set of layouts. The set ``frozen`` is made from the layouts in
 build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
-(build/rbc_lane_eco, build/rbc_top_eco) and ``revb`` from revision B's
-(build/rbc_lane_b, build/rbc_top_b), each by a call of the same rules. The
+(build/rbc_lane_eco, build/rbc_top_eco), ``revb`` from revision B's
+(build/rbc_lane_b, build/rbc_top_b), ``revc`` from revision C's
+(build/rbc_lane_c, build/rbc_top_c) and ``revd`` from revision D's
+(build/rbc_lane_d, build/rbc_top_d), each by a call of the same rules. The
 target reads what the layout flow has built and never starts the flow. A set
 is written again only when one of its sources changes, and a set whose sources
 are missing fails. ``SETS`` limits the target to some sets, for example
@@ -169,6 +175,36 @@ the same register.
      - ``pclk``
      - ``u_apb_regs.apb_prdata[8]$_DFFE_PP_``
      - 0.00
+   * - revc
+     - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.word_sum[229]$_DFF_P_``
+     - 0.44
+   * - revc
+     - ``rbc_top``
+     - ``clk``
+     - ``u_xbar.g_lane[3].g_bank[2].g_entry[3].stored[3]$_DFF_P_``
+     - 1.31
+   * - revc
+     - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.copy[59]$_DFF_P_``
+     - 0.00
+   * - revd
+     - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.rule_active[15]$_DFFE_PP_``
+     - 0.36
+   * - revd
+     - ``rbc_top``
+     - ``clk``
+     - ``u_out_asm.g_chunk[1].stored[63]$_DFF_P_``
+     - 0.52
+   * - revd
+     - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.copy[19]$_DFF_P_``
+     - 1.68
 
 The block is timed as the sign-off times it, with clocks propagated and
 on-chip variation. In OpenROAD the SPEF must be read again after the SDC,
@@ -192,14 +228,22 @@ views. The check compares the worst setup and hold slack with the figures of
 each level's sign-off run in build/signoff/NAME/report.json, where NAME is
 ``rbc_lane`` and ``rbc_top`` for the frozen set, ``rbc_lane_eco`` and
 ``rbc_top_eco`` for the ECO set, ``rbc_lane_b`` and ``rbc_top_b`` for
-revision B and ``rbc_lane_c`` and ``rbc_top_c`` for revision C. It fails when a slack
+revision B, ``rbc_lane_c`` and ``rbc_top_c`` for revision C and ``rbc_lane_d``
+and ``rbc_top_d`` for revision D. It fails when a slack
 differs by more than 1.5 ps, when a figure
 or a session is missing, and when an SDC reads another file (``source``,
 ``read_sdc``, ``include``) or calls the helper, in which case that mode is not
-timed. The tolerance is there for the reference offsets above, at most
-1.31 ps (revision C's top), and is kept close to them, so that little else between the hand-off
-and the sign-off (netlist, parasitics, constraints or Liberty) can hide under
-it. ``make
+timed. The tolerance is there for the reference offsets above and is kept
+close to them, so that little else between the hand-off and the sign-off
+(netlist, parasitics, constraints or Liberty) can hide under it. Each
+register above already keeps the largest of its early and late offsets over
+the three corners as small as any one register can, and an offset carried as
+a number in the SDC would hold at one corner only. Revision C's top ``clk``
+reference is 1.31 ps off, which moves its functional TT setup by 1.294 ps, so
+the tolerance stays at 1.5 ps and not 1.0 ps. Revision D's ``pclk``
+reference is 1.68 ps off at SS, over the tolerance, and the set passes only
+because no worst slack of that top runs through a ``pclk`` port (largest
+difference 0.517 ps, run *release-1.3*). ``make
 handoff-timing-case`` runs the check on a copy of the frozen set whose lane
 functional SDC is the one in constraints/, where it must fail on the line that
 sources the helper and leave that mode untimed.
@@ -329,9 +373,10 @@ every bit runs straight across the die on one track.
 Timing budgets
 --------------
 
-Both levels run ``clk`` at 943 ps in functional mode and both clocks at 10 ns
-in shift mode, with 30 ps of setup and 8 ps of hold uncertainty. Every input
-is driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF. Each budget
+In every set but ``revd`` both levels run ``clk`` at 943 ps in functional
+mode (revision D's budgets are under Revision D). Both clocks run at 10 ns in
+shift mode, with 30 ps of setup and 8 ps of hold uncertainty. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF. Each budget
 below is an input or output delay counted from the mean clock arrival at the
 registers of its own level, and the sign-off holds the SDC to the limits of
 signoff/rbc_lane.toml and signoff/rbc_top.toml. The top's tree balances its
@@ -795,6 +840,43 @@ sign-off (tolerance 1.5 ps).
    * - IR drop, lane and top (worst rail), sum
      - 0.24%, 1.73%, 1.98%
      - 0.24%, 1.25%, 1.46%
+
+Revision D
+----------
+
+Revision D's set (build/handoff/revd/) is made from build/rbc_lane_d and
+build/rbc_top_d, rebuilt from synthesis with revision C's sources at 800 ps
+in release 1.0's floorplan. Nothing differs at the pins between ``revc`` and
+``revd``: the LEF pins, the ports, the function and the workload's cycle
+counts are the same. Only the period of ``clk`` and the budgets change, and
+the uncertainties and ``apb_pclk`` stay as they are.
+
+.. list-table:: Top budgets of revision D (ps, maximum, every minimum 0)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - func
+     - shift
+   * - ``ev_valid``, ``ev_data``, ``ev_ready``
+     - 361
+     - 5000
+   * - ``bm_ready``, ``bm_valid``, ``bm_data``, ``bm_last``
+     - 399
+     - 5000
+   * - ``pt_in``, ``pt_out``
+     - 442, 323
+     - 5000
+   * - ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 400
+     - 5000
+   * - ``apb_`` ports, ``scan_in[18]``, ``scan_out[18]``, in ``pclk``
+     - 5000
+     - 5000
+
+In functional mode the lane gives its ports to the top 400 ps, ``pt_in``
+477 ps and ``pt_out`` 358 ps (minimum −30 ps), and the top bounds its resets
+and the crossings between ``clk`` and ``pclk`` by 800 ps.
 
 Not checked
 -----------

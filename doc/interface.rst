@@ -21,7 +21,7 @@ Top ports
      - Function
    * - ``clk``
      - in
-     - Core clock, 943 ps (1.06 GHz)
+     - Core clock, 943 ps (1.06 GHz), or 800 ps (1.25 GHz) in revision D
    * - ``rst_n``
      - in
      - Core reset, active low, asserted asynchronously, released through a
@@ -573,3 +573,45 @@ the data only in the cycle after that read.
 In shift mode (``scan_en`` high) the memory clock gates are all open, so the
 memories are clocked in each cycle, as in revision B. The gates add no port,
 and nothing seen at the ports or registers of either level changes.
+
+Revision D
+----------
+
+Revision D (``rbc_lane_d``, ``rbc_top_d``) is revision C with ``clk`` at
+800 ps (1.25 GHz) in place of 943 ps. Nothing changes at the pins. Both levels
+keep their ports, and every port and register behaves as in revision C, cycle
+for cycle. On the sustained workload the lane takes 2,389 cycles at 15.769
+pixels a cycle and the top 5,169 cycles at 62.119, as in revision C, and the
+pass-through bus still takes four cycles.
+
+``clk`` keeps 30 ps of setup and 8 ps of hold uncertainty, with setup checked
+at SS and hold at SS and FF. ``apb_pclk`` and the scan shift clock stay at
+10 ns (100 MHz). Each budget is an input or output delay from the mean
+clock arrival at the registers of the port's own level, with a minimum of 0
+unless given. The top's APB ports and scan chain 18 get half of
+``apb_pclk`` (5000 ps), and its other scan ports half of ``clk`` (400 ps). In
+shift mode every port gets half of 10 ns (5000 ps).
+
+.. list-table:: Port budgets of revision D in functional mode
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Top ``ev_valid``, ``ev_data``, ``ev_ready``
+     - 361
+     - 361
+   * - Top ``bm_ready``, ``bm_valid``, ``bm_data``, ``bm_last``
+     - 399
+     - 399
+   * - Top ``pt_in``, ``pt_out``
+     - 442
+     - 323
+   * - Lane ``rst_n``, ``ev_``, ``px_``, ``swap``, ``swap_ready``, ``rule``,
+       ``sat_event`` and scan ports
+     - 400
+     - 400
+   * - Lane ``pt_in``, ``pt_out``
+     - 477
+     - 358, minimum −30

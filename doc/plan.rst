@@ -6,10 +6,11 @@ exposure bit per pixel, one tile of 64 rows by 128 columns at a time.
 Rasterizers send the crossings as 32-bit events, four to a beat, and the block
 sends the finished bitmap to the blanker path as 64-pixel beats. It also
 carries the dose-correction block's 256-bit bus from its west edge to its east
-edge. The block is built at two levels in ASAP7 at 1.06 GHz (943 ps). Four
-identical hardened lanes (``rbc_lane``) each own a quarter of the rows of every
-tile, and the top (``rbc_top``) holds the event FIFO, the crossbar, tile
-control, the output buffer and the APB registers.
+edge. The block is built at two levels in ASAP7 at 1.06 GHz (943 ps), and
+revision D runs the same design at 1.25 GHz (800 ps). Four identical hardened
+lanes (``rbc_lane``) each own a quarter of the rows of every tile, and the top
+(``rbc_top``) holds the event FIFO, the crossbar, tile control, the output
+buffer and the APB registers.
 
 What is seen at the ports and registers, the event formats and what each reset
 does are specified in *Cardston-RBC interface*, and this plan does not repeat
@@ -1017,3 +1018,98 @@ whose output memories had a leaf buffer of their own. The FIFO's read gates
 keep +406.5 ps from ``stored``, the pop reaches the read enable pins with
 +277.0 ps (revision B +275.3 ps), and the memory inputs keep +17.4 ps of hold
 at FF (revision B +20.5 ps).
+
+Revision D
+----------
+
+Revision D is a faster speed grade of revision C. ``clk`` runs at 800 ps
+(1.25 GHz) in place of 943 ps, so the block carries 80 Gpixel/s, and the
+function stays revision C's cycle for cycle. The levels ``rbc_lane_d`` and
+``rbc_top_d`` are built from revision C's sources by the same layout scripts,
+on release 1.0's floorplan, and the testbench and model stay locked. An RTL
+change is made only where a report shows that synthesis and repair cannot
+close a path, as a patch in eco/revd/ with that report named in its run
+record. Revision C kept about 86 ps in the lane and 53 ps at the top (flat)
+with RVT and LVT cells only, so we synthesize and repair at 800 ps. SLVT cells
+are placed only by setup repair on failing paths, never by a blanket swap, and
+stay at most 25% of each level's cells.
+
+Budgets
+~~~~~~~
+
+Each top port budget keeps its share of the period. It is the
+specification's budget times 800/943, rounded up to the ps, which is the
+stricter side for the block. The APB ports keep half of ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Budget
+     - Derivation (ps)
+     - At 800 ps
+   * - Top events, in and out
+     - 425 x 800/943 = 360.6
+     - 361
+   * - Top bitmap, in and out
+     - 470 x 800/943 = 398.7
+     - 399
+   * - Top ``pt_in``, ``pt_out``
+     - 520 and 380 x 800/943 = 441.1 and 322.4
+     - 442, 323
+   * - Lane-to-top signals, top scan ports
+     - half the period
+     - 400
+   * - Lane ``pt_in``, ``pt_out``
+     - 442 + 35 and 323 + 35
+     - 477, 358
+
+The lane's bus budgets add an allowance to the top's, and release 1.0's 20 ps
+is too small here. The routed top measured 29.9 ps from a lane's ``pt_out``
+pin to the top port and 25.9 ps from the ``pt_in`` port to the lane pin (see
+Bus allowance), and the top's tree may reach neighbour lanes up to 30 ps
+apart. With 20 ps the lane's ``pt_out`` budget is 343 ps, so its path may take
+800 − 30 − 343 = 427 ps, and 427 + 29.9 = 456.9 ps misses the 447 ps that the
+top's 323 ps leaves (*Cardston-RBC design review*, DR13). With 35 ps, and the
+minimum on ``pt_out`` kept at −30 ps, the bus paths work out as follows:
+
+- Lane 3 to the top's ``pt_out`` port: 412 ps in the lane (800 − 30 − 358)
+  and 29.9 ps of wire, 441.9 ps within 447 ps.
+- Lane to lane: 412 ps in the sender, 10 ps of channel and 30 ps between the
+  lanes' clocks, 452 ps within 477 ps.
+
+The bus keeps one register per lane, since a second one would repeat in all
+four lanes and give 8 cycles against 7 (DR14). A bus stage that a report
+calls for can only go at the top.
+
+Accumulate loop and memory clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 800 ps the loop has 800 − 30 − 243 = 527 ps for its logic, where revision
+C's took about 564 ps, so it would miss by about 37 ps and the read data by
+about 52 ps (DR12). Both are closed on logic first, by synthesis at 800 ps
+and SLVT on those paths. A full adder at SS takes 61.5 ps in RVT, 47.4 ps in
+LVT and 38.3 ps in SLVT.
+
+The memory clocks are built as in revision C. An earlier read clock would
+need its own branch off the root, with its load on the registers' mean arrival
+measured, and is built only if logic does not close the loop. ``make
+lane-d-memory-timing`` reports the loop, the read data, the memory inputs and
+the gate enables after the clock tree and after routing, beside revision C.
+
+Revision C's worst top path ends at an output reader gate enable, through a
+hold delay cell on ``bm_ready`` that six registers need. That hold repair now
+goes on the six registers' branches, so the gate enable keeps its setup.
+
+Power
+~~~~~
+
+Revision C's signed-off 42.88 mW a lane and 194.57 mW at the top (run
+*release-1.2*) scale with the clock to about 50.6 mW and 229.4 mW at
+1.25 GHz. With 10% added for the larger and faster cells, the targets on the
+workload are a lane at most 55.62 mW and the top at most 252.38 mW. For the
+drop, the specification's memory power is scaled the same way and rounded up,
+to 1.66 mW per ``fakeregfile_128x64``, 1.07 mW per ``fakeregfile_64x64`` and
+3.54 mW per ``fakeram7_64x256``, and the drop limits stay at 0.5% in the lane
+and 2.4% at the top. These figures rest on the kit's abstract memory views and
+are estimates.

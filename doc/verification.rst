@@ -18,13 +18,13 @@ steps:
 - the sign-off command's lock, design, bench, coverage and mutant checks on
   the RTL of both levels, for release 1.0, revision B (after ``make
   eco-tree`` lays out revision B's sources) and revision C (after ``make
-  revc-tree``);
+  revc-tree``). Revision D has revision C's sources, so these checks cover it;
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
-  and the equivalence of its placed netlist with the RTL, for all three lanes;
+  and the equivalence of its placed netlist with the RTL, for all four lanes;
 - the top's flow through placement, with the lanes as hardened blocks;
 - the early sign-off check of constraints and taps on release 1.0's placed
-  levels and the placed lanes of revisions B and C;
+  levels and the placed lanes of revisions B, C and D;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
 The clean-clone CI run of 3ccedf3 passed 20 of 20 steps in 10 min 40 s.
@@ -32,8 +32,8 @@ The clean-clone CI run of 3ccedf3 passed 20 of 20 steps in 10 min 40 s.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all four designs
-(release 1.0, its ECO, revision B and revision C), and ``make signoff`` ends
+``make own-checks`` runs the project's own checks on all five designs
+(release 1.0, its ECO and revisions B, C and D), and ``make signoff`` ends
 with them:
 
 - flat timing across both levels in both modes at SS and FF;
@@ -43,7 +43,7 @@ with them:
 - IR sum of both levels;
 - lane outline, floorplan and scan targets;
 - the ECO top's equality with the signed-off one;
-- the floorplans of revisions B and C against release 1.0's;
+- the floorplans of revisions B, C and D against release 1.0's;
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
@@ -76,6 +76,9 @@ macro keeps the true enable. The macro therefore gets no clock edge in a cycle
 in which its enable is low, so the stuck pin changes nothing in function mode.
 Revision C keeps the macros' enable pins connected, as *Cardston-RBC plan*,
 Revision C asks, which makes them redundant with the gates outside shift
-mode. The benches are locked for revision C, so the survivors are listed here
+mode. The benches are locked for revisions C and D, so the survivors are listed here
 and not met by a bench change. Both levels stay above the bars (29 of 30 and
 20 of 20 control mutants).
+
+Revision D has revision C's sources, and its runs keep the same survivor at
+each level (run *revision-d*).
