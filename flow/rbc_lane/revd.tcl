@@ -8,6 +8,6 @@ set setup_margin 20
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Setup repair runs once, with SLVT on the failing paths alone. The lane meets 800 ps after placement
-# but for a few scan sums, and the repair pass without SLVT that the other levels run resized over 2,000
-# cells for area there, which cost 25 ps after the clock tree.
+# but for five scan sums within the margin. The repair pass without SLVT that the other levels run
+# resized 2,701 cells there and 1,674 after the tree, and left 5.0 ps after the tree against 29.9 ps.
 set repair_before_slvt 0
