@@ -226,6 +226,24 @@ each run is in the file named in the first column.
      - 0
      - 0
      - six levels PASS, revision C PASS and PASS (release), own checks 31 of 31
+   * - `revision-d <revision-d.rst>`_, first run
+     - 2d15ef0 scripts, SLVT pass alone at both levels
+     - revision D to GDS
+     - +9.1 (lane +34.2); placed -66.9 in the flow's view
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - top placed func -5.3 ps, after the tree -41.6 ps; SLVT lane 1.6%
+   * - `revision-d <revision-d.rst>`_
+     - 54c9d5e
+     - revision D to GDS, sign-off lane PASS, top OPEN (goals)
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - lane 50.51 mW, top 229.43 mW; IR sum 1.710%; flat +32.4 ps; SLVT 1.6% and 0.2%
 
 Status
 ------
@@ -249,7 +267,8 @@ Closed:
   bad input (*Cardston-RBC verification*, Own checks);
 - revision C, memory clock gating for power, signed off at both levels with
   the lane at 42.88 mW and the top at 194.57 mW on the workload (run
-  *revision-c*), released as 1.2 at commit 3ccedf3 (run *release-1.2*).
+  *revision-c*), released as 1.2 at commit 3ccedf3 (run *release-1.2*);
+- revision D's lane at 800 ps, signed off (run *revision-d*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -281,7 +300,7 @@ at which the analysis feeds the lanes' and memories' current. With the lane
 and memory grids moved by half their pitch the probe read 1.57% on VDD and
 1.74% on VSS, against 1.74% and 1.55% aligned (run *top-ir*).
 
-Two items stay open in signoff/pending, both on release 1.0's ECO and
+Three items stay open in signoff/pending. Two are on release 1.0's ECO and
 unchanged:
 
 - the ECO's touched share, 5.68% against 3%, whose floor is the 128 cells that
@@ -292,5 +311,12 @@ unchanged:
   equal to its start. It was tried again with signoff 1.6d, and ``make
   check-top-eco-unchanged`` stands in.
 
-Nothing of revision B is open. Revision C (``rbc_lane_c``, ``rbc_top_c``,
-release 1.2) is being built and has not been run.
+The third is revision D's top, SIGNOFF OPEN on ``bench_cycles`` alone: 5,256
+against the locked 5,169, which is revision C's whole-run count at 943 ps. The
+reset and the APB checks around the workload last a fixed time, so they take
+87 more clk cycles at 800 ps, and the workload itself keeps revision C's 4,220
+cycles and 62.119 pixels a cycle. The limit misstates the specification (run
+*revision-d*).
+
+Nothing of revisions B and C is open beyond the mutant survivors listed in
+*Cardston-RBC verification*, Mutants.
