@@ -581,8 +581,11 @@ Revision D (``rbc_lane_d``, ``rbc_top_d``) is revision C with ``clk`` at
 800 ps (1.25 GHz) in place of 943 ps. Nothing changes at the pins. Both levels
 keep their ports, and every port and register behaves as in revision C, cycle
 for cycle. On the sustained workload the lane takes 2,389 cycles at 15.769
-pixels a cycle and the top 5,169 cycles at 62.119, as in revision C, and the
-pass-through bus still takes four cycles.
+pixels a cycle, and the top sends its bitmap in 4,220 cycles from the first
+beat to the last at 62.119 pixels a cycle, as in revision C. The pass-through
+bus still takes four cycles. The reset and the APB accesses around the
+workload last a fixed time, not a fixed number of cycles, so the top's whole
+bench run counts 5,256 cycles of ``clk`` against revision C's 5,169.
 
 ``clk`` keeps 30 ps of setup and 8 ps of hold uncertainty, with setup checked
 at SS and hold at SS and FF. ``apb_pclk`` and the scan shift clock stay at
