@@ -27,7 +27,7 @@ steps:
   levels and the placed lanes of revisions B, C and D;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
-The clean-clone CI run of 3ccedf3 passed 20 of 20 steps in 10 min 40 s.
+The clean-clone CI run of 15e9173 passed 23 of 23 steps in 9 min 1 s.
 
 Own checks
 ----------
