@@ -244,6 +244,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - lane 50.51 mW, top 229.43 mW; IR sum 1.710%; flat +32.4 ps; SLVT 1.6% and 0.2%
+   * - `release-1.3 <release-1.3.rst>`_
+     - 15e9173
+     - make signoff from a clean clone, release runs of revision D
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - seven levels PASS, ECO OPEN and OPEN, ``rbc_top_d`` OPEN (goals); release lane D PASS, top D FAIL (goals); own checks 38 of 38
 
 Status
 ------
@@ -268,7 +277,8 @@ Closed:
 - revision C, memory clock gating for power, signed off at both levels with
   the lane at 42.88 mW and the top at 194.57 mW on the workload (run
   *revision-c*), released as 1.2 at commit 3ccedf3 (run *release-1.2*);
-- revision D's lane at 800 ps, signed off (run *revision-d*).
+- revision D's lane at 800 ps, signed off (run *revision-d*), released with
+  its top as 1.3 at commit 15e9173 (run *release-1.3*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
