@@ -86,9 +86,12 @@ min = 0.95
 figure = "power_mw"
 max = 252.38
 
+# Whole bench run, reset and APB checks included. These phases last a fixed
+# time (about 459 ns), so at 800 ps they count 87 clk cycles more than at
+# 943 ps; the workload window itself is held by the pixel rate goal above.
 [[goal]]
 figure = "bench_cycles"
-max = 5169
+max = 5256
 
 [[goal]]
 figure = "bench_pass_through_cycles"
