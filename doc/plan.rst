@@ -1113,3 +1113,269 @@ to 1.66 mW per ``fakeregfile_128x64``, 1.07 mW per ``fakeregfile_64x64`` and
 3.54 mW per ``fakeram7_64x256``, and the drop limits stay at 0.5% in the lane
 and 2.4% at the top. These figures rest on the kit's abstract memory views and
 are estimates.
+
+Revision E
+----------
+
+Revision E is revision C laid out again for a chip whose sector floorplan
+gives each block a slot at most 200.0 um wide and 240.0 um tall. Function,
+sources, clocks, modes, the chip's port budgets and the memory clock
+construction are revision C's, at 943 ps. Only the floorplan changes, at both
+levels, and the levels are ``rbc_lane_e`` and ``rbc_top_e``. Every floorplan
+rule of the specification holds: the lane is a rectangle at 52% starting
+utilization of its own first synthesis, the lanes stand in a row along the
+north edge with channels of at most 12 um, the top's logic and memories stand
+in the south strip, lane-to-top pins are on each lane's south edge, and the
+bus pins are on the west and east edges at the same offsets in every
+instance. Revision C's views stay for release 1.0's slot.
+
+Four lanes, three channels of about 10 um and margins of about 4 um leave a
+lane at most about 40 um wide in 200 um, and two macro pairs side by side
+need about 64.5 um. So each lane holds its eight macros in one column of four
+facing pairs, with the bus register strip on the west edge and a band of logic
+under the column.
+
+Lane outline
+~~~~~~~~~~~~
+
+The outline is derived from ``rbc_lane_e``'s first synthesis and was fixed
+before the first layout. Areas are the cells' and macros' outlines in the
+LEF, as the floorplan counts them, and every step is rounded to the kit's
+grids (sites of 0.054 um, rows of 0.27 um, and the top's lane step of
+0.576 um, a common multiple of the vertical track pitches).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Item
+     - Derivation
+     - Result
+   * - First synthesis
+     - 6,390 cells of 951.5 um2, eight macros of 8.36 x 33.6 um
+     - 3,198.7 um2
+   * - Core at 52%
+     - 3,198.7 / 0.52
+     - 6,151.3 um2
+   * - Width needed
+     - 1.08 margin + 6 bus strip + 2 x 1 halo + 25.66 pair + 1 halo + 1.08
+       margin
+     - 36.82 um
+   * - Lane width
+     - up to the 0.576 um step: 64 steps
+     - 36.864 um
+   * - Core width
+     - (36.864 − 2 x 1.08) / 0.054, down to whole sites: 642
+     - 34.668 um
+   * - Core height
+     - 6,151.3 / 34.668 = 177.43, up to whole rows: 658
+     - 177.66 um
+   * - Lane height
+     - 177.66 + 2 x 1.08 (666 rows)
+     - 179.82 um
+   * - Starting utilization
+     - 3,198.7 / (34.668 x 177.66)
+     - 51.9%
+
+The fewest whole rows that hold the first synthesis at no more than 52% give
+the height, so the lane starts at 51.9%, and one row fewer would start above
+52%. The settings keep the outline as numbers (flow/rbc_lane/reve.tcl), and
+``make check-lane-start-e`` derives it again from the synthesized netlist.
+
+Column of pairs
+~~~~~~~~~~~~~~~
+
+Each pair is bank k of set A (mirrored, pins east) and bank k of set B (pins
+west) across an 8.94 um channel, as in release 1.0, and the pairs stand from
+the north, bank 0 first, with 2 um between pairs (two 1 um halos). Set A starts
+at x 9.072 um, next to the 6 um bus strip and its halo. Each macro's y is
+rounded down to the M4 pitch, so that the pins of both sets meet M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pair
+     - Set A (MY)
+     - Set B (R0)
+   * - Bank 0
+     - (9.072, 145.104)
+     - (26.372, 145.104)
+   * - Bank 1
+     - (9.072, 109.536)
+     - (26.372, 109.536)
+   * - Bank 2
+     - (9.072, 73.920)
+     - (26.372, 73.920)
+   * - Bank 3
+     - (9.072, 38.304)
+     - (26.372, 38.304)
+
+The column takes 140.4 um of the core's height, from 38.304 um to 178.704 um,
+so the band under it is 36.2 um tall (1.08 um to bank 3's halo at 37.304 um)
+and holds the ingress, the scan pipeline, control and the south pins. The bank
+channels hold the bank ports and the memory clock gates, as before.
+
+The read pins lie in the lowest 9.12 um of each macro, so in the column they
+spread from y 38.4 um (bank 3) to 154.2 um (bank 0). The bank mux and adder of
+the accumulate loop and the scan's cells that take all four words are held at
+the midpoint of the read pins, y 96.3 um, which falls in bank 2's channel, at
+most about 58 um from any pair (*Cardston-RBC design review*, DR20). The
+placement finds those cells by their cones: in the fan-out of every bank's
+read pins of their set and in the fan-in of the loop's write register or of
+the scan's word sums (156 cells, 21.9 um2 at the first synthesis). They go into
+a region of the channel filled to 15%, about 21 um of whole rows around the
+midpoint. Filled to 50% or 30%, the region left the router with violations in
+the channel around it (run *revision-e*).
+
+Lane pins and supply
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Interface
+     - Edge, layer
+     - Place
+   * - ``pt_in``, ``pt_out``
+     - west, east, M6
+     - bit i of both on one M6 track, spread over the column's height between
+       the M6 supply straps (1,856 free tracks for 256 bits, from y 38.352 to
+       178.704 um)
+   * - ``clk``
+     - south, M5
+     - the middle of the edge
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - chain c in the c-th quarter of the edge
+   * - ``ev_*``
+     - south, M5
+     - west of the middle
+   * - ``px_*``
+     - south, M5
+     - east of the middle
+   * - ``rst_n``, ``swap``, ``rule``, ``swap_ready``, ``sat_event``,
+       ``scan_en``
+     - south, M5
+     - anywhere on the edge
+
+The lane's grid is release 1.0's: M1 and M2 rails, M5 straps at 2.7 um, dense
+M5 over each macro to its M4 supply pins, and M6 straps at 5.4 um across the
+whole core, which are the lane's supply pins. Over the taller lane they are 33
+pairs of straps, each 34.668 um long. The drop analysis feeds a lane's current
+into the middle of each M6 strap, 18.414 um into the lane.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's floorplan script derives the die from the lane's abstract, as for
+release 1.0, with the strip height kept (*Cardston-RBC design review*, DR15
+and DR16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Item
+     - Derivation
+     - Result
+   * - West and east margin
+     - 1.08 core margin + 16 sites of bus column + 2 halo = 3.944, up to the
+       0.576 um step
+     - 4.032 um
+   * - Lane pitch
+     - 36.864 + 10 channel, up to the 0.576 um step
+     - 47.232 um
+   * - Channel
+     - 47.232 − 36.864
+     - 10.368 um
+   * - Die width
+     - 2 x 4.032 + 3 x 47.232 + 36.864
+     - 186.624 um
+   * - Lanes' south edge
+     - 56 um strip, up to the 0.96 um step
+     - 56.640 um
+   * - Die height
+     - 56.64 + 179.82 + 2 north margin = 238.46, up to whole rows
+     - 238.680 um
+   * - Die area
+     - 186.624 x 238.68
+     - 44,543.4 um2
+
+The die uses 186.624 of the slot's 200 um and 238.68 of its 240 um, and its
+area is 8.0% under release 1.0's 48,407.8 um2 and within the 46,000 um2 of the
+specification. The event FIFO pair stands in the south-west corner and the
+output memory pair in the south-east, as in release 1.0. The output memories
+reach y 47.904 um, under lanes 2 and 3, so the strip keeps 17 rows (4.6 um)
+between their halo and the lanes' halo. That corridor holds the top's registers
+for the lanes over the memories, and the south pins of those lanes route
+through it (DR15). The bus columns beside lane 0's ``pt_in`` and lane 3's
+``pt_out`` pins grow to 521 rows a side, since the bus pins now spread over
+140 um.
+
+The top's pins keep release 1.0's sides: bus pins on the west and east edges
+level with lane 0's ``pt_in`` and lane 3's ``pt_out``, events on the south edge
+east of the FIFO, bitmap pins over the output memories, and clocks, resets,
+APB and scan in the middle. The grid is release 1.0's: rails and M5/M6 straps
+in the strip, M7 dense over the lanes with a VSS strap at each lane's feed
+line, dense M5 to M7 over each memory, and the M8/M9 mesh of 2 um straps at
+6 um per net over the whole die.
+
+Bumps
+~~~~~
+
+The chip's bumps keep their pattern and origin: a bump of each net every 50 um
+in x and y, VDD from (25, 25) um and VSS from (50, 25) um, each a 16 um pad fed
+on every M9 strap of its net under it. The die holds 20 VDD bumps (x 25 to 175
+um, y 25 to 225 um) and 15 VSS bumps (x 50 to 150 um), against 21 and 18 on
+release 1.0's die. ``make bump-sources-e`` writes them from the routed top to
+signoff/rbc_top_e.bumps.toml. Lane 0 has no VSS bump over it, and the drop is
+estimated near 1.6% at the top against 2.4%.
+
+Lane budgets
+~~~~~~~~~~~~
+
+The lane's bus budgets take the top's 520 ps and 380 ps plus an allowance of
+35 ps, for the measured 30 ps of top wire between a lane pin and its port and
+the clock offset of up to 30 ps between lanes (DR18):
+
+- Lane ``pt_in`` 555 ps and ``pt_out`` 415 ps.
+- Lane to lane: 943 − 30 − 415 = 498 ps in the sender, 10 ps of channel and
+  30 ps between the lanes' clocks, 538 ps within 555 ps.
+
+The other lane-to-top signals keep half the period, 471.5 ps.
+
+Scan enable
+~~~~~~~~~~~
+
+Sign-off holds ``scan_en`` constant in both modes, so only the layout flow
+times its tree. Revisions up to D timed it as a functional input with half a
+core period, and at 800 ps repair spent 26 SLVT buffers on it. ``scan_en``
+changes only under the scan protocol: the tester changes it with the clocks at
+the shift period of 10 ns, and in functional operation the chip ties it low.
+So in revision E the flow gives its paths 10 ``clk`` cycles for setup
+(9.43 ns, within one shift period) and keeps the hold check of one cycle, and
+repair builds the tree for the kit's slew, capacitance and fanout limits
+alone. The final stage of each level reports the worst ``scan_en`` path against
+those 10 cycles and stops if it misses.
+
+Expected paths
+~~~~~~~~~~~~~~
+
+The column moves the lane's paths. Revision C's loop keeps 106.2 ps and its
+read data 90.9 ps after routing. The loop's shared cells at the read-pin
+midpoint cost about 5 ps of wire, and read data carried 115 to 130 um down to
+the band costs 22 to 30 ps. The writes to the northern pairs run the length of
+the column, and the lane's tree is taller. At the top the crossbar reaches the
+four lanes within about 140 um instead of 320 um. Each of these is measured at
+placement and global route (slack by path class beside revision C, overflow
+by layer and region, the drop with the new bumps) before detailed routing:
+``make lane-d-path-classes`` and ``top-d-path-classes`` with
+``LEVEL_BUILD=build/rbc_lane_e`` or ``build/rbc_top_e``, ``make
+lane-e-congestion``, ``top-e-congestion``, ``lane-e-memory-timing`` and
+``top-e-memory-timing``.
+
+The limits are revision C's, with the lane at most 50.39 mW and the top at
+most 225.56 mW on the workload, revision C's cycle counts and pixel rates, and
+the top's die at most 46,000 um2.
