@@ -56,8 +56,10 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Bank macros
 # Bank k of set A (mirrored, pins east) faces bank k of set B (pins west) across a channel for
-# the bank port logic. Banks 0 and 1 fill the north row, 2 and 3 the row below it, and set A of
-# bank 0 and 2 stands next to the bus register strip on the west edge.
+# the bank port logic. The pairs fill rows of pairs_per_row from the north, bank 0 first, and the
+# westmost pair of each row stands next to the bus register strip on the west edge: with two pairs a
+# row, banks 0 and 1 fill the north row and 2 and 3 the row below it; with one, the four pairs stand
+# in a column, bank 0 in the north.
 set macro_width 0.0
 set macro_height 0.0
 set banks {}
@@ -83,8 +85,8 @@ set pin_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set pair_width [expr {2 * $macro_width + $bank_channel}]
 set macro_bottom $core_top
 dict for {bank sets} $banks {
-  set column [expr {$bank % 2}]
-  set row [expr {$bank / 2}]
+  set column [expr {$bank % $pairs_per_row}]
+  set row [expr {$bank / $pairs_per_row}]
   set x [expr {$core_left + $bus_strip_width + 2 * $macro_halo + $column * ($pair_width + 2 * $macro_halo)}]
   set x [expr {round($x / $site_width) * $site_width}]
   set y [expr {$core_top - ($row + 1) * $macro_height - $row * 2 * $macro_halo}]

@@ -6,10 +6,12 @@ source flow/rbc_lane/config.tcl
 read_sdc [level_sdc rbc_lane func]
 
 # The flow times scan_en as a functional input, so that its buffer tree is built and repaired.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Global placement, then the scan chains by the flops' places
+# Global placement, then the scan chains by the flops' places. Where a level names them, the cells that
+# take the words of all four banks are first held at the read pins' midpoint.
+source flow/rbc_lane/read_midpoint.tcl
 global_placement -timing_driven -density $place_density
 source flow/memory_clock.tcl
 place_memory_clock_gates $memory_gate_cell $macro_halo

@@ -6,26 +6,12 @@ source flow/rbc_lane/config.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [level_sdc rbc_lane func]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Global route
-# Each macro's 64 read-data pins sit in its lowest 9.2 um, and their loads lie east of bank 3, so
-# bank 2's 128 read wires all turned east on M6 over set B's lowest rows, where the bus takes every
-# third track. The router left a few pins there walled in until M6 over those rows was thinned
-# for the global route, which then spreads the wires up over the macro or down through the logic.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set bottom [expr {double([$box yMin]) / $dbu}]
-    set region [list [expr {double([$box xMin]) / $dbu}] $bottom [expr {double([$box xMax]) / $dbu}] \
-      [expr {$bottom + $read_pin_span}]]
-    set_global_routing_region_adjustment $region -layer M6 -adjustment $read_pin_adjustment
-  }
-}
+# Global route, with M6 thinned over the macros' read pins (flow/rbc_lane/read_pin_adjustment.tcl)
+source flow/rbc_lane/read_pin_adjustment.tcl
 global_route -congestion_report_file $build/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -7,6 +7,8 @@ set die_height 89.1
 set target_utilization 0.52
 set core_margin 1.08
 set macro_master fakeregfile_128x64
+# Macro pairs side by side in each row, from the north: two rows of two pairs
+set pairs_per_row 2
 set macro_halo 1.0
 # The channel is 8.94 um, not 9, so that no M5 track crosses a macro's 24 nm pins in either column:
 # where one did, the router dropped a via onto the pin whose M4 end broke spacing to the macro's

@@ -24,7 +24,7 @@ set clock_layers M4-M7
 # sign-off never sees them, since both modes hold scan_en constant.
 proc read_flow_constraints {} {
   read_sdc [level_sdc rbc_top func]
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
@@ -72,6 +72,10 @@ proc instances_of {master_name} {
   }
   lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
+
+# Where the drop analysis feeds a lane's current: the middle of the lane's M6 pin straps, which span
+# its core (release 1.0's lane: 1.08 + 69.822 / 2)
+set lane_feed_x 35.991
 
 # Clock tree
 # Clock wires are estimated on M5, where the tree's upper levels run, instead of the platform's

@@ -43,14 +43,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Over the lanes the top routes no signal on M7, so M7 is a dense mesh there, with straps at the
 # narrowest pitch that the widest M7 strap allows. The drop analysis feeds each lane's current into the
-# middle of each of its M6 pin straps, 35.991 um into the lane, so a VSS strap is centred there and
+# middle of each of its M6 pin straps, lane_feed_x into the lane, so a VSS strap is centred there and
 # VDD straps stand 0.64 um to each side of it.
 set dense_pitch 1.28
 set dense_width 0.544
 set dense_spacing 0.096
 define_pdn_grid -name lanes -macro -cells rbc_lane -voltage_domains CORE
 add_pdn_stripe -grid lanes -layer M7 -width $dense_width -spacing $dense_spacing -pitch $dense_pitch \
-  -offset [expr {fmod(35.991, $dense_pitch)}]
+  -offset [expr {fmod($lane_feed_x, $dense_pitch)}]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8}
 
