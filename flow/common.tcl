@@ -103,3 +103,38 @@ proc report_clock_arrival {clock} {
     }
   }
 }
+
+# scan_en in the flow's functional timing: free of its case analysis, so that its buffer tree is built and
+# the shift paths get hold repair. Where a level sets scan_enable_cycles, its paths get that many clk
+# cycles for setup and keep the hold check of one, since scan_en changes only under the scan protocol,
+# with the clocks at the shift period (plan, Revision E, Scan enable).
+proc free_scan_enable {} {
+  global scan_enable_cycles
+  unset_case_analysis [get_ports scan_en]
+  if {[info exists scan_enable_cycles]} {
+    set_multicycle_path -setup $scan_enable_cycles -from [get_ports scan_en]
+    set_multicycle_path -hold [expr {$scan_enable_cycles - 1}] -from [get_ports scan_en]
+  }
+}
+
+# Setup of the scan_en paths into clk over scan_enable_cycles, at SS, where a level sets it; an error if
+# they miss. Its paths into the top's pclk registers meet the crossing bound, which the flow leaves out.
+proc report_scan_enable {} {
+  global scan_enable_cycles
+  if {![info exists scan_enable_cycles]} {
+    return
+  }
+  free_scan_enable
+  set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks clk] -path_delay max -corner SS \
+    -group_path_count 1]
+  if {![llength $paths]} {
+    error "no timed path from scan_en"
+  }
+  set slack [expr {[get_property [lindex $paths 0] slack]}]
+  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  puts [format "Scan enable: worst setup slack %.1f ps over %d clk cycles at SS, to %s" $slack $scan_enable_cycles $endpoint]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$slack < 0} {
+    error "scan_en misses its $scan_enable_cycles cycles"
+  }
+}

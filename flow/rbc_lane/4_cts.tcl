@@ -7,7 +7,7 @@ read_sdc [level_sdc rbc_lane func]
 
 # The flow times scan_en as a functional input, so that its buffer tree and the hold of the shift
 # paths are repaired with the rest.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -29,7 +29,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc [level_sdc rbc_lane func]
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_propagated_clock [all_clocks]
 report_clock_arrival clk
 report_clock_skew -corner SS

@@ -43,3 +43,9 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# scan_en against its cycles, where the level sets them
+if {$mode eq "func" && [info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+  report_scan_enable
+}

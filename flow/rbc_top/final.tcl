@@ -40,6 +40,9 @@ foreach corner $corners {
   report_clock_skew -corner $corner
 }
 
+# scan_en against its cycles, where the level sets them
+report_scan_enable
+
 # Bus port buffers: delay from the port to the lane pin and from the lane pin to the port
 proc delay_between {from to corner} {
   set path [find_timing_paths -through $from -through $to -path_delay max -corner $corner]
