@@ -1,8 +1,12 @@
 # Feed points of the chip's bumps for the top's IR drop, written from the top's M9 straps
 
-.PHONY: bump-sources
+.PHONY: bump-sources bump-sources-e
 bump-sources: build/rbc_top/6_final.def
 	python3 flow/bump_sources.py $< signoff/rbc_top.bumps.toml
+
+# Revision E's die takes the same bump pattern from the same origin.
+bump-sources-e: build/rbc_top_e/6_final.def
+	python3 flow/bump_sources.py $< signoff/rbc_top_e.bumps.toml
 
 # Power tables of the release record, each level's revisions side by side, from their sign-off runs
 
@@ -24,3 +28,8 @@ power-tables:
 	done
 	mv $(POWER_TABLES).part $(POWER_TABLES)
 	cat $(POWER_TABLES)
+
+# Revision C beside revision E, which takes revision C's clock in the new slot
+.PHONY: power-tables-e
+power-tables-e:
+	$(MAKE) --no-print-directory power-tables POWER_REVISIONS="c e" POWER_TABLES=build/power/power_tables_e.rst

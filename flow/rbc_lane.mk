@@ -70,7 +70,7 @@ $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 # Placement
 $$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/3_place.tcl flow/scan_stitch.tcl \
-	  flow/memory_clock.tcl)
+	  flow/memory_clock.tcl $$($(1)_FLOW)/read_midpoint.tcl)
 
 $$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/3_place.tcl,$$($(1)_BUILD)/3_place.log)
@@ -92,7 +92,7 @@ $$($(1)_BUILD)/4_cts.def: $$($(1)_BUILD)/4_cts.odb ;
 # Global and detailed route, fill
 $$($(1)_BUILD)/5_route.key: $$($(1)_BUILD)/4_cts.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/4_cts.def $$($(1)_TCL) $$($(1)_FLOW)/5_route.tcl \
-	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC))
+	  $$($(1)_FLOW)/read_pin_adjustment.tcl $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC))
 
 $$($(1)_BUILD)/5_route.odb: $$($(1)_BUILD)/5_route.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/5_route.tcl,$$($(1)_BUILD)/5_route.log)
@@ -156,6 +156,12 @@ rbc_lane_d_REPAIR_ONLY := *_ASAP7_75t_SL
 rbc_lane_d_SETTINGS    := flow/rbc_lane/revd.tcl
 $(eval $(call lane_level,rbc_lane_d,lane-d,revc-tree,build/rbc_lane/2_floorplan.def))
 
+# Revision E: revision C's sources at 943 ps in the 200 x 240 um slot, on an outline and pins of its own,
+# with the eight macros in one column of four pairs
+rbc_lane_e_SDC      := constraints/rbc_lane_e.func.sdc
+rbc_lane_e_SETTINGS := flow/rbc_lane/reve.tcl
+$(eval $(call lane_level,rbc_lane_e,lane-e,revc-tree,))
+
 # Names that the other make files use for release 1.0's lane
 LANE_BUILD  := $(rbc_lane_BUILD)
 LANE_RTL    := $(rbc_lane_RTL)
@@ -211,3 +217,22 @@ lane-d-path-classes:
 	  if [ $$first = 1 ]; then grep '^Pattern' $$log; first=0; fi; \
 	  grep -E '^(Level|Class|Total|Endpoints|SLVT)' $$log; \
 	done
+
+# Memory timing of revision C beside revision E after the clock tree and after routing
+.PHONY: lane-e-memory-timing
+lane-e-memory-timing: $(rbc_lane_e_BUILD)/6_final.odb
+	@for stage in 4_cts 6_final; do \
+	  $(rbc_lane_c_ENV) LEVEL=lane STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_e_BUILD)/memory_timing_rbc_lane_c_$$stage.log) || exit 1; \
+	  $(rbc_lane_e_ENV) LEVEL=lane STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_lane_e_BUILD)/memory_timing_rbc_lane_e_$$stage.log) || exit 1; \
+	done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories)' $(rbc_lane_e_BUILD)/memory_timing_*.log
+
+# Global-route congestion by layer and region of revision C's lane and revision E's, from their clock-tree
+# databases
+.PHONY: lane-e-congestion
+lane-e-congestion: $(rbc_lane_e_BUILD)/4_cts.odb
+	$(rbc_lane_c_ENV) LEVEL=lane $(call pnr_stage,flow/congestion.tcl,$(rbc_lane_e_BUILD)/congestion_rbc_lane_c.log)
+	$(rbc_lane_e_ENV) LEVEL=lane $(call pnr_stage,flow/congestion.tcl,$(rbc_lane_e_BUILD)/congestion_rbc_lane_e.log)
+	@grep -H -E '^Congestion' $(rbc_lane_e_BUILD)/congestion_*.log

@@ -134,6 +134,11 @@ rbc_top_d_REPAIR_ONLY := *_ASAP7_75t_SL
 rbc_top_d_SETTINGS    := flow/rbc_top/revd.tcl
 $(eval $(call top_level,rbc_top_d,top-d,rbc_lane_d,build/rbc_lane_d/views,revc-tree,build/rbc_top/2_floorplan.def))
 
+# Revision E: revision C's sources at 943 ps with revision E's lanes, on a floorplan of its own in the
+# 200 x 240 um slot
+rbc_top_e_SETTINGS := flow/rbc_top/reve.tcl
+$(eval $(call top_level,rbc_top_e,top-e,rbc_lane_e,build/rbc_lane_e/views,revc-tree,))
+
 # Names that the other make files use for release 1.0's top
 TOP_BUILD := $(rbc_top_BUILD)
 TOP_RTL   := $(rbc_top_RTL)
@@ -200,3 +205,22 @@ top-d-path-classes:
 	  if [ $$first = 1 ]; then grep '^Pattern' $$log; first=0; fi; \
 	  grep -E '^(Level|Class|Total|Endpoints|SLVT)' $$log; \
 	done
+
+# Memory timing of revision C's top beside revision E's after the clock tree and after routing
+.PHONY: top-e-memory-timing
+top-e-memory-timing: $(rbc_top_e_BUILD)/6_final.odb
+	@for stage in 4_cts 6_final; do \
+	  $(rbc_top_c_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_e_BUILD)/memory_timing_rbc_top_c_$$stage.log) || exit 1; \
+	  $(rbc_top_e_ENV) LEVEL=top STAGE=$$stage \
+	    $(call pnr_stage,flow/memory_timing.tcl,$(rbc_top_e_BUILD)/memory_timing_rbc_top_e_$$stage.log) || exit 1; \
+	done
+	@grep -H -E '^(Setup|Hold|Clock arrival|Clock gate|Register mean|Memories|Lane clock)' $(rbc_top_e_BUILD)/memory_timing_*.log
+
+# Global-route congestion by layer and region of revision C's top and revision E's, from their clock-tree
+# databases
+.PHONY: top-e-congestion
+top-e-congestion: $(rbc_top_e_BUILD)/4_cts.odb
+	$(rbc_top_c_ENV) LEVEL=top $(call pnr_stage,flow/congestion.tcl,$(rbc_top_e_BUILD)/congestion_rbc_top_c.log)
+	$(rbc_top_e_ENV) LEVEL=top $(call pnr_stage,flow/congestion.tcl,$(rbc_top_e_BUILD)/congestion_rbc_top_e.log)
+	@grep -H -E '^Congestion' $(rbc_top_e_BUILD)/congestion_*.log
