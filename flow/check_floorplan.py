@@ -28,6 +28,22 @@ LEVELS = {
         "chains": 19,
         "channel": 12.0,
     },
+    "rbc_lane_e": {
+        "settings": ["flow/rbc_lane/reve.tcl", "flow/rbc_lane/config.tcl"],
+        "start_utilization": 0.52,
+        "placed_utilization": 0.60,
+        "signal_layer": "M6",
+        "supply_layer": "M6",
+        "chains": 4,
+    },
+    "rbc_top_e": {
+        "settings": ["flow/rbc_top/reve.tcl", "flow/rbc_top/config.tcl", "flow/rbc_top/floorplan.tcl"],
+        "placed_utilization": 0.60,
+        "signal_layer": "M7",
+        "supply_layer": "M9",
+        "chains": 19,
+        "channel": 12.0,
+    },
 }
 
 
@@ -305,6 +321,8 @@ def check_scan(design, masters, target, report):
 
     def next_step(net, depth=0):
         # From a net on the chain: a scan input, the chain's port, a lane's scan input, or through buffers.
+        # Setup repair may put up to five buffers between a flop's output and the next scan input where
+        # that output also drives logic (revision E's lane), so the search goes eight deep.
         candidates = loads.get(net, [])
         for inst, pin in candidates:
             if pin == "SI" or inst == "PIN":
@@ -313,7 +331,7 @@ def check_scan(design, masters, target, report):
             master = design["components"].get(inst, ("",))[0]
             if masters.get(master, {}).get("class") == "BLOCK" and pin.startswith("scan_in"):
                 return inst, pin
-        if depth < 4:
+        if depth < 8:
             for inst, pin in candidates:
                 master = design["components"].get(inst, ("",))[0]
                 if re.match(r"(BUF|INV|HB)", master):

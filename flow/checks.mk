@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt check-slvt-b check-slvt-c check-slvt-d:
+check-slvt check-slvt-b check-slvt-c check-slvt-d check-slvt-e:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -119,7 +119,8 @@ flat_sessions = failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_COR
     echo "FAIL flat $$mode $$corner: no report, see $(FLAT_BUILD)/$${mode}_$$corner.log"; \
 done; done; exit $$failed
 
-check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c check-flat-timing-d:
+check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c check-flat-timing-d \
+  check-flat-timing-e:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@$(flat_sessions)
@@ -153,7 +154,7 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
 OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
-check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d:
+check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d check-scan-shift-e:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
@@ -195,7 +196,7 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop check-xprop-b check-xprop-c check-xprop-d:
+check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e:
 	@mkdir -p $(XPROP_BUILD)
 	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
@@ -449,6 +450,96 @@ check-floorplan-d:
 	python3 flow/check_floorplan.py rbc_lane $(REVD_LANE)/3_place.def $(TOP_CHECK_LEFS) $(call macro_lefs,$(LANE_MEMORIES))
 	python3 flow/check_floorplan.py rbc_top $(REVD_TOP)/3_place.def $(TOP_CHECK_LEFS) \
 	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVD_LANE)/views/rbc_lane.lef
+
+# Revision E: revision C's sources and top constraints on revision E's lane and top, laid out again for
+# the slot of 200 x 240 um with RVT and LVT cells only. The top's die is held to the slot, and the lane's
+# core to the fewest whole rows at 52% of its first synthesized area.
+REVE_LANE := build/rbc_lane_e
+REVE_TOP := build/rbc_top_e
+REVE_LANE_SETTINGS := flow/rbc_lane/reve.tcl flow/rbc_lane/config.tcl
+SLOT_WIDTH := 200.0
+SLOT_HEIGHT := 240.0
+LANE_START_PCT := 52
+
+.PHONY: check-flat-timing-e check-scan-shift-e check-xprop-e check-slvt-e check-ir-sum-e check-outline-e \
+  check-outline-e-case check-floorplan-e check-floorplan-e-case check-slot-e check-slot-e-case check-lane-start-e \
+  check-lane-start-e-case
+OWN_CHECKS += check-flat-timing-e check-scan-shift-e check-xprop-e check-slvt-e check-ir-sum-e check-outline-e \
+  check-floorplan-e check-slot-e check-lane-start-e
+OWN_CHECK_CASES += check-outline-e-case check-floorplan-e-case check-slot-e-case check-lane-start-e-case
+
+check-flat-timing-e check-scan-shift-e: CHECK_LANE = $(REVE_LANE)/6_final
+check-flat-timing-e check-scan-shift-e: CHECK_TOP = $(REVE_TOP)/6_final
+check-flat-timing-e check-scan-shift-e: placed_netlists = true
+check-flat-timing-e: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_e
+check-flat-timing-e: FLAT_CLOCK_TREE = 1
+check-flat-timing-e: VT_FLAVOURS = RVT LVT
+check-scan-shift-e: SCAN_BUILD = $(CHECKS_BUILD)/scan_e
+check-scan-shift-e: SCAN_LANE_LOG = $(REVE_LANE)/3_place.log
+check-scan-shift-e: SCAN_TOP_LOG = $(REVE_TOP)/3_place.log
+check-xprop-e: XPROP_BUILD = $(CHECKS_BUILD)/xprop_e
+check-xprop-e: XPROP_LANE_RTL = $(rbc_lane_e_RTL)
+check-xprop-e: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_e.json)
+check-xprop-e: revc-tree
+check-slvt-e: LANE_CHECK_DEF = $(REVE_LANE)/6_final.def
+check-slvt-e: TOP_CHECK_DEF = $(REVE_TOP)/6_final.def
+
+check-ir-sum-e:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_e/report.json build/signoff/rbc_top_e/report.json
+
+check-outline-e:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/reve.tcl $(REVE_LANE)/6_final.def $(REVE_LANE)/views/rbc_lane.lef
+
+# Revision E's lane with its die two rows taller than recorded must fail on its height.
+check-outline-e-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/lane_taller_die.awk $(REVE_LANE)/6_final.def > $(CHECKS_BUILD)/lane_e_taller_die.def
+	! python3 flow/checks/lane_outline.py flow/rbc_lane/reve.tcl $(CHECKS_BUILD)/lane_e_taller_die.def \
+	  $(REVE_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/lane_e_outline.log
+	grep 'FAIL .*lane_e_taller_die.def: .*height .*, recorded 179.820' $(CHECKS_BUILD)/lane_e_outline.log
+
+# Both levels are checked when the lane fails, and the target fails after the top.
+check-floorplan-e:
+	@failed=0; \
+	python3 flow/check_floorplan.py rbc_lane_e $(REVE_LANE)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(LANE_MEMORIES)) || failed=1; \
+	python3 flow/check_floorplan.py rbc_top_e $(REVE_TOP)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVE_LANE)/views/rbc_lane.lef || failed=1; \
+	exit $$failed
+
+# Revision E's top with one bus pin moved off its lane's track must fail on that pin.
+check-floorplan-e-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_moved_bus_pin.awk $(REVE_TOP)/3_place.def > $(CHECKS_BUILD)/reve_moved_bus_pin.def
+	! python3 flow/check_floorplan.py rbc_top_e $(CHECKS_BUILD)/reve_moved_bus_pin.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVE_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/reve_moved_bus_pin.log
+	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/reve_moved_bus_pin.log
+
+check-slot-e:
+	python3 flow/checks/slot_outline.py $(SLOT_WIDTH) $(SLOT_HEIGHT) $(REVE_TOP)/6_final.def $(REVE_LANE)/6_final.def
+
+# Revision E's top with its die ten rows taller must fail on its height.
+check-slot-e-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_taller_die.awk $(REVE_TOP)/6_final.def > $(CHECKS_BUILD)/top_e_taller_die.def
+	! python3 flow/checks/slot_outline.py $(SLOT_WIDTH) $(SLOT_HEIGHT) $(CHECKS_BUILD)/top_e_taller_die.def \
+	  $(REVE_LANE)/6_final.def > $(CHECKS_BUILD)/top_e_slot.log
+	grep 'FAIL top .*top_e_taller_die.def: .*height 241.380 um over 240.000' $(CHECKS_BUILD)/top_e_slot.log
+
+# The lane's rows are fixed at the floorplan, from its first synthesis: $(call lane_start,DEF)
+lane_start = python3 flow/checks/lane_start.py $(LANE_START_PCT) $(REVE_LANE)/1_synth.v $(1) \
+  --settings $(REVE_LANE_SETTINGS) --lefs $(call cell_lefs,RVT LVT) $(call macro_lefs,$(rbc_lane_e_MACROS))
+
+check-lane-start-e:
+	$(call lane_start,$(REVE_LANE)/2_floorplan.def)
+
+# Revision E's lane floorplan with two more rows must fail, since its core then starts more than a row
+# under 52%.
+check-lane-start-e-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/lane_extra_rows.awk $(REVE_LANE)/2_floorplan.def > $(CHECKS_BUILD)/lane_e_extra_rows.def
+	! $(call lane_start,$(CHECKS_BUILD)/lane_e_extra_rows.def) > $(CHECKS_BUILD)/lane_e_extra_rows.log
+	grep 'FAIL start utilization .* at 660 rows, .*: not the fewest rows at 52%' $(CHECKS_BUILD)/lane_e_extra_rows.log
 
 # The hand-off sets: every file present and as listed, and each set timed from its own files against
 # the sign-off runs of its levels
