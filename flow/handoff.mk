@@ -130,6 +130,7 @@ $(eval $(call handoff_set,eco,build/rbc_lane_eco,build/rbc_top_eco))
 $(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
 $(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
 $(eval $(call handoff_set,revd,build/rbc_lane_d,build/rbc_top_d))
+$(eval $(call handoff_set,reve,build/rbc_lane_e,build/rbc_top_e))
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)

@@ -13,16 +13,17 @@ TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_la
   u_xbar.* crossbar in  u_apb_regs.* APB in
 
 # The pictures draw whatever layout is built, and never start a layout run of their own. Release 1.0's
-# levels keep their names, and revisions B, C and D take the suffixes _b, _c and _d.
+# levels keep their names, and revisions B to E take the suffixes _b to _e. Revision E's lane is a
+# narrow column, drawn at a third of the others' width.
 .PHONY: pictures
 pictures:
 	@mkdir -p $(PICTURE_DIR)
-	@for level in rbc_lane rbc_lane_b rbc_lane_c rbc_lane_d; do \
-	  $(PICTURE_ENV) DEF=build/$$level/6_final.def PNG=$(PICTURE_DIR)/$$level.png WIDTH=600 LABEL_SIZE=11 \
+	@for level in rbc_lane:600 rbc_lane_b:600 rbc_lane_c:600 rbc_lane_d:600 rbc_lane_e:200; do \
+	  $(PICTURE_ENV) DEF=build/$${level%:*}/6_final.def PNG=$(PICTURE_DIR)/$${level%:*}.png WIDTH=$${level#*:} LABEL_SIZE=11 \
 	    BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
 	    LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl || exit 1; \
 	done
-	@for level in rbc_top:rbc_lane rbc_top_b:rbc_lane_b rbc_top_c:rbc_lane_c rbc_top_d:rbc_lane_d; do \
+	@for level in rbc_top:rbc_lane rbc_top_b:rbc_lane_b rbc_top_c:rbc_lane_c rbc_top_d:rbc_lane_d rbc_top_e:rbc_lane_e; do \
 	  $(PICTURE_ENV) DEF=build/$${level%:*}/6_final.def PNG=$(PICTURE_DIR)/$${level%:*}.png WIDTH=800 LABEL_SIZE=12 \
 	    BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
 	    LEFS="$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/$${level#*:}/views/rbc_lane.lef" \

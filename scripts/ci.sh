@@ -60,12 +60,15 @@ step lane_c_place make lane-c-place
 step lane_c_equivalence make eq-lane-c
 step lane_d_place make lane-d-place
 step lane_d_equivalence make eq-lane-d
+step lane_e_place make lane-e-place
+step lane_e_equivalence make eq-lane-e
 
 # constraints and taps before routing, at both levels
 signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
 signoff_step lane_b_early run signoff/rbc_lane_b.toml --early build/rbc_lane_b/3_place.def --out build/ci/signoff_lane_b_early
 signoff_step lane_c_early run signoff/rbc_lane_c.toml --early build/rbc_lane_c/3_place.def --out build/ci/signoff_lane_c_early
 signoff_step lane_d_early run signoff/rbc_lane_d.toml --early build/rbc_lane_d/3_place.def --out build/ci/signoff_lane_d_early
+signoff_step lane_e_early run signoff/rbc_lane_e.toml --early build/rbc_lane_e/3_place.def --out build/ci/signoff_lane_e_early
 step top_place make top-place
 signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.def --out build/ci/signoff_top_early
 
