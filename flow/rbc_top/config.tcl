@@ -52,6 +52,32 @@ proc repair_hold {} {
   }
 }
 
+# Input ports whose net reaches logic with no buffer between: setup repair may take a port buffer out
+# (revision E's rst_n, after the clock tree), and sign-off wants one at every port. Clock ports aside.
+proc buffer_bare_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+  }
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    set net [get_nets -of_objects $port]
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name ${name}_port_buffer
+      puts "Port $name: buffer put back"
+    }
+  }
+}
+
 # Placement padding: a site each side of every cell keeps M1 pin access open where the hold cells of
 # the memory inputs crowd the channels. The bus buffers stand two to a row and keep none.
 proc pad_cells {} {

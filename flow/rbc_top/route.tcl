@@ -19,6 +19,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_setup -setup_margin $setup_margin
 repair_hold
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion.rpt
