@@ -338,6 +338,78 @@ cases. The plan carries their fixes.
      - ``bench_pass_through_cycles`` in ``rbc_top_d``'s sign-off, against
        revision C's 4 cycles
 
+Revision E
+----------
+
+Two reviews read the plan of revision E. The first read an area recovery into
+a 300 x 136 um slot and showed that it broke the lane's 52% starting
+utilization (DR17), so the plan became the 200 x 240 um slot with one column of
+macro pairs a lane. The second read that plan. The plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR15
+     - With a 50 um strip the output memories' tops leave 3 um below the
+       lanes with no rows, and the dense M6 over each memory leaves no track
+       across it, so about 100 nets of lanes 2 and 3 squeeze through the
+       margins.
+     - high
+     - Keep release 1.0's strip height, with a corridor of rows between the
+       output memories and the lanes, where the top registers the signals of
+       the lanes over them.
+     - ``make top-e-congestion`` (overflow by layer and region, the corridor
+       on its own), ``make check-floorplan-e`` (placed utilization), run
+       *revision-e*
+   * - DR16
+     - The die height rounds up to whole rows, which put the first plan's die
+       over both the slot and the area goal.
+     - medium
+     - Derive the outline with the rounding of every step to sites, tracks
+       and rows, and check the built die against the slot.
+     - ``make check-slot-e``, ``goals`` (die area) in ``rbc_top_e``'s sign-off
+   * - DR17
+     - A 5,453 um2 lane starts its first synthesis at 60.6% of its core; at
+       52% the core alone needs about 5,964 um2.
+     - high
+     - Keep 52%. The slot becomes at most 200 x 240 um, with one column of
+       four macro pairs a lane.
+     - ``make check-lane-start-e`` (52% of the first synthesized area, the
+       fewest whole rows)
+   * - DR18
+     - The lane's bus budgets of 540 and 400 ps allow 20 ps of top wire. With
+       the measured 30 ps, lane 0's input arrives at 550 ps, and the neighbour
+       case is 553 ps, against 540 ps.
+     - low
+     - A 35 ps allowance: ``pt_in`` 555 ps and ``pt_out`` 415 ps, and the
+       neighbour case 538 ps.
+     - ``make check-flat-timing-e``, ``slack`` in both revision E sign-offs
+   * - DR19
+     - Sized from release 1.0's first synthesis, the lane is too short for
+       revision C's netlist, and a 36.0 um lane is narrower than the 36.82 um
+       that the bus strip, a pair, the halos and the margins need.
+     - high
+     - The lane is 36.864 um wide, and its height comes from
+       ``rbc_lane_e``'s own first synthesis.
+     - ``make check-outline-e``, ``check-lane-start-e``, ``check-slot-e``,
+       ``goals`` (die area) in ``rbc_top_e``'s sign-off
+   * - DR20
+     - In the column the read pins spread over about 116 um. Placed at the
+       middle of the column, the loop's shared cells are 61 to 70 um from
+       bank 3's read pins.
+     - low
+     - Place the loop's shared cells and the scan's cells that take all four
+       words at the midpoint of the read pins, in bank 2's channel.
+     - ``make lane-d-path-classes LEVEL_BUILD=build/rbc_lane_e`` (loop and
+       read data after placement, the tree and routing, beside revision C),
+       ``slack`` in ``rbc_lane_e``'s sign-off, run *revision-e*
+
 Release 1.2
 -----------
 

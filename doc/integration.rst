@@ -10,8 +10,11 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-The sets ``frozen``, ``eco``, ``revb`` and ``revc`` run ``clk`` at 943 ps
-(1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). A chip clocked at 1.06 GHz
+The sets ``frozen``, ``eco``, ``revb``, ``revc`` and ``reve`` run ``clk`` at
+943 ps (1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). All but ``reve`` fit
+release 1.0's slot of 327.168 x 147.960 um. ``reve`` is revision C laid out
+again for a slot of at most 200.0 x 240.0 um, with a die of 186.624 x
+238.680 um and pins of its own (see Revision E). A chip clocked at 1.06 GHz
 takes revision C's views (the set ``revc``), which hold the overflow change
 and the memory clock gating and are signed off at both levels (run
 *revision-c*), and a chip clocked at 1.25 GHz takes revision D's (``revd``).
@@ -39,8 +42,9 @@ folder for each set of layouts. The set ``frozen`` is made from the layouts in
 build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
 (build/rbc_lane_eco, build/rbc_top_eco), ``revb`` from revision B's
 (build/rbc_lane_b, build/rbc_top_b), ``revc`` from revision C's
-(build/rbc_lane_c, build/rbc_top_c) and ``revd`` from revision D's
-(build/rbc_lane_d, build/rbc_top_d), each by a call of the same rules. The
+(build/rbc_lane_c, build/rbc_top_c), ``revd`` from revision D's
+(build/rbc_lane_d, build/rbc_top_d) and ``reve`` from revision E's
+(build/rbc_lane_e, build/rbc_top_e), each by a call of the same rules. The
 target reads what the layout flow has built and never starts the flow. A set
 is written again only when one of its sources changes, and a set whose sources
 are missing fails. ``SETS`` limits the target to some sets, for example
@@ -877,6 +881,79 @@ the uncertainties and ``apb_pclk`` stay as they are.
 In functional mode the lane gives its ports to the top 400 ps, ``pt_in``
 477 ps and ``pt_out`` 358 ps (minimum −30 ps), and the top bounds its resets
 and the crossings between ``clk`` and ``pclk`` by 800 ps.
+
+Revision E
+----------
+
+Revision E's set (build/handoff/reve/) is made from build/rbc_lane_e and
+build/rbc_top_e: revision C's sources, constraints and function at 943 ps, in
+a floorplan of its own for a slot of at most 200.0 x 240.0 um. A chip with
+release 1.0's sector floorplan keeps ``revc``, and a chip with the new slot
+takes ``reve``. The ports, their function, the clocks, the modes and the top's
+budgets are revision C's. The outline, pin places, supply pins and bumps
+differ.
+
+.. list-table:: Outlines of revision E (um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``rbc_lane``
+     - ``rbc_top``
+   * - Size
+     - 36.864 x 179.820
+     - 186.624 x 238.680 (44,543.4 um2)
+   * - Lanes in the top
+     -
+     - x = 4.032, 51.264, 98.496 and 145.728, y = 56.640, unmirrored,
+       channels of 10.368
+   * - Memories in the top
+     -
+     - event FIFO at x 1.08 and 27.44, output buffer at x 101.044 and
+       152.294, all at y 1.104
+
+.. list-table:: Pins of revision E (centres in um from the level's lower-left corner)
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Pins
+     - Layer
+     - Place
+   * - Lane ``pt_in``, ``pt_out``
+     - M6
+     - west and east edges, bit i of both at the same y, 38.352 to
+       178.704 um
+   * - Lane south pins
+     - M5
+     - ``ev_*`` 2.8 to 16.3, ``rule``, ``swap``, ``swap_ready``, ``rst_n``,
+       ``scan_en`` 11.8 to 16.7, ``clk`` 18.444, ``px_*`` 20.5 to 22.1,
+       ``sat_event`` 23.4, scan chain c in the c-th quarter (4.5 to 32.3)
+   * - Top ``pt_in``, ``pt_out``
+     - M6
+     - west and east edges, level with lane 0's ``pt_in`` and lane 3's
+       ``pt_out``, 94.992 to 235.344 um
+   * - Top ``ev_*``
+     - M5
+     - south edge, 37.8 to 115.8
+   * - Top ``apb_*``, ``rst_n``, ``scan_*``, ``clk``
+     - M5
+     - south edge, 45.2 to 143.2, ``clk`` at 93.324
+   * - Top ``bm_*``
+     - M5
+     - south edge, 136.1 to 151.9
+
+The lane's supply pins are its M6 straps, 33 pairs at a 5.4 um pitch across
+its core (1.08 to 35.748 um). The top's supply pins are its M9 straps of 2 um
+at 6 um per net over the whole die. The drop was judged with the chip's bumps
+at release 1.0's pattern and origin, a 16 um pad of each net every 50 um, VDD
+from (25, 25) um and VSS from (50, 25) um: 20 VDD and 15 VSS bumps on this die
+(signoff/rbc_top_e.bumps.toml, written by ``make bump-sources-e``). Chip
+integration must confirm that pattern on the new slot, since lane 0 has no
+VSS bump over it.
+
+In functional mode the lane gives its ports to the top 471.5 ps, ``pt_in``
+555 ps and ``pt_out`` 415 ps (minimum −30 ps), an allowance of 35 ps over the
+top's 520 and 380 ps. The top's budgets are revision C's (see Timing budgets).
 
 Not checked
 -----------

@@ -55,6 +55,20 @@ rbc_lane_d,setup_slack_ns,0.040126
 rbc_lane_d,synth_cells,6423
 rbc_lane_d,timed_endpoints,8992
 rbc_lane_d,wire_length_um,79799.3
+rbc_lane_e,bench_cycles,2389
+rbc_lane_e,bench_pixels_per_cycle,15.769
+rbc_lane_e,cell_area_um2,1258.41
+rbc_lane_e,core_area_um2,6159.12
+rbc_lane_e,die_area_um2,6628.88
+rbc_lane_e,excepted_endpoints,0
+rbc_lane_e,exceptions,2
+rbc_lane_e,hold_slack_ns,0.012799
+rbc_lane_e,period_ns,0.943
+rbc_lane_e,power_mw,42.9519
+rbc_lane_e,setup_slack_ns,0.077863
+rbc_lane_e,synth_cells,6390
+rbc_lane_e,timed_endpoints,8992
+rbc_lane_e,wire_length_um,104560
 rbc_lane_eco,bench_cycles,2389
 rbc_lane_eco,bench_pixels_per_cycle,15.769
 rbc_lane_eco,cell_area_um2,1210.37
@@ -142,6 +156,24 @@ rbc_top_d,setup_slack_ns,0.027993
 rbc_top_d,synth_cells,7124
 rbc_top_d,timed_endpoints,15704
 rbc_top_d,wire_length_um,111916
+rbc_top_e,bench_cycles,5169
+rbc_top_e,bench_lane_pixels_per_cycle,16
+rbc_top_e,bench_pass_through_cycles,4
+rbc_top_e,bench_pixels_per_cycle,62.119
+rbc_top_e,cell_area_um2,1744.32
+rbc_top_e,core_area_um2,43231
+rbc_top_e,die_area_um2,44543.4
+rbc_top_e,excepted_endpoints,496
+rbc_top_e,exceptions,14
+rbc_top_e,hold_slack_ns,0.013662
+rbc_top_e,lane_throughput_ratio,0.970609
+rbc_top_e,max_delays_ns,0.943
+rbc_top_e,period_ns,0.943
+rbc_top_e,power_mw,195.07
+rbc_top_e,setup_slack_ns,0.05542
+rbc_top_e,synth_cells,7258
+rbc_top_e,timed_endpoints,15704
+rbc_top_e,wire_length_um,89957.5
 rbc_top_eco,bench_cycles,5169
 rbc_top_eco,bench_lane_pixels_per_cycle,16
 rbc_top_eco,bench_pass_through_cycles,4
