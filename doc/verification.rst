@@ -18,13 +18,14 @@ steps:
 - the sign-off command's lock, design, bench, coverage and mutant checks on
   the RTL of both levels, for release 1.0, revision B (after ``make
   eco-tree`` lays out revision B's sources) and revision C (after ``make
-  revc-tree``). Revision D has revision C's sources, so these checks cover it;
+  revc-tree``). Revisions D and E have revision C's sources, so these checks
+  cover them;
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
-  and the equivalence of its placed netlist with the RTL, for all four lanes;
+  and the equivalence of its placed netlist with the RTL, for all five lanes;
 - the top's flow through placement, with the lanes as hardened blocks;
 - the early sign-off check of constraints and taps on release 1.0's placed
-  levels and the placed lanes of revisions B, C and D;
+  levels and the placed lanes of revisions B, C, D and E;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
 The clean-clone CI run of 15e9173 passed 23 of 23 steps in 9 min 1 s.
@@ -32,8 +33,8 @@ The clean-clone CI run of 15e9173 passed 23 of 23 steps in 9 min 1 s.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all five designs
-(release 1.0, its ECO and revisions B, C and D), and ``make signoff`` ends
+``make own-checks`` runs the project's own checks on all six designs
+(release 1.0, its ECO and revisions B to E), and ``make signoff`` ends
 with them:
 
 - flat timing across both levels in both modes at SS and FF;
@@ -44,6 +45,8 @@ with them:
 - lane outline, floorplan and scan targets;
 - the ECO top's equality with the signed-off one;
 - the floorplans of revisions B, C and D against release 1.0's;
+- revision E's built die against the 200 x 240 um slot, and its lane's core as
+  the fewest whole rows at 52% of its first synthesized area;
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
@@ -80,5 +83,5 @@ mode. The benches are locked for revisions C and D, so the survivors are listed 
 and not met by a bench change. Both levels stay above the bars (29 of 30 and
 20 of 20 control mutants).
 
-Revision D has revision C's sources, and its runs keep the same survivor at
-each level (run *revision-d*).
+Revisions D and E have revision C's sources, and their runs keep the same
+survivor at each level (runs *revision-d* and *revision-e*).

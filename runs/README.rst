@@ -253,6 +253,33 @@ each run is in the file named in the first column.
      - 0
      - 0
      - seven levels PASS, ECO OPEN and OPEN, ``rbc_top_d`` OPEN (goals); release lane D PASS, top D FAIL (goals); own checks 38 of 38
+   * - `release-1.3.1 <release-1.3.1.rst>`_
+     - 5ce568c
+     - make signoff from a clean clone with the corrected lock, release run of ``rbc_top_d``
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - eight levels PASS, ECO OPEN and OPEN; ``rbc_top_d`` PASS with 5,256 whole-run cycles
+   * - `revision-e <revision-e.rst>`_, read-pin region at 50% and 30%
+     - 2d3fe69 scripts, region fill 0.5 and 0.3
+     - revision E lane to global route
+     - n/a
+     - n/a
+     - n/a
+     - lane 4 tracks
+     - 118 and 205
+     - the router stopped in the bank channels around the region
+   * - `revision-e <revision-e.rst>`_
+     - 325fc30
+     - revision E to GDS, sign-off PASS at both levels
+     - +55.4 (lane +77.9)
+     - 0
+     - +12.8
+     - lane 8 tracks, top 0
+     - 0
+     - lane 36.864 x 179.820 um at 51.9%; top 186.624 x 238.680 um, 44,543 um2; 42.95 and 195.07 mW; IR sum 1.754%; flat +66.9 ps
 
 Status
 ------
@@ -277,8 +304,11 @@ Closed:
 - revision C, memory clock gating for power, signed off at both levels with
   the lane at 42.88 mW and the top at 194.57 mW on the workload (run
   *revision-c*), released as 1.2 at commit 3ccedf3 (run *release-1.2*);
-- revision D's lane at 800 ps, signed off (run *revision-d*), released with
-  its top as 1.3 at commit 15e9173 (run *release-1.3*).
+- revision D at 800 ps, signed off at both levels (runs *revision-d* and
+  *release-1.3.1*), released as 1.3 at commit 15e9173 and, with the corrected
+  whole-run cycle goal, as 1.3.1 at commit 5ce568c;
+- revision E, revision C laid out again in the 200 x 240 um slot, signed off
+  at both levels (run *revision-e*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -310,7 +340,7 @@ at which the analysis feeds the lanes' and memories' current. With the lane
 and memory grids moved by half their pitch the probe read 1.57% on VDD and
 1.74% on VSS, against 1.74% and 1.55% aligned (run *top-ir*).
 
-Three items stay open in signoff/pending. Two are on release 1.0's ECO and
+Two items stay open in signoff/pending, both on release 1.0's ECO and
 unchanged:
 
 - the ECO's touched share, 5.68% against 3%, whose floor is the 128 cells that
@@ -321,12 +351,10 @@ unchanged:
   equal to its start. It was tried again with signoff 1.6d, and ``make
   check-top-eco-unchanged`` stands in.
 
-The third is revision D's top, SIGNOFF OPEN on ``bench_cycles`` alone: 5,256
-against the locked 5,169, which is revision C's whole-run count at 943 ps. The
-reset and the APB checks around the workload last a fixed time, so they take
-87 more clk cycles at 800 ps, and the workload itself keeps revision C's 4,220
-cycles and 62.119 pixels a cycle. The limit misstates the specification (run
-*revision-d*).
+Revision D's top was SIGNOFF OPEN in release 1.3 on its whole-run cycle
+goal, which the locked limits then held at revision C's 5,169 cycles. The
+corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
+*release-1.3.1*).
 
-Nothing of revisions B and C is open beyond the mutant survivors listed in
+Nothing of revisions B to E is open beyond the mutant survivors listed in
 *Cardston-RBC verification*, Mutants.
