@@ -28,7 +28,8 @@ steps:
   levels and the placed lanes of revisions B, C, D and E;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
-The clean-clone CI run of 15e9173 passed 23 of 23 steps in 9 min 1 s.
+The clean-clone CI run of 8c96d21 passed 26 of 26 steps in 13 min 49 s,
+beside a clean-clone ``make signoff`` on the same machine.
 
 Own checks
 ----------
