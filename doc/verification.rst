@@ -51,8 +51,7 @@ with them:
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 17 cases failed as they should in runs *release-1.1* and
-*release-1.2*.
+fail. All 22 cases failed as they should in run *release-1.4*.
 
 Mutants
 -------

@@ -280,6 +280,15 @@ each run is in the file named in the first column.
      - lane 8 tracks, top 0
      - 0
      - lane 36.864 x 179.820 um at 51.9%; top 186.624 x 238.680 um, 44,543 um2; 42.95 and 195.07 mW; IR sum 1.754%; flat +66.9 ps
+   * - `release-1.4 <release-1.4.rst>`_
+     - 8c96d21
+     - make signoff from a clean clone, release runs of revision E
+     - +55.4 (lane +77.9)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - ten levels PASS, ECO OPEN and OPEN; release lane E and top E PASS; own checks 47 of 47; 103 files of the earlier levels byte-identical
 
 Status
 ------
@@ -308,7 +317,8 @@ Closed:
   *release-1.3.1*), released as 1.3 at commit 15e9173 and, with the corrected
   whole-run cycle goal, as 1.3.1 at commit 5ce568c;
 - revision E, revision C laid out again in the 200 x 240 um slot, signed off
-  at both levels (run *revision-e*).
+  at both levels (run *revision-e*), released as 1.4 at commit 8c96d21 (run
+  *release-1.4*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
