@@ -1379,3 +1379,150 @@ lane-e-congestion``, ``top-e-congestion``, ``lane-e-memory-timing`` and
 The limits are revision C's, with the lane at most 50.39 mW and the top at
 most 225.56 mW on the workload, revision C's cycle counts and pixel rates, and
 the top's die at most 46,000 um2.
+
+Revision F
+----------
+
+Revision F is revision C with spare cells designed in, so that a later
+functional change can be made in metal alone (revision G). Sources,
+testbench, model, constraints, limits and clock (943 ps) are revision C's,
+and so are release 1.0's outline, pins, macro places and supply mesh, so one
+sector floorplan takes either. The levels are ``rbc_lane_f`` and
+``rbc_top_f``. The spares come from the layout flow, not the RTL: groups of
+cells that a script places after global placement and before the clock tree.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds what a change of up to four inputs needs: any function of four
+inputs can be built from two-input NAND and NOR with inverters, and the
+common ones (a mux, an enable, a compare, a toggle) take one or two of the
+complex cells. Each kind is the size that the level's netlists use most
+(revision C's final netlists of the release 1.4 build, run *release-1.4*;
+lane and top counts of that kind, all sizes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Lane / top in revision C
+     - Use in a change
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 1,757 / 1,201 inverters, 1,419 / 1,114 of this size
+     - polarity, with NAND and NOR any function
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 533 / 578 of this size (the top's 611 LVT BUFx3 are 512 bus port
+       buffers and repair's)
+     - drive a rewired net that runs far
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 135 / 50
+     - AND terms, decodes
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 76 / 157
+     - OR terms, decodes
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 25 / 1
+     - a 2:1 mux or two AND terms in one stage
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0 / 225
+     - the dual, as the top's decodes use it
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 224 / 5 (197 of this size in the lane)
+     - compare, parity, a counter bit
+   * - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - 257 / 744
+     - hold on a new short path, which repair can't mend in metal
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1,522 / 2,786 scan flops, 1,350 / 2,710 of this size
+     - a state bit
+   * - ``TIEHIx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - 0 and 1 / 131 and 64, LVT as synthesis maps them
+     - constants beside the group, for inputs that a change frees
+
+The kit's ``xp`` sizes stay barred as at every level; the delay cell is the
+one that hold repair already uses. A group is one row of twelve cells,
+4.806 um wide with 1.30 um2 of cells, and takes 5.40 um in the lane (a site
+between cells, for the delay cell's placement padding) and 6.00 um at the top
+(two sites, for the top's padding of a site on each side).
+
+Every gate input and the flop's D are tied to the group's tie-low cell, every
+gate output is open, and the tie-high's net waits unloaded. The spare flop is
+clocked from its domain's port before the tree is built, so the tree makes it
+a sink like any register, its scan enable is on ``scan_en``, and the stitch
+by location takes it into its domain's chain: one of the lane's four, or the
+top's ``clk`` chains 16 and 17 or ``pclk`` chain 18. A change that uses it
+needs no new clock or scan wiring.
+
+Group count and places
+~~~~~~~~~~~~~~~~~~~~~~
+
+The target is that every register of the level's own logic lies within 20 um
+(Manhattan) of the centre of a complete group. The script reads the level's
+registers and their clocks from the database after global placement, and for
+each domain in turn places groups at registers of that domain by a greedy
+cover: each next group covers the most registers still out of reach, a group
+whose registers all lie in reach of the others is dropped, and each group then
+moves to the register farthest from the other groups among those that still
+reach every register it alone covers. The cover works at 19 um, keeping 1 um
+for legalisation, which moves registers after global placement and puts the
+group's centre on the nearest free row place. The groups therefore follow the
+registers, and with them the data flow:
+
+- lane: the south band with the ingress and control, the two bank channels
+  beside the accumulate loop's and the scan's cells, the bus register strip on
+  the west edge and the east margin;
+- top: the crossbar, tile control, the output reader, the APB registers, the
+  corridor rows between the lanes' south edges and the strip, and beside the
+  event FIFO.
+
+The APB registers come first. The plan's revision G patch at the top needs
+about 13 gates in the ``pclk`` domain, so three groups with ``pclk`` flops
+stand beside them (DR23): the cover of the 178 ``pclk`` registers at 19 um
+needs one group, so its radius shrinks by 0.5 um until it needs three. The
+``clk`` groups then cover the registers still out of reach.
+
+On revision C's placed registers (1,522 in a lane, 2,626 ``clk`` and 178
+``pclk`` at the top, run *release-1.4*'s build), the cover needs 11 groups in
+a lane, and 3 ``pclk`` groups at 15.0 um and 15 ``clk`` groups at the top: 18.
+The flow's count comes from revision F's own global placement and is given
+in run *revision-f*. Twelve groups add about 16 um2 of cells to a lane (1.30%
+of its 1,252 um2), which leaves its outline and starting utilization as they
+are, and about 12 sinks to its tree.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+Each spare is placed FIRM where the script puts it, so legalisation and the
+placer work round it and never move it. Gates and ties are dont_touch from
+insertion, with their tie nets. The flops stay free until the tree is built,
+since the tree builder can't connect a dont_touch sink, and are made
+dont_touch right after it, before any repair (DR22). Repair and the placer
+therefore never use, resize or remove a spare. The insertion writes a record
+of each spare's kind and place (``spares.csv`` in the level's build), and the
+spare check (``make check-spares-f``) compares the final database with it and
+checks the ties, the open outputs, each spare flop's clock, scan enable and
+chain, and the worst register-to-group distance against 20 um.
+
+Judging revision F
+~~~~~~~~~~~~~~~~~~
+
+At placement: setup by path class beside revision C (``make
+lane-d-path-classes`` and ``top-d-path-classes`` with
+``LEVEL_BUILD=build/rbc_lane_f`` or ``build/rbc_top_f``), placed utilization
+and the spare coverage. After routing: timing by class and power beside
+revision C. Revision F's limits, benches and workload are revision C's.
+``make check-same-floorplan`` holds release 1.0's floorplan in F's placed
+DEFs. The release commits checksums of F's final DEF and of each GDS layer at
+both levels, and revision G's build and ``make signoff`` stop unless a
+rebuilt F matches them (DR21).
