@@ -20,13 +20,15 @@ endef
 # SOURCES_TARGET lays out the sources before synthesis; FLOORPLAN_FROM is the DEF whose outline and
 # signal pins the level takes. A speed grade sets, ahead of the call, LEVEL_SDC and LEVEL_SHIFT_SDC
 # (its constraints), LEVEL_VT (its threshold flavours), LEVEL_REPAIR_ONLY (cells that only setup repair
-# may use) and LEVEL_SETTINGS (a settings file read after the layout settings).
+# may use) and LEVEL_SETTINGS (a settings file read after the layout settings); a level with spare
+# groups sets LEVEL_SPARES to their script.
 define lane_level
 $(1)_SDC         ?= $(LANE_SDC)
 $(1)_SHIFT_SDC   ?= $(LANE_SHIFT_SDC)
 $(1)_VT          ?= $(VT_FLAVOURS)
 $(1)_REPAIR_ONLY ?=
 $(1)_SETTINGS    ?=
+$(1)_SPARES      ?=
 $(1)_BUILD  := build/$(1)
 $(1)_RTL    := $$(shell jq -r '.files[]' designs/$(1).json)
 $(1)_MACROS := $$(shell jq -r '.macros[]' designs/$(1).json)
@@ -70,7 +72,7 @@ $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 # Placement
 $$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/3_place.tcl flow/scan_stitch.tcl \
-	  flow/memory_clock.tcl $$($(1)_FLOW)/read_midpoint.tcl)
+	  flow/memory_clock.tcl $$($(1)_FLOW)/read_midpoint.tcl $$($(1)_SPARES))
 
 $$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/3_place.tcl,$$($(1)_BUILD)/3_place.log)
@@ -81,7 +83,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/4_cts.tcl flow/memory_clock.tcl \
-	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC) tools/pnr_options.tcl)
+	  $$($(1)_FLOW)/report.tcl $$($(1)_SHIFT_SDC) tools/pnr_options.tcl $$($(1)_SPARES))
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/4_cts.tcl,$$($(1)_BUILD)/4_cts.log)
@@ -161,6 +163,11 @@ $(eval $(call lane_level,rbc_lane_d,lane-d,revc-tree,build/rbc_lane/2_floorplan.
 rbc_lane_e_SDC      := constraints/rbc_lane_e.func.sdc
 rbc_lane_e_SETTINGS := flow/rbc_lane/reve.tcl
 $(eval $(call lane_level,rbc_lane_e,lane-e,revc-tree,))
+
+# Revision F: revision C with spare cell groups, on release 1.0's outline and pins
+rbc_lane_f_SETTINGS := flow/rbc_lane/revf.tcl
+rbc_lane_f_SPARES   := flow/spares.tcl
+$(eval $(call lane_level,rbc_lane_f,lane-f,revc-tree,build/rbc_lane/2_floorplan.def))
 
 # Names that the other make files use for release 1.0's lane
 LANE_BUILD  := $(rbc_lane_BUILD)

@@ -15,14 +15,15 @@ TOP_CELL_GDS   = $(call cell_gds,$(VT_FLAVOURS))
 LANE_VIEWS ?= build/rbc_lane/views
 
 # $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
-# A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY and LEVEL_SETTINGS ahead of
-# the call, as for a lane level.
+# A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY, LEVEL_SETTINGS and LEVEL_SPARES
+# ahead of the call, as for a lane level.
 define top_level
 $(1)_SDC         ?= $(TOP_SDC)
 $(1)_SHIFT_SDC   ?= $(TOP_SHIFT_SDC)
 $(1)_VT          ?= $(VT_FLAVOURS)
 $(1)_REPAIR_ONLY ?=
 $(1)_SETTINGS    ?=
+$(1)_SPARES      ?=
 $(1)_BUILD := build/$(1)
 $(1)_LANE  := build/$(3)
 $(1)_LANE_VIEWS := $(4)
@@ -71,7 +72,8 @@ $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 
 # Placement
 $$($(1)_BUILD)/3_place.key: $$($(1)_BUILD)/2_floorplan.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/place.tcl flow/memory_clock.tcl)
+	$$(call stage_key,$$@,$$($(1)_BUILD)/2_floorplan.def $$($(1)_TCL) $$($(1)_FLOW)/place.tcl flow/memory_clock.tcl \
+	  $$($(1)_SPARES))
 
 $$($(1)_BUILD)/3_place.odb: $$($(1)_BUILD)/3_place.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/place.tcl,$$($(1)_BUILD)/3_place.log)
@@ -82,7 +84,7 @@ $$($(1)_BUILD)/3_place.def: $$($(1)_BUILD)/3_place.odb ;
 # Clock tree, port budgets from its arrival, setup and hold repair
 $$($(1)_BUILD)/4_cts.key: $$($(1)_BUILD)/3_place.odb FORCE
 	$$(call stage_key,$$@,$$($(1)_BUILD)/3_place.def $$($(1)_TCL) $$($(1)_FLOW)/cts.tcl flow/memory_clock.tcl $$($(1)_SHIFT_SDC) \
-	  tools/pnr_options.tcl)
+	  tools/pnr_options.tcl $$($(1)_SPARES))
 
 $$($(1)_BUILD)/4_cts.odb: $$($(1)_BUILD)/4_cts.key
 	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/cts.tcl,$$($(1)_BUILD)/4_cts.log)
@@ -138,6 +140,11 @@ $(eval $(call top_level,rbc_top_d,top-d,rbc_lane_d,build/rbc_lane_d/views,revc-t
 # 200 x 240 um slot
 rbc_top_e_SETTINGS := flow/rbc_top/reve.tcl
 $(eval $(call top_level,rbc_top_e,top-e,rbc_lane_e,build/rbc_lane_e/views,revc-tree,))
+
+# Revision F: revision C with spare cell groups and revision F's lanes, on release 1.0's outline and pins
+rbc_top_f_SETTINGS := flow/rbc_top/revf.tcl
+rbc_top_f_SPARES   := flow/spares.tcl
+$(eval $(call top_level,rbc_top_f,top-f,rbc_lane_f,build/rbc_lane_f/views,revc-tree,build/rbc_top/2_floorplan.def))
 
 # Names that the other make files use for release 1.0's top
 TOP_BUILD := $(rbc_top_BUILD)

@@ -15,6 +15,13 @@ source flow/rbc_lane/read_midpoint.tcl
 global_placement -timing_driven -density $place_density
 source flow/memory_clock.tcl
 place_memory_clock_gates $memory_gate_cell $macro_halo
+
+# Spare groups, where the level has them (plan, Revision F): placed before the stitch, so that their
+# flops join their domain's chains
+if {[info exists spare_group_cells]} {
+  source flow/spares.tcl
+  insert_spare_groups $build/spares.csv
+}
 source flow/scan_stitch.tcl
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops]} {
   error "the constraints leave paths or ports untimed"

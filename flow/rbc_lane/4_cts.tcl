@@ -23,6 +23,12 @@ set memory_gates [detach_memory_clock_gates]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   {*}$tree_options
 attach_memory_clock_gates $memory_gates clk
+
+# Spare flops, where the level has them, are held from repair once the tree has reached them (DR22).
+if {[info exists spare_group_cells]} {
+  source flow/spares.tcl
+  hold_spare_flops
+}
 detailed_placement
 
 # Port budgets from the tree's mean arrival

@@ -110,6 +110,12 @@ dict for {memory pins} $memories {
   incr index
 }
 attach_memory_clock_gates $memory_gates clk
+
+# Spare flops, where the level has them, are held from repair once the tree has reached them (DR22).
+if {[info exists spare_group_cells]} {
+  source flow/spares.tcl
+  hold_spare_flops
+}
 global_connect
 detailed_placement
 

@@ -11,6 +11,13 @@ global_placement -timing_driven -routability_driven -density 0.55
 source flow/memory_clock.tcl
 place_memory_clock_gates $memory_gate_cell $memory_halo
 
+# Spare groups, where the level has them (plan, Revision F): placed before the stitch, so that their
+# flops join their domain's chains
+if {[info exists spare_group_cells]} {
+  source flow/spares.tcl
+  insert_spare_groups $build_dir/spares.csv
+}
+
 # Scan chains by location
 # The lane chains 0 to 15 pass through the netlist already. The top's clk flops split at their median x
 # into chains 16 and 17, and its pclk flops form chain 18. Each chain runs north through the west half of
