@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt check-slvt-b check-slvt-c check-slvt-d check-slvt-e:
+check-slvt check-slvt-b check-slvt-c check-slvt-d check-slvt-e check-slvt-f:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -99,7 +99,7 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
 check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b \
-  check-flat-timing-c check-flat-timing-d check-flat-timing-d-case: \
+  check-flat-timing-c check-flat-timing-d check-flat-timing-d-case check-flat-timing-f: \
   VT_FLAVOURS = RVT LVT SLVT
 
 # Top constraints of each mode. A revision with constraints of its own sets them for its targets.
@@ -120,7 +120,7 @@ flat_sessions = failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_COR
 done; done; exit $$failed
 
 check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c check-flat-timing-d \
-  check-flat-timing-e:
+  check-flat-timing-e check-flat-timing-f:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@$(flat_sessions)
@@ -154,7 +154,8 @@ scan_lane_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS)
 OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
-check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d check-scan-shift-e:
+check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d check-scan-shift-e \
+  check-scan-shift-f:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
@@ -196,7 +197,7 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e:
+check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e check-xprop-f:
 	@mkdir -p $(XPROP_BUILD)
 	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
@@ -337,8 +338,9 @@ check-floorplan-b-case:
 	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/revb_moved_bus_pin.log
 
 # Release 1.0's outline, pins, macro places, rows, regions and supply wiring in the placed DEFs of revisions
-# B, C and D, and its abstracts' size and pins in theirs. The top's abstracts are those of the hand-off sets.
-SAME_FLOORPLAN_REVISIONS := b c d
+# B, C, D and F, and its abstracts' size and pins in theirs. The top's abstracts are those of the hand-off sets.
+# Standard cells are no part of the comparison, so revision F's spare groups do not enter it.
+SAME_FLOORPLAN_REVISIONS := b c d f
 
 check-same-floorplan: build/handoff/frozen/rbc_top/rbc_top.lef \
   $(foreach revision,$(SAME_FLOORPLAN_REVISIONS),build/handoff/rev$(revision)/rbc_top/rbc_top.lef)
@@ -540,6 +542,93 @@ check-lane-start-e-case:
 	awk -f tests/cases/lane_extra_rows.awk $(REVE_LANE)/2_floorplan.def > $(CHECKS_BUILD)/lane_e_extra_rows.def
 	! $(call lane_start,$(CHECKS_BUILD)/lane_e_extra_rows.def) > $(CHECKS_BUILD)/lane_e_extra_rows.log
 	grep 'FAIL start utilization .* at 660 rows, .*: not the fewest rows at 52%' $(CHECKS_BUILD)/lane_e_extra_rows.log
+
+# Revision F: revision C with spare cell groups, on release 1.0's floorplan. Revision C's checks on revision
+# F's lane and top, and the spare check on both final databases.
+REVF_LANE := build/rbc_lane_f
+REVF_TOP := build/rbc_top_f
+
+.PHONY: check-flat-timing-f check-scan-shift-f check-xprop-f check-slvt-f check-ir-sum-f check-outline-f \
+  check-floorplan-f check-spares-f check-spares-f-moved-case check-spares-f-untied-case check-spares-f-reach-case
+OWN_CHECKS += check-flat-timing-f check-scan-shift-f check-xprop-f check-slvt-f check-ir-sum-f check-outline-f \
+  check-floorplan-f check-spares-f
+OWN_CHECK_CASES += check-spares-f-moved-case check-spares-f-untied-case check-spares-f-reach-case
+
+check-flat-timing-f check-scan-shift-f: CHECK_LANE = $(REVF_LANE)/6_final
+check-flat-timing-f check-scan-shift-f: CHECK_TOP = $(REVF_TOP)/6_final
+check-flat-timing-f check-scan-shift-f: placed_netlists = true
+check-flat-timing-f: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_f
+check-flat-timing-f: FLAT_CLOCK_TREE = 1
+check-scan-shift-f: SCAN_BUILD = $(CHECKS_BUILD)/scan_f
+check-scan-shift-f: SCAN_LANE_LOG = $(REVF_LANE)/3_place.log
+check-scan-shift-f: SCAN_TOP_LOG = $(REVF_TOP)/3_place.log
+check-xprop-f: XPROP_BUILD = $(CHECKS_BUILD)/xprop_f
+check-xprop-f: XPROP_LANE_RTL = $(rbc_lane_f_RTL)
+check-xprop-f: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_f.json)
+check-xprop-f: revc-tree
+check-slvt-f: LANE_CHECK_DEF = $(REVF_LANE)/6_final.def
+check-slvt-f: TOP_CHECK_DEF = $(REVF_TOP)/6_final.def
+
+check-ir-sum-f:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_f/report.json build/signoff/rbc_top_f/report.json
+
+check-outline-f:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(REVF_LANE)/6_final.def $(REVF_LANE)/views/rbc_lane.lef
+
+check-floorplan-f:
+	@failed=0; \
+	python3 flow/check_floorplan.py rbc_lane $(REVF_LANE)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(LANE_MEMORIES)) || failed=1; \
+	python3 flow/check_floorplan.py rbc_top $(REVF_TOP)/3_place.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVF_LANE)/views/rbc_lane.lef || failed=1; \
+	exit $$failed
+
+# Spare groups against their record: $(call spare_check,LEVEL,SETTINGS_FOLDER,ENV,LOG)
+spare_check = $($(1)_ENV) LEVEL_CONFIG=flow/$(2)/config.tcl $(3) $(call pnr_stage,flow/checks/spare_check.tcl,$(4))
+spare_result = grep -m 20 '^Spare check FAIL' $(1); grep -E '^Spare (reach|groups|check):' $(1) || \
+  echo "FAIL spares: no result, see $(1)"
+
+check-spares-f:
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=0; \
+	$(call spare_check,rbc_lane_f,rbc_lane,,$(CHECKS_BUILD)/spares_rbc_lane_f.log) || failed=1; \
+	$(call spare_result,$(CHECKS_BUILD)/spares_rbc_lane_f.log); \
+	$(call spare_check,rbc_top_f,rbc_top,,$(CHECKS_BUILD)/spares_rbc_top_f.log) || failed=1; \
+	$(call spare_result,$(CHECKS_BUILD)/spares_rbc_top_f.log); \
+	exit $$failed
+
+# The lane's placed database, for CI: the spares as inserted, before the tree makes the flops dont_touch
+.PHONY: check-spares-f-place
+check-spares-f-place:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call spare_check,rbc_lane_f,rbc_lane,STAGE=3_place,$(CHECKS_BUILD)/spares_rbc_lane_f_place.log) || \
+	  { $(call spare_result,$(CHECKS_BUILD)/spares_rbc_lane_f_place.log); exit 1; }
+	@$(call spare_result,$(CHECKS_BUILD)/spares_rbc_lane_f_place.log)
+
+# The lane's database with one spare a site east of its recorded place must fail on that spare.
+check-spares-f-moved-case:
+	@mkdir -p $(CHECKS_BUILD)
+	$(rbc_lane_f_ENV) OUTPUT=$(CHECKS_BUILD)/spare_moved.odb \
+	  $(call pnr_stage,tests/cases/spare_moved.tcl,$(CHECKS_BUILD)/spare_moved_write.log)
+	! $(call spare_check,rbc_lane_f,rbc_lane,ODB=$(CHECKS_BUILD)/spare_moved.odb,$(CHECKS_BUILD)/spare_moved.log)
+	grep 'Spare check FAIL: spare_g00_4_nand2x1 is at' $(CHECKS_BUILD)/spare_moved.log
+
+# The lane's database with one spare gate input off its tie net must fail on that input.
+check-spares-f-untied-case:
+	@mkdir -p $(CHECKS_BUILD)
+	$(rbc_lane_f_ENV) OUTPUT=$(CHECKS_BUILD)/spare_untied.odb \
+	  $(call pnr_stage,tests/cases/spare_untied.tcl,$(CHECKS_BUILD)/spare_untied_write.log)
+	! $(call spare_check,rbc_lane_f,rbc_lane,ODB=$(CHECKS_BUILD)/spare_untied.odb,$(CHECKS_BUILD)/spare_untied.log)
+	grep 'Spare check FAIL: spare_g00_4_nand2x1/A is not tied' $(CHECKS_BUILD)/spare_untied.log
+
+# The lane's record without group g00 must fail on that group's spares, and on the registers that no other
+# group reaches.
+check-spares-f-reach-case:
+	@mkdir -p $(CHECKS_BUILD)
+	grep -v '^g00,' $(REVF_LANE)/spares.csv > $(CHECKS_BUILD)/spare_reach.csv
+	! $(call spare_check,rbc_lane_f,rbc_lane,RECORD=$(CHECKS_BUILD)/spare_reach.csv,$(CHECKS_BUILD)/spare_reach.log)
+	grep -m 1 'Spare check FAIL: spare_g00_.* is a spare that the record lacks' $(CHECKS_BUILD)/spare_reach.log
+	grep -m 1 'Spare check FAIL: register .* from the nearest group .*, over 20.0 um' $(CHECKS_BUILD)/spare_reach.log
 
 # The hand-off sets: every file present and as listed, and each set timed from its own files against
 # the sign-off runs of its levels

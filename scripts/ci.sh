@@ -62,6 +62,9 @@ step lane_d_place make lane-d-place
 step lane_d_equivalence make eq-lane-d
 step lane_e_place make lane-e-place
 step lane_e_equivalence make eq-lane-e
+step lane_f_place make lane-f-place
+step lane_f_spares make check-spares-f-place
+step lane_f_equivalence make eq-lane-f
 
 # constraints and taps before routing, at both levels
 signoff_step lane_early run signoff/rbc_lane.toml --early build/rbc_lane/3_place.def --out build/ci/signoff_lane_early
@@ -69,6 +72,7 @@ signoff_step lane_b_early run signoff/rbc_lane_b.toml --early build/rbc_lane_b/3
 signoff_step lane_c_early run signoff/rbc_lane_c.toml --early build/rbc_lane_c/3_place.def --out build/ci/signoff_lane_c_early
 signoff_step lane_d_early run signoff/rbc_lane_d.toml --early build/rbc_lane_d/3_place.def --out build/ci/signoff_lane_d_early
 signoff_step lane_e_early run signoff/rbc_lane_e.toml --early build/rbc_lane_e/3_place.def --out build/ci/signoff_lane_e_early
+signoff_step lane_f_early run signoff/rbc_lane_f.toml --early build/rbc_lane_f/3_place.def --out build/ci/signoff_lane_f_early
 step top_place make top-place
 signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.def --out build/ci/signoff_top_early
 
