@@ -1,6 +1,7 @@
-# Sign-off of release 1.0's frozen design, its ECO design and revisions B to E: each level's layout to
+# Sign-off of release 1.0's frozen design, its ECO design and revisions B to F: each level's layout to
 # GDS and views and its whole run, lane first, then the hand-off sets and the project's own checks on all
-# six designs. Every build and run goes ahead when one before it fails, and the target fails after the last.
+# seven designs. Every build and run goes ahead when one before it fails, and the target fails after the
+# last, except that a rebuilt revision F that differs from its release checksums stops it (DR21).
 
 # A failed step leaves this mark. The runs stay on lines of their own, so that make -n prints them
 # without running them.
@@ -33,6 +34,12 @@ signoff:
 	$(MAKE) --no-print-directory build/rbc_top_e/6_final.gds || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF_TOOL) run signoff/rbc_lane_e.toml || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF_TOOL) run signoff/rbc_top_e.toml || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory build/rbc_lane_f/6_final.gds build/rbc_lane_f/views/rbc_lane.lef || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory build/rbc_top_f/6_final.gds || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-revf-checksums || { rm -f $(SIGNOFF_FAILED); \
+	  echo "signoff: the rebuilt revision F differs from its release checksums, and nothing more runs"; exit 1; }
+	$(SIGNOFF_TOOL) run signoff/rbc_lane_f.toml || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF_TOOL) run signoff/rbc_top_f.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then rm $(SIGNOFF_FAILED); echo "signoff: a build, run or check failed"; exit 1; fi
