@@ -13,10 +13,10 @@ TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_la
   u_xbar.* crossbar in  u_apb_regs.* APB in
 
 # The pictures draw whatever layout is built, and never start a layout run of their own. Release 1.0's
-# levels keep their names, and revisions B to E take the suffixes _b to _e. Revision E's lane is a
+# levels keep their names, and revisions B to F take the suffixes _b to _f. Revision E's lane is a
 # narrow column, drawn at a third of the others' width.
 .PHONY: pictures
-pictures:
+pictures: pictures-f
 	@mkdir -p $(PICTURE_DIR)
 	@for level in rbc_lane:600 rbc_lane_b:600 rbc_lane_c:600 rbc_lane_d:600 rbc_lane_e:200; do \
 	  $(PICTURE_ENV) DEF=build/$${level%:*}/6_final.def PNG=$(PICTURE_DIR)/$${level%:*}.png WIDTH=$${level#*:} LABEL_SIZE=11 \
@@ -29,3 +29,19 @@ pictures:
 	    LEFS="$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/$${level#*:}/views/rbc_lane.lef" \
 	    openroad -no_splash -exit flow/picture.tcl || exit 1; \
 	done
+
+# Revision F with its spare cell groups framed in red and named. The frames stand 1.5 um off a group
+# in the lane and 3 um at the top, which is drawn at a third of the lane's scale. make pictures-f
+# draws these two alone.
+SPARE_MARKS = MARKS='spare_g*' MARK_GROUP='^spare_(g[0-9]+)_' MARK_LEGEND='Red frames: spare cell groups'
+
+.PHONY: pictures-f
+pictures-f:
+	@mkdir -p $(PICTURE_DIR)
+	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=1.5 DEF=build/rbc_lane_f/6_final.def PNG=$(PICTURE_DIR)/rbc_lane_f.png \
+	  WIDTH=600 LABEL_SIZE=11 BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
+	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl
+	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=3 DEF=build/rbc_top_f/6_final.def PNG=$(PICTURE_DIR)/rbc_top_f.png \
+	  WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
+	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_f/views/rbc_lane.lef' \
+	  openroad -no_splash -exit flow/picture.tcl
