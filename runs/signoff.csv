@@ -84,6 +84,20 @@ rbc_lane_eco,synth_cells,6422
 rbc_lane_eco,timed_endpoints,8960
 rbc_lane_eco,touched_pct,5.6833
 rbc_lane_eco,wire_length_um,79449.7
+rbc_lane_f,bench_cycles,2389
+rbc_lane_f,bench_pixels_per_cycle,15.769
+rbc_lane_f,cell_area_um2,1234.81
+rbc_lane_f,core_area_um2,6070.32
+rbc_lane_f,die_area_um2,6415.2
+rbc_lane_f,excepted_endpoints,0
+rbc_lane_f,exceptions,2
+rbc_lane_f,hold_slack_ns,0.014597
+rbc_lane_f,period_ns,0.943
+rbc_lane_f,power_mw,42.8708
+rbc_lane_f,setup_slack_ns,0.086917
+rbc_lane_f,synth_cells,6392
+rbc_lane_f,timed_endpoints,9016
+rbc_lane_f,wire_length_um,77009.9
 rbc_top,bench_cycles,5169
 rbc_top,bench_lane_pixels_per_cycle,16
 rbc_top,bench_pass_through_cycles,4
@@ -192,3 +206,21 @@ rbc_top_eco,setup_slack_ns,0.087706
 rbc_top_eco,synth_cells,7113
 rbc_top_eco,timed_endpoints,15692
 rbc_top_eco,wire_length_um,109867
+rbc_top_f,bench_cycles,5169
+rbc_top_f,bench_lane_pixels_per_cycle,16
+rbc_top_f,bench_pass_through_cycles,4
+rbc_top_f,bench_pixels_per_cycle,62.119
+rbc_top_f,cell_area_um2,1814.31
+rbc_top_f,core_area_um2,46591.2
+rbc_top_f,die_area_um2,48407.8
+rbc_top_f,excepted_endpoints,496
+rbc_top_f,exceptions,14
+rbc_top_f,hold_slack_ns,0.012239
+rbc_top_f,lane_throughput_ratio,0.970609
+rbc_top_f,max_delays_ns,0.943
+rbc_top_f,period_ns,0.943
+rbc_top_f,power_mw,194.917
+rbc_top_f,setup_slack_ns,0.0644
+rbc_top_f,synth_cells,7132
+rbc_top_f,timed_endpoints,15746
+rbc_top_f,wire_length_um,109447
