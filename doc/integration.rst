@@ -10,18 +10,20 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-The sets ``frozen``, ``eco``, ``revb``, ``revc`` and ``reve`` run ``clk`` at
-943 ps (1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). All but ``reve`` fit
-release 1.0's slot of 327.168 x 147.960 um. ``reve`` is revision C laid out
-again for a slot of at most 200.0 x 240.0 um, with a die of 186.624 x
-238.680 um and pins of its own (see Revision E). A chip clocked at 1.06 GHz
-takes revision C's views (the set ``revc``), which hold the overflow change
-and the memory clock gating and are signed off at both levels (run
-*revision-c*), and a chip clocked at 1.25 GHz takes revision D's (``revd``).
-For the chip's power budget revision C draws 194.57 mW on the sustained
-workload, of which each lane draws 42.88 mW, and revision D draws 229.43 mW,
-of which each lane draws 50.51 mW (run *revision-d*), as the sign-off
-counts them (estimates, since they rest on the kit's abstract memory views).
+The sets ``frozen``, ``eco``, ``revb``, ``revc``, ``reve`` and ``revf`` run
+``clk`` at 943 ps (1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). All but
+``reve`` fit release 1.0's slot of 327.168 x 147.960 um. ``reve`` is revision
+C laid out again for a slot of at most 200.0 x 240.0 um, with a die of
+186.624 x 238.680 um and pins of its own (see Revision E). ``revf`` is
+revision C in release 1.0's floorplan with spare cells for a later metal-only
+change (see Revision F). A chip clocked at 1.06 GHz takes revision C's views
+(the set ``revc``), which hold the overflow change and the memory clock gating
+and are signed off at both levels (run *revision-c*), and a chip clocked at
+1.25 GHz takes revision D's (``revd``). For the chip's power budget revision C
+draws 194.57 mW on the sustained workload, of which each lane draws 42.88 mW,
+and revision D draws 229.43 mW, of which each lane draws 50.51 mW (run
+*revision-d*), as the sign-off counts them (estimates, since they rest on the
+kit's abstract memory views).
 Nothing differs from release 1.0 at the pins: the outline, every pin with its
 layer and place, the lanes' and memories' placement and the supply pins are
 the same, as ``make check-same-floorplan`` shows on revision B's and revision
@@ -43,8 +45,9 @@ build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
 (build/rbc_lane_eco, build/rbc_top_eco), ``revb`` from revision B's
 (build/rbc_lane_b, build/rbc_top_b), ``revc`` from revision C's
 (build/rbc_lane_c, build/rbc_top_c), ``revd`` from revision D's
-(build/rbc_lane_d, build/rbc_top_d) and ``reve`` from revision E's
-(build/rbc_lane_e, build/rbc_top_e), each by a call of the same rules. The
+(build/rbc_lane_d, build/rbc_top_d), ``reve`` from revision E's
+(build/rbc_lane_e, build/rbc_top_e) and ``revf`` from revision F's
+(build/rbc_lane_f, build/rbc_top_f), each by a call of the same rules. The
 target reads what the layout flow has built and never starts the flow. A set
 is written again only when one of its sources changes, and a set whose sources
 are missing fails. ``SETS`` limits the target to some sets, for example
@@ -954,6 +957,241 @@ VSS bump over it.
 In functional mode the lane gives its ports to the top 471.5 ps, ``pt_in``
 555 ps and ``pt_out`` 415 ps (minimum −30 ps), an allowance of 35 ps over the
 top's 520 and 380 ps. The top's budgets are revision C's (see Timing budgets).
+
+Revision F
+----------
+
+Revision F's set (build/handoff/revf/) is made from build/rbc_lane_f and
+build/rbc_top_f. It is revision C with groups of spare cells placed in both
+levels, so that a later functional fix can be made in the metal layers alone.
+The sources, constraints, function, clocks and budgets are revision C's, and
+so are the outline, every pin with its layer and place, the lanes' and
+memories' placement and the supply mesh. One sector floorplan therefore takes
+``revc`` or ``revf`` alike. The abstracts of both levels in ``revf`` are
+byte for byte those of ``revc`` and ``frozen``, and the comparison of
+``make check-same-floorplan`` finds every item of release 1.0's placed DEFs
+unchanged in F's (593 in the lane, 849 in the top), and likewise for the
+abstracts (580 and 836). The set holds the files listed under Views and the
+spare map, 23 files in all. Its netlists, parasitics, Liberty files and GDS
+are new. ``make handoff-timing-revf`` timed the set within 1.048 ps of the
+sign-off runs of ``rbc_lane_f`` and ``rbc_top_f`` (24 slacks, tolerance
+1.5 ps), with the reference registers below.
+
+.. list-table:: Reference registers of ``revf`` (``make handoff``)
+   :header-rows: 1
+   :widths: 15 10 61 14
+
+   * - Level
+     - Clock
+     - Register
+     - Offset (ps)
+   * - ``rbc_lane``
+     - ``clk``
+     - ``u_scan.word_sum[84]$_DFF_P_``
+     - 1.23
+   * - ``rbc_top``
+     - ``clk``
+     - ``u_xbar.head_valid$_SDFFE_PP0P_``
+     - 0.89
+   * - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.copy[55]$_DFF_P_``
+     - 0.96
+
+Each group of spares is one row of 12 cells, 5.400 um long in the lane and
+5.994 um at the top. The groups are inserted after global placement and
+before the clock tree, and legalization places the other cells round them.
+From west to east a group holds the following cells.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Kind
+     - Master
+     - Pins at hand-off
+   * - Tie-low
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives every gate input and the flop's D of its group
+   * - Inverter (two), buffer
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - input on tie-low, output open
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - inputs on tie-low, output open
+   * - AOI22, OAI22, XOR2
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``
+     - inputs on tie-low, output open
+   * - Hold delay
+     - ``HB1xp67_ASAP7_75t_R``
+     - input on tie-low, output open
+   * - Tie-high
+     - ``TIEHIx1_ASAP7_75t_L``
+     - drives nothing, kept for a later change
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - D on tie-low, clocked by its domain's tree, in its domain's scan chain
+
+Every spare is fixed and dont_touch in the final layout, and is named
+``spare_gNN_i_kind`` (for example ``spare_g03_11_sdfhx1``). The tie nets of a
+group are ``spare_gNN_lo`` and ``spare_gNN_hi``. The spare flops are ordinary
+scan flops of their domain, so a fix that uses one needs no new clock or scan
+wiring. At the top the three groups beside the APB registers carry an
+``apb_pclk`` flop in chain 18, and the others a ``clk`` flop. The groups are
+placed by a cover of each level's own registers, so that every register lies
+within 20 um (Manhattan) of a group's centre.
+
+.. list-table:: Spare groups of revision F (``make revf-spare-map``, ``make check-spares-f``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``rbc_lane``
+     - ``rbc_top``
+   * - Groups, cells
+     - 12, 144
+     - 21, 252
+   * - Flops by domain
+     - 12 ``clk``
+     - 3 ``apb_pclk``, 18 ``clk``
+   * - Flops by chain
+     - 4 in chain 0, 3 in 1, 2 in 2, 3 in 3
+     - 8 in chain 16, 10 in 17, 3 in 18 (``apb_pclk``)
+   * - Farthest register from a group's centre
+     - 19.63 um (of 1,522 registers)
+     - 18.85 um (of 2,804 registers)
+   * - Rows of the groups (y, um)
+     - 1.350 to 86.940
+     - 1.620 to 54.000, south of the lanes
+
+.. list-table:: West end of each group (x, y in um from the level's lower-left corner, ``make revf-spare-map``)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - ``rbc_lane``
+     - ``rbc_top``
+   * - g00
+     - 47.952, 11.880
+     - 130.356, 14.580 (``apb_pclk``)
+   * - g01
+     - 19.764, 31.590
+     - 111.564, 21.330 (``apb_pclk``)
+   * - g02
+     - 2.484, 42.930
+     - 117.558, 1.620 (``apb_pclk``)
+   * - g03
+     - 2.214, 86.940
+     - 81.756, 32.940
+   * - g04
+     - 2.052, 19.170
+     - 54.972, 37.530
+   * - g05
+     - 47.412, 48.060
+     - 284.580, 29.160
+   * - g06
+     - 34.020, 1.350
+     - 277.020, 3.780
+   * - g07
+     - 65.340, 15.930
+     - 17.118, 9.180
+   * - g08
+     - 64.260, 52.110
+     - 66.312, 20.250
+   * - g09
+     - 19.764, 57.510
+     - 116.802, 51.300
+   * - g10
+     - 16.092, 7.830
+     - 68.310, 50.490
+   * - g11
+     - 2.484, 65.340
+     - 30.564, 34.020
+   * - g12
+     -
+     - 184.842, 52.110
+   * - g13
+     -
+     - 249.480, 53.460
+   * - g14
+     -
+     - 41.634, 17.010
+   * - g15
+     -
+     - 92.232, 53.730
+   * - g16
+     -
+     - 46.548, 54.000
+   * - g17
+     -
+     - 213.030, 53.460
+   * - g18
+     -
+     - 277.992, 52.110
+   * - g19
+     -
+     - 233.334, 28.080
+   * - g20
+     -
+     - 22.788, 53.730
+
+The spare map lists every spare of both levels in one file,
+handoff/revf/spare_map.csv in the repository, and ``make handoff`` copies it
+into the set as build/handoff/revf/spare_map.csv, where the MANIFEST covers
+it. ``make revf-spare-map`` writes it from each level's final DEF, the record
+that the spare insertion wrote (build/rbc_lane_f/spares.csv and
+build/rbc_top_f/spares.csv) and the LEF files of the kit's cells, the memories
+and the lane for the pin directions. It fails on a spare of the record that
+the DEF lacks and on a DEF line that it cannot read. The first line of the map
+names the target, and each row gives one spare.
+
+.. list-table:: Columns of the spare map
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``level``
+     - ``rbc_lane_f`` or ``rbc_top_f``
+   * - ``group``
+     - ``g00`` and up, numbered in each level
+   * - ``instance``
+     - Instance name in the level's netlist
+   * - ``kind``
+     - Master
+   * - ``domain``
+     - Clock port of a flop, traced through the clock tree in the DEF (``clk`` or
+       ``apb_pclk``), empty for the other cells
+   * - ``x_um``, ``y_um``, ``orient``
+     - Placed origin and orientation, as in the DEF
+   * - ``state``
+     - ``free`` or ``used``
+
+A gate is used when its output drives any pin or when any of its inputs is off
+its group's tie-low net. A flop is used when its D is off the tie-low net, and
+a tie cell when it drives any pin outside its own group. On F's layouts all
+396 spares are free. ``make revf-spare-map-case`` gives the generator a copy of
+the lane's DEF in which one spare NAND2 drives a net, where the map must show
+that gate used, and a copy with one spare removed, where the generator must
+fail.
+
+A metal revision is made on F's layout as follows. The change is written in
+the spare kinds, and the nearest free spares to the logic that it touches are
+picked by the map. Their inputs are moved from the tie-low net to the signals,
+their outputs are connected to the loads, and a constant input that the change
+needs is taken from the group's own tie-high or tie-low cell. No cell is added,
+removed, moved or resized, and a gate that the change leaves unused stays in
+place. Only M1 to M4 and V1 to V3 change. M5 and above, where the lane's bus
+and supply straps lie, and every base layer stay as F has them, so the lane
+keeps its abstract and the top takes it without a placement change. The map
+written from the revised layout then shows the spares that the change took as
+used.
+
+A metal revision is laid onto F rebuilt from its sources, and its masks must
+fit the base masks of F's release. The set therefore comes with checksums of
+F's final DEF and of each GDS layer at both levels, committed in
+handoff/revf/checksums.txt and written by ``make revf-checksums``. A rebuilt F
+must match them before any metal revision is laid on it (design review, DR21).
 
 Not checked
 -----------

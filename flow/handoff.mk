@@ -131,6 +131,10 @@ $(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
 $(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
 $(eval $(call handoff_set,revd,build/rbc_lane_d,build/rbc_top_d))
 $(eval $(call handoff_set,reve,build/rbc_lane_e,build/rbc_top_e))
+$(eval $(call handoff_set,revf,build/rbc_lane_f,build/rbc_top_f))
+
+# Revision F's set also holds its spare map, which is committed and copied in unchanged (see below).
+HANDOFF_FILES_revf += revf/spare_map.csv
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)
@@ -216,3 +220,60 @@ handoff-timing-case: $$(call handoff_seq_libs,$$(HANDOFF_VT_frozen))
 	  $(HANDOFF_TIMING_CASE)/case.log
 	grep 'FAIL handoff timing: frozen rbc_lane func SS setup: no hand-off figure' $(HANDOFF_TIMING_CASE)/case.log
 	grep 'handoff timing frozen: FAIL' $(HANDOFF_TIMING_CASE)/case.log
+
+# Spare map of revision F: each spare of both levels, its place in the final DEF and whether it is used.
+# The map is committed, so the set copies it rather than reading the layouts again.
+REVF_SPARE_MAP := handoff/revf/spare_map.csv
+REVF_SPARE_LEVELS := --level rbc_lane_f build/rbc_lane_f/6_final.def build/rbc_lane_f/spares.csv \
+  --level rbc_top_f build/rbc_top_f/6_final.def build/rbc_top_f/spares.csv
+revf_spare_map = python3 flow/handoff/spare_map.py $(1) --lefs $(call cell_lefs,$(HANDOFF_VT_revf)) \
+  $(call macro_lefs,$(rbc_lane_f_MACROS) $(TOP_MEMORIES)) build/rbc_lane_f/views/rbc_lane.lef $(2)
+
+.PHONY: revf-spare-map revf-spare-map-case
+revf-spare-map:
+	$(call revf_spare_map,$(REVF_SPARE_MAP),$(REVF_SPARE_LEVELS))
+
+$(HANDOFF)/revf/spare_map.csv: $(REVF_SPARE_MAP)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Two copies of the lane's final DEF: in one a spare NAND2 drives the first net of the design, which must
+# make it used, and in the other a spare is removed, which must fail.
+REVF_SPARE_CASE := $(CHECKS_BUILD)/revf_spare
+
+revf-spare-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	rm -f $(REVF_SPARE_CASE)_*
+	awk '/^NETS /{nets = 1} nets && !done && /^ *- /{sub(/^ *- [^ ]+ /, "&( spare_g03_4_nand2x1 Y ) "); done = 1} {print}' \
+	  build/rbc_lane_f/6_final.def > $(REVF_SPARE_CASE)_driven.def
+	$(call revf_spare_map,$(REVF_SPARE_CASE)_driven.csv,--level rbc_lane_f $(REVF_SPARE_CASE)_driven.def \
+	  build/rbc_lane_f/spares.csv) > $(REVF_SPARE_CASE)_driven.log
+	grep -E '^rbc_lane_f,g03,spare_g03_4_nand2x1,NAND2x1_ASAP7_75t_R,,[0-9.]+,[0-9.]+,[A-Z]+,used$$' \
+	  $(REVF_SPARE_CASE)_driven.csv
+	grep 'spare map rbc_lane_f: .*, 1 used$$' $(REVF_SPARE_CASE)_driven.log
+	awk '/^COMPONENTS /{$$2 = $$2 - 1} /^ *- spare_g03_7_oai22x1 /{next} {print}' \
+	  build/rbc_lane_f/6_final.def > $(REVF_SPARE_CASE)_removed.def
+	! $(call revf_spare_map,$(REVF_SPARE_CASE)_removed.csv,--level rbc_lane_f $(REVF_SPARE_CASE)_removed.def \
+	  build/rbc_lane_f/spares.csv) > $(REVF_SPARE_CASE)_removed.log
+	grep 'FAIL spare map: spare_g03_7_oai22x1 of group g03 is missing from .*_removed.def' $(REVF_SPARE_CASE)_removed.log
+	test ! -e $(REVF_SPARE_CASE)_removed.csv
+
+# The committed spare map against one written afresh from the built layouts
+.PHONY: check-revf-spare-map check-revf-spare-map-case
+SPARE_MAP_COMMITTED ?= $(REVF_SPARE_MAP)
+check-revf-spare-map:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call revf_spare_map,$(CHECKS_BUILD)/revf_spare_map.csv,$(REVF_SPARE_LEVELS))
+	diff $(SPARE_MAP_COMMITTED) $(CHECKS_BUILD)/revf_spare_map.csv && \
+	  echo "Spare map: $(SPARE_MAP_COMMITTED) equals the built layouts'"
+
+# A copy of the committed map with the first spare marked used must fail.
+check-revf-spare-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	sed '3s/,free$$/,used/' $(REVF_SPARE_MAP) > $(CHECKS_BUILD)/revf_spare_map_used.csv
+	! $(MAKE) --no-print-directory check-revf-spare-map SPARE_MAP_COMMITTED=$(CHECKS_BUILD)/revf_spare_map_used.csv \
+	  > $(CHECKS_BUILD)/revf_spare_map_case.log 2>&1
+	grep '^< rbc_lane_f,g00,spare_g00_0_tielox1,.*,used$$' $(CHECKS_BUILD)/revf_spare_map_case.log
+
+OWN_CHECKS += check-revf-spare-map
+OWN_CHECK_CASES += revf-spare-map-case check-revf-spare-map-case
