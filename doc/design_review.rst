@@ -410,6 +410,67 @@ macro pairs a lane. The second read that plan. The plan carries every fix.
        read data after placement, the tree and routing, beside revision C),
        ``slack`` in ``rbc_lane_e``'s sign-off, run *revision-e*
 
+Revisions F and G
+-----------------
+
+One review read the plan of revision F (spare cells) and of revision G (a
+metal-only change on them), with the requirements, the specification, the
+RTL of the changed units and the measured figures. It found two medium and
+two low faults, and the plan carries every fix. Revision G is not built yet,
+so DR24 is covered only once its sign-offs run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR21
+     - Revision G is laid onto a rebuild of revision F from a clean checkout,
+       and its frozen check and mask list compare with that same rebuild. A
+       tool version or thread count that moved one cell of the rebuilt F by a
+       site would pass both, and G's metal would go onto base masks that
+       differ from F's release.
+     - medium
+     - The revf hand-off commits checksums of F's final DEF and of each GDS
+       layer at both levels, and G's build and ``make signoff`` stop unless
+       the rebuilt F matches them.
+     - ``make check-revf-checksums`` in ``make signoff``, its case
+       ``check-revf-checksums-case`` (a cell moved one site), run
+       *release-1.5*
+   * - DR22
+     - Spares made dont_touch before the clock tree include the spare flops,
+       and a dont_touch flop stops the tree builder. Left free, the flops can
+       be resized or moved by repair.
+     - medium
+     - Spare gates and ties are dont_touch when placed, spare flops right
+       after the tree and before any repair, and every spare is FIRM. The
+       spare check confirms each spare's kind and place.
+     - ``make check-spares-f`` on both final databases and its cases (a
+       spare moved a site, an input untied, a group missing from the record),
+       both revision F sign-offs
+   * - DR23
+     - A metal fix on the APB side that needs a state bit finds only ``clk``
+       spare flops, and moving a flop's clock to a ``pclk`` leaf changes the
+       tree's sinks, which G's frozen clock tree forbids, and leaves a
+       ``pclk`` flop in a ``clk`` chain.
+     - low
+     - The three groups beside the APB registers carry a ``pclk`` flop on
+       the ``pclk`` tree, stitched into chain 18.
+     - ``make check-spares-f`` (each spare flop's clock and chain),
+       ``make check-scan-shift-f`` on ``rbc_top_f``
+   * - DR24
+     - The plan held M5 and up and the base layers only by the project's own
+       mask compare, which would repeat the sign-off command's frozen check.
+     - low
+     - Each G level's ``[frozen]`` keeps base layers and freezes the wiring
+       of M5 and above with V4 up; the per-layer GDS compare only writes the
+       hand-off's list of changed masks.
+     - ``frozen`` in both revision G sign-offs (release 1.6, not yet run)
+
 Release 1.2
 -----------
 
