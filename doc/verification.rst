@@ -18,14 +18,17 @@ steps:
 - the sign-off command's lock, design, bench, coverage and mutant checks on
   the RTL of both levels, for release 1.0, revision B (after ``make
   eco-tree`` lays out revision B's sources) and revision C (after ``make
-  revc-tree``). Revisions D and E have revision C's sources, so these checks
-  cover them;
+  revc-tree``). Revisions D, E and F have revision C's sources, so these
+  checks cover them;
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
-  and the equivalence of its placed netlist with the RTL, for all five lanes;
+  and the equivalence of its placed netlist with the RTL, for all six lanes;
+- the spare check of revision F's placed lane (``make check-spares-f-place``):
+  the groups as inserted, their ties and open outputs, each spare flop's
+  clock, scan enable and chain, and every register within 20 um of a group;
 - the top's flow through placement, with the lanes as hardened blocks;
 - the early sign-off check of constraints and taps on release 1.0's placed
-  levels and the placed lanes of revisions B, C, D and E;
+  levels and the placed lanes of revisions B, C, D, E and F;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
 The clean-clone CI run of 8c96d21 passed 26 of 26 steps in 13 min 49 s,
@@ -34,8 +37,8 @@ beside a clean-clone ``make signoff`` on the same machine.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all six designs
-(release 1.0, its ECO and revisions B to E), and ``make signoff`` ends
+``make own-checks`` runs the project's own checks on all seven designs
+(release 1.0, its ECO and revisions B to F), and ``make signoff`` ends
 with them:
 
 - flat timing across both levels in both modes at SS and FF;
@@ -45,9 +48,15 @@ with them:
 - IR sum of both levels;
 - lane outline, floorplan and scan targets;
 - the ECO top's equality with the signed-off one;
-- the floorplans of revisions B, C and D against release 1.0's;
+- the floorplans of revisions B, C, D and F against release 1.0's;
 - revision E's built die against the 200 x 240 um slot, and its lane's core as
   the fewest whole rows at 52% of its first synthesized area;
+- revision F's spare groups against the record of their insertion, with their
+  ties, open outputs, flops' clocks and chains and the 20 um reach
+  (``make check-spares-f``), its committed spare map against the built
+  layouts (``make check-revf-spare-map``) and the rebuilt layouts against
+  the committed checksums (``make check-revf-checksums``, which also stops
+  ``make signoff`` before revision F's sign-off when it fails);
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
@@ -83,5 +92,5 @@ mode. The benches are locked for revisions C and D, so the survivors are listed 
 and not met by a bench change. Both levels stay above the bars (29 of 30 and
 20 of 20 control mutants).
 
-Revisions D and E have revision C's sources, and their runs keep the same
-survivor at each level (runs *revision-d* and *revision-e*).
+Revisions D, E and F have revision C's sources, and their runs keep the same
+survivor at each level (runs *revision-d*, *revision-e* and *revision-f*).
