@@ -289,6 +289,24 @@ each run is in the file named in the first column.
      - 0
      - 0
      - ten levels PASS, ECO OPEN and OPEN; release lane E and top E PASS; own checks 47 of 47; 103 files of the earlier levels byte-identical
+   * - `revision-f <revision-f.rst>`_, greedy cover alone
+     - flow of 3f87e9c without reverse delete and spread
+     - revision F to GDS, sign-off of both levels without record rows
+     - +42.6 (lane +80.5)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 13 lane groups (three beside earlier ones), 19 top groups; top FAIL on ``levels`` and ``record`` only
+   * - `revision-f <revision-f.rst>`_
+     - 3f87e9c
+     - revision F to GDS, sign-off PASS at both levels
+     - +64.4 (lane +86.9)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12 lane and 21 top groups, worst register 19.63 and 18.85 um from a group; 42.87 and 194.92 mW; IR sum 1.542%; flat +65.2 ps
 
 Status
 ------
@@ -318,7 +336,9 @@ Closed:
   whole-run cycle goal, as 1.3.1 at commit 5ce568c;
 - revision E, revision C laid out again in the 200 x 240 um slot, signed off
   at both levels (run *revision-e*), released as 1.4 at commit 8c96d21 (run
-  *release-1.4*).
+  *release-1.4*);
+- revision F, revision C with spare cell groups for metal-only changes,
+  signed off at both levels (run *revision-f*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
