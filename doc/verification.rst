@@ -34,6 +34,14 @@ steps:
 The clean-clone CI run of 8c96d21 passed 26 of 26 steps in 13 min 49 s,
 beside a clean-clone ``make signoff`` on the same machine.
 
+In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
+``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
+to start one bench: ``prlimit: failed to execute ... .sh: Text file busy``,
+the script it had just written. The other 29 steps passed. CI now runs a step
+whose log holds that message once more, keeps the first log beside the
+second, and takes the second verdict; a step that fails for any other reason,
+or twice, fails.
+
 Own checks
 ----------
 

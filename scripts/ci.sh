@@ -9,12 +9,25 @@ passed=0
 failed=0
 failures=()
 
+# The sign-off command can fail to start one of its bench runs with "Text file busy" (it runs a script
+# that it has just written; seen once under load, in a clean-clone CI run before release 1.5). Such a step
+# runs once more, its first log kept beside the second, and the second verdict stands.
+run_step() {
+  local name=$1
+  shift
+  "$@" >"$logs/$name.log" 2>&1 && return 0
+  grep -q "Text file busy" "$logs/$name.log" || return 1
+  mv "$logs/$name.log" "$logs/$name.first.log"
+  echo "--- $name: a bench did not start (Text file busy); running it once more"
+  "$@" >"$logs/$name.log" 2>&1
+}
+
 step() {
   local name=$1
   shift
   local started=$SECONDS
   echo "=== $name: $*"
-  if "$@" >"$logs/$name.log" 2>&1; then
+  if run_step "$name" "$@"; then
     passed=$((passed + 1))
     echo "--- $name passed in $((SECONDS - started)) s"
   else
