@@ -31,8 +31,8 @@ steps:
   levels and the placed lanes of revisions B, C, D, E and F;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
-The clean-clone CI run of 8c96d21 passed 26 of 26 steps in 13 min 49 s,
-beside a clean-clone ``make signoff`` on the same machine.
+The clean-clone CI run of f78e241 passed 30 of 30 steps in 11 min 18 s,
+beside release 1.5's clean-clone ``make signoff`` on the same machine.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
@@ -68,7 +68,7 @@ with them:
 - the hand-off sets.
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 22 cases failed as they should in run *release-1.4*.
+fail. All 28 cases failed as they should in run *release-1.5*.
 
 Mutants
 -------

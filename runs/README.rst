@@ -307,6 +307,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - 12 lane and 21 top groups, worst register 19.63 and 18.85 um from a group; 42.87 and 194.92 mW; IR sum 1.542%; flat +65.2 ps
+   * - `release-1.5 <release-1.5.rst>`_
+     - 42725fc
+     - make signoff from a clean clone, release runs of revision F
+     - +64.4 (lane +86.9)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - twelve levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release lane F and top F PASS; own checks 57 of 57, cases 28 of 28; 125 files of the earlier levels byte-identical
 
 Status
 ------
@@ -338,7 +347,8 @@ Closed:
   at both levels (run *revision-e*), released as 1.4 at commit 8c96d21 (run
   *release-1.4*);
 - revision F, revision C with spare cell groups for metal-only changes,
-  signed off at both levels (run *revision-f*).
+  signed off at both levels (run *revision-f*), released as 1.5 at commit
+  42725fc (run *release-1.5*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
