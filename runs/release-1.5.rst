@@ -61,6 +61,14 @@ whose bench fails to start with "Text file busy" runs once more,
    * - ``rbc_top_f``
      - SIGNOFF PASS, 30 passed
 
+Excerpt of the top's release run::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS rbc_top_f: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.0's levels, its ECO and revisions B to E are byte-identical to the
 builds of release 1.4's clean clone: synthesized netlists, every stage's DEF,
 final netlists, SPEF and GDS, and the lanes' LEF and Liberty views, 125 files
