@@ -618,3 +618,54 @@ shift mode every port gets half of 10 ns (5000 ps).
    * - Lane ``pt_in``, ``pt_out``
      - 477
      - 358, minimum −30
+
+Revision G
+----------
+
+Revision G (``rbc_lane_g``, ``rbc_top_g``) is revision F with the three
+changes below, made in metal on revision F's layout. Ports, pins, clocks,
+modes, budgets and every cycle count stay as in revision C. Everything that
+this document gives for earlier revisions holds for revision G unless the
+table says otherwise.
+
+.. list-table:: Changes of revision G
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Behaviour
+     - Up to revision F
+     - From revision G
+   * - SATURATIONS and lane ``sat_event``
+     - One for each update that writes -8 into a count that did not hold it
+     - One for each update that writes -8, also into a count that already
+       holds -8
+   * - Write to ID, STATUS, TILES, EVENTS or SATURATIONS
+     - Writes nothing, ``apb_pslverr`` low
+     - Writes nothing, ``apb_pslverr`` high
+   * - ID
+     - 0x5242_4301
+     - 0x5242_4302
+
+In revision G every crossing that meets a count already at -8 is a
+saturating update. The count stays at -8, ``sat_event`` pulses once and
+SATURATIONS counts it, as for the update that first wrote -8. A step at the
+limit and a step of a count at -8 never happen together, so each crossing is
+counted at most once. The count update table holds as before, with "one
+more" in the last row's SATURATIONS column.
+
+Example: nine crossings of +1 and then one of -1 arrive on one pixel and
+layer. The eighth writes -8 and the last two meet -8, so SATURATIONS grows by
+3 in revision G, against 1 up to revision F.
+
+The low byte of ID gives the metal revision of the block: 0x01 up to revision
+F and 0x02 from revision G. Bits 31:8 keep 0x52_4243.
+
+A write to a read-only register (0x000, 0x00C, 0x010, 0x014 or 0x018) leaves
+every register as it was and completes with ``apb_pslverr`` high. Reads of
+those registers, reads and writes of CTRL and RULE and accesses to unmapped
+addresses behave as in revision F, and so does an access in the first
+``apb_pclk`` cycle after either reset.
+
+Example: a write of 0xFFFF_FFFF to ID completes with ``apb_pslverr`` high,
+and the next read of ID returns 0x5242_4302 with ``apb_pslverr`` low. A
+write of 0x0000_00FF to RULE completes with ``apb_pslverr`` low, as before.

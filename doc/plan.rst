@@ -1526,3 +1526,70 @@ revision C. Revision F's limits, benches and workload are revision C's.
 DEFs. The release commits checksums of F's final DEF and of each GDS layer at
 both levels, and revision G's build and ``make signoff`` stop unless a
 rebuilt F matches them (DR21).
+
+Revision G
+----------
+
+Revision G is the architects' change for the next metal revision, made on
+revision F's routed databases by metal alone (interface, Revision G). The
+lane counts every crossing that meets -8 in SATURATIONS, and the top answers
+a write to a read-only register with ``apb_pslverr`` and reads ID as
+0x5242_4302. The change is ``eco/revg/`` on revision C's tree for the RTL, the
+model and the testbench, as the overflow change was, and ``make revg-tree``
+lays it in ``build/revg/tree``. The levels are ``rbc_lane_g`` and
+``rbc_top_g``, with revision F's limits.
+
+Metal-only rules
+~~~~~~~~~~~~~~~~
+
+G starts from F's final database and keeps every cell of it. No cell is
+added, removed, moved, resized or swapped, fill stays, and so every base
+layer (V0 and below) is F's. A gate that the change leaves dead stays where
+it is, on its own inputs. Only free spares and the pins of existing cells
+are rewired, and an input that a spare gate does not need goes to its group's
+own tie cell. The changed nets are routed on M2 to M4, with pin access on M1,
+and every other net keeps its wiring. M5 and up with V4 and up, which hold the
+lane's bus, its south pins and the supply straps, are untouched. A timing
+failure on a rewired net is mended only with spares or another spare choice.
+
+Sign-off keeps these rules with each G level's ``[frozen]`` table against F's
+final DEF: base layers, ports, pins, pin order, outline and the clock tree,
+and the wiring of M5 to M9 with V4 to V8 as frozen layers (DR24). A per-layer
+compare of F's and G's GDS writes the hand-off's list of changed masks.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized (``make lane-g-synth``, ``top-g-synth``), and
+that netlist is G's reference for sign-off's equivalence check. A script
+compares it with F's final netlist register by register, with ``scan_en`` at
+0, and lists the registers and outputs whose next state differs. For each
+one it finds existing nets of F that equal nets of the patched logic, writes
+the new function over them in the spare kinds, and proves the patched F
+netlist equal to the patched synthesis. Its report and the patch
+(``build/rbc_{lane,top}_g/patch``) are kept in the run record.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The stage runs on F's final database, the lane first and then the top with
+the G lane's views. It finds the free spares by query (a spare gate whose
+output is on no net), takes for each patch gate the nearest free spare of
+its kind to the registers that the patch feeds and the drivers that it
+reads, and moves the pins. Spares and their tie nets are dont_touch, so the
+flag is lifted for the move alone.
+
+A changed net keeps its wiring except the branches that no longer reach a
+pin, and new pins are routed to the old pin nearest them. The routing runs in
+a scratch design made from the patched DEF, in which every other net and the
+kept part of each changed net are special wiring, so the router can move
+nothing else. The new routes are then spliced into the patched DEF, which is
+read back as G's final database and extracted. Wires and vias on the frozen
+layers are never cut back, with their neighbours, so a frozen via keeps a pad
+above minimum area. The splice step fails if a changed net's wiring on a
+frozen layer differs from F's, if a new route leaves M1 to M4, or if the
+router left any violation other than the touch between a new branch and its
+own net's held wiring.
+
+G's build starts only when F's rebuilt DEF and GDS layers match the
+checksums of the revf hand-off (DR21).

@@ -32,3 +32,20 @@ revc-tree: eco-tree
 	@mkdir -p $(REVC_TREE) && rsync -rc --delete $(REVC_BUILD)/tree.new/ $(REVC_TREE)/
 	@rm -rf $(REVC_BUILD)/tree.new
 	@echo "revc-tree: $(words $(REVC_PATCHES)) patches applied in $(REVC_TREE)"
+
+# Revision G: revision C's sources with the patches of eco/revg/ applied (the lane's saturation count, the
+# top's read-only write error and ID), in a copy of their own
+REVG_BUILD   := build/revg
+REVG_TREE    := $(REVG_BUILD)/tree
+REVG_PATCHES := $(sort $(wildcard eco/revg/*.patch))
+
+.PHONY: revg-tree
+revg-tree: revc-tree
+	@rm -rf $(REVG_BUILD)/tree.new && mkdir -p $(REVG_BUILD)/tree.new
+	@cp -r $(REVC_TREE)/. $(REVG_BUILD)/tree.new/
+	@for p in $(REVG_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(REVG_BUILD)/tree.new < $$p || exit 1; \
+	done
+	@mkdir -p $(REVG_TREE) && rsync -rc --delete $(REVG_BUILD)/tree.new/ $(REVG_TREE)/
+	@rm -rf $(REVG_BUILD)/tree.new
+	@echo "revg-tree: $(words $(REVG_PATCHES)) patches applied in $(REVG_TREE)"

@@ -1,0 +1,15 @@
+# Revision G final database from the spliced DEF: database, DEF, netlist and parasitics
+set build $::env(BUILD_DIR)
+source flow/common.tcl
+read_def $::env(SPLICED_DEF)
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+if {$::env(LEVEL) eq "lane"} {
+  write_verilog -remove_cells {FILLER*} $build/6_final.v
+} else {
+  write_verilog $build/6_final.v
+}
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
