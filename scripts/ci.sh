@@ -64,6 +64,11 @@ step revc_sources make revc-tree
 signoff_step lane_c_function run signoff/rbc_lane_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_c_function
 signoff_step top_c_function run signoff/rbc_top_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_c_function
 
+# revision G: revision C's sources with the metal revision's patches, the same checks
+step revg_sources make revg-tree
+signoff_step lane_g_function run signoff/rbc_lane_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_g_function
+signoff_step top_g_function run signoff/rbc_top_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_g_function
+
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
 step lane_equivalence make eq-lane
