@@ -70,3 +70,6 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) $(3) > $(4) 2
 
 # The same for a netlist with the kit's cell models, their timing off
 simulate_netlist = $(SIM_TOOL) sim -f $(1) -nospecify --top $(2) --threads $(THREADS) $(3) > $(4) 2>&1
+
+# The pin that a failed detailed route could not reach: $(call unreached_pin,LOG)
+unreached_pin = tools/hooks/unreached_pin.sh $(1)
