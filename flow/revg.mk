@@ -49,8 +49,10 @@ $(REVG_REVF_STAMP): $(rbc_lane_f_BUILD)/6_final.def $(rbc_lane_f_BUILD)/6_final.
 	@sha256sum $(filter-out $(REVF_CHECKSUMS),$^) > $@
 
 # The ECO stage: the patch on revision F's final database, the changed nets routed alone on M2 to M4
-# (pins on M1) with every other wire held, then the final database, netlist and parasitics.
-# $(call revg_eco,LEVEL,KIND,F_LEVEL)
+# (pins on M1) with every other wire held, then the final database, netlist and parasitics. A new branch
+# joins its net at the nearest old pin. Where the net's held wiring leaves that pin no access, or the
+# router's check of the final database faults the branch, the route is tried again from the next one.
+# $(call revg_eco,LEVEL,KIND,F_LEVEL,SIGNAL_TOP_LAYER)
 REVG_ECO_SCRIPTS   := flow/revg/eco.tcl flow/revg/eco_def.py flow/revg/route.tcl flow/revg/final.tcl flow/common.tcl \
   tools/tools.mk
 REVG_FROZEN_LAYERS := M5 M6 M7 M8 M9 Pad V4 V5 V6 V7 V8 V9
@@ -69,15 +71,33 @@ $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
 	$$($(1)_ENV) ECO_DIR=$$($(1)_ECO) F_BUILD=$$($(3)_BUILD) PATCH_TCL=$$($(1)_ECO)/patch.tcl \
 	  $$(call pnr_stage,flow/revg/eco.tcl,$$($(1)_ECO)/eco.log)
 	@grep -E '^(Spare for|Rewired|Changed nets)' $$($(1)_ECO)/eco.log
-	python3 flow/revg/eco_def.py scratch --patched $$($(1)_ECO)/patched.def --changed $$($(1)_ECO)/changed_nets.txt \
-	  --tech-lef $$(TECH_LEF) --frozen-layers $(REVG_FROZEN_LAYERS) --out $$($(1)_ECO)/scratch.def
-	$$($(1)_ENV) SCRATCH_DEF=$$($(1)_ECO)/scratch.def ROUTED_DEF=$$($(1)_ECO)/routed.def \
-	  ROUTED_DRC=$$($(1)_ECO)/routed_drc.rpt $$(call pnr_stage,flow/revg/route.tcl,$$($(1)_ECO)/route.log)
-	python3 flow/revg/eco_def.py splice --patched $$($(1)_ECO)/patched.def --routed $$($(1)_ECO)/routed.def \
-	  --changed $$($(1)_ECO)/changed_nets.txt --frozen $$($(3)_BUILD)/6_final.def --drc $$($(1)_ECO)/routed_drc.rpt \
-	  --tech-lef $$(TECH_LEF) --frozen-layers $(REVG_FROZEN_LAYERS) --layers $(REVG_ECO_LAYERS) \
-	  --out $$($(1)_ECO)/spliced.def | tee $$($(1)_ECO)/splice.log
-	$$($(1)_ENV) LEVEL=$(2) SPLICED_DEF=$$($(1)_ECO)/spliced.def $$(call pnr_stage,flow/revg/final.tcl,$$($(1)_BUILD)/6_final.log)
+	@rm -f $$($(1)_ECO)/unreached.txt && touch $$($(1)_ECO)/unreached.txt
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	  python3 flow/revg/eco_def.py scratch --patched $$($(1)_ECO)/patched.def --changed $$($(1)_ECO)/changed_nets.txt \
+	    --tech-lef $$(TECH_LEF) --frozen-layers $(REVG_FROZEN_LAYERS) --avoid $$($(1)_ECO)/unreached.txt \
+	    --out $$($(1)_ECO)/scratch.def || exit 1; \
+	  if ! $$($(1)_ENV) SCRATCH_DEF=$$($(1)_ECO)/scratch.def ROUTED_DEF=$$($(1)_ECO)/routed.def SIGNAL_TOP_LAYER=$(4) \
+	    ROUTED_DRC=$$($(1)_ECO)/routed_drc.rpt $$(call pnr_stage,flow/revg/route.tcl,$$($(1)_ECO)/route.log); then \
+	    test $$$$attempt -lt 8 || exit 1; \
+	    pin=$$$$($$(call unreached_pin,$$($(1)_ECO)/route.log)) || exit 1; \
+	    echo "route: no access to $$$$pin beside its held wiring; the branch goes to another old pin"; \
+	    echo $$$$pin >> $$($(1)_ECO)/unreached.txt; \
+	    continue; \
+	  fi; \
+	  python3 flow/revg/eco_def.py splice --patched $$($(1)_ECO)/patched.def --routed $$($(1)_ECO)/routed.def \
+	    --changed $$($(1)_ECO)/changed_nets.txt --frozen $$($(3)_BUILD)/6_final.def --drc $$($(1)_ECO)/routed_drc.rpt \
+	    --tech-lef $$(TECH_LEF) --frozen-layers $(REVG_FROZEN_LAYERS) --layers $(REVG_ECO_LAYERS) \
+	    --avoid $$($(1)_ECO)/unreached.txt --anchors $$($(1)_ECO)/anchors.txt --out $$($(1)_ECO)/spliced.def \
+	    > $$($(1)_ECO)/splice.log || { cat $$($(1)_ECO)/splice.log; exit 1; }; \
+	  rm -f $$($(1)_BUILD)/6_final_drc.rpt; \
+	  $$($(1)_ENV) LEVEL=$(2) SPLICED_DEF=$$($(1)_ECO)/spliced.def \
+	    $$(call pnr_stage,flow/revg/final.tcl,$$($(1)_BUILD)/6_final.log) && break; \
+	  test $$$$attempt -lt 8 -a -s $$($(1)_BUILD)/6_final_drc.rpt || exit 1; \
+	  echo "final: the router's check faults a new branch; the branch goes to another old pin"; \
+	  python3 flow/revg/eco_def.py avoid-anchors --anchors $$($(1)_ECO)/anchors.txt \
+	    --drc $$($(1)_BUILD)/6_final_drc.rpt --avoid $$($(1)_ECO)/unreached.txt || exit 1; \
+	done
+	@cat $$($(1)_ECO)/splice.log
 	for mode in func shift; do \
 	  $$($(3)_ENV) LEVEL=$(2) MODE=$$$$mode PATCH_TCL=$$($(1)_ECO)/patch.tcl \
 	    $$(call pnr_stage,flow/revg/timing.tcl,$$($(1)_BUILD)/timing_$(3)_$$$$mode.log) && \
@@ -89,8 +109,8 @@ $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
 $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb ;
 endef
 
-$(eval $(call revg_eco,rbc_lane_g,lane,rbc_lane_f))
-$(eval $(call revg_eco,rbc_top_g,top,rbc_top_f))
+$(eval $(call revg_eco,rbc_lane_g,lane,rbc_lane_f,M6))
+$(eval $(call revg_eco,rbc_top_g,top,rbc_top_f,M7))
 
 # Lane GDS and views, as for every lane level
 rbc_lane_g_VT     := $(rbc_lane_f_VT)

@@ -213,7 +213,8 @@ def parse_routing(name, tokens, widths, rule_widths, vias):
         if patch is not None:
             if len(points) != 1 or via is not None:
                 raise DefError(f"{name}: a patch inside a path")
-            elements.append(Element("patch", layer, text, rect=(x + patch[0], y + patch[1], x + patch[2], y + patch[3])))
+            elements.append(Element("patch", layer, text, rect=(x + patch[0], y + patch[1], x + patch[2], y + patch[3]),
+                                    point=(x, y)))
         elif via is not None:
             if len(points) != 1:
                 raise DefError(f"{name}: a via inside a path")
@@ -292,8 +293,9 @@ def contact(element, other):
 
 
 def cut_back(name, elements, pins, frozen_layers):
-    """The wiring less every branch that reaches no remaining pin. Wires and vias on frozen layers stay
-    whatever they reach, and so do their neighbours, which keep the frozen vias' pads above minimum area."""
+    """The wiring less every branch that reaches no remaining pin, and all of it where one pin is left.
+    Wires and vias on frozen layers stay whatever they reach, and so do their neighbours, which keep the
+    frozen vias' pads above minimum area."""
     wires = [element for element in elements if element.kind != "patch"]
     neighbours = {index: set() for index in range(len(wires))}
     for first in range(len(wires)):
@@ -302,6 +304,8 @@ def cut_back(name, elements, pins, frozen_layers):
                 neighbours[first].add(second)
                 neighbours[second].add(first)
     frozen = {index for index, wire in enumerate(wires) if is_frozen(wire, frozen_layers)}
+    if len(pins) < 2 and not frozen:
+        return [], len(elements)
     kept_always = frozen | {other for index in frozen for other in neighbours[index]}
     pin_contacts = {index: {("pin", pin_index) for pin_index, pin in enumerate(pins) if touches_pin(wire, pin)}
                     for index, wire in enumerate(wires)}
@@ -320,10 +324,11 @@ def cut_back(name, elements, pins, frozen_layers):
                 alive.discard(index)
                 changed = True
     kept = [wires[index] for index in sorted(alive)]
+    # a patch stays with the wire or via at the point where it is written
     kept += [element for element in elements if element.kind == "patch"
-             and any(element.layer == wire.layer and wire.kind == "segment" and overlaps(element.rect, wire.rect)
+             and any(wire.kind == "segment" and element.layer == wire.layer and inside(element.point, wire.rect)
                      or wire.kind == "via" and element.layer in (wire.via[0], wire.via[2])
-                     and inside(wire.point, element.rect) for wire in kept)]
+                     and wire.point == element.point for wire in kept)]
 
     # the pins that the kept wiring reaches must hang together
     reached = [pin for pin in pins if any(touches_pin(wire, pin) for wire in kept)]
@@ -379,9 +384,10 @@ def context_of(arguments, lines):
             "vias": via_layers(arguments.tech_lef, lines), "frozen": set(arguments.frozen_layers)}
 
 
-def plan_net(name, text, pins, context):
+def plan_net(name, text, pins, context, avoid=()):
     """The changed net's wiring after the cut-back, and the pins that its new routing must join: none, the
-    new pins with the old pin nearest to them, or every pin where no wiring is left."""
+    new pins with the nearest old pin below the frozen layers, or every pin where no wiring is left. Where the kept wiring
+    stays, the scratch design holds it as a net of its own with the other old pins."""
     head, elements, tail = net_wiring(name, text, context)
     old = [pin for pin in pins if pin["state"] == "old"]
     new = [pin for pin in pins if pin["state"] == "new"]
@@ -395,15 +401,27 @@ def plan_net(name, text, pins, context):
         route = old + new
     else:
         centre = [sum((pin["box"][axis] + pin["box"][axis + 2]) / 2 for pin in new) / len(new) for axis in (0, 1)]
-        nearest = min(old, key=lambda pin: abs((pin["box"][0] + pin["box"][2]) / 2 - centre[0])
+        anchors = [pin for pin in old if f"{pin['owner']}/{pin['pin']}" not in avoid
+                   and pin["layer"] not in context["frozen"]]
+        if not anchors:
+            raise DefError(f"{name}: no old pin is left to join its new pins to")
+        nearest = min(anchors, key=lambda pin: abs((pin["box"][0] + pin["box"][2]) / 2 - centre[0])
                       + abs((pin["box"][1] + pin["box"][3]) / 2 - centre[1]))
         route = [nearest] + new
     return head, tail, kept, removed, route
 
 
+def read_avoid(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
 def scratch(arguments):
     lines, bounds = read_sections(arguments.patched)
     changed = read_changed(arguments.changed)
+    avoid = read_avoid(arguments.avoid)
     context = context_of(arguments, lines)
     nets = statements(lines, *bounds["NETS"])
     specials = statements(lines, *bounds["SPECIALNETS"])
@@ -412,6 +430,7 @@ def scratch(arguments):
         raise DefError(f"changed nets missing from {arguments.patched}: {' '.join(sorted(missing))}")
 
     kept_nets, held = [], []
+    held_ports = set()
     to_route = 0
     for name, text in nets:
         if name not in changed:
@@ -423,19 +442,29 @@ def scratch(arguments):
             tail = re.sub(r"\+ NONDEFAULTRULE \S+", "", tail)
             held.append("\n".join([head.rstrip()] + special_lines(elements) + ["      " + tail.strip()]).rstrip() + " ;")
             continue
-        head, tail, kept, removed, route = plan_net(name, text, changed[name], context)
+        head, tail, kept, removed, route = plan_net(name, text, changed[name], context, avoid)
         use = re.search(r"\+ USE \S+", head)
         use = use.group(0) if use else "+ USE SIGNAL"
         if kept and not route:
             held.append("\n".join([f"- {name} " + " ".join(pin_text(pin) for pin in changed[name]) + f" {use}"]
                                   + special_lines(kept)) + " ;")
         elif kept:
-            held.append("\n".join([f"- {name}__held {use}"] + special_lines(kept)) + " ;")
+            others = [pin for pin in changed[name] if pin["state"] == "old" and pin is not route[0]]
+            if any(pin["owner"] == "PIN" for pin in others):
+                held_ports.add(name)
+            held.append("\n".join([f"- {name}__held " + " ".join(pin_text(pin) for pin in others) + f" {use}"]
+                                  + special_lines(kept)) + " ;")
         if route:
             kept_nets.append(f"- {name} " + " ".join(pin_text(pin) for pin in route) + f" {use} ;")
             to_route += 1
         elif not kept:
             kept_nets.append(f"- {name} " + " ".join(pin_text(pin) for pin in changed[name]) + f" {use} ;")
+
+    # a port on the held part of a changed net must name that part, or the router would route to it
+    for number, line in enumerate(lines[:bounds["SPECIALNETS"][0]]):
+        match = re.search(r"\+ NET (\S+)", line)
+        if match and match.group(1) in held_ports:
+            lines[number] = line.replace(match.group(0), f"+ NET {match.group(1)}__held")
 
     first, last = bounds["SPECIALNETS"]
     nets_first, nets_last = bounds["NETS"]
@@ -456,8 +485,7 @@ def scratch(arguments):
 
 
 def drc_violations(path, changed):
-    """Violations of the scratch routing, less those between a changed net and its own held wiring,
-    which are one net once spliced."""
+    """Violations of the scratch routing, less those between a changed net and its own held wiring."""
     with open(path) as handle:
         text = handle.read()
     if not text.strip():
@@ -480,21 +508,25 @@ def drc_violations(path, changed):
 def splice(arguments):
     lines, bounds = read_sections(arguments.patched)
     changed = read_changed(arguments.changed)
+    avoid = read_avoid(arguments.avoid)
     context = context_of(arguments, lines)
     routed_lines, routed_bounds = read_sections(arguments.routed)
     routed = dict(statements(routed_lines, *routed_bounds["NETS"]))
     frozen_lines, frozen_bounds = read_sections(arguments.frozen)
     frozen = dict(statements(frozen_lines, *frozen_bounds["NETS"]))
+    # The scratch design holds wiring as separate special rectangles, which the router does not merge, so
+    # it reports line ends and corners inside held wiring. Its list is only kept here. The final database,
+    # with every net whole, must pass the router's check.
     violations = drc_violations(arguments.drc, changed)
-    if violations:
-        raise DefError(f"the routing left {len(violations)} violations: " + "; ".join(violations[:5]))
+    for violation in violations:
+        print(f"Scratch violation: {violation}")
 
-    out_nets, record = [], []
+    out_nets, record, anchors = [], [], []
     for name, text in statements(lines, *bounds["NETS"]):
         if name not in changed:
             out_nets.append(text)
             continue
-        head, tail, kept, removed, route = plan_net(name, text, changed[name], context)
+        head, tail, kept, removed, route = plan_net(name, text, changed[name], context, avoid)
         added = []
         if route:
             if name not in routed:
@@ -518,13 +550,33 @@ def splice(arguments):
             body += "\n      " + tail.strip()
         out_nets.append(body + " ;")
         record.append(f"{name}: {len(changed[name])} pins, {removed} shapes cut back, {len(added)} routed")
+        if kept and route:
+            anchors.append(f"{name} {route[0]['owner']}/{route[0]['pin']}")
     first, last = bounds["NETS"]
     out = lines[:first + 1] + out_nets + lines[last:]
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
+    with open(arguments.anchors, "w") as handle:
+        handle.write("".join(f"{line}\n" for line in anchors))
     for line in record:
         print(f"Changed net {line}")
     print(f"Spliced DEF: {len(changed)} changed nets, {len(out_nets) - len(changed)} nets as they were")
+
+
+def avoid_anchors(arguments):
+    """Adds to the avoid list the old pin at which each branch that the final check faults joins its net."""
+    with open(arguments.anchors) as handle:
+        anchors = dict(line.split() for line in handle if line.strip())
+    with open(arguments.drc) as handle:
+        nets = set(re.findall(r"net:(\S+)", handle.read()))
+    avoid = read_avoid(arguments.avoid)
+    added = sorted({anchors[net] for net in nets if net in anchors} - avoid)
+    if not added:
+        raise DefError(f"the violations in {arguments.drc} lie on no new branch")
+    with open(arguments.avoid, "a") as handle:
+        handle.write("".join(f"{pin}\n" for pin in added))
+    for pin in added:
+        print(f"Anchor given up: {pin}")
 
 
 def tcl_word(text):
@@ -572,6 +624,7 @@ def main():
     command.add_argument("--changed", required=True)
     command.add_argument("--tech-lef", required=True)
     command.add_argument("--frozen-layers", nargs="+", required=True)
+    command.add_argument("--avoid", help="old pins, one a line, that the router could not reach")
     command.add_argument("--out", required=True)
     command = commands.add_parser("splice")
     command.add_argument("--patched", required=True)
@@ -582,13 +635,20 @@ def main():
     command.add_argument("--tech-lef", required=True)
     command.add_argument("--frozen-layers", nargs="+", required=True)
     command.add_argument("--layers", nargs="+", required=True, help="layers that new routing may use")
+    command.add_argument("--avoid", help="old pins, one a line, that the router could not reach")
     command.add_argument("--out", required=True)
+    command.add_argument("--anchors", required=True, help="out: the old pin that each branch joins")
+    command = commands.add_parser("avoid-anchors")
+    command.add_argument("--anchors", required=True)
+    command.add_argument("--drc", required=True)
+    command.add_argument("--avoid", required=True)
     command = commands.add_parser("patch-tcl")
     command.add_argument("--patch", required=True)
     command.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
-        {"scratch": scratch, "splice": splice, "patch-tcl": patch_tcl}[arguments.command](arguments)
+        {"scratch": scratch, "splice": splice, "avoid-anchors": avoid_anchors,
+         "patch-tcl": patch_tcl}[arguments.command](arguments)
     except (DefError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"error: {error}", file=sys.stderr)
         sys.exit(1)

@@ -3,6 +3,12 @@ set build $::env(BUILD_DIR)
 source flow/common.tcl
 read_def $::env(SPLICED_DEF)
 
+# The router's own check of the whole routed design, which revision F's final database passes clean
+drt::check_drc -output_file $build/6_final_drc.rpt
+if {[file size $build/6_final_drc.rpt] > 0} {
+  error "the spliced routing has violations, listed in $build/6_final_drc.rpt"
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 if {$::env(LEVEL) eq "lane"} {

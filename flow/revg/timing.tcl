@@ -12,8 +12,16 @@ read_sdc [level_sdc rbc_$::env(LEVEL) $mode]
 set_propagated_clock [all_clocks]
 
 puts "Timing of $::env(LEVEL) in $mode from $build"
-proc path_slack {path} {
-  get_property $path slack
+# Worst slack of the paths found, one a path group
+proc path_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 foreach corner $corners {
   puts [format "Worst slack %s setup %.1f ps hold %.1f ps" $corner \
@@ -39,6 +47,7 @@ foreach change $patch_changes {
       if {$path eq ""} {
         error "no $delay path through $instance/$pin_name at $corner"
       }
+      set path [lindex $path 0]
       puts [format "Rewired %s/%s %s %s slack %.1f ps from %s" $register $pin_name $corner \
         [expr {$delay eq "max" ? "setup" : "hold"}] [path_slack $path] [get_full_name [get_property $path startpoint]]]
     }
