@@ -98,6 +98,20 @@ rbc_lane_f,setup_slack_ns,0.086917
 rbc_lane_f,synth_cells,6392
 rbc_lane_f,timed_endpoints,9016
 rbc_lane_f,wire_length_um,77009.9
+rbc_lane_g,bench_cycles,2389
+rbc_lane_g,bench_pixels_per_cycle,15.769
+rbc_lane_g,cell_area_um2,1234.81
+rbc_lane_g,core_area_um2,6070.32
+rbc_lane_g,die_area_um2,6415.2
+rbc_lane_g,excepted_endpoints,0
+rbc_lane_g,exceptions,2
+rbc_lane_g,hold_slack_ns,0.014597
+rbc_lane_g,period_ns,0.943
+rbc_lane_g,power_mw,42.871
+rbc_lane_g,setup_slack_ns,0.086918
+rbc_lane_g,synth_cells,6420
+rbc_lane_g,timed_endpoints,9016
+rbc_lane_g,wire_length_um,77065.2
 rbc_top,bench_cycles,5169
 rbc_top,bench_lane_pixels_per_cycle,16
 rbc_top,bench_pass_through_cycles,4
@@ -224,3 +238,21 @@ rbc_top_f,setup_slack_ns,0.0644
 rbc_top_f,synth_cells,7132
 rbc_top_f,timed_endpoints,15746
 rbc_top_f,wire_length_um,109447
+rbc_top_g,bench_cycles,5169
+rbc_top_g,bench_lane_pixels_per_cycle,16
+rbc_top_g,bench_pass_through_cycles,4
+rbc_top_g,bench_pixels_per_cycle,62.119
+rbc_top_g,cell_area_um2,1814.31
+rbc_top_g,core_area_um2,46591.2
+rbc_top_g,die_area_um2,48407.8
+rbc_top_g,excepted_endpoints,496
+rbc_top_g,exceptions,14
+rbc_top_g,hold_slack_ns,0.012249
+rbc_top_g,lane_throughput_ratio,0.970609
+rbc_top_g,max_delays_ns,0.943
+rbc_top_g,period_ns,0.943
+rbc_top_g,power_mw,194.918
+rbc_top_g,setup_slack_ns,0.064405
+rbc_top_g,synth_cells,7109
+rbc_top_g,timed_endpoints,15746
+rbc_top_g,wire_length_um,109799
