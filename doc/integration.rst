@@ -10,20 +10,21 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-The sets ``frozen``, ``eco``, ``revb``, ``revc``, ``reve`` and ``revf`` run
-``clk`` at 943 ps (1.06 GHz), and ``revd`` at 800 ps (1.25 GHz). All but
-``reve`` fit release 1.0's slot of 327.168 x 147.960 um. ``reve`` is revision
-C laid out again for a slot of at most 200.0 x 240.0 um, with a die of
-186.624 x 238.680 um and pins of its own (see Revision E). ``revf`` is
-revision C in release 1.0's floorplan with spare cells for a later metal-only
-change (see Revision F). A chip clocked at 1.06 GHz takes revision C's views
-(the set ``revc``), which hold the overflow change and the memory clock gating
-and are signed off at both levels (run *revision-c*), and a chip clocked at
-1.25 GHz takes revision D's (``revd``). For the chip's power budget revision C
-draws 194.57 mW on the sustained workload, of which each lane draws 42.88 mW,
-and revision D draws 229.43 mW, of which each lane draws 50.51 mW (run
-*revision-d*), as the sign-off counts them (estimates, since they rest on the
-kit's abstract memory views).
+The sets ``frozen``, ``eco``, ``revb``, ``revc``, ``reve``, ``revf`` and
+``revg`` run ``clk`` at 943 ps (1.06 GHz), and ``revd`` at 800 ps
+(1.25 GHz). All but ``reve`` fit release 1.0's slot of 327.168 x 147.960 um.
+``reve`` is revision C laid out again for a slot of at most 200.0 x 240.0 um,
+with a die of 186.624 x 238.680 um and pins of its own (see Revision E).
+``revf`` is revision C in release 1.0's floorplan with spare cells for a later
+metal-only change, and ``revg`` is revision F with a functional change made in
+its metal (see Revision F and Revision G). A chip clocked at 1.06 GHz takes
+revision C's views (the set ``revc``), which hold the overflow change and the
+memory clock gating and are signed off at both levels (run *revision-c*), and
+a chip clocked at 1.25 GHz takes revision D's (``revd``). For the chip's power
+budget revision C draws 194.57 mW on the sustained workload, of which each
+lane draws 42.88 mW, and revision D draws 229.43 mW, of which each lane draws
+50.51 mW (run *revision-d*), as the sign-off counts them (estimates, since
+they rest on the kit's abstract memory views).
 Nothing differs from release 1.0 at the pins: the outline, every pin with its
 layer and place, the lanes' and memories' placement and the supply pins are
 the same, as ``make check-same-floorplan`` shows on revision B's and revision
@@ -46,8 +47,9 @@ build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
 (build/rbc_lane_b, build/rbc_top_b), ``revc`` from revision C's
 (build/rbc_lane_c, build/rbc_top_c), ``revd`` from revision D's
 (build/rbc_lane_d, build/rbc_top_d), ``reve`` from revision E's
-(build/rbc_lane_e, build/rbc_top_e) and ``revf`` from revision F's
-(build/rbc_lane_f, build/rbc_top_f), each by a call of the same rules. The
+(build/rbc_lane_e, build/rbc_top_e), ``revf`` from revision F's
+(build/rbc_lane_f, build/rbc_top_f) and ``revg`` from revision G's
+(build/rbc_lane_g, build/rbc_top_g), each by a call of the same rules. The
 target reads what the layout flow has built and never starts the flow. A set
 is written again only when one of its sources changes, and a set whose sources
 are missing fails. ``SETS`` limits the target to some sets, for example
@@ -1192,6 +1194,60 @@ fit the base masks of F's release. The set therefore comes with checksums of
 F's final DEF and of each GDS layer at both levels, committed in
 handoff/revf/checksums.txt and written by ``make revf-checksums``. A rebuilt F
 must match them before any metal revision is laid on it (design review, DR21).
+
+Revision G
+----------
+
+Revision G's set (build/handoff/revg/) is made from build/rbc_lane_g and
+build/rbc_top_g. It is revision F with the change of *Cardston-RBC
+interface*, Revision G, made in the metal alone. The lane's SATURATIONS count
+also counts a crossing that meets a count already at -8, and the top answers a
+write to a read-only register with ``apb_pslverr`` and reads ID as
+0x5242_4302. Every cell and fill cell, the outline, the pins and the wiring
+from M5 and V4 up are F's, so a floorplan that takes ``revf`` takes ``revg``
+unchanged. The set holds the files listed under Views, the spare map after
+the change and the list of changed masks, 24 files in all.
+
+``make revg-changed-masks`` compares F's and G's GDS of each level layer by
+layer (the compare mode of flow/layout_checksums.py) and writes
+handoff/revg/changed_masks.txt, which ``make handoff`` copies into the set.
+Each line gives a level, a layer and its shape count in F and in G, and each
+level closes with the number of layers that differ. The top's GDS holds the
+lane's layout, so the lane's change shows in the top's list as well. Only M1
+to M4 and V1 to V3 may be listed. ``make check-revg-changed-masks`` writes the
+list again from the built layouts and fails on any other layer (V0 and every
+base layer, M5 and V4 and up) and on any difference from the committed list.
+
+The spare map after the change, handoff/revg/spare_map.csv, is written by
+``make revg-spare-map`` as F's is, from G's final DEFs and F's spare records,
+and also reads the record of the spares that the ECO stage took
+(build/rbc_lane_g/eco/spares_used.csv and build/rbc_top_g/eco/spares_used.csv).
+It has F's columns and two more, ``gate`` (the patch gate that a used spare
+implements, for example ``t1``) and ``net`` (the net that its output drives
+now), both empty for a free spare. The generator fails unless the spares that
+it finds used are exactly those of the ECO records, and
+``make check-revg-spare-map`` compares the committed map with one written
+afresh from the layouts.
+
+A later metal revision is made on G's layout with this map, as G was made on
+F's:
+
+#. Find the patch. The changed RTL is synthesized and compared with G's final
+   netlist register by register, with ``scan_en`` at 0. For each register or
+   output whose next state differs, the new function is written in the spare
+   kinds over existing nets, and the patched netlist is proved equal to the
+   new synthesis.
+#. Pick the spares. Each patch gate takes the free spare of its kind nearest
+   the registers that it feeds and the drivers that it reads. A spare flop
+   must come from the clock domain of the registers beside it.
+#. Rewire. The spares' inputs move from the tie-low net to their signals,
+   their outputs go to the loads, and a constant input comes from the group's
+   own tie cell. The changed nets are routed on M2 to M4, with pin access on
+   M1, and every other net keeps its wiring. No cell is added, removed, moved
+   or resized, and the fill stays.
+#. Check the masks. The changed-mask list against the previous revision must
+   name M1 to M4 and V1 to V3 alone, and the new spare map must show as used
+   exactly the spares that the patch took.
 
 Not checked
 -----------

@@ -48,7 +48,7 @@ SLVT_LIMIT_PCT := 25
 OWN_CHECKS += check-slvt
 OWN_CHECK_CASES += check-slvt-case
 
-check-slvt check-slvt-b check-slvt-c check-slvt-d check-slvt-e check-slvt-f:
+check-slvt check-slvt-b check-slvt-c check-slvt-d check-slvt-e check-slvt-f check-slvt-g:
 	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(LANE_CHECK_DEF) $(TOP_CHECK_DEF)
 
 check-slvt-case:
@@ -99,7 +99,8 @@ FLAT_ENV = env LIBS_SS='$(call kit_libs,SS)' LIBS_FF='$(call kit_libs,FF)' \
 OWN_CHECKS += check-flat-timing
 OWN_CHECK_CASES += check-flat-timing-case
 check-flat-timing check-flat-timing-case check-flat-timing-eco check-flat-timing-eco-case check-flat-timing-b \
-  check-flat-timing-c check-flat-timing-d check-flat-timing-d-case check-flat-timing-f: \
+  check-flat-timing-c check-flat-timing-d check-flat-timing-d-case check-flat-timing-f check-flat-timing-g \
+  check-flat-timing-g-case: \
   VT_FLAVOURS = RVT LVT SLVT
 
 # Top constraints of each mode. A revision with constraints of its own sets them for its targets.
@@ -120,7 +121,7 @@ flat_sessions = failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_COR
 done; done; exit $$failed
 
 check-flat-timing check-flat-timing-eco check-flat-timing-b check-flat-timing-c check-flat-timing-d \
-  check-flat-timing-e check-flat-timing-f:
+  check-flat-timing-e check-flat-timing-f check-flat-timing-g:
 	@mkdir -p $(FLAT_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	@$(flat_sessions)
@@ -155,7 +156,7 @@ OWN_CHECKS += check-scan-shift
 OWN_CHECK_CASES += check-scan-shift-case
 
 check-scan-shift check-scan-shift-b check-scan-shift-c check-scan-shift-d check-scan-shift-e \
-  check-scan-shift-f:
+  check-scan-shift-f check-scan-shift-g:
 	@mkdir -p $(SCAN_BUILD) $(CHECKS_BUILD)/place
 	$(placed_netlists)
 	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
@@ -197,7 +198,8 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 OWN_CHECKS += check-xprop
 OWN_CHECK_CASES += check-xprop-case
 
-check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e check-xprop-f:
+check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e check-xprop-f \
+  check-xprop-g:
 	@mkdir -p $(XPROP_BUILD)
 	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
 	printf '%s\n' $(XPROP_TOP_RTL) $(XPROP_MODELS) \
@@ -629,6 +631,117 @@ check-spares-f-reach-case:
 	! $(call spare_check,rbc_lane_f,rbc_lane,RECORD=$(CHECKS_BUILD)/spare_reach.csv,$(CHECKS_BUILD)/spare_reach.log)
 	grep -m 1 'Spare check FAIL: spare_g00_.* is a spare that the record lacks' $(CHECKS_BUILD)/spare_reach.log
 	grep -m 1 'Spare check FAIL: register .* from the nearest group .*, over 20.0 um' $(CHECKS_BUILD)/spare_reach.log
+
+# Revision G: revision F's layouts with the change of revision G made in metal alone. Revision F's checks on
+# the G lane and top, from their final layouts. The scan chains are F's, as F's placement stitched them,
+# since the change moves no cell. Every check comes with a case of its own on the G layouts.
+REVG_LANE := build/rbc_lane_g
+REVG_TOP := build/rbc_top_g
+
+.PHONY: check-flat-timing-g check-flat-timing-g-case check-scan-shift-g check-scan-shift-g-case check-xprop-g \
+  check-xprop-g-case check-slvt-g check-slvt-g-case check-ir-sum-g check-ir-sum-g-case check-outline-g \
+  check-outline-g-case check-floorplan-g check-floorplan-g-case
+OWN_CHECKS += check-flat-timing-g check-scan-shift-g check-xprop-g check-slvt-g check-ir-sum-g check-outline-g \
+  check-floorplan-g
+OWN_CHECK_CASES += check-flat-timing-g-case check-scan-shift-g-case check-xprop-g-case check-slvt-g-case \
+  check-ir-sum-g-case check-outline-g-case check-floorplan-g-case
+
+check-flat-timing-g check-flat-timing-g-case check-scan-shift-g check-scan-shift-g-case: CHECK_LANE = $(REVG_LANE)/6_final
+check-flat-timing-g check-flat-timing-g-case check-scan-shift-g check-scan-shift-g-case: CHECK_TOP = $(REVG_TOP)/6_final
+check-flat-timing-g check-flat-timing-g-case check-scan-shift-g check-scan-shift-g-case: placed_netlists = true
+check-flat-timing-g check-flat-timing-g-case: FLAT_CLOCK_TREE = 1
+check-flat-timing-g: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_g
+check-scan-shift-g check-scan-shift-g-case: SCAN_BUILD = $(CHECKS_BUILD)/scan_g
+check-scan-shift-g check-scan-shift-g-case: SCAN_LANE_LOG = $(REVF_LANE)/3_place.log
+check-scan-shift-g: SCAN_TOP_LOG = $(REVF_TOP)/3_place.log
+check-xprop-g check-xprop-g-case: XPROP_BUILD = $(CHECKS_BUILD)/xprop_g
+check-xprop-g: XPROP_LANE_RTL = $(rbc_lane_g_RTL)
+check-xprop-g: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_g.json)
+check-xprop-g check-xprop-g-case: revg-tree
+check-slvt-g: LANE_CHECK_DEF = $(REVG_LANE)/6_final.def
+check-slvt-g: TOP_CHECK_DEF = $(REVG_TOP)/6_final.def
+
+# The G layouts with the core clock at 700 ps must fail setup at SS.
+check-flat-timing-g-case: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_g_case
+check-flat-timing-g-case: FLAT_MODES = func
+check-flat-timing-g-case: FLAT_CORNERS = SS
+check-flat-timing-g-case: FLAT_SDC_func = $(CHECKS_BUILD)/flat_timing_g_case/clock_700ps.sdc
+
+check-flat-timing-g-case:
+	@mkdir -p $(FLAT_BUILD)
+	sed -f tests/cases/core_clock_700ps.sed $(TOP_SDC) > $(FLAT_SDC_func)
+	grep -q 'create_clock -name clk -period 700 ' $(FLAT_SDC_func)
+	! ( $(flat_sessions) )
+	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/func_SS.rpt
+
+# The G lane's netlist with one chain cut must fail on that chain alone.
+check-scan-shift-g-case:
+	@mkdir -p $(SCAN_BUILD)
+	awk -f tests/cases/broken_chain.awk $(CHECK_LANE).v > $(SCAN_BUILD)/broken_chain.v
+	$(call scan_netlist,$(SCAN_BUILD)/broken_chain.v,$(SCAN_BUILD)/rbc_lane_broken.v)
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) > $(SCAN_BUILD)/lane.args
+	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane_broken.v)
+	! $(call simulate_netlist,$(SCAN_BUILD)/lane.f,scan_lane_tb,$$(cat $(SCAN_BUILD)/lane.args),$(SCAN_BUILD)/cut.log)
+	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/cut.log
+
+# The patched lane whose tile flag has no reset must fail on swap_ready.
+check-xprop-g-case:
+	@mkdir -p $(XPROP_BUILD)
+	sed -f tests/cases/lane_ctrl_no_reset.sed $(REVG_TREE)/rtl/rbc_lane_ctrl.sv > $(XPROP_BUILD)/rbc_lane_ctrl.sv
+	! cmp -s $(REVG_TREE)/rtl/rbc_lane_ctrl.sv $(XPROP_BUILD)/rbc_lane_ctrl.sv
+	$(call xprop_lane_files,$(patsubst $(REVG_TREE)/rtl/rbc_lane_ctrl.sv,$(XPROP_BUILD)/rbc_lane_ctrl.sv,$(rbc_lane_g_RTL)),no_reset)
+	! $(call simulate,$(XPROP_BUILD)/no_reset.f,xprop_lane_tb,,$(XPROP_BUILD)/no_reset.log)
+	grep 'swap_ready x' $(XPROP_BUILD)/no_reset.log | head -n 1
+	grep '^XPROP FAIL: a control output was unknown' $(XPROP_BUILD)/no_reset.log
+
+check-slvt-g-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/slvt_cells.awk $(REVG_LANE)/6_final.def > $(CHECKS_BUILD)/lane_g_slvt.def
+	! python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/lane_g_slvt.def > $(CHECKS_BUILD)/lane_g_slvt.log
+	grep 'FAIL .*lane_g_slvt.def: SLVT .*(limit 25%)' $(CHECKS_BUILD)/lane_g_slvt.log
+
+# The drop reads the G levels' whole sign-off runs, and fails while either report is missing.
+REVG_LANE_RUN := build/signoff/rbc_lane_g
+REVG_TOP_RUN := build/signoff/rbc_top_g
+
+check-ir-sum-g:
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) $(REVG_LANE_RUN)/report.json $(REVG_TOP_RUN)/report.json
+
+# A lane run without its report must fail on that report, whatever the top's gives.
+check-ir-sum-g-case:
+	@mkdir -p $(CHECKS_BUILD)/ir_sum_g_case
+	rm -f $(CHECKS_BUILD)/ir_sum_g_case/report.json
+	! python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) $(CHECKS_BUILD)/ir_sum_g_case/report.json \
+	  tests/cases/ir_top_report.json > $(CHECKS_BUILD)/ir_sum_g_case.log
+	grep 'FAIL lane .*ir_sum_g_case/report.json: .*No such file' $(CHECKS_BUILD)/ir_sum_g_case.log
+
+check-outline-g:
+	python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(REVG_LANE)/6_final.def $(REVG_LANE)/views/rbc_lane.lef
+
+# The G lane with its die two rows taller than recorded must fail on its height.
+check-outline-g-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/lane_taller_die.awk $(REVG_LANE)/6_final.def > $(CHECKS_BUILD)/lane_g_taller_die.def
+	! python3 flow/checks/lane_outline.py flow/rbc_lane/config.tcl $(CHECKS_BUILD)/lane_g_taller_die.def \
+	  $(REVG_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/lane_g_outline.log
+	grep 'FAIL .*lane_g_taller_die.def: .*height .*, recorded 89.100' $(CHECKS_BUILD)/lane_g_outline.log
+
+# The G levels have no placed database of their own, so the final ones are read, as for the ECO design.
+check-floorplan-g:
+	@failed=0; \
+	python3 flow/check_floorplan.py rbc_lane $(REVG_LANE)/6_final.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(LANE_MEMORIES)) || failed=1; \
+	python3 flow/check_floorplan.py rbc_top $(REVG_TOP)/6_final.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVG_LANE)/views/rbc_lane.lef || failed=1; \
+	exit $$failed
+
+# The G top with one bus pin moved off its lane's track must fail on that pin.
+check-floorplan-g-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -f tests/cases/top_moved_bus_pin.awk $(REVG_TOP)/6_final.def > $(CHECKS_BUILD)/revg_moved_bus_pin.def
+	! python3 flow/check_floorplan.py rbc_top $(CHECKS_BUILD)/revg_moved_bus_pin.def $(TOP_CHECK_LEFS) \
+	  $(call macro_lefs,$(TOP_MEMORIES)) $(REVG_LANE)/views/rbc_lane.lef > $(CHECKS_BUILD)/revg_moved_bus_pin.log
+	grep 'FAIL pins: pt_in\[7\]' $(CHECKS_BUILD)/revg_moved_bus_pin.log
 
 # The hand-off sets: every file present and as listed, and each set timed from its own files against
 # the sign-off runs of its levels

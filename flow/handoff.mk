@@ -132,9 +132,12 @@ $(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
 $(eval $(call handoff_set,revd,build/rbc_lane_d,build/rbc_top_d))
 $(eval $(call handoff_set,reve,build/rbc_lane_e,build/rbc_top_e))
 $(eval $(call handoff_set,revf,build/rbc_lane_f,build/rbc_top_f))
+$(eval $(call handoff_set,revg,build/rbc_lane_g,build/rbc_top_g))
 
-# Revision F's set also holds its spare map, which is committed and copied in unchanged (see below).
+# Revision F's set also holds its spare map, and revision G's its spare map and the list of masks that
+# differ from F's. Both are committed and copied in unchanged (see below).
 HANDOFF_FILES_revf += revf/spare_map.csv
+HANDOFF_FILES_revg += revg/spare_map.csv revg/changed_masks.txt
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)
@@ -277,3 +280,111 @@ check-revf-spare-map-case:
 
 OWN_CHECKS += check-revf-spare-map
 OWN_CHECK_CASES += revf-spare-map-case check-revf-spare-map-case
+
+# Spare map of revision G: revision F's spares in G's final DEF, where exactly the spares of the ECO stage's
+# record are used, each with its patch gate and the net that it drives now
+REVG_SPARE_MAP := handoff/revg/spare_map.csv
+REVG_SPARE_LEVELS := --level rbc_lane_g build/rbc_lane_g/6_final.def build/rbc_lane_f/spares.csv \
+  --used rbc_lane_g build/rbc_lane_g/eco/spares_used.csv \
+  --level rbc_top_g build/rbc_top_g/6_final.def build/rbc_top_f/spares.csv \
+  --used rbc_top_g build/rbc_top_g/eco/spares_used.csv
+revg_spare_map = python3 flow/handoff/spare_map.py $(1) --target revg-spare-map --lefs $(call cell_lefs,$(HANDOFF_VT_revg)) \
+  $(call macro_lefs,$(rbc_lane_g_MACROS) $(TOP_MEMORIES)) build/rbc_lane_g/views/rbc_lane.lef $(2)
+
+.PHONY: revg-spare-map revg-spare-map-case
+revg-spare-map:
+	$(call revg_spare_map,$(REVG_SPARE_MAP),$(REVG_SPARE_LEVELS))
+
+$(HANDOFF)/revg/spare_map.csv: $(REVG_SPARE_MAP)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The lane's ECO record without its first spare must fail on that spare, and with a free spare added on
+# that one.
+REVG_SPARE_CASE := $(CHECKS_BUILD)/revg_spare_case
+REVG_SPARE_CASE_FREE := spare_g03_4_nand2x1
+
+revg-spare-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	rm -f $(REVG_SPARE_CASE)_*
+	sed 2d build/rbc_lane_g/eco/spares_used.csv > $(REVG_SPARE_CASE)_short.csv
+	! $(call revg_spare_map,$(REVG_SPARE_CASE)_short_map.csv,--level rbc_lane_g build/rbc_lane_g/6_final.def \
+	  build/rbc_lane_f/spares.csv --used rbc_lane_g $(REVG_SPARE_CASE)_short.csv) > $(REVG_SPARE_CASE)_short.log
+	grep "FAIL spare map: $$(sed -n 2p build/rbc_lane_g/eco/spares_used.csv | cut -d, -f3) is used in .*, but .* does not list it" \
+	  $(REVG_SPARE_CASE)_short.log
+	{ cat build/rbc_lane_g/eco/spares_used.csv; echo "t99,NAND2x1,$(REVG_SPARE_CASE_FREE),g03,,,,,"; } \
+	  > $(REVG_SPARE_CASE)_extra.csv
+	! $(call revg_spare_map,$(REVG_SPARE_CASE)_extra_map.csv,--level rbc_lane_g build/rbc_lane_g/6_final.def \
+	  build/rbc_lane_f/spares.csv --used rbc_lane_g $(REVG_SPARE_CASE)_extra.csv) > $(REVG_SPARE_CASE)_extra.log
+	grep 'FAIL spare map: $(REVG_SPARE_CASE_FREE) (gate t99) is listed in .*, but free in ' $(REVG_SPARE_CASE)_extra.log
+	test ! -e $(REVG_SPARE_CASE)_short_map.csv && test ! -e $(REVG_SPARE_CASE)_extra_map.csv
+
+# The committed map against one written afresh from the built layouts
+.PHONY: check-revg-spare-map check-revg-spare-map-case
+REVG_SPARE_MAP_COMMITTED ?= $(REVG_SPARE_MAP)
+check-revg-spare-map:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call revg_spare_map,$(CHECKS_BUILD)/revg_spare_map.csv,$(REVG_SPARE_LEVELS))
+	diff $(REVG_SPARE_MAP_COMMITTED) $(CHECKS_BUILD)/revg_spare_map.csv && \
+	  echo "Spare map: $(REVG_SPARE_MAP_COMMITTED) equals the built layouts'"
+
+# A copy of the committed map with its first used spare marked free must fail.
+check-revg-spare-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -F, -v OFS=, '!done && $$9 == "used" { $$9 = "free"; done = 1 } { print }' $(REVG_SPARE_MAP) \
+	  > $(CHECKS_BUILD)/revg_spare_map_free.csv
+	! cmp -s $(REVG_SPARE_MAP) $(CHECKS_BUILD)/revg_spare_map_free.csv
+	! $(MAKE) --no-print-directory check-revg-spare-map REVG_SPARE_MAP_COMMITTED=$(CHECKS_BUILD)/revg_spare_map_free.csv \
+	  > $(CHECKS_BUILD)/revg_spare_map_case.log 2>&1
+	grep '^< rbc_[a-z]*_g,g[0-9]*,spare_.*,free,' $(CHECKS_BUILD)/revg_spare_map_case.log
+
+OWN_CHECKS += check-revg-spare-map
+OWN_CHECK_CASES += revg-spare-map-case check-revg-spare-map-case
+
+# Masks of revision G: the GDS layers of each G level that differ from revision F's. Only M1 to M4 and V1
+# to V3 may be listed.
+REVG_CHANGED_MASKS := handoff/revg/changed_masks.txt
+REVG_MASKS_BUILD := $(CHECKS_BUILD)/revg_masks
+REVG_MASKS_LEVELS := rbc_lane rbc_top
+
+revg_changed_masks = mkdir -p $(REVG_MASKS_BUILD) $(dir $(1)) && \
+  for level in $(REVG_MASKS_LEVELS); do \
+    $(LAYOUT_PYTHON) flow/layout_checksums.py compare --gds build/$${level}_f/6_final.gds \
+      --gds build/$${level}_g/6_final.gds > $(REVG_MASKS_BUILD)/$$level.txt || \
+      { cat $(REVG_MASKS_BUILD)/$$level.txt; exit 1; }; \
+  done && \
+  { echo "\# Generated by make revg-changed-masks (flow/layout_checksums.py compare)"; \
+    for level in $(REVG_MASKS_LEVELS); do sed "s/^/$${level}_g /" $(REVG_MASKS_BUILD)/$$level.txt; done; } > $(1)
+
+.PHONY: revg-changed-masks check-revg-changed-masks check-revg-changed-masks-case
+revg-changed-masks:
+	$(call revg_changed_masks,$(REVG_CHANGED_MASKS))
+	python3 flow/checks/changed_masks.py $(REVG_CHANGED_MASKS) $(REVG_MASKS_LEVELS:%=%_g)
+
+$(HANDOFF)/revg/changed_masks.txt: $(REVG_CHANGED_MASKS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The list is written afresh from the built layouts, and fails on a layer outside the change's or on any
+# difference from the committed one.
+check-revg-changed-masks:
+	$(call revg_changed_masks,$(REVG_MASKS_BUILD)/changed_masks.txt)
+	@failed=0; \
+	python3 flow/checks/changed_masks.py $(REVG_MASKS_BUILD)/changed_masks.txt $(REVG_MASKS_LEVELS:%=%_g) || failed=1; \
+	diff $(REVG_CHANGED_MASKS) $(REVG_MASKS_BUILD)/changed_masks.txt && \
+	  echo "Changed masks: $(REVG_CHANGED_MASKS) equals the built layouts'" || failed=1; \
+	exit $$failed
+
+# The committed list with an M5 line first for the lane and a V0 line first for the top must fail on both.
+check-revg-changed-masks-case:
+	@mkdir -p $(REVG_MASKS_BUILD)
+	awk '/^rbc_lane_g / && !lane++ { print "rbc_lane_g 50/0 M5 drawing: differs (12 shapes, then 14)" } \
+	  /^rbc_top_g / && !top++ { print "rbc_top_g 18/0 V0 drawing: differs (40 shapes, then 41)" } { print }' \
+	  $(REVG_CHANGED_MASKS) > $(REVG_MASKS_BUILD)/case.txt
+	! python3 flow/checks/changed_masks.py $(REVG_MASKS_BUILD)/case.txt $(REVG_MASKS_LEVELS:%=%_g) \
+	  > $(REVG_MASKS_BUILD)/case.log
+	grep 'FAIL changed masks: rbc_lane_g 50/0 M5 drawing differs, a frozen layer' $(REVG_MASKS_BUILD)/case.log
+	grep 'FAIL changed masks: rbc_top_g 18/0 V0 drawing differs, a base layer' $(REVG_MASKS_BUILD)/case.log
+
+OWN_CHECKS += check-revg-changed-masks
+OWN_CHECK_CASES += check-revg-changed-masks-case

@@ -285,16 +285,73 @@ if {[info exists ::env(MARKS)]} {
   puts "Picture: [dict size $groups] marked groups, [expr {[llength $tags] / 2}] group labels"
 }
 
+# Nets
+# NETS names nets whose wiring is drawn in blue over the cells. Each wire is widened to two pixels, or
+# a short rewired net would vanish among the cells, and is drawn as a box of a net made for the picture,
+# as the frames are. Vias are left out, and so is a net that has kept no wiring, such as the output of a
+# gate that a metal change has left dead.
+if {[info exists ::env(NETS)]} {
+  if {[$block findNet picture_nets] ne "NULL"} {
+    error "Picture: the design has a net picture_nets"
+  }
+  set tech [ord::get_db_tech]
+  set layer [$tech findRoutingLayer [$tech getRoutingLayerCount]]
+  set net_wire [odb::dbSWire_create [odb::dbNet_create $block picture_nets] NONE]
+  set half [expr {[ord::microns_to_dbu [expr {2 / $px_per_um}]] / 2}]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set drawn 0
+  set bare 0
+  foreach name $::env(NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "Picture: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      incr bare
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set copy 0} {$copy < 3} {incr copy} {
+          odb::dbSBox_create $net_wire $layer [expr {min([$box xMin], $x - $half)}] \
+            [expr {min([$box yMin], $y - $half)}] [expr {max([$box xMax], $x + $half)}] \
+            [expr {max([$box yMax], $y + $half)}] NONE
+        }
+        incr drawn
+      }
+    }
+  }
+  puts "Picture: [expr {[llength $::env(NETS)] - $bare}] nets drawn with $drawn wires, $bare without wiring"
+}
+
 # Legend
-# MARK_LEGEND goes below the die, in a strip added to the picture's area. The area is a whole number
-# of database units per pixel wide, or the picture comes out a pixel narrower than WIDTH.
+# MARK_LEGEND and NET_LEGEND go below the die, side by side in the colours of their marks, in a strip
+# added to the picture's area. The area is a whole number of database units per pixel wide, or the
+# picture comes out a pixel narrower than WIDTH.
+set legends {}
 if {[info exists ::env(MARK_LEGEND)]} {
+  lappend legends $::env(MARK_LEGEND) red
+}
+if {[info exists ::env(NET_LEGEND)]} {
+  lappend legends $::env(NET_LEGEND) blue
+}
+if {$legends ne {}} {
   lassign $die_box x0 y0 x1 y1
   set units [$block getDbUnitsPerMicron]
   set width [expr {ceil(($x1 - $x0 + 20 / $px_per_um) * $units / $::env(WIDTH)) * $::env(WIDTH) / $units}]
   set border [expr {($width - ($x1 - $x0)) / 2}]
   set legend [list $x0 [expr {$y0 - $border / 2}]]
-  set area [list [expr {$x0 - $border}] [expr {$y0 - $border - [lindex [text_size $::env(MARK_LEGEND)] 1]}] \
+  set area [list [expr {$x0 - $border}] [expr {$y0 - $border - [lindex [text_size [lindex $legends 0]] 1]}] \
     [expr {$x1 + $border}] [expr {$y1 + $border}]]
 }
 
@@ -316,6 +373,9 @@ gui::show {
   foreach name $bus_nets {
     gui::highlight_net $name 3
   }
+  if {[info exists ::env(NETS)]} {
+    gui::highlight_net picture_nets 7
+  }
   foreach {x y anchor color text} $labels {
     add_label -position [list $x $y] -anchor $anchor -color $color -size $::env(LABEL_SIZE) $text
   }
@@ -329,8 +389,12 @@ gui::show {
   }
 
   gui::fit
-  if {[info exists ::env(MARK_LEGEND)]} {
-    add_label -position $legend -anchor {top left} -color red -size $::env(LABEL_SIZE) $::env(MARK_LEGEND)
+  if {$legends ne {}} {
+    lassign $legend x y
+    foreach {text color} $legends {
+      add_label -position [list $x $y] -anchor {top left} -color $color -size $::env(LABEL_SIZE) $text
+      set x [expr {$x + [lindex [text_size "$text  "] 0]}]
+    }
     save_image -area $area -width $::env(WIDTH) $::env(PNG)
   } else {
     save_image -width $::env(WIDTH) $::env(PNG)

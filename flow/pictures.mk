@@ -45,3 +45,24 @@ pictures-f:
 	  WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
 	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_f/views/rbc_lane.lef' \
 	  openroad -no_splash -exit flow/picture.tcl
+
+# Revision G with the spare groups of the spares in use framed in red and the rewired nets drawn in blue,
+# both from the ECO stage's records in each level's build. make pictures-g draws these two alone.
+revg_picture_marks = MARKS="$$(awk -F, 'NR > 1 { print $$3 }' $(1)/eco/spares_used.csv)" MARK_GROUP='^spare_(g[0-9]+)_' \
+  MARK_LEGEND='Red frames: groups of the spares in use' NETS="$$(awk '{ print $$1 }' $(1)/eco/changed_nets.txt | sort -u)" \
+  NET_LEGEND='Blue: rewired nets'
+revg_picture_records = for file in $(1)/6_final.def $(1)/eco/spares_used.csv $(1)/eco/changed_nets.txt; do \
+  test -s $$file || { echo "pictures-g: $$file is missing or empty" >&2; exit 1; }; done
+
+.PHONY: pictures-g
+pictures-g:
+	@mkdir -p $(PICTURE_DIR)
+	@$(call revg_picture_records,build/rbc_lane_g)
+	@$(PICTURE_ENV) $(call revg_picture_marks,build/rbc_lane_g) MARK_MARGIN=1.5 DEF=build/rbc_lane_g/6_final.def \
+	  PNG=$(PICTURE_DIR)/rbc_lane_g.png WIDTH=600 LABEL_SIZE=11 BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
+	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl
+	@$(call revg_picture_records,build/rbc_top_g)
+	@$(PICTURE_ENV) $(call revg_picture_marks,build/rbc_top_g) MARK_MARGIN=3 DEF=build/rbc_top_g/6_final.def \
+	  PNG=$(PICTURE_DIR)/rbc_top_g.png WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' \
+	  LABELS='$(TOP_LABELS)' LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_g/views/rbc_lane.lef' \
+	  openroad -no_splash -exit flow/picture.tcl

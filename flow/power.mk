@@ -41,3 +41,10 @@ power-tables-e:
 power-tables-f:
 	$(MAKE) --no-print-directory power-tables POWER_REVISIONS="c f" POWER_TABLES=build/power/power_tables_f.rst \
 	  POWER_TARGET=power-tables-f
+
+# Revision F beside revision G, whose spares in use count apart from the free ones. Both G runs must have
+# been signed off.
+.PHONY: power-tables-g
+power-tables-g:
+	$(MAKE) --no-print-directory power-tables POWER_REVISIONS="f g" POWER_TABLES=build/power/power_tables_g.rst \
+	  POWER_TARGET=power-tables-g

@@ -33,6 +33,7 @@ ESTIMATE = " (estimate)"
 # Spare cells as spares.tcl names them, spare_g<group>_<index>_<kind>
 SPARE = re.compile(r"spare_g\d+_\d+_\w+$")
 SPARE_KINDS = ("flops", "gates", "ties")
+IN_USE = "in use"
 
 
 class RunError(Exception):
@@ -232,9 +233,9 @@ def clocks_memories_only(gate, pins, nets, instances, clock_group, views, memori
     return True
 
 
-def memory_clock_gates(run, instances, clock_group, memories, views):
+def memory_clock_gates(run, netlist, instances, clock_group, memories, views):
     """Clock gates whose gated clock goes to memory clock pins alone, directly or through clock buffers."""
-    pins, nets = read_netlist(run)
+    pins, nets = netlist
     gates = set()
     for memory, (cell, _) in instances.items():
         if cell not in memories:
@@ -263,12 +264,30 @@ def memory_clock_gates(run, instances, clock_group, memories, views):
     return gates
 
 
-def spare_kinds(name, spares, sequential, views):
-    """Count and mW of the spare cells by kind: flops by the sign-off's sequential group, ties by a
-    Liberty view without inputs, gates the rest."""
-    kinds = {kind: [0, 0.0] for kind in SPARE_KINDS}
+def spare_in_use(instance, spares, sequential, views, netlist):
+    """Whether a metal revision has wired the spare into the logic: a gate whose output reaches another
+    cell, or a flop whose data input is off its group's tie cell."""
+    pins, nets = netlist
+    connections = pins.get(instance, {})
+    view = views[spares[instance][0]]
+    if not view["inputs"]:
+        return False
+    if instance in sequential:
+        net = connections.get("D")
+        return net is not None and not any(
+            owner in spares and not views[spares[owner][0]]["inputs"] for owner, _ in nets.get(net, []))
+    return any(owner != instance for pin, net in connections.items() if pin in view["outputs"]
+               for owner, _ in nets.get(net, []))
+
+
+def spare_kinds(name, spares, sequential, views, netlist):
+    """Count and mW of the spare cells by kind: in use where a metal revision has wired them into the logic,
+    flops by the sign-off's sequential group, ties by a Liberty view without inputs, gates the rest."""
+    kinds = {kind: [0, 0.0] for kind in SPARE_KINDS + (IN_USE,)}
     for instance, (cell, mw) in spares.items():
-        if instance in sequential:
+        if spare_in_use(instance, spares, sequential, views, netlist):
+            kind = IN_USE
+        elif instance in sequential:
             kind = "flops"
         elif not views[cell]["outputs"]:
             raise RunError(f"{name}: spare {instance} ({cell}) has no output in its Liberty view")
@@ -309,7 +328,8 @@ def level_power(config_path, runs):
         raise RunError(f"{name}: spare cells with a clock on an output: {', '.join(clocking)}")
     clock_cells = {instances[instance][0] for instance in clock_group if instance in instances}
     views = read_liberty(run, clock_cells | memories | {cell for cell, _ in spares.values()})
-    gates = memory_clock_gates(run, instances, clock_group, memories, views)
+    netlist = read_netlist(run)
+    gates = memory_clock_gates(run, netlist, instances, clock_group, memories, views)
 
     # Clock buffers: the clock tree's cells other than clock gates
     buffers = [instances[instance][0] for instance in clock_group
@@ -378,7 +398,7 @@ def level_power(config_path, runs):
     level = {
         "name": name,
         "total_mw": total[2],
-        "spares": spare_kinds(name, spares, sequential, views) if spares else None,
+        "spares": spare_kinds(name, spares, sequential, views, netlist) if spares else None,
         "buffers": (len(buffers), sum(views[cell]["area"] for cell in buffers)),
         "workload": workload,
         "blocks": hardened,
@@ -415,8 +435,10 @@ def print_spares(levels):
         total_mw = level["total_mw"]
         own_count = sum(count for count, _ in level["spares"].values())
         own_mw = sum(mw for _, mw in level["spares"].values())
-        for kind in SPARE_KINDS:
+        for kind in SPARE_KINDS + (IN_USE,):
             count, mw = level["spares"][kind]
+            if kind == IN_USE and not count:
+                continue
             table.append([name, kind.capitalize(), str(count), significant(mw), significant(100 * mw / total_mw)])
         table.append([name, "All of the level's own", str(own_count), significant(own_mw),
                       significant(100 * own_mw / total_mw)])
@@ -457,6 +479,11 @@ def print_spares(levels):
         f"{base_name} stands in for what the spare flops add to the clock tree, and no power is "
         "derived from it, because the clock tree is built afresh in every run.",
     ]
+    if any(level["spares"] and level["spares"][IN_USE][0] for *_, level in levels):
+        notes.insert(1, "Spare cells in use are the spare gates whose output a metal revision has wired to other "
+                     "cells, and the spare flops whose D it has taken off the tie cell, in the run's final "
+                     "netlist. They switch with the logic that they serve and are counted apart from the flops, "
+                     "gates and ties, whose inputs stay tied off.")
     for note in notes:
         print(textwrap.fill(note, 100))
         print()
