@@ -416,8 +416,7 @@ Revisions F and G
 One review read the plan of revision F (spare cells) and of revision G (a
 metal-only change on them), with the requirements, the specification, the
 RTL of the changed units and the measured figures. It found two medium and
-two low faults, and the plan carries every fix. Revision G is not built yet,
-so DR24 is covered only once its sign-offs run.
+two low faults, and the plan carries every fix.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +439,8 @@ so DR24 is covered only once its sign-offs run.
        the rebuilt F matches them.
      - ``make check-revf-checksums`` in ``make signoff``, its case
        ``check-revf-checksums-case`` (a cell moved one site), run
-       *release-1.5*
+       *release-1.5*; the same check ahead of revision G's ECO stage
+       (flow/revg.mk), run *revision-g*
    * - DR22
      - Spares made dont_touch before the clock tree include the spare flops,
        and a dont_touch flop stops the tree builder. Left free, the flops can
@@ -469,7 +469,8 @@ so DR24 is covered only once its sign-offs run.
      - Each G level's ``[frozen]`` keeps base layers and freezes the wiring
        of M5 and above with V4 up; the per-layer GDS compare only writes the
        hand-off's list of changed masks.
-     - ``frozen`` in both revision G sign-offs (release 1.6, not yet run)
+     - ``frozen`` in both revision G sign-offs (16 of 16 items at each
+       level, run *revision-g*), and ``make check-revg-changed-masks``
 
 Release 1.2
 -----------

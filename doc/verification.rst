@@ -17,9 +17,10 @@ steps:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks on
   the RTL of both levels, for release 1.0, revision B (after ``make
-  eco-tree`` lays out revision B's sources) and revision C (after ``make
-  revc-tree``). Revisions D, E and F have revision C's sources, so these
-  checks cover them;
+  eco-tree`` lays out revision B's sources), revision C (after ``make
+  revc-tree``) and revision G (after ``make revg-tree``, with revision G's
+  model and benches). Revisions D, E and F have revision C's sources, so
+  these checks cover them;
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
   and the equivalence of its placed netlist with the RTL, for all six lanes;
@@ -31,8 +32,7 @@ steps:
   levels and the placed lanes of revisions B, C, D, E and F;
 - the floorplan and scan check of both placed levels (``make check-floorplan``).
 
-The clean-clone CI run of f78e241 passed 30 of 30 steps in 11 min 18 s,
-beside release 1.5's clean-clone ``make signoff`` on the same machine.
+The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
@@ -45,8 +45,8 @@ or twice, fails.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all seven designs
-(release 1.0, its ECO and revisions B to F), and ``make signoff`` ends
+``make own-checks`` runs the project's own checks on all eight designs
+(release 1.0, its ECO and revisions B to G), and ``make signoff`` ends
 with them:
 
 - flat timing across both levels in both modes at SS and FF;
@@ -65,7 +65,17 @@ with them:
   layouts (``make check-revf-spare-map``) and the rebuilt layouts against
   the committed checksums (``make check-revf-checksums``, which also stops
   ``make signoff`` before revision F's sign-off when it fails);
+- revision G's changed masks from a per-layer compare of F's and G's GDS,
+  where only M1 to M4 and V1 to V3 may change (``make
+  check-revg-changed-masks``), and its spare map, whose used spares must be
+  the ECO stage's record (``make check-revg-spare-map``);
 - the hand-off sets.
+
+Revision G's change has cases of its own among the own-check cases: its new
+tests on revision F's RTL, where each must fail on the line that shows the old
+behaviour (``make check-revg-bench-case``), and the patch with one gate's kind
+swapped, which the patch finder's proof must refuse
+(``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
 fail. All 28 cases failed as they should in run *release-1.5*.
@@ -102,3 +112,6 @@ and not met by a bench change. Both levels stay above the bars (29 of 30 and
 
 Revisions D, E and F have revision C's sources, and their runs keep the same
 survivor at each level (runs *revision-d*, *revision-e* and *revision-f*).
+Revision G's patched RTL keeps it too, and the drawn mutants did not land on
+the changed lines. Fourteen mutants of those lines, made by hand in a scratch
+copy, were each caught by the new tests (run *revision-g*).

@@ -316,6 +316,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - twelve levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release lane F and top F PASS; own checks 57 of 57, cases 28 of 28; 125 files of the earlier levels byte-identical
+   * - `revision-g <revision-g.rst>`_
+     - 1f9ae19
+     - revision G by metal on F's final databases, sign-off PASS at both levels
+     - +64.4 (lane +86.9)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - lane 1 spare gate, top 11; 0 cells added, removed, moved or resized; 5 and 32 nets rerouted; masks M1 to M4 and V1 to V3; flat +64.9 ps
 
 Status
 ------
@@ -349,6 +358,9 @@ Closed:
 - revision F, revision C with spare cell groups for metal-only changes,
   signed off at both levels (run *revision-f*), released as 1.5 at commit
   42725fc (run *release-1.5*).
+- revision G, the saturation count, the read-only write error and ID
+  0x5242_4302 made in metal on revision F's layout with 1 spare gate in the
+  lane and 11 at the top, signed off at both levels (run *revision-g*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
