@@ -78,7 +78,7 @@ swapped, which the patch finder's proof must refuse
 (``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 28 cases failed as they should in run *release-1.5*.
+fail. All 40 cases failed as they should in run *release-1.6*.
 
 Mutants
 -------

@@ -325,6 +325,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - lane 1 spare gate, top 11; 0 cells added, removed, moved or resized; 5 and 32 nets rerouted; masks M1 to M4 and V1 to V3; flat +64.9 ps
+   * - `release-1.6 <release-1.6.rst>`_
+     - 3cae6ad
+     - make signoff from a clean clone, release runs of revision G
+     - +64.4 (lane +86.9)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - fourteen levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release lane G and top G PASS; own checks 66 of 66, cases 40 of 40; 149 files of the earlier levels byte-identical
 
 Status
 ------
@@ -360,7 +369,8 @@ Closed:
   42725fc (run *release-1.5*).
 - revision G, the saturation count, the read-only write error and ID
   0x5242_4302 made in metal on revision F's layout with 1 spare gate in the
-  lane and 11 at the top, signed off at both levels (run *revision-g*).
+  lane and 11 at the top, signed off at both levels (run *revision-g*),
+  released as 1.6 at commit 3cae6ad (run *release-1.6*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
