@@ -49,3 +49,20 @@ revg-tree: revc-tree
 	@mkdir -p $(REVG_TREE) && rsync -rc --delete $(REVG_BUILD)/tree.new/ $(REVG_TREE)/
 	@rm -rf $(REVG_BUILD)/tree.new
 	@echo "revg-tree: $(words $(REVG_PATCHES)) patches applied in $(REVG_TREE)"
+
+# Revision H: revision G's sources with the patch of eco/revh/ applied (the output buffer in eight register
+# files, two a lane), in a copy of their own
+REVH_BUILD   := build/revh
+REVH_TREE    := $(REVH_BUILD)/tree
+REVH_PATCHES := $(sort $(wildcard eco/revh/*.patch))
+
+.PHONY: revh-tree
+revh-tree: revg-tree
+	@rm -rf $(REVH_BUILD)/tree.new && mkdir -p $(REVH_BUILD)/tree.new
+	@cp -r $(REVG_TREE)/. $(REVH_BUILD)/tree.new/
+	@for p in $(REVH_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(REVH_BUILD)/tree.new < $$p || exit 1; \
+	done
+	@mkdir -p $(REVH_TREE) && rsync -rc --delete $(REVH_BUILD)/tree.new/ $(REVH_TREE)/
+	@rm -rf $(REVH_BUILD)/tree.new
+	@echo "revh-tree: $(words $(REVH_PATCHES)) patches applied in $(REVH_TREE)"
