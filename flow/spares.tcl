@@ -293,6 +293,9 @@ proc spare_find_slot {cx cy width gap} {
     lappend intervals [list $start [expr {[$box xMax] - $gap}]]
     foreach interval $intervals {
       lassign $interval lo hi
+      # An obstacle beyond the row's end would otherwise open an interval past it, where no row and no
+      # rail may be (revision H's halo above a register file).
+      set hi [expr {min($hi, [$box xMax] - $gap)}]
       if {$hi - $lo < $width} {
         continue
       }
