@@ -484,6 +484,23 @@ def scratch(arguments):
           f"{to_route} are routed")
 
 
+def supply_pins_last(lines):
+    """The lines with the PINS section's supply pins moved after its signal pins. The DEF reader makes the
+    ports in the section's order, and the abstract lists them in that order. Revision F's database has its
+    supply pins last, because the power grid adds them after the netlist's ports, but the DEF written from
+    it lists them first."""
+    first = next((number for number, line in enumerate(lines) if re.match(r"^PINS \d+ ;", line)), None)
+    last = next((number for number, line in enumerate(lines) if line.strip() == "END PINS"), None)
+    if first is None or last is None or last < first:
+        raise DefError("no complete PINS section")
+    pins = statements(lines, first, last)
+    supply = [text for _, text in pins if re.search(r"\+ USE (POWER|GROUND)\b", text)]
+    signal = [text for _, text in pins if not re.search(r"\+ USE (POWER|GROUND)\b", text)]
+    if not supply:
+        raise DefError("no supply pin in the PINS section")
+    return lines[:first + 1] + signal + supply + lines[last:], len(signal), len(supply)
+
+
 def drc_violations(path, changed):
     """Violations of the scratch routing, less those between a changed net and its own held wiring."""
     with open(path) as handle:
@@ -553,14 +570,15 @@ def splice(arguments):
         if kept and route:
             anchors.append(f"{name} {route[0]['owner']}/{route[0]['pin']}")
     first, last = bounds["NETS"]
-    out = lines[:first + 1] + out_nets + lines[last:]
+    out, signal_pins, supply_pins = supply_pins_last(lines[:first + 1] + out_nets + lines[last:])
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out))
     with open(arguments.anchors, "w") as handle:
         handle.write("".join(f"{line}\n" for line in anchors))
     for line in record:
         print(f"Changed net {line}")
-    print(f"Spliced DEF: {len(changed)} changed nets, {len(out_nets) - len(changed)} nets as they were")
+    print(f"Spliced DEF: {len(changed)} changed nets, {len(out_nets) - len(changed)} nets as they were, "
+          f"{signal_pins} signal pins before {supply_pins} supply pins")
 
 
 def avoid_anchors(arguments):
