@@ -34,7 +34,7 @@ sdc = ["constraints/rbc_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rbc_top.shift.sdc"]
 
-# The revision F lane, by the views written from its own layout, and its whole run
+# The revision G lane, by the views written from its own layout, and its whole run
 [[macro]]
 name = "rbc_lane"
 lef = "build/rbc_lane_g/views/rbc_lane.lef"
