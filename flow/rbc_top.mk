@@ -16,7 +16,7 @@ LANE_VIEWS ?= build/rbc_lane/views
 
 # $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
 # A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY, LEVEL_SETTINGS and LEVEL_SPARES
-# ahead of the call, as for a lane level.
+# ahead of the call, as for a lane level, and a level with a floorplan of its own sets LEVEL_FLOORPLAN.
 define top_level
 $(1)_SDC         ?= $(TOP_SDC)
 $(1)_SHIFT_SDC   ?= $(TOP_SHIFT_SDC)
@@ -24,6 +24,7 @@ $(1)_VT          ?= $(VT_FLAVOURS)
 $(1)_REPAIR_ONLY ?=
 $(1)_SETTINGS    ?=
 $(1)_SPARES      ?=
+$(1)_FLOORPLAN   ?= $$($(1)_FLOW)/floorplan.tcl
 $(1)_BUILD := build/$(1)
 $(1)_LANE  := build/$(3)
 $(1)_LANE_VIEWS := $(4)
@@ -62,11 +63,11 @@ $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/1_synth.key
 
 # Floorplan
 $$($(1)_BUILD)/2_floorplan.key: $$($(1)_BUILD)/1_synth.v $(6) FORCE
-	$$(call stage_key,$$@,$$< $(6) $$($(1)_TCL) $$($(1)_FLOW)/floorplan.tcl $$($(1)_FLOW)/pdn.tcl \
+	$$(call stage_key,$$@,$$< $(6) $$($(1)_TCL) $$($(1)_FLOORPLAN) $$($(1)_FLOW)/pdn.tcl \
 	  flow/floorplan_from.tcl flow/scan_swap.tcl)
 
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/2_floorplan.key
-	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/floorplan.tcl,$$($(1)_BUILD)/2_floorplan.log)
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOORPLAN),$$($(1)_BUILD)/2_floorplan.log)
 
 $$($(1)_BUILD)/2_floorplan.def: $$($(1)_BUILD)/2_floorplan.odb ;
 
