@@ -32,7 +32,7 @@ proc read_flow_constraints {} {
 # enables in hold_kept_enables, the nets of their fan-in cones are left alone, so that a delay cell that
 # registers on the same input need goes on those registers' branches and the gates keep their setup.
 proc repair_hold {} {
-  global hold_cells hold_margin hold_kept_enables
+  global hold_cells hold_margin hold_kept_enables hold_kept_from
   set kept {}
   if {[info exists hold_kept_enables]} {
     foreach pin [get_fanin -to [get_pins $hold_kept_enables] -flat] {
@@ -41,6 +41,19 @@ proc repair_hold {} {
       }
     }
     set kept [lsort -unique $kept]
+    # Where a level also names the late inputs in hold_kept_from, only the nets that they reach are
+    # kept, so that a register in the same cones stays free for a hold delay of its own (a scan hop).
+    if {[info exists hold_kept_from]} {
+      set late {}
+      foreach pin [concat [get_ports $hold_kept_from] [get_fanout -from [get_ports $hold_kept_from] -flat]] {
+        if {[get_property $pin direction] eq "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+          foreach net [get_nets -quiet -of_objects $pin] {
+            dict set late [get_full_name $net] 1
+          }
+        }
+      }
+      set kept [lmap net $kept { if {[dict exists $late [get_full_name $net]]} { set net } else continue }]
+    }
     puts "Hold repair leaves [llength $kept] nets into [llength $hold_kept_enables] gate enables alone"
     set_dont_touch $kept
   }

@@ -68,8 +68,10 @@ place_macro -macro_name [$fifo_east getName] -location [list [expr {$core_left +
 set fifo_end [expr {$core_left + 2 * $file_width + $fifo_channel}]
 
 # Output files in one row in the east, lane 0's pair westmost. A pair faces its channel, file 0 mirrored
-# in the west and file 1 in the east, and pairs stand back to back.
-set output_channel 9.0
+# in the west and file 1 in the east, and pairs stand back to back. A channel is 11 um, not the plan's
+# first 9 um, so that its rows keep room for a spare group between the halos and end taps: the word
+# registers and the read multiplexer in it would otherwise lie over 20 um from one.
+set output_channel 11.0
 set pair_width [expr {2 * $file_width + $output_channel}]
 set output_start [expr {$core_right - 4 * $pair_width}]
 for {set lane 0} {$lane < 4} {incr lane} {
