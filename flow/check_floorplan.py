@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Floorplan and scan targets of a placed level: check_floorplan.py LEVEL DEF LEF..."""
+"""Floorplan and scan targets of a placed level: check_floorplan.py LEVEL DEF LEF... [--pins-from DEF]"""
+import math
 import re
 import sys
 
@@ -43,6 +44,28 @@ LEVELS = {
         "supply_layer": "M9",
         "chains": 19,
         "channel": 12.0,
+    },
+    # Revision H's top is checked against the plan's derived figures, not against its floorplan script,
+    # and its signal pins other than the bus against revision G's layout (--pins-from).
+    "rbc_top_h": {
+        "settings": ["flow/rbc_top/config.tcl", "flow/rbc_top/floorplan_h.tcl"],
+        "placed_utilization": 0.60,
+        "signal_layer": "M7",
+        "supply_layer": "M9",
+        "chains": 19,
+        "channel": 12.0,
+        "die_width": 327.168,
+        "lane_origin": (4.032, 37.44),
+        "lane_pitch": 82.368,
+        "north_margin": 2.0,
+        "row_height": 0.27,
+        "core_margin": 1.08,
+        "macro_halo": 2.0,
+        "bus_column_sites": 16,
+        "site_width": 0.054,
+        "file_master": "fakeregfile_64x64",
+        "file_channel": 11.0,
+        "reference_pins": True,
     },
 }
 
@@ -377,10 +400,239 @@ def check_scan(design, masters, target, report):
         report.fail("scan", f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
 
+def read_named_rows(path):
+    with open(path) as text:
+        content = text.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
+    rows = {}
+    for name, x, y, count, step in re.findall(
+            r"^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", content, re.M):
+        rows[name] = (float(x) / units, float(y) / units, int(count), int(count) * float(step) / units)
+    return rows
+
+
+def near(value, planned, tolerance=0.001):
+    return abs(value - planned) <= tolerance
+
+
+def pin_side(masters, master, orient):
+    """The edge that a macro's signal pins stand on once placed: west, east or mixed."""
+    width = masters[master]["size"][0]
+    edges = set()
+    for pin, entry in masters[master]["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        for layer, box in entry["shapes"]:
+            edges.add("west" if box[2] <= EDGE_TOLERANCE else "east" if box[0] >= width - EDGE_TOLERANCE else "inside")
+    if len(edges) != 1 or "inside" in edges:
+        return "mixed"
+    side = edges.pop()
+    if orient in ("FN", "S"):
+        side = {"west": "east", "east": "west"}[side]
+    return side
+
+
+def check_lane_row(design, masters, target, report, lanes):
+    left, bottom, right, top = design["die"]
+    if not near(right - left, target["die_width"]):
+        report.fail("die", f"width {right - left:.3f} um, planned {target['die_width']:.3f}")
+    if len(lanes) != 4:
+        report.fail("lanes", f"{len(lanes)} lanes, planned 4")
+        return
+    origin_x, origin_y = target["lane_origin"]
+    for index, lane in enumerate(lanes):
+        master, x, y, orient = design["components"][lane]
+        planned_x = origin_x + index * target["lane_pitch"]
+        if lane != f"u_lane{index}" or not near(x, planned_x) or not near(y, origin_y) or orient != "N":
+            report.fail("lanes", f"{lane} at ({x:.3f}, {y:.3f}) {orient}, planned u_lane{index} at "
+                        f"({planned_x:.3f}, {origin_y:.3f}) N")
+    lane_height = masters[design["components"][lanes[0]][0]]["size"][1]
+    rows = math.ceil((origin_y + lane_height + target["north_margin"]) / target["row_height"] - 1e-6)
+    if not near(top - bottom, rows * target["row_height"]):
+        report.fail("die", f"height {top - bottom:.3f} um, planned {rows} rows of {target['row_height']} um "
+                    f"({rows * target['row_height']:.3f})")
+    report.note("die", f"{right - left:.3f} x {top - bottom:.3f} um ({(right - left) * (top - bottom):.0f} um2), "
+                f"lanes from ({origin_x:.3f}, {origin_y:.3f}) every {target['lane_pitch']:.3f} um")
+
+
+def check_bus_columns(design, masters, target, report, lanes, rows):
+    if len(lanes) != 4:
+        return
+    core_left = design["die"][0] + target["core_margin"]
+    core_right = design["die"][2] - target["core_margin"]
+    columns = {}
+    for side in ("west", "east"):
+        found = {name: row for name, row in rows.items() if name.startswith(f"bus_{side}_")}
+        if not found:
+            report.fail("bus columns", f"no {side} column")
+            continue
+        for name, (x, y, count, width) in sorted(found.items()):
+            if count != target["bus_column_sites"]:
+                report.fail("bus columns", f"row {name} of {count} sites, planned {target['bus_column_sites']}")
+            edge = x if side == "west" else x + width
+            if not near(edge, core_left if side == "west" else core_right, target["site_width"]):
+                report.fail("bus columns", f"row {name} from x {x:.3f} to {x + width:.3f} um, off the core's {side} edge")
+        heights = sorted(y for x, y, count, width in found.values())
+        for below, above in zip(heights, heights[1:]):
+            if not near(above - below, target["row_height"]):
+                report.fail("bus columns", f"the {side} column has a gap from y {below:.3f} to {above:.3f} um")
+                break
+        if len({(x, width) for x, y, count, width in found.values()}) > 1:
+            report.fail("bus columns", f"the {side} column's rows do not line up")
+        x0 = min(x for x, y, count, width in found.values())
+        x1 = max(x + width for x, y, count, width in found.values())
+        columns[side] = (x0, heights[0], x1, heights[-1] + target["row_height"], heights)
+        taps = [name for name in design["components"] if name.startswith(f"bus_tap_{side}_")]
+        if len(taps) != len(found):
+            report.fail("bus columns", f"{len(taps)} taps in the {side} column of {len(found)} rows")
+    if len(columns) < 2:
+        return
+    if columns["west"][4] != columns["east"][4]:
+        report.fail("bus columns", "the west and east columns stand on different rows")
+
+    # The columns reach every bus pin of the outer lanes, a halo away from them
+    for side, lane, prefix in (("west", lanes[0], "pt_in["), ("east", lanes[-1], "pt_out[")):
+        master, lane_x, lane_y, _ = design["components"][lane]
+        x0, y0, x1, y1, _ = columns[side]
+        pins = [lane_y + pin_center(entry["shapes"][0][1])[1]
+                for pin, entry in masters[master]["pins"].items() if pin.startswith(prefix)]
+        outside = [y for y in pins if not y0 <= y <= y1]
+        if not pins or outside:
+            report.fail("bus columns", f"the {side} column from y {y0:.3f} to {y1:.3f} um misses "
+                        f"{len(outside) if pins else 'all'} of {lane}'s {prefix[:-1]} pins")
+        gap = lane_x - x1 if side == "west" else x0 - (lane_x + masters[master]["size"][0])
+        if gap < target["macro_halo"] - 0.001:
+            report.fail("bus columns", f"the {side} column stands {gap:.3f} um from {lane}, halo {target['macro_halo']}")
+
+    # Every bus port buffer stands in its side's column
+    buffers = 0
+    strays = 0
+    for name, (master, x, y, orient) in design["components"].items():
+        side = "west" if name.startswith("pt_in_buffer") else "east" if name.startswith("pt_out_buffer") else None
+        if side is None:
+            continue
+        buffers += 1
+        box = component_box(design, masters, name)
+        x0, y0, x1, y1, _ = columns[side]
+        if box[0] < x0 - 0.001 or box[2] > x1 + 0.001 or box[1] < y0 - 0.001 or box[3] > y1 + 0.001:
+            strays += 1
+            if strays <= 5:
+                report.fail("bus columns", f"{name} at ({x:.3f}, {y:.3f}) is outside the {side} column")
+    if strays > 5:
+        report.fail("bus columns", f"{strays} bus buffers in all are outside their column")
+    if not buffers:
+        report.fail("bus columns", "no bus port buffers")
+    west, east = columns["west"], columns["east"]
+    report.note("bus columns", f"{len(west[4])} rows a side from y {west[1]:.3f} to {west[3]:.3f} um, "
+                f"x {west[0]:.3f} to {west[2]:.3f} and {east[0]:.3f} to {east[2]:.3f} um, {buffers} bus buffers")
+
+
+def check_file_row(design, masters, target, report, lanes):
+    file_master = target["file_master"]
+    if file_master not in masters:
+        report.fail("macro row", f"no LEF for {file_master}")
+        return
+    width = masters[file_master]["size"][0]
+    core_bottom = design["die"][1] + target["core_margin"]
+    core_right = design["die"][2] - target["core_margin"]
+    core_left = design["die"][0] + target["core_margin"]
+    by_name = {name.replace("\\", ""): name for name in design["components"]}
+
+    # Exactly the lanes, the event FIFO's pair and the eight output files are macros
+    files = []
+    for lane in range(4):
+        for number in (0, 1):
+            name = by_name.get(f"u_out_asm.g_lane[{lane}].g_file[{number}].u_file.u_macro")
+            if name is None or design["components"][name][0] != file_master:
+                report.fail("macro row", f"no {file_master} of lane {lane}, file {number}")
+                return
+            files.append((lane, number, name))
+    fifo = sorted((name for plain, name in by_name.items()
+                   if plain.startswith("u_fifo.") and design["components"][name][0] == file_master),
+                  key=lambda name: design["components"][name][1])
+    expected = set(lanes) | set(fifo) | {name for _, _, name in files}
+    for name, (master, *_) in design["components"].items():
+        if masters[master]["class"] == "BLOCK" and name not in expected:
+            report.fail("macro row", f"{name} ({master}) is a macro of no planned place")
+    if len(fifo) != 2:
+        report.fail("macro row", f"{len(fifo)} event FIFO files, planned 2")
+        return
+
+    # One row at the core's bottom, lane 0's pair westmost, each pair facing its channel, pairs back to back
+    row_y = design["components"][files[0][2]][2]
+    if not 0 <= row_y - core_bottom < target["row_height"]:
+        report.fail("macro row", f"files at y {row_y:.3f} um, not at the core's bottom ({core_bottom:.3f})")
+    previous = None
+    for lane, number, name in files:
+        master, x, y, orient = design["components"][name]
+        name = name.replace("\\", "")
+        planned = "FN" if number == 0 else "N"
+        facing = "east" if number == 0 else "west"
+        if not near(y, row_y):
+            report.fail("macro row", f"{name} at y {y:.3f} um, the row at {row_y:.3f}")
+        if orient != planned:
+            report.fail("macro row", f"{name} is placed {orient}, not {planned}")
+        elif pin_side(masters, master, orient) != facing:
+            report.fail("macro row", f"{name} has its pins on the {pin_side(masters, master, orient)} edge, not {facing}")
+        if previous is not None:
+            gap = x - (previous + width)
+            planned_gap = target["file_channel"] if number == 1 else 0.0
+            if not near(gap, planned_gap):
+                report.fail("macro row", f"{name} at x {x:.3f} um, {gap:.3f} um from its west neighbour, "
+                            f"planned {planned_gap:.3f}")
+        previous = x
+    row_start = design["components"][files[0][2]][1]
+    if not near(previous + width, core_right, EDGE_TOLERANCE):
+        report.fail("macro row", f"the row ends at x {previous + width:.3f} um, the core at {core_right:.3f}")
+
+    # The event FIFO's facing pair in the south-west corner, west of the row
+    for name, planned, facing in zip(fifo, ("FN", "N"), ("east", "west")):
+        master, x, y, orient = design["components"][name]
+        name = name.replace("\\", "")
+        if orient != planned or pin_side(masters, master, orient) != facing:
+            report.fail("macro row", f"{name} is placed {orient} with its pins {pin_side(masters, master, orient)}, "
+                        f"planned {planned} facing {facing}")
+        if not near(y, row_y) or x + width > row_start:
+            report.fail("macro row", f"{name} at ({x:.3f}, {y:.3f}) is not in the row west of the output files")
+    if not near(design["components"][fifo[0]][1], core_left, EDGE_TOLERANCE):
+        report.fail("macro row", f"{fifo[0]} at x {design['components'][fifo[0]][1]:.3f} um, not at the core's west edge")
+    report.note("macro row", f"output files from x {row_start:.3f} to {previous + width:.3f} um at y {row_y:.3f} um, "
+                f"event FIFO from x {design['components'][fifo[0]][1]:.3f} um")
+
+
+def check_reference_pins(design, reference, report):
+    moved = []
+    for port, shape in reference["pins"].items():
+        if port.startswith("pt_"):
+            continue
+        here = design["pins"].get(port)
+        if here is None or shape is None or here[0] != shape[0] or \
+                any(not near(a, b, ALIGN_TOLERANCE) for a, b in zip(here[1:], shape[1:])):
+            moved.append(port)
+            if len(moved) <= 5:
+                report.fail("pins", f"{port} at {here}, revision G's at {shape}")
+    extra = [port for port in design["pins"] if port not in reference["pins"]]
+    for port in extra[:5]:
+        report.fail("pins", f"{port} is no pin of revision G's layout")
+    report.note("pins", f"{len(reference['pins']) - len(moved) - sum(port.startswith('pt_') for port in reference['pins'])} "
+                f"pins besides the bus at revision G's place, {len(moved)} elsewhere")
+
+
 def main():
+    arguments = sys.argv[1:]
+    reference_path = None
+    if "--pins-from" in arguments:
+        at = arguments.index("--pins-from")
+        reference_path = arguments[at + 1] if at + 1 < len(arguments) else None
+        del arguments[at:at + 2]
+        if reference_path is None:
+            sys.exit(__doc__)
+    sys.argv[1:] = arguments
     if len(sys.argv) < 4 or sys.argv[1] not in LEVELS:
         sys.exit(__doc__)
     level, def_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    if LEVELS[level].get("reference_pins") and reference_path is None:
+        sys.exit(f"{level}: no layout to take the pins from (--pins-from DEF)")
     target = LEVELS[level]
     report = Report(level)
     settings = read_settings(target["settings"])
@@ -399,6 +651,11 @@ def main():
     check_layers(design, target, report)
     if lanes:
         check_channels(design, masters, target, report, lanes)
+    if "lane_origin" in target:
+        check_lane_row(design, masters, target, report, lanes)
+        check_bus_columns(design, masters, target, report, lanes, read_named_rows(def_path))
+        check_file_row(design, masters, target, report, lanes)
+        check_reference_pins(design, read_def(reference_path), report)
     check_scan(design, masters, target, report)
 
     for breach in report.breaches:

@@ -747,3 +747,183 @@ check-floorplan-g-case:
 # the sign-off runs of its levels
 OWN_CHECKS += handoff-check handoff-timing
 OWN_CHECK_CASES += handoff-check-case handoff-timing-case
+
+# Revision H: revision G's top with the output buffer in eight register files on a lower die, and revision G's
+# signed-off lane as its hard macro. Revision G's checks on the G lane and the H top from their final layouts,
+# the floorplan check against the plan's derived floorplan, and revision F's spare check at the top. The
+# lane's outline is checked once, by check-outline-g, since H reads the same layout and views.
+REVH_LANE := $(REVG_LANE)
+REVH_TOP := build/rbc_top_h
+
+.PHONY: check-flat-timing-h check-flat-timing-h-case check-scan-shift-h check-scan-shift-h-case check-xprop-h \
+  check-xprop-h-case check-slvt-h check-slvt-h-case check-ir-sum-h check-ir-sum-h-case check-floorplan-h \
+  check-floorplan-h-case check-floorplan-h-lane-case check-spares-h check-spares-h-case
+OWN_CHECKS += check-flat-timing-h check-scan-shift-h check-xprop-h check-slvt-h check-ir-sum-h check-floorplan-h \
+  check-spares-h
+OWN_CHECK_CASES += check-flat-timing-h-case check-scan-shift-h-case check-xprop-h-case check-slvt-h-case \
+  check-ir-sum-h-case check-floorplan-h-case check-floorplan-h-lane-case check-spares-h-case
+
+check-flat-timing-h check-flat-timing-h-case check-scan-shift-h check-scan-shift-h-case: CHECK_LANE = $(REVH_LANE)/6_final
+check-flat-timing-h check-flat-timing-h-case check-scan-shift-h check-scan-shift-h-case: CHECK_TOP = $(REVH_TOP)/6_final
+check-flat-timing-h check-flat-timing-h-case: FLAT_CLOCK_TREE = 1
+check-flat-timing-h check-flat-timing-h-case: VT_FLAVOURS = RVT LVT SLVT
+check-flat-timing-h check-flat-timing-h-case: FLAT_SDC_shift = $(rbc_top_h_SHIFT_SDC)
+check-flat-timing-h: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_h
+check-flat-timing-h: FLAT_SDC_func = $(rbc_top_h_SDC)
+check-scan-shift-h check-scan-shift-h-case: SCAN_BUILD = $(CHECKS_BUILD)/scan_h
+check-scan-shift-h check-scan-shift-h-case: SCAN_LANE_LOG = $(REVF_LANE)/3_place.log
+check-scan-shift-h check-scan-shift-h-case: SCAN_TOP_LOG = $(REVH_TOP)/3_place.log
+check-xprop-h check-xprop-h-case: XPROP_BUILD = $(CHECKS_BUILD)/xprop_h
+check-xprop-h check-xprop-h-case: XPROP_LANE_RTL = $(rbc_lane_g_RTL)
+check-xprop-h check-xprop-h-case: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_h.json)
+check-xprop-h check-xprop-h-case: revh-tree
+
+# Flat timing
+check-flat-timing-h:
+	@mkdir -p $(FLAT_BUILD)
+	@$(flat_sessions)
+
+# The H layouts with the core clock at 700 ps must fail setup at SS.
+check-flat-timing-h-case: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_h/clock_700ps
+check-flat-timing-h-case: FLAT_MODES = func
+check-flat-timing-h-case: FLAT_CORNERS = SS
+check-flat-timing-h-case: FLAT_SDC_func = $(CHECKS_BUILD)/flat_timing_h/clock_700ps/clock_700ps.sdc
+
+check-flat-timing-h-case:
+	@mkdir -p $(FLAT_BUILD)
+	sed -f tests/cases/core_clock_700ps.sed $(rbc_top_h_SDC) > $(FLAT_SDC_func)
+	grep -q 'create_clock -name clk -period 700 ' $(FLAT_SDC_func)
+	! ( $(flat_sessions) )
+	grep 'FAIL flat func SS: setup slack -' $(FLAT_BUILD)/func_SS.rpt
+
+# Scan shift. The lane's chains are revision F's, as F's placement stitched them; the top's are H's own.
+scan_top_files = printf '%s\n' $(KIT_MODELS) $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) \
+  $(SCAN_BUILD)/rbc_lane.v $(1) tests/scan_shifter.sv tests/scan_top_tb.sv > $(2)
+
+check-scan-shift-h:
+	@mkdir -p $(SCAN_BUILD)
+	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
+	$(call scan_netlist,$(CHECK_TOP).v,$(SCAN_BUILD)/rbc_top.v)
+	awk -v level=rbc_lane -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) > $(SCAN_BUILD)/lane.args
+	awk -v level=rbc_top -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) $(SCAN_TOP_LOG) > $(SCAN_BUILD)/top.args
+	$(call scan_lane_files,$(SCAN_BUILD)/rbc_lane.v)
+	$(call scan_top_files,$(SCAN_BUILD)/rbc_top.v,$(SCAN_BUILD)/top.f)
+	@failed=0; for level in lane top; do \
+	  log=$(SCAN_BUILD)/$$level.log; \
+	  $(call simulate_netlist,$(SCAN_BUILD)/$$level.f,scan_$${level}_tb,$$(cat $(SCAN_BUILD)/$$level.args),$$log) && \
+	    grep -q '^SCAN PASS' $$log || failed=1; \
+	  grep -E '^(SCAN|ERROR)' $$log || echo "FAIL scan $$level: no result, see $$log"; \
+	done; exit $$failed
+
+# The H top's netlist with one of its own chains cut must fail on that chain alone. The lane's netlist is
+# revision G's, whose case cuts a lane chain.
+check-scan-shift-h-case:
+	@mkdir -p $(SCAN_BUILD)
+	awk -f tests/cases/broken_chain.awk $(CHECK_TOP).v > $(SCAN_BUILD)/broken_chain.v
+	! cmp -s $(CHECK_TOP).v $(SCAN_BUILD)/broken_chain.v
+	$(call scan_netlist,$(SCAN_BUILD)/broken_chain.v,$(SCAN_BUILD)/rbc_top_broken.v)
+	$(call scan_netlist,$(CHECK_LANE).v,$(SCAN_BUILD)/rbc_lane.v)
+	awk -v level=rbc_top -f flow/checks/scan_lengths.awk $(SCAN_LANE_LOG) $(SCAN_TOP_LOG) > $(SCAN_BUILD)/top.args
+	$(call scan_top_files,$(SCAN_BUILD)/rbc_top_broken.v,$(SCAN_BUILD)/cut.f)
+	! $(call simulate_netlist,$(SCAN_BUILD)/cut.f,scan_top_tb,$$(cat $(SCAN_BUILD)/top.args),$(SCAN_BUILD)/cut.log)
+	grep -E '^(SCAN chain [0-9]+: FAIL|ERROR)' $(SCAN_BUILD)/cut.log | head -n 1
+	grep '^SCAN FAIL, 1 chains' $(SCAN_BUILD)/cut.log
+
+# Four-state runs: the G lane's sources, and H's top with the G lane's units from revision H's tree
+xprop_top_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE_MACROS) $(TOP_MEMORIES)) \
+  tests/xprop_top_tb.sv > $(XPROP_BUILD)/$(2).f
+
+check-xprop-h:
+	@mkdir -p $(XPROP_BUILD)
+	$(call xprop_lane_files,$(XPROP_LANE_RTL),lane)
+	$(call xprop_top_files,$(XPROP_TOP_RTL),top)
+	@failed=0; for level in lane top; do \
+	  $(call simulate,$(XPROP_BUILD)/$$level.f,xprop_$${level}_tb,,$(XPROP_BUILD)/$$level.log) && \
+	    grep -q '^XPROP PASS' $(XPROP_BUILD)/$$level.log || failed=1; \
+	  grep -E '^(ERROR|XPROP|[a-z]+ traffic)' $(XPROP_BUILD)/$$level.log || \
+	    echo "FAIL xprop $$level: no result, see $(XPROP_BUILD)/$$level.log"; \
+	done; exit $$failed
+
+# H's output reader without the reset of bm_valid must fail on bm_valid.
+check-xprop-h-case:
+	@mkdir -p $(XPROP_BUILD)
+	sed -f tests/cases/read_no_reset_h.sed $(REVH_TREE)/rtl/rbc_out_read.sv > $(XPROP_BUILD)/rbc_out_read.sv
+	! cmp -s $(REVH_TREE)/rtl/rbc_out_read.sv $(XPROP_BUILD)/rbc_out_read.sv
+	$(call xprop_top_files,$(patsubst $(REVH_TREE)/rtl/rbc_out_read.sv,$(XPROP_BUILD)/rbc_out_read.sv,$(XPROP_TOP_RTL)),no_reset)
+	! $(call simulate,$(XPROP_BUILD)/no_reset.f,xprop_top_tb,,$(XPROP_BUILD)/no_reset.log)
+	grep 'bm_valid x' $(XPROP_BUILD)/no_reset.log | head -n 1
+	grep '^XPROP FAIL: a control output was unknown' $(XPROP_BUILD)/no_reset.log
+
+# SLVT share
+check-slvt-h:
+	@mkdir -p $(CHECKS_BUILD)/slvt_h
+	python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(REVH_LANE)/6_final.def $(REVH_TOP)/6_final.def \
+	  > $(CHECKS_BUILD)/slvt_h/share.log; status=$$?; cat $(CHECKS_BUILD)/slvt_h/share.log; exit $$status
+
+# The H top with every second logic cell moved to its SLVT twin must fail on its share.
+check-slvt-h-case:
+	@mkdir -p $(CHECKS_BUILD)/slvt_h
+	awk -f tests/cases/slvt_cells.awk $(REVH_TOP)/6_final.def > $(CHECKS_BUILD)/slvt_h/top_h_slvt.def
+	! python3 flow/checks/slvt_share.py $(SLVT_LIMIT_PCT) $(CHECKS_BUILD)/slvt_h/top_h_slvt.def \
+	  > $(CHECKS_BUILD)/slvt_h/top_h_slvt.log
+	grep 'FAIL .*top_h_slvt.def: SLVT .*(limit 25%)' $(CHECKS_BUILD)/slvt_h/top_h_slvt.log
+
+# Drop of the G lane's sign-off run and the H top's, added net by net. It fails while either report is missing.
+REVH_TOP_RUN := build/signoff/rbc_top_h
+
+check-ir-sum-h:
+	@mkdir -p $(CHECKS_BUILD)/ir_sum_h
+	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) $(REVG_LANE_RUN)/report.json $(REVH_TOP_RUN)/report.json \
+	  > $(CHECKS_BUILD)/ir_sum_h/sum.log; status=$$?; cat $(CHECKS_BUILD)/ir_sum_h/sum.log; exit $$status
+
+# A top at 2.75% on VSS, over its own limit of 2.4%, must fail beside the G lane's run.
+check-ir-sum-h-case:
+	@mkdir -p $(CHECKS_BUILD)/ir_sum_h
+	! python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) $(REVG_LANE_RUN)/report.json tests/cases/ir_top_report_h.json \
+	  > $(CHECKS_BUILD)/ir_sum_h/case.log
+	grep 'FAIL IR drop, lane and top: 3\.0[0-9]*% on VSS (limit 3%)' $(CHECKS_BUILD)/ir_sum_h/case.log
+
+# Floorplan of the built top against the plan's derived one, from its final layout (CHECK_STAGE=place reads
+# the placed one), with every pin besides the bus where revision G's layout has it
+REVH_FLOORPLAN_DEF = $(REVH_TOP)/$(check_stage_name).def
+REVH_PINS_FROM := $(REVG_TOP)/6_final.def
+floorplan_h = python3 flow/check_floorplan.py rbc_top_h $(1) $(TECH_LEF) $(call cell_lefs,$(rbc_top_h_VT)) \
+  $(call macro_lefs,$(TOP_MEMORIES)) $(REVH_LANE)/views/rbc_lane.lef --pins-from $(REVH_PINS_FROM) > $(2)
+
+check-floorplan-h:
+	@mkdir -p $(CHECKS_BUILD)/floorplan_h
+	$(call floorplan_h,$(REVH_FLOORPLAN_DEF),$(CHECKS_BUILD)/floorplan_h/floorplan.log); status=$$?; \
+	  cat $(CHECKS_BUILD)/floorplan_h/floorplan.log; exit $$status
+
+# The H top with lane 1's file 1 mirrored must fail on that file.
+check-floorplan-h-case:
+	@mkdir -p $(CHECKS_BUILD)/floorplan_h
+	awk -f tests/cases/file_flipped_h.awk $(REVH_FLOORPLAN_DEF) > $(CHECKS_BUILD)/floorplan_h/file_flipped.def
+	! $(call floorplan_h,$(CHECKS_BUILD)/floorplan_h/file_flipped.def,$(CHECKS_BUILD)/floorplan_h/file_flipped.log)
+	grep 'FAIL macro row: u_out_asm.g_lane\[1\].g_file\[1\].u_file.u_macro is placed FN, not N' \
+	  $(CHECKS_BUILD)/floorplan_h/file_flipped.log
+
+# The H top with u_lane2 one lane step east must fail on that lane.
+check-floorplan-h-lane-case:
+	@mkdir -p $(CHECKS_BUILD)/floorplan_h
+	awk -f tests/cases/lane_step_h.awk $(REVH_FLOORPLAN_DEF) > $(CHECKS_BUILD)/floorplan_h/lane_step.def
+	! $(call floorplan_h,$(CHECKS_BUILD)/floorplan_h/lane_step.def,$(CHECKS_BUILD)/floorplan_h/lane_step.log)
+	grep 'FAIL lanes: u_lane2 at (169.344, 37.440) N, planned u_lane2 at (168.768, 37.440) N' \
+	  $(CHECKS_BUILD)/floorplan_h/lane_step.log
+
+# Spare groups of the H top against its record
+check-spares-h:
+	@mkdir -p $(CHECKS_BUILD)/spares_h
+	@failed=0; \
+	$(call spare_check,rbc_top_h,rbc_top,,$(CHECKS_BUILD)/spares_h/rbc_top_h.log) || failed=1; \
+	$(call spare_result,$(CHECKS_BUILD)/spares_h/rbc_top_h.log); \
+	exit $$failed
+
+# The H top's record without its first pclk group must fail on that group's spares. Which registers lose their
+# reach with it depends on the placement, so the case does not look for them.
+check-spares-h-case:
+	@mkdir -p $(CHECKS_BUILD)/spares_h
+	grep -q '^g00,.*,apb_pclk,' $(REVH_TOP)/spares.csv
+	grep -v '^g00,' $(REVH_TOP)/spares.csv > $(CHECKS_BUILD)/spares_h/no_g00.csv
+	! $(call spare_check,rbc_top_h,rbc_top,RECORD=$(CHECKS_BUILD)/spares_h/no_g00.csv,$(CHECKS_BUILD)/spares_h/no_g00.log)
+	grep -m 1 'Spare check FAIL: spare_g00_.* is a spare that the record lacks' $(CHECKS_BUILD)/spares_h/no_g00.log
