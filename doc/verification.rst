@@ -115,3 +115,143 @@ survivor at each level (runs *revision-d*, *revision-e* and *revision-f*).
 Revision G's patched RTL keeps it too, and the drawn mutants did not land on
 the changed lines. Fourteen mutants of those lines, made by hand in a scratch
 copy, were each caught by the new tests (run *revision-g*).
+
+Revision H
+----------
+
+Revision H changes only the top's output assembly, output reader and top
+module (*Cardston-RBC plan*, Revision H), and its bench is locked as revision
+G's. ``rbc_top_h`` therefore runs revision G's top bench and model unchanged,
+in the same 12 runs, and the sign-off command scores it by coverage and drawn
+mutants as for the other levels. CI runs these checks as the step
+``top_h_function``, after ``make revh-tree`` lays out the patched sources. The
+figures below come from ``signoff run signoff/rbc_top_h.toml --only
+lock,design,bench,coverage,mutants`` and ``make check-revh-mutants`` on the
+working tree before revision H's first commit, with the reader that drops its
+tile count a cycle after a tile's last read. Revision G's come from the same
+command on ``signoff/rbc_top_g.toml`` and equal those of run *revision-g*.
+
+.. list-table:: Function checks of the top (sign-off command, --only lock,design,bench,coverage,mutants)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rbc_top_g``
+     - ``rbc_top_h``
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12
+   * - Workload cycles
+     - 5,169
+     - 5,169
+   * - Pixels per cycle on the workload
+     - 62.119
+     - 62.119
+   * - Lines and branches
+     - 591/591, 274/274
+     - 576/576, 261/261
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The survivor at both revisions is revision C's, the write gate enable of lane
+2's bank 2 set B macro stuck at 1 at its ``wen_in`` pin (see Mutants). Three
+of H's 30 counted mutants fall on the new logic (a collection register bit,
+one file's read select and a read address bit at a file's pin), and each is
+caught.
+
+``make check-revh-mutants`` adds 17 mutants made by hand on the changed lines
+and on the write mask tie in the register file wrapper, each a sed script in
+tests/revh_mutants.txt. Each mutant runs in a copy of the patched tree under
+build/revh/mutants/, in the simulator, through the design's 12 bench runs
+(the plusargs of designs/rbc_top_h.json, with ``+period_ns=0.943``), eight
+runs at a time, beside an unmutated copy that must pass them all. A run
+catches a mutant when the bench ends in ``BENCH FAIL`` or an assertion fails.
+A run without a verdict (a source that does not compile, a crash, the 600 s
+time-out, a missing log) and an edit that changes nothing fail the check and
+never count as caught. The check passes when every mutant has a result and the
+survivors are exactly those of tests/revh_mutants_survivors.txt, and it takes
+one to two minutes. ``make check-revh-mutants-case`` runs it on a list
+that names a known-bad change as a survivor, with an edit that breaks the
+source and one that changes nothing, and the check must fail on all three.
+Both targets are among the own checks and their cases.
+
+.. list-table:: Hand-made mutants of revision H (make check-revh-mutants)
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Mutant
+     - Change
+     - Runs that catch it
+   * - ``write_slot_bit``
+     - slot bit of the write address held at 0
+     - 12 of 12
+   * - ``write_row_bit``
+     - row bit 0 of the write address held at 0
+     - 12 of 12
+   * - ``word_end_early``
+     - a word written at its third chunk
+     - 12 of 12
+   * - ``write_without_valid``
+     - write enable without the pixel valid
+     - survives
+   * - ``write_file_bit``
+     - file chosen by slot bit 0
+     - 12 of 12
+   * - ``write_both_files``
+     - every word written into both files of its lane
+     - 4 of 12
+   * - ``tile_written_early``
+     - ``tile_written`` after local row 14
+     - survives
+   * - ``read_half_bit``
+     - read address bit 0 (the row's half) held at 0
+     - 12 of 12
+   * - ``read_row_bits``
+     - local row of the read address from beat bits 5 to 2
+     - 12 of 12
+   * - ``read_lane_enable``
+     - file read enables decoded from beat bits 1 to 0
+     - 12 of 12
+   * - ``read_lane_select``
+     - bitmap register loaded from the next beat's lane
+     - 12 of 12
+   * - ``fetched_last_early``
+     - ``bm_last`` on beat 126
+     - 12 of 12
+   * - ``read_issue_no_stall``
+     - reads issued, and files read, through ``bm_ready`` stalls
+     - 5 of 12
+   * - ``read_enable_no_ready``
+     - file read enables without their ``bm_ready`` term
+     - 12 of 12
+   * - ``tiles_left_no_hold``
+     - a finished tile still counted in the cycle after its last read
+     - 12 of 12
+   * - ``write_mask_bit``
+     - write mask bit 0 low in the wrapper, at the event FIFO too
+     - 12 of 12
+   * - ``read_gate_open``
+     - files' read clock gates always enabled
+     - survives
+
+``write_both_files`` is caught only by the runs in which four tiles wait in the
+buffer (random, stalls, the APB run and rule), so that a tile still waiting in
+the other file of the lane is overwritten. ``read_issue_no_stall`` is caught by
+exactly the five runs with ``bm_ready`` stalls (random, stalls, rst_core, the
+APB run and rule).
+``write_mask_bit`` shows as an unknown bit 0 in the first beat, so the output
+files alone catch it.
+
+Three mutants survive, and the bench is locked, so they are listed with their
+reasons. A lane sends its tile as one unbroken run of 128 cycles, which its
+scan asserts, so the pixel valid is never low at a word's last chunk and
+``write_without_valid`` never writes an extra word. The reader takes at most
+one word a cycle, and the lanes fill a tile at that rate. A tile announced one
+local row early is therefore still read behind its writes. With
+``tile_written_early`` every word is read at least 115 cycles after its write
+(123 without it) and the workload ends 10 cycles sooner, so the bench cannot
+see that the reader starts before the tile is complete. ``read_gate_open``
+leaves each file's ``ren_in`` pin on the true read enable, so an open read
+clock gate changes only the files' clock power, as with revision C's
+surviving enable mutants.
