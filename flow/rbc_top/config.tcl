@@ -41,12 +41,13 @@ proc repair_hold {} {
       }
     }
     set kept [lsort -unique $kept]
-    # Where a level also names the late inputs in hold_kept_from, only the nets that they reach are
-    # kept, so that a register in the same cones stays free for a hold delay of its own (a scan hop).
+    # Where a level also names the late inputs in hold_kept_from, only the nets that they reach through
+    # a cell are kept, so that a register in the same cones stays free for a hold delay of its own (a
+    # scan hop), and the input's own net for one that all of its paths share.
     if {[info exists hold_kept_from]} {
       set late {}
-      foreach pin [concat [get_ports $hold_kept_from] [get_fanout -from [get_ports $hold_kept_from] -flat]] {
-        if {[get_property $pin direction] eq "output" || [llength [get_ports -quiet [get_full_name $pin]]]} {
+      foreach pin [get_fanout -from [get_ports $hold_kept_from] -flat] {
+        if {[get_property $pin direction] eq "output"} {
           foreach net [get_nets -quiet -of_objects $pin] {
             dict set late [get_full_name $net] 1
           }
