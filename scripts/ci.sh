@@ -50,24 +50,31 @@ for tool in signoff verilator openroad; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 
-# function: lock, design description, benches, coverage and mutants on the RTL
-signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_function
-signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
-
-# revision B: the frozen sources with the overflow patches, the same checks
+# The sources of each revision, laid before anything reads them
 step revb_sources make eco-tree
-signoff_step lane_b_function run signoff/rbc_lane_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_b_function
-signoff_step top_b_function run signoff/rbc_top_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_b_function
-
-# revision C: revision B's sources with the memory clock gates, the same checks
 step revc_sources make revc-tree
-signoff_step lane_c_function run signoff/rbc_lane_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_c_function
-signoff_step top_c_function run signoff/rbc_top_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_c_function
-
-# revision G: revision C's sources with the metal revision's patches, the same checks
 step revg_sources make revg-tree
-signoff_step lane_g_function run signoff/rbc_lane_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_g_function
-signoff_step top_g_function run signoff/rbc_top_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_g_function
+step revh_sources make revh-tree
+
+# Function checks of every revision (lock, design description, benches, coverage and mutants on the RTL)
+# run beside the layout steps, since they only read the sources. Their counts come back through a file.
+function_steps() {
+  passed=0
+  failed=0
+  failures=()
+  signoff_step lane_function run signoff/rbc_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_function
+  signoff_step top_function run signoff/rbc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function
+  signoff_step lane_b_function run signoff/rbc_lane_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_b_function
+  signoff_step top_b_function run signoff/rbc_top_b.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_b_function
+  signoff_step lane_c_function run signoff/rbc_lane_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_c_function
+  signoff_step top_c_function run signoff/rbc_top_c.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_c_function
+  signoff_step lane_g_function run signoff/rbc_lane_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane_g_function
+  signoff_step top_g_function run signoff/rbc_top_g.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_g_function
+  signoff_step top_h_function run signoff/rbc_top_h.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_h_function
+  echo "$passed $failed ${failures[*]}" > "$logs/function_counts"
+}
+function_steps > "$logs/function_steps.out" 2>&1 &
+function_pid=$!
 
 # lane flow through global placement, and equivalence of its netlist
 step lane_place make lane-place
@@ -96,6 +103,25 @@ signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.de
 
 # floorplan and scan targets
 step floorplan make check-floorplan
+
+# revision H's top through global placement with revision G's lane, which is made on revision F's final
+# layouts, then its floorplan check against revision F's pins (which G keeps) and its early check
+step top_h_place make top-h-place
+step top_h_floorplan make check-floorplan-h CHECK_STAGE=place REVH_PINS_FROM=build/rbc_top_f/2_floorplan.def
+signoff_step top_h_early run signoff/rbc_top_h.toml --early build/rbc_top_h/3_place.def --out build/ci/signoff_top_h_early
+
+# the function checks' results
+wait "$function_pid"
+cat "$logs/function_steps.out"
+if read -r function_passed function_failed function_failures < "$logs/function_counts"; then
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+  failures+=($function_failures)
+else
+  echo "the function checks left no counts"
+  failed=$((failed + 1))
+  failures+=(function_steps)
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
