@@ -256,3 +256,21 @@ rbc_top_g,setup_slack_ns,0.064405
 rbc_top_g,synth_cells,7109
 rbc_top_g,timed_endpoints,15746
 rbc_top_g,wire_length_um,109799
+rbc_top_h,bench_cycles,5169
+rbc_top_h,bench_lane_pixels_per_cycle,16
+rbc_top_h,bench_pass_through_cycles,4
+rbc_top_h,bench_pixels_per_cycle,62.119
+rbc_top_h,cell_area_um2,1551.43
+rbc_top_h,core_area_um2,40361.5
+rbc_top_h,die_area_um2,42136
+rbc_top_h,excepted_endpoints,496
+rbc_top_h,exceptions,14
+rbc_top_h,hold_slack_ns,0.008356
+rbc_top_h,lane_throughput_ratio,0.970609
+rbc_top_h,max_delays_ns,0.943
+rbc_top_h,period_ns,0.943
+rbc_top_h,power_mw,199.871
+rbc_top_h,setup_slack_ns,0.021318
+rbc_top_h,synth_cells,6365
+rbc_top_h,timed_endpoints,13802
+rbc_top_h,wire_length_um,115284
