@@ -472,6 +472,62 @@ two low faults, and the plan carries every fix.
      - ``frozen`` in both revision G sign-offs (16 of 16 items at each
        level, run *revision-g*), and ``make check-revg-changed-masks``
 
+Revision H
+----------
+
+One review read the plan of revision H (the output buffer in eight register
+files) with only the requirements, the plan, the specification, the RTL of the
+output units and the kit's views of both memories. It found one medium and
+one low fault, and the plan carries both fixes. Slots, words and beats were
+traced through the eight files (the lane from beat bits 2 to 1, the word from
+bits 6 to 3 and bit 0). A tile is complete one cycle earlier than in revision
+G, and a freed slot is written again at least about ten cycles after its last
+read, so a read and a write never meet on one address. Reset, the first cycle
+after it, a full buffer, ``bm_ready`` stalls and shift mode behave as in
+revision G. The read path (about 240 ps of derated access and the multiplexer
+against 913 ps) and the path from ``bm_ready`` to the read clock gates (about
++90 ps by revision C's report) close.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR25
+     - The plan took revision G's die as 323.712 um wide, a placement trial
+       from before the bus port buffer columns, where the signed-off die is
+       327.168 x 147.960 um (48,408 um²). With G's lane row in a 323.712 um
+       die, lane 3 ends 0.576 um from the east edge, inside the core margin,
+       and the east buffer column has no room. With the real width, a lane
+       origin on its 0.96 um step and a height in whole rows give 42,100 to
+       42,400 um², within 100 to 400 um² of the 42,500 um² goal first
+       planned. The row of eight files is also about 103 um wide and reaches
+       under lane 2.
+     - medium
+     - The die keeps 327.168 um, and the lane origin and the height are
+       derived on both grids. The goal is 43,000 um², 11.2% under revision
+       G, which leaves two lane steps of room. Lanes 2 and 3 keep their port
+       registers in the gap above the files or beside them.
+     - The die area goal in ``rbc_top_h``'s sign-off (42,136 um², run
+       *revision-h*) and ``make check-floorplan-h`` on the built top (lane
+       origin, channels, buffer columns, macro row and pins, PASS, run
+       *revision-h*)
+   * - DR26
+     - The power estimate counted one edge for each memory clock cycle and
+       left out the sign-off's fixed allowance per macro. The Liberty
+       charges 1.345 pJ on each edge, the files take 256 clocked cycles a
+       tile against revision G's 64, six more macros leak 0.77 mW, and the
+       allowance grows by 1.2 mW, so the rise is about 5.4 mW and not 3 mW.
+     - low
+     - The plan gives about 5.4 mW more, about 200 mW at the top, as an
+       estimate from the abstract memory views. The goal stays 225.56 mW.
+     - ``rbc_top_h``'s power goal (199.87 mW, 4.95 mW above revision G, run
+       *revision-h*) and ``make power-tables-h``
+
 Release 1.2
 -----------
 

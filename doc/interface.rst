@@ -669,3 +669,11 @@ addresses behave as in revision F, and so does an access in the first
 Example: a write of 0xFFFF_FFFF to ID completes with ``apb_pslverr`` high,
 and the next read of ID returns 0x5242_4302 with ``apb_pslverr`` low. A
 write of 0x0000_00FF to RULE completes with ``apb_pslverr`` low, as before.
+
+Revision H
+----------
+
+Revision H (``rbc_top_h``, with revision G's lane ``rbc_lane_g``) keeps the
+top's output buffer in register files and changes nothing at the ports or in
+the registers, so everything given here for revision G holds and ID stays
+0x5242_4302.

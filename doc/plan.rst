@@ -1593,3 +1593,370 @@ own net's held wiring.
 
 G's build starts only when F's rebuilt DEF and GDS layers match the
 checksums of the revf hand-off (DR21).
+
+Revision H
+----------
+
+Revision H is revision G with the top's output buffer in register files, on a
+lower die. Revision G's two ``fakeram7_64x256`` are 46.8 um tall, and that
+height alone sets the south strip, whose logic fills about a third of it.
+Eight ``fakeregfile_64x64``, the 28.0 um tall macro of the event FIFO, hold
+the same four tiles (8 x 64 words of 64 bits = 4 tiles of 64 x 128 pixels),
+each with a read port and a write port on clocks of their own. The strip and
+the die therefore get about 19 um lower, and the output macros take
+8 x 234.1 = 1,873 um² of outline in place of 2 x 1,556.1 = 3,112 um².
+
+The level is ``rbc_top_h`` and its hand-off set is ``revh``. The lane is not
+laid out again. The top takes revision G's signed-off lane, ``rbc_lane_g``, as
+a hard macro through the views that G's build writes, so the lane's outline,
+pins, budgets and sign-off are revision G's, and ``make signoff`` builds H
+after G. Releases 1.0 to 1.6 build as before.
+
+Ports, registers and function are revision G's, ID included (*Cardston-RBC
+interface*, Revision H). The RTL is revision C's tree with revision G's patch
+and the patch of ``eco/revh/``, which changes the output assembly, the output
+reader and the top module alone. ``make revh-tree`` lays it in
+``build/revh/tree``. Revision G's model and testbench run unchanged, because
+the testbench is locked for H as revision G's bench patch on revision C's
+locked bench, and the workload must take no more than revision G's 5,169
+cycles.
+
+Buffer organization
+~~~~~~~~~~~~~~~~~~~
+
+Each lane owns two files, file 0 for slots 0 and 1 and file 1 for slots 2 and
+3. Slot *s* of lane *l* lies in file (*l*, *s* div 2) at addresses
+32(*s* mod 2) to 32(*s* mod 2) + 31, and word 2\ *r* + *c* of the slot holds
+the lane's local row *r* (tile row 4\ *r* + *l*) at columns 64\ *c* to
+64\ *c* + 63. A word is exactly one bitmap beat. Beat *b* of a tile is word
+2(*b* div 8) + (*b* mod 2) of lane (*b* div 2) mod 4, so beat bits 2 to 1
+give the lane, and bits 6 to 3 with bit 0 give the word. File (*l*, *f*) is
+the wrapper ``rbc_ram_64x64`` at ``u_out_asm.g_lane[l].g_file[f].u_file``,
+with the macro inside it as ``u_macro``.
+
+.. list-table:: Beat 77 of the tile in slot 3
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Item
+     - Rule
+     - Beat 77, slot 3
+   * - Tile row and half
+     - *b* div 2, *b* mod 2
+     - row 38, columns 64 to 127
+   * - Lane
+     - (*b* div 2) mod 4, beat bits 2 to 1
+     - 2
+   * - Local row
+     - *b* div 8, beat bits 6 to 3
+     - 9
+   * - Word
+     - 2(*b* div 8) + (*b* mod 2)
+     - 19
+   * - File
+     - (*l*, *s* div 2)
+     - (2, 1), ``u_out_asm.g_lane[2].g_file[1].u_file``
+   * - Address
+     - 32(*s* mod 2) + word
+     - 51
+
+Lane 2 writes that word in cycle 79 of the tile's scan (counting from 0 at
+P = 16), when the last chunk of its local row 9 arrives, and the reader reads
+address 51 of file (2, 1) for beat 77.
+
+Output assembly
+~~~~~~~~~~~~~~~
+
+Each lane's stream is registered near its south edge as before (``px_valid``,
+``px_data``). At P = 16 a word is four chunks. The first three go into 16-bit
+registers of the lane, each group behind a clock gate of its own, and the
+fourth comes straight from the pixel register, as revision G takes its last
+chunk. A word is therefore written whole in the cycle of its last chunk, once
+every 4 cycles a lane, with chunk *j* in bits 16\ *j* to 16\ *j* + 15. The four
+lanes write in the same cycle, each to one of its own files, at the address
+32(*s* mod 2) + 2\ *r* + *c* that the slot, row and chunk counters give. The
+write masks are tied high in the wrapper, which already writes whole words
+for the event FIFO.
+
+Every lane writes its last word of a tile in the cycle of its last chunk, and
+``tile_written`` follows a cycle later. A tile is thus complete one cycle
+earlier than in revision G, which wrote the second word of a row group a cycle
+after the last chunk. The assembly keeps 4 x 3 x 16 = 192 bits of collection
+registers where revision G kept 512 for four whole rows.
+
+Output reader
+~~~~~~~~~~~~~
+
+The reader makes one read a beat, at word 2(*b* div 8) + (*b* mod 2) of the
+file of lane (*b* div 2) mod 4 that holds the slot. It issues a read while a
+complete tile waits and the files' output holds no beat, or holds one that
+moves into the bitmap register in the same cycle. With ``bm_ready`` high a
+beat goes out every cycle. While a beat waits on ``bm_ready`` no read is
+issued, and the fetched beat stays at the file's output, whose read clock is
+stopped. Two registers (``fetched_lane``, ``fetched_file``) remember which
+file was read, and select its output through a 64-bit 8:1 multiplexer into
+the bitmap register. Revision G's 256-bit holding register and its fetch ahead
+go.
+
+The count of complete tiles drops a cycle after a tile's last read, so that
+``bm_ready`` stays off its adder, and in that cycle a tile whose last read
+has just gone out no longer counts as waiting. The read issue is written as an
+AND-OR of ``bm_ready`` with terms formed before it, and hold repair leaves the
+nets from ``bm_ready`` to the read enables alone. A hold delay that a register
+in the same cone needs then goes on the register's own branch, where revision
+H's first builds put up to 108 ps of hold delay on the late path and missed
+setup by 9 ps.
+
+Reads and writes use separate ports, so neither waits for the other. As
+before, the reader starts a tile only once all its words are written, and a
+slot is written again only after its last beat has been taken, so a read and
+a write never meet on one address. A file can see a read and a write in the
+same cycle, on its two slots, which the 1R1W macro allows.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each file's read and write clocks pass through gates of their own in the
+wrapper, with SE on ``scan_en``, as in revision C. The top then has 20 memory
+clock gates, 16 at the output files and the FIFO's 4, against revision G's 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Clock pin
+     - Gate enable
+     - Source
+   * - ``wclk``
+     - Write enable: the lane's pixel valid at a word's last chunk, in the
+       file of the slot's half
+     - registers
+   * - ``rclk``
+     - Read enable: the read issue, for the beat's lane and the slot's half,
+       given to the wrapper as both read enable and read clock enable
+     - ``bm_ready`` through the bitmap register's load
+
+The write enables come early from registers. The read enable does not,
+because the read issue depends on ``bm_ready``, and the gate needs its setup
+a gate delay before the file's clock pin. The review worked that path at
+about +90 ps on revision C's report (*Cardston-RBC design review*, Revision
+H), so the read gate takes the read enable itself and not a wider enable as
+the FIFO's read gates do. The flow places each gate outside its file's pin
+edge, in the pair's channel, and joins it to the tree as in revision C.
+
+Floorplan
+~~~~~~~~~
+
+The die keeps revision G's width, lane columns, channels, bus port buffer
+columns and lane pins, and the pattern of its supply mesh. The strip keeps its
+order from west to east.
+
+.. list-table:: South strip, west to east
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - West
+     - Event FIFO pair (8.36 x 28 um each) and the ``ev_`` pins, as before
+   * - Middle
+     - Crossbar, tile control and APB registers
+   * - East
+     - Eight output files in one row and the ``bm_`` pins
+
+The files stand on the core's south edge, lane 0's pair westmost. In each
+pair file 0 is mirrored (MY) in the west and file 1 unmirrored (R0) in the
+east, so both pin edges face the 11.0 um channel between them. The channel
+holds the lane's word registers, the files' clock gates and the read
+multiplexer. The pairs stand back to back, so the row is 4 x (2 x 8.36 + 11.0)
+= 110.88 um wide and runs from x 215.172 um to the core's east edge at
+326.052 um, where revision G's SRAMs took 84.5 um. The review's first plan
+took 9 um channels. A channel is 11 um because its rows, 7 um wide between the
+2 um halos, must hold a spare group of 6.0 um with its end taps and gaps:
+with 9 um channels the first build left 106 registers of the channels up to
+30 um from a group.
+
+.. list-table:: Output row
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pair
+     - File 0, MY, x (um)
+     - File 1, R0, x (um)
+     - Under
+   * - Lane 0
+     - 215.172
+     - 234.532
+     - lane 2 and the channel east of it
+   * - Lane 1
+     - 242.892
+     - 262.252
+     - the channel west of lane 3, and lane 3
+   * - Lane 2
+     - 270.612
+     - 289.972
+     - lane 3
+   * - Lane 3
+     - 298.332
+     - 317.692
+     - lane 3 and the east margin
+
+The row reaches 25.6 um under lane 2, which spans x 168.768 to 240.768 um,
+where revision G's SRAMs stayed under lane 3 and the channel. Each lane's
+write stream (16 pixels and a valid) crosses the strip to its pair, and the
+wide read data (64 bits a file) stays in the row. The port registers of lanes
+2 and 3 go into the gap between the files' halo, at about 31.1 um, and the
+lanes' halo at 35.44 um, or beside the files. The bus pins move down with the
+lanes to stay level with lane 0's ``pt_in`` and lane 3's ``pt_out``, and the
+top's other pins keep revision G's places.
+
+Die
+~~~
+
+We derive the die on both grids, the lanes' 0.96 um step in y and the
+0.27 um rows (*Cardston-RBC design review*, DR25). The width is revision G's,
+and the floorplan script derives the same figures from the lane's abstract and
+the file's LEF and stops if the lane row does not fill revision G's width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Item
+     - Derivation
+     - Result
+   * - West and east margin
+     - 1.08 core margin + 16 sites of bus column + 2 halo = 3.944, up to
+       the 0.576 um step
+     - 4.032 um
+   * - Lane pitch
+     - 72 + 10 channel, up to the 0.576 um step
+     - 82.368 um
+   * - Die width
+     - 2 x 4.032 + 3 x 82.368 + 72, revision G's
+     - 327.168 um
+   * - Strip
+     - 1.08 core margin + 28.0 file + 2.0 halo + 4.0 port gap + 2.0 lane
+       halo
+     - 37.08 um
+   * - Lanes' south edge
+     - up to the 0.96 um step, 39 steps
+     - 37.44 um
+   * - Die height
+     - (37.44 + 89.1 + 2.0 north margin) / 0.27 = 476.07, up to 477 rows
+     - 128.79 um
+   * - Die area
+     - 327.168 x 128.79
+     - 42,136 um²
+
+Revision G's lane row stands at 56.64 um (run *revision-g*), so the row
+moves down by 19.20 um (20 lane steps) and the die loses
+147.96 − 128.79 = 19.17 um of height. The area is 12.96% under revision G's
+327.168 x 147.960 = 48,408 um² and within the goal of 43,000 um². The goal
+leaves room to raise the lane row by two steps, to 39.36 um with a die
+130.68 um tall and 42,754 um², if the gap above the files needs more height
+for the port registers or their routing. A third step would give
+43,019 um².
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps revision G's pattern on the new die. The strip has rails and
+M5 and M6 straps, M7 is dense over the lanes, dense M5 to M7 over each of the
+ten files reaches its M4 supply pins as revision G's grid reaches its four
+macros, and the M8/M9 mesh of 2 um straps at 6 um per net covers the die.
+
+The chip's bumps keep their pattern and origin, a bump of each net every
+50 um in x and y, VDD from (25, 25) um and VSS from (50, 25) um, each a 16 um
+pad fed on every M9 strap of its net under it. The rows stay at y 25, 75 and
+125 um, so the die holds 21 VDD and 18 VSS bumps as revision G's does. The
+top row's pads reach y 133 um, past the die's north edge at 128.79 um, and
+feed only at the straps' points at y 119 and 125 um. That leaves 272 feed
+points against revision G's 306. ``make bump-sources-h`` writes them from the
+floorplan to signoff/rbc_top_h.bumps.toml.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Level
+     - Macro load
+     - Static drop limit
+   * - Lane, ``rbc_lane_g``
+     - 8 x 1.4 mW = 11.2 mW
+     - 0.5%
+   * - Top
+     - 10 x 0.9 mW = 9.0 mW, and the four lanes
+     - 2.4%
+   * - Sum
+     -
+     - under 3%
+
+Spare groups
+~~~~~~~~~~~~
+
+Spare groups are placed as in revision F after global placement. Three groups
+with ``pclk`` flops go beside the APB registers first, and ``clk`` groups are
+added until every register of the top's own logic lies within 20 um of a
+complete group, with the cover at 17 um. A group goes to the nearest free
+row place, which beside the files can lie some microns from the planned
+centre, and at an 18 um cover two of lane 3's port registers ended 20.7 um
+from their group. The word registers in the file row's channels and the port
+registers above it take their groups from the same cover. The count comes from H's own placement, and a spare map goes into the
+hand-off, as in revision G's.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The kit's Liberty view of ``fakeregfile_64x64`` charges 1.345 pJ on each
+rising and each falling edge of ``rclk`` and of ``wclk``, the same at both
+tabulated input slews (9 and 227 ps), and 128.9 uW of leakage.
+``fakeram7_64x256`` charges the same on its one ``clk`` and leaks the same.
+Revision G's SRAMs are clocked 64 cycles a tile, 32 word writes and 32 word
+reads on one port. The files are clocked 256 cycles a tile, 128 writes on
+``wclk`` and 128 reads on ``rclk``. The workload sends 32 tiles in 5,169
+cycles of 943 ps, which is 4,874 ns.
+
+.. list-table:: Revision H top on the workload
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Item
+     - mW
+     - Basis
+   * - Revision G's top
+     - 194.92
+     - run *release-1.6*
+   * - Memory clocks, 192 more clocked cycles a tile,
+       32 x 192 x 2 x 1.345 pJ / 4,874 ns
+     - +3.39
+     - *estimate*
+   * - Leakage of six more macros, 6 x 0.1289
+     - +0.77
+     - Liberty
+   * - Memory power that the sign-off adds, 10 x 0.9 in place of
+       2 x 0.9 + 2 x 3.0
+     - +1.20
+     - specification
+   * - Revision H's top
+     - 200.28
+     - *estimate*, 5.36 more
+
+The same count gives revision G's two SRAMs 32 x 64 x 2 x 1.345 pJ / 4,874 ns
+= 1.13 mW of clock power. Their 1.41 mW by the Liberty view in revision G's
+power table (run *revision-g*), less 2 x 0.129 mW of leakage, is 1.15 mW, so
+the count holds. The logic is left out. The assembly and the reader keep 192
+bits of collection registers where revision G kept 768 with the holding
+register, so its share should fall rather than rise. These figures rest on the
+kit's abstract memory views and are estimates (*Cardston-RBC design review*,
+DR26). We expect about 5.4 mW more, about 200 mW at the top, and report it
+beside revision G's 194.92 mW. The goal stays revision C's 225.56 mW.
+
+Limits
+~~~~~~
+
+The limits are revision G's top limits with the output SRAM's power taken out
+of the macro list and a die area of at most 43,000 um², 11.2% under revision
+G. The workload keeps at most 5,169 cycles and at least 62.119 pixels a cycle,
+and the top at most 225.56 mW. The top's drop stays at most 2.4%, and its sum
+with ``rbc_lane_g``'s under 3%.
