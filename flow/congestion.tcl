@@ -71,6 +71,28 @@ for {set i 0} {$i < [llength $xs] - 1} {incr i} {
   }
 }
 
+# Areas that a caller names in CONGESTION_AREAS, a list of names and boxes in um, are reported beside the
+# regions, each over the gcells whose centres lie in one of its boxes. A name given twice takes both boxes.
+set areas [dict create]
+if {[info exists ::env(CONGESTION_AREAS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name box} $::env(CONGESTION_AREAS) {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
+        set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2}]
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+          dict set areas $name $i,$j 1
+        }
+      }
+    }
+    if {![dict exists $areas $name]} {
+      error "area $name ($box um) holds no gcell centre"
+    }
+  }
+}
+
 set total 0
 foreach layer_name [list M2 M3 M4 M5 M6 M7] {
   set layer [$tech findLayer $layer_name]
@@ -97,6 +119,25 @@ foreach layer_name [list M2 M3 M4 M5 M6 M7] {
     set cells [expr {[dict exists $by_region "$region cells"] ? [dict get $by_region "$region cells"] : 0}]
     puts [format "Congestion %s %s: usage %d of %d tracks (%.1f%%), overflow %d tracks in %d gcells" $layer_name \
       $region $usage $capacity [expr {$capacity ? 100.0 * $usage / $capacity : 0}] $overflow $cells]
+  }
+  dict for {name area} $areas {
+    set capacity 0
+    set usage 0
+    set overflow 0
+    set cells 0
+    foreach key [dict keys $area] {
+      lassign [split $key ,] i j
+      set cell_capacity [$grid getCapacity $layer $i $j]
+      set cell_usage [$grid getUsage $layer $i $j]
+      incr capacity [expr {int($cell_capacity)}]
+      incr usage [expr {int($cell_usage)}]
+      if {$cell_usage > $cell_capacity} {
+        incr overflow [expr {int($cell_usage - $cell_capacity)}]
+        incr cells
+      }
+    }
+    puts [format "Congestion %s %s: usage %d of %d tracks (%.1f%%), overflow %d tracks in %d gcells" $layer_name \
+      $name $usage $capacity [expr {$capacity ? 100.0 * $usage / $capacity : 0}] $overflow $cells]
   }
 }
 puts "Congestion total: $total tracks of overflow at global route"

@@ -16,6 +16,7 @@ if {$level eq "top"} {
 # the endpoint's worst path: a rule is a start and an end pattern, regular expressions on full pin
 # names, and an empty pattern takes any pin. A name without a hierarchy separator is a port.
 set port {^[^/]+$}
+set read_data {}
 if {$level eq "lane"} {
   set memory {^u_bank[0-3]\.u_ram_[ab]\.u_macro}
   set classes [list \
@@ -34,6 +35,18 @@ if {$level eq "lane"} {
   ]
 } else {
   set fifo_memory {^u_fifo\.u_ram_(low|high)\.u_macro}
+
+  # Output buffer: revision H's eight register files where the block has them, else the two SRAMs.
+  # Revision H's files also get a class of their own for the read data into the bitmap register.
+  if {[[ord::get_db_block] findInst {u_out_asm.g_lane[0].g_file[0].u_file.u_macro}] ne "NULL"} {
+    set output_file {^u_out_asm\.g_lane\[[0-3]\]\.g_file\[[01]\]\.u_file}
+    set output_gates "$output_file\\.u_(read|write)_gate\\.u_icg/ENA\$"
+    set output_memory "$output_file\\.u_macro/"
+    set read_data [list "read data" [list {} {^u_out_read\.bm_data\S*/D$}]]
+  } else {
+    set output_gates {^u_out_asm\.u_ram[01]\.u_clock_gate\.u_icg/ENA$}
+    set output_memory {^u_out_asm\.u_ram[01]\.u_macro/}
+  }
   set classes [list \
     "FIFO count" [list \
       {} {^u_fifo\.(stored|fill)\S*/D$}] \
@@ -42,7 +55,8 @@ if {$level eq "lane"} {
       {^u_xbar\.} "$fifo_memory/(ren_in|raddr_in)"] \
     "output reader gates" [list \
       {} {^u_out_read\.u_\w+_gate\.u_icg/ENA$} \
-      {} {^u_out_asm\.u_ram[01]\.u_clock_gate\.u_icg/ENA$}] \
+      {} $output_gates] \
+    {*}$read_data \
     "lanes' pins" [list \
       {^u_lane[0-3]/} {} \
       {} {^u_lane[0-3]/}] \
@@ -51,7 +65,7 @@ if {$level eq "lane"} {
       {} $port] \
     "memory inputs" [list \
       {} "$fifo_memory/" \
-      {} {^u_out_asm\.u_ram[01]\.u_macro/} \
+      {} $output_memory \
       {} {^u_fifo\.u_ram_(low|high)\.u_(read|write)_gate\.u_icg/ENA$}] \
   ]
 }
@@ -128,10 +142,42 @@ dict for {end entry} $worst {
   }
   dict lappend members [lindex $matches 0] [list {*}$entry $end]
 }
+
+# A rule with both ends that no worst path takes still stands where a lesser path runs from its start
+# to one of its endpoints. A few ps can hand such endpoints to another class (revision H's FIFO pop
+# starts worst in the FIFO's own count), while a renamed pin leaves no path at all.
+proc lesser_path {from to} {
+  if {$from eq "" || $to eq ""} {
+    return ""
+  }
+  foreach end [dict keys $::worst] {
+    if {![regexp -- $to $end]} {
+      continue
+    }
+    set name [regsub -all {[][*?\\]} $end {\\&}]
+    set objects [expr {[string first / $end] < 0 ? [get_ports $name] : [get_pins $name]}]
+    foreach path [find_timing_paths -path_delay max -corner SS -to $objects -group_path_count 1000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      set start [get_full_name [get_property $path startpoint]]
+      if {[regexp -- $from $start]} {
+        return [format "%.1f ps from %s to %s" [get_property $path slack] $start $end]
+      }
+    }
+  }
+  return ""
+}
 set failures 0
+set standing {}
 foreach {class rules} $classes {
   foreach {from to} $rules {
-    if {![dict exists $rule_matches "$class,$from,$to"]} {
+    if {[dict exists $rule_matches "$class,$from,$to"]} {
+      continue
+    }
+    set lesser [lesser_path $from $to]
+    if {$lesser ne ""} {
+      puts "Pattern $class: no worst path [rule_text $from $to], a lesser one of $lesser"
+      dict set standing $class 1
+    } else {
       puts "Pattern $class: no endpoint [rule_text $from $to]"
       incr failures
     }
@@ -142,6 +188,10 @@ foreach {class rules} $classes {
 set failing_total 0
 set endpoint_total 0
 foreach {class rules} $classes {
+  if {![dict exists $members $class] && [dict exists $standing $class]} {
+    puts "Class $class: no endpoint whose worst path it takes"
+    continue
+  }
   if {![dict exists $members $class]} {
     puts "Class $class: no endpoint"
     if {$class ne "other"} {
@@ -161,6 +211,21 @@ foreach {class rules} $classes {
   incr endpoint_total [llength $ranked]
   puts [format "Class %s: worst %.1f ps, %d failing of %d, from %s to %s" $class $slack $failing \
     [llength $ranked] $from $end]
+}
+
+# The register files' own read path, which starts at the read clock and ends in the bitmap register.
+# Its endpoints are classed by the select registers, whose paths to them are longer.
+if {[llength $read_data]} {
+  set read_path [find_timing_paths -through [get_pins u_out_asm.g_lane*.g_file*.u_file.u_macro/rdata_out*] \
+    -path_delay max -corner SS -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $read_path]} {
+    puts [format "Read data: worst %.1f ps through the files' rdata_out, from %s to %s" \
+      [get_property $read_path slack] [get_full_name [get_property $read_path startpoint]] \
+      [get_full_name [get_property $read_path endpoint]]]
+  } else {
+    puts "Read data: no setup path through the files' rdata_out"
+    incr failures
+  }
 }
 
 # The classes together against the timer's own count, which takes every corner
