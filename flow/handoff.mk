@@ -55,12 +55,18 @@ handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) $(call 
 # One set: $(call handoff_set,NAME,LANE_BUILD,TOP_BUILD)
 define handoff_set
 HANDOFF_SETS += $(1)
+HANDOFF_LANE_BUILD_$(1) := $(2)
 HANDOFF_SIGNOFF_$(1) := $(notdir $(2)) $(notdir $(3))
 HANDOFF_VT_$(1) = $$(call handoff_vt,$(2),$(3))
 HANDOFF_FILES_$(1) := $(foreach level,rbc_lane rbc_top,$(addprefix $(1)/$(level)/$(level),$(HANDOFF_SUFFIXES)))
+$(call handoff_lane,$(1),$(2))
+$(call handoff_top,$(1),$(2),$(3))
+endef
 
 # Lane: layout and views as the flow wrote them, netlist and parasitics extracted again, and the
 # standalone constraints
+# $(call handoff_lane,SET,LANE_BUILD)
+define handoff_lane
 $(HANDOFF_LOGS)/$(1)/rbc_lane.key: FORCE
 	$$(call stage_key,$$@,$(2)/6_final.def $(2)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
@@ -88,9 +94,12 @@ $(addprefix $(HANDOFF)/$(1)/rbc_lane/rbc_lane,_SS.spef _TT.spef _FF.spef): $(HAN
 $(HANDOFF)/$(1)/rbc_lane/rbc_lane.func.sdc $(HANDOFF)/$(1)/rbc_lane/rbc_lane.shift.sdc: \
   $(HANDOFF)/$(1)/rbc_lane/rbc_lane.%.sdc: $(HANDOFF)/$(1)/rbc_lane/rbc_lane.v $$$$(call handoff_seq_libs,$$$$(HANDOFF_VT_$(1)))
 	$$(call handoff_sdc,$(1),rbc_lane,$$*,$(2),$$(call macro_lefs,$$(LANE_MACROS)),$$(call macro_libs,$$(LANE_MACROS)))
+endef
 
 # Top: layout as the flow wrote it, netlist and parasitics extracted again, and the views and
 # standalone constraints written here with the set's lane views
+# $(call handoff_top,SET,LANE_BUILD,TOP_BUILD)
+define handoff_top
 $(HANDOFF_LOGS)/$(1)/rbc_top.key: FORCE
 	$$(call stage_key,$$@,$(3)/6_final.def $(3)/6_final.odb $(3)/6_final.gds $(2)/views/rbc_lane.lef \
 	  $(2)/views/rbc_lane_SS.lib $(2)/views/rbc_lane_TT.lib $(2)/views/rbc_lane_FF.lib \
@@ -134,10 +143,35 @@ $(eval $(call handoff_set,reve,build/rbc_lane_e,build/rbc_top_e))
 $(eval $(call handoff_set,revf,build/rbc_lane_f,build/rbc_top_f))
 $(eval $(call handoff_set,revg,build/rbc_lane_g,build/rbc_top_g))
 
+# A set of a top alone, whose lane is an earlier set's, unchanged: $(call handoff_top_set,NAME,LANE_SET,TOP_BUILD)
+# The set lists the earlier set's lane files rather than copies, so the MANIFEST holds one copy of the lane
+# and checks it for both sets. NAME/rbc_lane is a relative link to that lane folder, so the set reads as
+# any other does.
+define handoff_top_set
+HANDOFF_SETS += $(1)
+HANDOFF_LANE_BUILD_$(1) := $(HANDOFF_LANE_BUILD_$(2))
+HANDOFF_SIGNOFF_$(1) := $(notdir $(HANDOFF_LANE_BUILD_$(2))) $(notdir $(3))
+HANDOFF_VT_$(1) = $$(call handoff_vt,$(HANDOFF_LANE_BUILD_$(2)),$(3))
+HANDOFF_FILES_$(1) := $(addprefix $(1)/rbc_top/rbc_top,$(HANDOFF_SUFFIXES)) $(addprefix $(2)/rbc_lane/rbc_lane,$(HANDOFF_SUFFIXES))
+$(call handoff_top,$(1),$(HANDOFF_LANE_BUILD_$(2)),$(3))
+
+$(HANDOFF)/$(1)/rbc_lane:
+	@mkdir -p $$(@D)
+	ln -sfn ../$(2)/rbc_lane $$@
+
+$(addprefix $(HANDOFF)/$(1)/rbc_top/rbc_top,$(HANDOFF_SUFFIXES)): | $(HANDOFF)/$(1)/rbc_lane
+endef
+
+# Revision H: revision G's top with the output buffer in register files, on revision G's lane
+$(eval $(call handoff_top_set,revh,revg,build/rbc_top_h))
+
 # Revision F's set also holds its spare map, and revision G's its spare map and the list of masks that
 # differ from F's. Both are committed and copied in unchanged (see below).
 HANDOFF_FILES_revf += revf/spare_map.csv
 HANDOFF_FILES_revg += revg/spare_map.csv revg/changed_masks.txt
+
+# Revision H's set holds the top's spare map and the table of its pins against revision G's, both committed
+HANDOFF_FILES_revh += revh/spare_map.csv revh/pins.csv
 
 # SETS names the sets that the targets below take, every set unless given (make handoff SETS='frozen eco').
 SETS ?= $(HANDOFF_SETS)
@@ -388,3 +422,72 @@ check-revg-changed-masks-case:
 
 OWN_CHECKS += check-revg-changed-masks
 OWN_CHECK_CASES += check-revg-changed-masks-case
+
+# Spare map of revision H: the top's spares in its final DEF, placed afresh as in revision F. The lane's
+# spares are revision G's, in revg's map.
+REVH_SPARE_MAP := handoff/revh/spare_map.csv
+REVH_SPARE_LEVELS := --level rbc_top_h build/rbc_top_h/6_final.def build/rbc_top_h/spares.csv
+revh_spare_map = python3 flow/handoff/spare_map.py $(1) --target revh-spare-map --lefs $(call cell_lefs,$(HANDOFF_VT_revh)) \
+  $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_g/views/rbc_lane.lef $(2)
+
+.PHONY: revh-spare-map check-revh-spare-map check-revh-spare-map-case
+revh-spare-map:
+	$(call revh_spare_map,$(REVH_SPARE_MAP),$(REVH_SPARE_LEVELS))
+
+$(HANDOFF)/revh/spare_map.csv: $(REVH_SPARE_MAP)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The committed map against one written afresh from the built layout
+REVH_SPARE_MAP_COMMITTED ?= $(REVH_SPARE_MAP)
+check-revh-spare-map:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call revh_spare_map,$(CHECKS_BUILD)/revh_spare_map.csv,$(REVH_SPARE_LEVELS))
+	diff $(REVH_SPARE_MAP_COMMITTED) $(CHECKS_BUILD)/revh_spare_map.csv && \
+	  echo "Spare map: $(REVH_SPARE_MAP_COMMITTED) equals the built layout's"
+
+# A copy of the committed map with the first spare marked used must fail.
+check-revh-spare-map-case:
+	@mkdir -p $(CHECKS_BUILD)
+	sed '3s/,free$$/,used/' $(REVH_SPARE_MAP) > $(CHECKS_BUILD)/revh_spare_map_used.csv
+	! cmp -s $(REVH_SPARE_MAP) $(CHECKS_BUILD)/revh_spare_map_used.csv
+	! $(MAKE) --no-print-directory check-revh-spare-map REVH_SPARE_MAP_COMMITTED=$(CHECKS_BUILD)/revh_spare_map_used.csv \
+	  > $(CHECKS_BUILD)/revh_spare_map_case.log 2>&1
+	grep '^< rbc_top_h,g00,spare_g00_0_[a-z0-9]*,.*,used$$' $(CHECKS_BUILD)/revh_spare_map_case.log
+
+OWN_CHECKS += check-revh-spare-map
+OWN_CHECK_CASES += check-revh-spare-map-case
+
+# Pins of revision H's top against revision G's: each signal pin's layer, edge and centre in both final
+# DEFs, and how far it moved
+REVH_PINS := handoff/revh/pins.csv
+revh_pins = python3 flow/handoff/pin_table.py --before rbc_top_g build/rbc_top_g/6_final.def \
+  --after rbc_top_h build/rbc_top_h/6_final.def --target revh-pins --out $(1)
+
+.PHONY: revh-pins check-revh-pins check-revh-pins-case
+revh-pins:
+	$(call revh_pins,$(REVH_PINS))
+
+$(HANDOFF)/revh/pins.csv: $(REVH_PINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+REVH_PINS_COMMITTED ?= $(REVH_PINS)
+check-revh-pins:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call revh_pins,$(CHECKS_BUILD)/revh_pins.csv)
+	diff $(REVH_PINS_COMMITTED) $(CHECKS_BUILD)/revh_pins.csv && \
+	  echo "Pin table: $(REVH_PINS_COMMITTED) equals the built layouts'"
+
+# A copy of the committed table with the first bus pin kept where revision G had it must fail on that pin.
+check-revh-pins-case:
+	@mkdir -p $(CHECKS_BUILD)
+	awk -F, -v OFS=, '!done && /^pt_in\[/ { $$7 = $$5; $$8 = $$6; $$9 = "0.000"; $$10 = "0.000"; $$11 = "kept"; done = 1 } \
+	  { print }' $(REVH_PINS) > $(CHECKS_BUILD)/revh_pins_kept.csv
+	! cmp -s $(REVH_PINS) $(CHECKS_BUILD)/revh_pins_kept.csv
+	! $(MAKE) --no-print-directory check-revh-pins REVH_PINS_COMMITTED=$(CHECKS_BUILD)/revh_pins_kept.csv \
+	  > $(CHECKS_BUILD)/revh_pins_case.log 2>&1
+	grep '^< pt_in\[0\],INPUT,M6,W,.*,0.000,0.000,kept$$' $(CHECKS_BUILD)/revh_pins_case.log
+
+OWN_CHECKS += check-revh-pins
+OWN_CHECK_CASES += check-revh-pins-case

@@ -8,6 +8,11 @@ bump-sources: build/rbc_top/6_final.def
 bump-sources-e: build/rbc_top_e/6_final.def
 	python3 flow/bump_sources.py $< signoff/rbc_top_e.bumps.toml
 
+# Revision H's lower die too. Its supply mesh is drawn in the floorplan, so the floorplan's DEF serves.
+.PHONY: bump-sources-h
+bump-sources-h: build/rbc_top_h/2_floorplan.def
+	python3 flow/bump_sources.py $< signoff/rbc_top_h.bumps.toml
+
 # Power tables of the release record, each level's revisions side by side, from their sign-off runs
 
 POWER_LEVELS ?= rbc_lane rbc_top
@@ -48,3 +53,16 @@ power-tables-f:
 power-tables-g:
 	$(MAKE) --no-print-directory power-tables POWER_REVISIONS="f g" POWER_TABLES=build/power/power_tables_g.rst \
 	  POWER_TARGET=power-tables-g
+
+# Revision G beside revision H, whose output buffer is eight register files, at the top alone since H takes
+# G's lane. The memory rows carry the estimates: the Liberty figure, mostly the files' clock energy, and the
+# limits' allowance for each macro.
+POWER_H_RUNS := build/signoff/rbc_lane_g build/signoff/rbc_top_g build/signoff/rbc_top_h
+
+.PHONY: power-tables-h
+power-tables-h:
+	@for run in $(POWER_H_RUNS); do \
+	  test -f $$run/report.json || { echo "power-tables-h: no sign-off run in $$run (report.json is missing)" >&2; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory power-tables POWER_LEVELS=rbc_top POWER_REVISIONS="g h" \
+	  POWER_TABLES=build/power/power_tables_h.rst POWER_TARGET=power-tables-h

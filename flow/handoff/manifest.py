@@ -51,6 +51,8 @@ def read_manifest(root):
 
 
 def check(root, expected):
+    # A set may list an earlier set's files as its own, so a name can come twice.
+    expected = list(dict.fromkeys(expected))
     if not expected:
         print("FAIL handoff: no files to check")
         return 1
