@@ -1249,6 +1249,178 @@ F's:
    name M1 to M4 and V1 to V3 alone, and the new spare map must show as used
    exactly the spares that the patch took.
 
+Revision H
+----------
+
+Revision H's set (build/handoff/revh/) is made from build/rbc_top_h with
+revision G's lane. It is revision G with the top's output buffer in eight
+``fakeregfile_64x64`` register files, two a lane, in place of the two
+``fakeram7_64x256`` (*Cardston-RBC plan*, Revision H). The ports, their
+function, the registers (ID 0x5242_4302), the clocks, the modes and the top's
+budgets are revision G's, and so is the workload's cycle count. The output
+memories no longer set the height of the south strip, so the die is
+327.168 x 128.790 um (42,136 um2) against revision G's 327.168 x 147.960 um
+(48,408 um2), 6,272 um2 or 13.0% smaller. The width, the lanes' columns
+(x = 4.032, 86.400, 168.768 and 251.136 um), the channels and the south pins
+are revision G's. The lane row stands at y = 37.440 um instead of 56.640 um,
+20 of the lanes' 0.96 um steps lower, and the die is 71 rows of 0.27 um
+lower.
+
+The lane is revision G's signed-off layout, byte for byte, so the set does not
+copy it again. Its list of files names the lane files of ``revg``
+(build/handoff/revg/rbc_lane/), so ``make handoff SETS=revh`` writes and checks
+them with the top's and the MANIFEST lists one copy for both sets, and
+build/handoff/revh/rbc_lane is a relative link to that folder. A second copy
+could only equal the first, and a chip library that holds both revisions
+keeps one lane. A tool that reads a set's folder, such as ``make
+handoff-timing``, finds the lane through the link. Copy the set with the link
+followed (``cp -rL``) or together with ``revg``. The set holds the top's eleven files under
+Views, the spare map and the pin table, 13 files of its own and G's 11 lane
+files.
+
+.. list-table:: Sets for each slot
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Slot
+     - Set
+     - Notes
+   * - Release 1.0's slot, 327.168 x 147.960 um (the sector floorplan)
+     - ``revg``
+     - Outline, pins, supply straps and bumps as release 1.0's
+   * - A slot of at least 327.168 x 128.790 um, with the bus pins as below
+     - ``revh``
+     - South pins as ``revg``'s, the bus pins 19.200 um lower, shorter supply
+       straps
+
+``revh`` also fits release 1.0's slot, with its south edge on the slot's, but
+the chip's bus wiring to ``pt_in`` and ``pt_out`` must then follow the pins
+19.200 um down, and 19.170 um of the slot stay empty at the north edge.
+
+The table below gives each top pin of ``revh`` and how far it moved from
+``revg``. Positions are pin centres in micrometres from the die's lower-left
+corner. The bus pins still lie 37.440 um above the lane's, the lanes' own
+offset, so every bit runs straight across the die on one track.
+
+.. list-table:: Top pins of ``revh`` against ``revg`` (``make revh-pins``)
+   :header-rows: 1
+   :widths: 40 14 28 18
+
+   * - Pins
+     - Edge, layer
+     - Position in ``revh``
+     - Move
+   * - ``ev_valid``, ``ev_ready``, ``ev_data[127:0]``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``, the ``apb_`` and
+       ``bm_`` pins (321 pins)
+     - south, M5
+     - x = 37.836 to 292.236, as in ``revg``
+     - none
+   * - ``pt_in[255:0]``
+     - west, M6
+     - y = 56.272 to 125.200
+     - y -19.200
+   * - ``pt_out[255:0]``
+     - east, M6
+     - as ``pt_in``
+     - y -19.200
+   * - ``VDD``, ``VSS``
+     - M9 straps
+     - 54 of each, 2 um wide, at ``revg``'s x, from y = 1.071 to 127.719
+     - 19.170 shorter
+
+handoff/revh/pins.csv gives every signal pin, 833 in all, with its direction,
+layer and edge, its centre in G and in H, the move and whether it moved.
+``make revh-pins`` writes it from both final DEFs with
+flow/handoff/pin_table.py, and its first line names the generator and the
+DEFs. The generator fails when a pin is in one DEF only, or changes its
+direction, layer, shape or edge. ``make check-revh-pins`` writes the table
+again from the built layouts and compares it with the committed one, and
+``make check-revh-pins-case`` gives the check a copy in which ``pt_in[0]`` is
+still where G has it, where it must fail on that pin.
+
+The M9 supply straps keep revision G's places and width, and the bumps their
+pattern and origin (see Static IR drop), 21 VDD and 18 VSS bumps in three rows
+at y = 25, 75 and 125 um. The pads of the third row now reach 4.2 um past the
+north edge, so each strap under them is fed at two points, at y = 119 and
+125 um (signoff/rbc_top_h.bumps.toml). Chip integration must confirm that
+pattern on the lower die.
+
+``make handoff-timing-revh`` timed the set, with the lane through the link,
+within 1.231 ps of the sign-off runs of ``rbc_lane_g`` and ``rbc_top_h``
+(24 slacks, tolerance 1.5 ps, run *revision-h*). The lane's SDC files and
+reference registers are ``revg``'s, and the top's are below. The top's
+``pclk`` reference is 4.19 ps off at TT and FF, over the tolerance, and the set
+passes only because no worst slack of the top runs through a ``pclk`` port, as
+with revision D. The top's worst functional setup slack at SS is +21.3 ps at
+sign-off, from ``bm_ready`` to the enable of a read clock gate (lane 0's
+second file), against revision G's +64.4 ps, so ``bm_ready`` has less room
+beyond its budget under Timing budgets than in G.
+
+.. list-table:: Reference registers of the ``revh`` top (``make handoff``)
+   :header-rows: 1
+   :widths: 15 10 61 14
+
+   * - Level
+     - Clock
+     - Register
+     - Offset (ps)
+   * - ``rbc_top``
+     - ``clk``
+     - ``u_xbar.g_lane[0].g_bank[0].g_entry[0].stored[13]$_DFF_P_``
+     - 1.22
+   * - ``rbc_top``
+     - ``pclk``
+     - ``u_apb_regs.copy[83]$_DFF_P_``
+     - 4.19
+
+For the chip's power budget revision H draws 199.87 mW on the workload
+against revision G's 194.92 mW, as the sign-off counts it (estimates, from the
+kit's abstract memory views, run *revision-h*, ``make power-tables-h``). The
+lanes are G's and draw the same. The output buffer rises by 5.41 mW, and the
+top's clock tree draws 0.44 mW less. The Liberty
+charges 1.345 pJ on each edge of a memory clock, and the eight files are
+clocked 256 times a tile where the two SRAMs were clocked 64 times, so their
+internal power rises by 3.41 mW. They leak 0.77 mW more, and the limits' fixed
+allowance of 0.9 mW a file adds 1.20 mW over G's two SRAMs at 3.0 mW. The
+event FIFO's two files draw about 9.4 mW in both.
+
+.. list-table:: Output buffer power on the workload (mW, estimates, run *revision-h*)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ``revg``, two ``fakeram7_64x256``
+     - ``revh``, eight ``fakeregfile_64x64``
+   * - Liberty, internal (clock pins, mostly)
+     - 1.14
+     - 4.55
+   * - Liberty, leakage
+     - 0.26
+     - 1.03
+   * - Liberty, switching
+     - 0.01
+     - 0.03
+   * - Allowance of the limits (``macro_mw``)
+     - 6.00
+     - 7.20
+   * - Output buffer
+     - 7.41 (3.8% of the top)
+     - 12.82 (6.4% of the top)
+   * - All memories of the top, with the event FIFO
+     - 18.64 (9.6%)
+     - 24.06 (12.0%)
+
+The top's spare groups are placed afresh as in revision F, 18 groups with 216
+spares, of which 15 flops are on ``clk`` and 3 on ``apb_pclk``, all free. Their map,
+handoff/revh/spare_map.csv, is written by ``make revh-spare-map`` as F's is,
+from H's final DEF and the record of the spare insertion
+(build/rbc_top_h/spares.csv), and has F's columns. The lane's spares are
+revision G's, in the rows ``rbc_lane_g`` of handoff/revg/spare_map.csv.
+``make check-revh-spare-map`` compares the committed map with one written
+afresh from the layout, and ``make check-revh-spare-map-case`` gives it a copy
+with the first spare marked used, where it must fail.
+
 Not checked
 -----------
 

@@ -66,3 +66,19 @@ pictures-g:
 	  PNG=$(PICTURE_DIR)/rbc_top_g.png WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' \
 	  LABELS='$(TOP_LABELS)' LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_g/views/rbc_lane.lef' \
 	  openroad -no_splash -exit flow/picture.tcl
+
+# Revision H with the spare groups framed as in revision F, and each lane's pair of output files named
+REVH_TOP_LABELS = u_lane0 {lane 0} in  u_lane1 {lane 1} in  u_lane2 {lane 2} in  u_lane3 {lane 3} in \
+  u_fifo.*.u_macro {event FIFO} above  u_out_asm.g_lane*0*.g_file*.u_macro {out 0} in \
+  u_out_asm.g_lane*1*.g_file*.u_macro {out 1} in  u_out_asm.g_lane*2*.g_file*.u_macro {out 2} in \
+  u_out_asm.g_lane*3*.g_file*.u_macro {out 3} in  u_xbar.* crossbar in  u_apb_regs.* APB in
+REVH_PICTURE_DEF ?= build/rbc_top_h/6_final.def
+
+.PHONY: pictures-h
+pictures-h:
+	@mkdir -p $(PICTURE_DIR)
+	@test -s $(REVH_PICTURE_DEF) || { echo "pictures-h: $(REVH_PICTURE_DEF) is missing or empty" >&2; exit 1; }
+	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=3 DEF=$(REVH_PICTURE_DEF) PNG=$(PICTURE_DIR)/rbc_top_h.png \
+	  WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(REVH_TOP_LABELS)' \
+	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_g/views/rbc_lane.lef' \
+	  openroad -no_splash -exit flow/picture.tcl
