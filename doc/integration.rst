@@ -10,9 +10,12 @@ block flat or to read its netlist. What each port does is specified in
 *Cardston-RBC interface*, and the floorplan and budgets are derived in
 *Cardston-RBC plan*. This note gives what chip integration needs beyond them.
 
-The sets ``frozen``, ``eco``, ``revb``, ``revc``, ``reve``, ``revf`` and
-``revg`` run ``clk`` at 943 ps (1.06 GHz), and ``revd`` at 800 ps
-(1.25 GHz). All but ``reve`` fit release 1.0's slot of 327.168 x 147.960 um.
+The sets ``frozen``, ``eco``, ``revb``, ``revc``, ``reve``, ``revf``,
+``revg`` and ``revh`` run ``clk`` at 943 ps (1.06 GHz), and ``revd`` at 800 ps
+(1.25 GHz). All but ``reve`` and ``revh`` fit release 1.0's slot of
+327.168 x 147.960 um. ``revh`` is revision G on a die 19.170 um lower,
+327.168 x 128.790 um, with its output buffer in register files (see Revision
+H).
 ``reve`` is revision C laid out again for a slot of at most 200.0 x 240.0 um,
 with a die of 186.624 x 238.680 um and pins of its own (see Revision E).
 ``revf`` is revision C in release 1.0's floorplan with spare cells for a later
@@ -48,8 +51,10 @@ build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
 (build/rbc_lane_c, build/rbc_top_c), ``revd`` from revision D's
 (build/rbc_lane_d, build/rbc_top_d), ``reve`` from revision E's
 (build/rbc_lane_e, build/rbc_top_e), ``revf`` from revision F's
-(build/rbc_lane_f, build/rbc_top_f) and ``revg`` from revision G's
-(build/rbc_lane_g, build/rbc_top_g), each by a call of the same rules. The
+(build/rbc_lane_f, build/rbc_top_f), ``revg`` from revision G's
+(build/rbc_lane_g, build/rbc_top_g) and ``revh`` from revision H's top
+(build/rbc_top_h) with ``revg``'s lane files, each by a call of the same
+rules. The
 target reads what the layout flow has built and never starts the flow. A set
 is written again only when one of its sources changes, and a set whose sources
 are missing fails. ``SETS`` limits the target to some sets, for example
