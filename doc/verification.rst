@@ -12,14 +12,16 @@ views.
 Continuous integration
 ----------------------
 
-``make ci`` runs the steps below and closes with a count of passed and failed
-steps:
+``make ci`` lays out the sources of revisions B, C, G and H first (``make
+eco-tree``, ``revc-tree``, ``revg-tree``, ``revh-tree``), then runs the steps
+below and closes with a count of passed and failed steps. The function checks
+only read the sources, so they run beside the layout steps and their counts
+join the others at the end:
 
 - the sign-off command's lock, design, bench, coverage and mutant checks on
-  the RTL of both levels, for release 1.0, revision B (after ``make
-  eco-tree`` lays out revision B's sources), revision C (after ``make
-  revc-tree``) and revision G (after ``make revg-tree``, with revision G's
-  model and benches). Revisions D, E and F have revision C's sources, so
+  the RTL of both levels, for release 1.0, revision B, revision C and revision
+  G (with revision G's model and benches), and on revision H's top with
+  revision G's bench. Revisions D, E and F have revision C's sources, so
   these checks cover them;
 - the lane's flow through placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply,
@@ -30,9 +32,15 @@ steps:
 - the top's flow through placement, with the lanes as hardened blocks;
 - the early sign-off check of constraints and taps on release 1.0's placed
   levels and the placed lanes of revisions B, C, D, E and F;
-- the floorplan and scan check of both placed levels (``make check-floorplan``).
+- the floorplan and scan check of both placed levels (``make check-floorplan``);
+- revision H's top through placement (``make top-h-place``), which builds
+  revision F's lane and top, revision G's lane on them and its views, then its
+  floorplan check against the plan with revision F's pins, which revision G
+  keeps (``make check-floorplan-h CHECK_STAGE=place``), and its early check.
 
-The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s.
+The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, and
+the clean-clone CI run of 00d256d, with revision H's steps, 38 of 38 steps in
+11 min 49 s.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
@@ -127,8 +135,7 @@ mutants as for the other levels. CI runs these checks as the step
 ``top_h_function``, after ``make revh-tree`` lays out the patched sources. The
 figures below come from ``signoff run signoff/rbc_top_h.toml --only
 lock,design,bench,coverage,mutants`` and ``make check-revh-mutants`` on the
-working tree before revision H's first commit, with the reader that drops its
-tile count a cycle after a tile's last read. Revision G's come from the same
+RTL patch of commit 770be4d, which later commits leave unchanged. Revision G's come from the same
 command on ``signoff/rbc_top_g.toml`` and equal those of run *revision-g*.
 
 .. list-table:: Function checks of the top (sign-off command, --only lock,design,bench,coverage,mutants)
