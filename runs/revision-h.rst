@@ -132,9 +132,10 @@ Tracks over a macro count as used, so the row's figures include the memories.
 The file row is less loaded than G's SRAM row on every layer but M5, which
 carries the files' supply straps.
 
-Spare groups: the cover placed 3 ``pclk`` groups and 15 ``clk`` groups, 18 in
-all (F's top had 21), and ``check-spares-h`` finds every register within
-17.23 um of a complete group.
+Spare groups: the cover placed 3 ``pclk`` groups beside the APB registers,
+whose 178 ``pclk`` registers they cover at 14.5 um, then 15 ``clk`` groups at
+17 um, 18 in all (F's top had 21). ``check-spares-h`` finds every register of
+the routed top within 17.23 um of a complete group.
 
 Timing
 ------
