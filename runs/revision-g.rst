@@ -94,7 +94,7 @@ logic.
 The lane takes 1 gate and the top 11 (the plan's estimate was about 13). The
 old next-state drivers (``_11861_`` in the lane, and the drivers of
 ``_05477_``, ``_05488_`` and ``_08590_`` at the top) are left dead in place,
-on their own inputs. eqcheck proves the lane's patched netlist equal to the
+on their own inputs. The equivalence checker proves the lane's patched netlist equal to the
 patched RTL (``make lane-g-patch-eq``). At the top it ends without a verdict,
 as it does for revision F's own final top against revision C's sources, so
 the top's patch rests on the finder's proof and on sign-off's ``equiv`` and
