@@ -512,10 +512,10 @@ against 913 ps) and the path from ``bm_ready`` to the read clock gates (about
        derived on both grids. The goal is 43,000 um², 11.2% under revision
        G, which leaves two lane steps of room. Lanes 2 and 3 keep their port
        registers in the gap above the files or beside them.
-     - The die area goal in ``rbc_top_h``'s sign-off (42,136 um², run
-       *revision-h*) and ``make check-floorplan-h`` on the built top (lane
-       origin, channels, buffer columns, macro row and pins, PASS, run
-       *revision-h*)
+     - The die area goal in ``rbc_top_h``'s sign-off (42,136 um², runs
+       *revision-h* and *release-1.7*) and ``make check-floorplan-h`` on the
+       built top (lane origin, channels, buffer columns, macro row and pins,
+       PASS in both runs)
    * - DR26
      - The power estimate counted one edge for each memory clock cycle and
        left out the sign-off's fixed allowance per macro. The Liberty
@@ -525,8 +525,8 @@ against 913 ps) and the path from ``bm_ready`` to the read clock gates (about
      - low
      - The plan gives about 5.4 mW more, about 200 mW at the top, as an
        estimate from the abstract memory views. The goal stays 225.56 mW.
-     - ``rbc_top_h``'s power goal (199.87 mW, 4.95 mW above revision G, run
-       *revision-h*) and ``make power-tables-h``
+     - ``rbc_top_h``'s power goal (199.87 mW, 4.95 mW above revision G, runs
+       *revision-h* and *release-1.7*) and ``make power-tables-h``
 
 Release 1.2
 -----------

@@ -334,6 +334,24 @@ each run is in the file named in the first column.
      - 0
      - 0
      - fourteen levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release lane G and top G PASS; own checks 66 of 66, cases 40 of 40; 149 files of the earlier levels byte-identical
+   * - `revision-h <revision-h.rst>`_
+     - 1a6f8eb
+     - revision H's top to GDS with revision G's lane, sign-off PASS
+     - +21.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - die 327.168 x 128.790 um, 42,136 um2; 18 spare groups, worst register 17.23 um; 199.87 mW; IR sum 1.647%; flat +31.5 ps
+   * - `release-1.7 <release-1.7.rst>`_
+     - 96fff62
+     - make signoff from a clean clone, release run of revision H
+     - +21.3 (lane +86.9)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - fifteen levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release top H PASS; own checks 76 of 76, cases 51 of 51; 164 of 167 files of the earlier levels byte-identical, 3 changed by the pin-order finding alone
 
 Status
 ------
@@ -366,11 +384,14 @@ Closed:
   *release-1.4*);
 - revision F, revision C with spare cell groups for metal-only changes,
   signed off at both levels (run *revision-f*), released as 1.5 at commit
-  42725fc (run *release-1.5*).
+  42725fc (run *release-1.5*);
 - revision G, the saturation count, the read-only write error and ID
   0x5242_4302 made in metal on revision F's layout with 1 spare gate in the
   lane and 11 at the top, signed off at both levels (run *revision-g*),
-  released as 1.6 at commit 3cae6ad (run *release-1.6*).
+  released as 1.6 at commit 3cae6ad (run *release-1.6*);
+- revision H, revision G's top with the output buffer in eight register files
+  on a die 12.96% smaller, with revision G's lane, signed off (run
+  *revision-h*), released as 1.7 at commit 96fff62 (run *release-1.7*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -410,8 +431,9 @@ unchanged:
   coverage registers and 60 flops that carry the first overflow to the
   coverage stage (run *eco-sizing*);
 - the frozen check of the ECO top, which the command still refuses on a layout
-  equal to its start. It was tried again with signoff 1.6d, and ``make
-  check-top-eco-unchanged`` stands in.
+  equal to its start. It was tried again with signoff 1.6d in release 1.7's
+  session, with the same refusal, and ``make check-top-eco-unchanged`` stands
+  in.
 
 Revision D's top was SIGNOFF OPEN in release 1.3 on its whole-run cycle
 goal, which the locked limits then held at revision C's 5,169 cycles. The
@@ -420,3 +442,9 @@ corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
 
 Nothing of revisions B to E is open beyond the mutant survivors listed in
 *Cardston-RBC verification*, Mutants.
+
+Revision H has no row in signoff/pending. Its open items are the three
+hand-made mutants that revision G's locked bench cannot kill (run
+*revision-h*), its hand-off timing's ``pclk`` reference register, 4.19 ps off
+at TT and FF as revision D's is (*Cardston-RBC integration*, Revision H), and
+its memories' power and read timing, which rest on the kit's abstract views.
