@@ -39,8 +39,8 @@ join the others at the end:
   keeps (``make check-floorplan-h CHECK_STAGE=place``), and its early check.
 
 The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, and
-the clean-clone CI run of 00d256d, with revision H's steps, 38 of 38 steps in
-11 min 49 s.
+the clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38
+of 38 steps in 11 min 49 s and 8 min 38 s.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed

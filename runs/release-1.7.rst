@@ -110,4 +110,5 @@ floorplan, spare, mutant, pin table and spare map cases among them.
 
 CI: a clean clone of 00d256d with an empty home ran ``.ci/run`` and passed 38
 of 38 steps in 11 min 49 s, before the release run, with revision H's
-function, placement, floorplan and early steps.
+function, placement, floorplan and early steps. A clean clone of ef629fc, the
+commit that records this release, passed the same 38 steps in 8 min 38 s.
