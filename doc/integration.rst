@@ -262,6 +262,59 @@ handoff-timing-case`` runs the check on a copy of the frozen set whose lane
 functional SDC is the one in constraints/, where it must fail on the line that
 sources the helper and leave that mode untimed.
 
+Revision D's and revision H's ``pclk`` offsets have one cause, which ``make
+handoff-references-revd`` and ``make handoff-references-revh`` measure from
+the set's own files, one session a corner (run *release-1.7.1*). A session
+with all three corners loaded gives the same arrivals to the last digit, so
+the writer of the standalone SDC is not the cause. The ``pclk`` registers fall
+into two groups: the 96 ``copy`` registers behind the snapshot copy gate
+(``u_apb_regs.u_copy_gate``) and the others, which are ungated. The gated
+branch has one more cell and smaller buffers, and its early and late arrivals
+lie further apart (16.4 against 13.4 ps at TT in H). The gated group's early
+arrival leads by 5.3 to 5.5 ps and its late arrival by only 1.4 to 3.9 ps.
+The mean arrival falls between the groups, so the register nearest it is
+gated at one corner and ungated at another, and no single register can stay
+within 1.5 ps of it at all three. In each set the chosen reference is already
+the best of all its ``pclk`` registers, and closing the gap would need a new
+clock tree in the signed-off top, one whose two groups agree on both edges at
+every corner. The offsets therefore stay, and the sets pass only because no worst
+slack of those tops runs through a ``pclk`` port.
+
+.. list-table:: ``pclk`` arrival by group, mean early and late (ps, ``make handoff-references-*``)
+   :header-rows: 1
+   :widths: 8 22 14 14 14 28
+
+   * - Set
+     - Group
+     - SS
+     - TT
+     - FF
+     - Register nearest the mean
+   * - revd
+     - gated, 96
+     - 72.20, 88.71
+     - 52.68, 63.98
+     - 42.16, 50.59
+     - TT, FF (``copy[19]``)
+   * - revd
+     - ungated, 82
+     - 74.78, 89.56
+     - 55.66, 66.24
+     - 45.41, 53.67
+     - SS (``config_request``)
+   * - revh
+     - gated, 96
+     - 116.52, 139.32
+     - 86.15, 102.26
+     - 69.39, 81.70
+     - SS (``copy[83]``)
+   * - revh
+     - ungated, 85
+     - 122.05, 140.70
+     - 91.48, 105.17
+     - 74.74, 85.63
+     - TT, FF (``apb_prdata[14]``)
+
 .. list-table:: Hand-off timing against sign-off (ps, run *handoff-timing*)
    :header-rows: 1
    :widths: 10 12 20 20 38
@@ -1357,7 +1410,8 @@ within 1.231 ps of the sign-off runs of ``rbc_lane_g`` and ``rbc_top_h``
 reference registers are ``revg``'s, and the top's are below. The top's
 ``pclk`` reference is 4.19 ps off at TT and FF, over the tolerance, and the set
 passes only because no worst slack of the top runs through a ``pclk`` port, as
-with revision D. The top's worst functional setup slack at SS is +21.3 ps at
+with revision D. The cause is measured under Constraints: the snapshot copy
+registers' gated branch against the ungated ``pclk`` registers. The top's worst functional setup slack at SS is +21.3 ps at
 sign-off, from ``bm_ready`` to the enable of a read clock gate (lane 0's
 second file), against revision G's +64.4 ps, so ``bm_ready`` has less room
 beyond its budget under Timing budgets than in G.

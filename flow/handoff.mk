@@ -242,6 +242,23 @@ handoff-timing: $$(HANDOFF_SEQ_LIBS)
 $(foreach set,$(HANDOFF_SETS),handoff-timing-$(set)): handoff-timing-%: $$(call handoff_seq_libs,$$(HANDOFF_VT_$$*))
 	$(call handoff_timing,$(HANDOFF)/$*,$(HANDOFF_TIMING)/$*,$*,$(word 1,$(HANDOFF_SIGNOFF_$*)),$(word 2,$(HANDOFF_SIGNOFF_$*)),$(HANDOFF_VT_$*))
 
+# Clock references of a set's top against the register nearest the mean at each corner, grouped by
+# clock gate, one session a corner (make handoff-references-revh)
+HANDOFF_REFERENCES := $(HANDOFF_TIMING)/references
+
+.PHONY: $(addprefix handoff-references-,$(HANDOFF_SETS))
+$(foreach set,$(HANDOFF_SETS),handoff-references-$(set)): handoff-references-%: $$(call handoff_seq_libs,$$(HANDOFF_VT_$$*))
+	@rm -rf $(HANDOFF_REFERENCES)/$* && mkdir -p $(HANDOFF_REFERENCES)/$*
+	@for corner in $(HANDOFF_TIMING_CORNERS); do \
+	  env $(call handoff_corner_libs,$(HANDOFF_VT_$*)) SET_DIR=$(HANDOFF)/$* CORNER=$$corner \
+	    MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES))' MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES))' \
+	    RESULT=$(HANDOFF_REFERENCES)/$*/arrivals_$$corner.tsv \
+	    $(call handoff_session,flow/handoff/reference_arrivals.tcl,$(HANDOFF_REFERENCES)/$*/arrivals_$$corner.log) || exit 1; \
+	done
+	python3 flow/handoff/reference_summary.py --set $* --sdc $(HANDOFF)/$*/rbc_top/rbc_top.func.sdc \
+	  --tolerance $(HANDOFF_TIMING_TOLERANCE_PS) $(foreach corner,$(HANDOFF_TIMING_CORNERS),--$(corner) \
+	  $(HANDOFF_REFERENCES)/$*/arrivals_$(corner).tsv) | tee $(HANDOFF_REFERENCES)/$*/summary.txt
+
 # A copy of the frozen set whose lane SDC still sources the SDC helper must fail on that line, and leave
 # the lane's functional mode untimed.
 HANDOFF_TIMING_CASE := $(HANDOFF_TIMING)/case
