@@ -13,8 +13,9 @@ Continuous integration
 ----------------------
 
 ``make ci`` lays out the sources of revisions B, C, G and H first (``make
-eco-tree``, ``revc-tree``, ``revg-tree``, ``revh-tree``), then runs the steps
-below and closes with a count of passed and failed steps. The function checks
+eco-tree``, ``revc-tree``, ``revg-tree``, ``revh-tree``), runs revision H's
+output buffer bench and its case (``make check-revh-buffer``, ``make
+check-revh-buffer-case``), then runs the steps below and closes with a count of passed and failed steps. The function checks
 only read the sources, so they run beside the layout steps and their counts
 join the others at the end:
 
@@ -53,8 +54,8 @@ or twice, fails.
 Own checks
 ----------
 
-``make own-checks`` runs the project's own checks on all eight designs
-(release 1.0, its ECO and revisions B to G), and ``make signoff`` ends
+``make own-checks`` runs the project's own checks on all nine designs
+(release 1.0, its ECO and revisions B to H), and ``make signoff`` ends
 with them:
 
 - flat timing across both levels in both modes at SS and FF;
@@ -77,6 +78,9 @@ with them:
   where only M1 to M4 and V1 to V3 may change (``make
   check-revg-changed-masks``), and its spare map, whose used spares must be
   the ECO stage's record (``make check-revg-spare-map``);
+- revision H's floorplan and spare groups, its spare map and pin table against
+  the built layouts, its hand-made mutants (``make check-revh-mutants``) and
+  its output buffer's unit bench (``make check-revh-buffer``);
 - the hand-off sets.
 
 Revision G's change has cases of its own among the own-check cases: its new
@@ -167,98 +171,152 @@ of H's 30 counted mutants fall on the new logic (a collection register bit,
 one file's read select and a read address bit at a file's pin), and each is
 caught.
 
+The locked bench sees the buffer only at the block's ports, so
+tests/revh_buffer_tb.sv tests the output buffer on its own: ``rbc_out_asm``
+with its eight register files and their clock gates, and ``rbc_out_read``,
+connected as the top connects them, with a small model of tile control that
+starts a tile only into a free slot. It was written from *Cardston-RBC plan*,
+Revision H, and *Cardston-RBC interface*, and checks three rules at the files'
+ports and clocks:
+
+- a slot is read only after the last word of its tile has been written, in
+  beat and tile order, and is written again only after its last beat has been
+  taken;
+- each file's read and write clocks pulse only in cycles in which that port's
+  enable is asserted, and once in every such cycle, counted edge by edge;
+- every beat carries the words written for it in the plan's beat order, with
+  ``bm_last`` on beat 127 alone, and a waiting beat holds still.
+
+Each word must also be written in the cycle of its last chunk, at its
+address, with the pixels sent for it. The stimulus has tiles back to back and
+with gaps of 1 to 40 cycles, all four slots full, random ``bm_ready`` stalls
+(single cycles among them), and two core resets in the middle of a tile, each
+followed by a tile in the first cycle after it. The bench asserts the lane
+ports' rule at its inputs (*Cardston-RBC interface*, Lane operation: a scan
+raises ``px_valid`` for exactly 2048/P consecutive cycles, and a lane never
+stalls a scan), so it drives no gap inside a tile. A run fails if any of those
+situations never happened. ``make check-revh-buffer`` runs it at seeds 1 to 3
+(7,378 to 7,504 cycles, about 30 tiles each, 2 s in all), and ``make
+check-revh-buffer-case`` holds every read clock gate open, where each seed must
+fail on the read clock rule alone. Both are among the own checks and their
+cases, and CI runs both.
+
+The bench does not check ``tile_written``'s own cycle (only through the reads
+that follow it), the exact cycle of ``tile_sent``, that ``bm_valid`` does not
+depend on ``bm_ready``, ``scan_en`` high or P = 8. It reads the files through
+their wrapper and macro instance names, so it follows the RTL's hierarchy. A
+beat offered in the cycle of a reset is neither compared nor counted, because
+the interface does not say whether it counts as taken.
+
 ``make check-revh-mutants`` adds 17 mutants made by hand on the changed lines
 and on the write mask tie in the register file wrapper, each a sed script in
 tests/revh_mutants.txt. Each mutant runs in a copy of the patched tree under
 build/revh/mutants/, in the simulator, through the design's 12 bench runs
-(the plusargs of designs/rbc_top_h.json, with ``+period_ns=0.943``), eight
-runs at a time, beside an unmutated copy that must pass them all. A run
-catches a mutant when the bench ends in ``BENCH FAIL`` or an assertion fails.
-A run without a verdict (a source that does not compile, a crash, the 600 s
-time-out, a missing log) and an edit that changes nothing fail the check and
-never count as caught. The check passes when every mutant has a result and the
-survivors are exactly those of tests/revh_mutants_survivors.txt, and it takes
-one to two minutes. ``make check-revh-mutants-case`` runs it on a list
-that names a known-bad change as a survivor, with an edit that breaks the
-source and one that changes nothing, and the check must fail on all three.
-Both targets are among the own checks and their cases.
+(the plusargs of designs/rbc_top_h.json, with ``+period_ns=0.943``) and the
+unit bench's three seeds, eight runs at a time, beside an unmutated copy that
+must pass them all. A run catches a mutant when the bench ends in ``BENCH
+FAIL`` or an assertion fails, and a mutant is killed when a run of either bench
+catches it. A run without a verdict (a source that does not compile, a crash,
+the 600 s time-out, a missing log) and an edit that changes nothing fail the
+check and never count as caught. The check passes when every mutant has a
+result and the survivors are exactly those of
+tests/revh_mutants_survivors.txt, and it takes one to two minutes. ``make
+check-revh-mutants-case`` runs it on a list that names a known-bad change as
+a survivor, with an edit that breaks the source and one that changes nothing,
+and the check must fail on all three. Both targets are among the own checks
+and their cases.
 
-.. list-table:: Hand-made mutants of revision H (make check-revh-mutants)
+.. list-table:: Hand-made mutants of revision H (make check-revh-mutants, run *release-1.7.1*)
    :header-rows: 1
-   :widths: 26 50 24
+   :widths: 24 44 16 16
 
    * - Mutant
      - Change
-     - Runs that catch it
+     - Top bench runs
+     - Unit bench runs
    * - ``write_slot_bit``
      - slot bit of the write address held at 0
      - 12 of 12
+     - 3 of 3
    * - ``write_row_bit``
      - row bit 0 of the write address held at 0
      - 12 of 12
+     - 3 of 3
    * - ``word_end_early``
      - a word written at its third chunk
      - 12 of 12
+     - 3 of 3
    * - ``write_without_valid``
      - write enable without the pixel valid
-     - survives
+     - 0 of 12
+     - 0 of 3
    * - ``write_file_bit``
      - file chosen by slot bit 0
      - 12 of 12
+     - 3 of 3
    * - ``write_both_files``
      - every word written into both files of its lane
      - 4 of 12
+     - 3 of 3
    * - ``tile_written_early``
      - ``tile_written`` after local row 14
-     - survives
+     - 0 of 12
+     - 3 of 3
    * - ``read_half_bit``
      - read address bit 0 (the row's half) held at 0
      - 12 of 12
+     - 3 of 3
    * - ``read_row_bits``
      - local row of the read address from beat bits 5 to 2
      - 12 of 12
+     - 3 of 3
    * - ``read_lane_enable``
      - file read enables decoded from beat bits 1 to 0
      - 12 of 12
+     - 3 of 3
    * - ``read_lane_select``
      - bitmap register loaded from the next beat's lane
      - 12 of 12
+     - 3 of 3
    * - ``fetched_last_early``
      - ``bm_last`` on beat 126
      - 12 of 12
+     - 3 of 3
    * - ``read_issue_no_stall``
      - reads issued, and files read, through ``bm_ready`` stalls
      - 5 of 12
+     - 3 of 3
    * - ``read_enable_no_ready``
      - file read enables without their ``bm_ready`` term
      - 12 of 12
+     - 3 of 3
    * - ``tiles_left_no_hold``
      - a finished tile still counted in the cycle after its last read
      - 12 of 12
+     - 3 of 3
    * - ``write_mask_bit``
      - write mask bit 0 low in the wrapper, at the event FIFO too
      - 12 of 12
+     - 3 of 3
    * - ``read_gate_open``
      - files' read clock gates always enabled
-     - survives
+     - 0 of 12
+     - 3 of 3
 
-``write_both_files`` is caught only by the runs in which four tiles wait in the
+``write_both_files`` is caught only by the top bench's runs in which four tiles wait in the
 buffer (random, stalls, the APB run and rule), so that a tile still waiting in
 the other file of the lane is overwritten. ``read_issue_no_stall`` is caught by
-exactly the five runs with ``bm_ready`` stalls (random, stalls, rst_core, the
+exactly the top bench's five runs with ``bm_ready`` stalls (random, stalls, rst_core, the
 APB run and rule).
 ``write_mask_bit`` shows as an unknown bit 0 in the first beat, so the output
 files alone catch it.
 
-Three mutants survive, and the bench is locked, so they are listed with their
-reasons. A lane sends its tile as one unbroken run of 128 cycles, which its
-scan asserts, so the pixel valid is never low at a word's last chunk and
-``write_without_valid`` never writes an extra word. The reader takes at most
-one word a cycle, and the lanes fill a tile at that rate. A tile announced one
-local row early is therefore still read behind its writes. With
-``tile_written_early`` every word is read at least 115 cycles after its write
-(123 without it) and the workload ends 10 cycles sooner, so the bench cannot
-see that the reader starts before the tile is complete. ``read_gate_open``
-leaves each file's ``ren_in`` pin on the true read enable, so an open read
-clock gate changes only the files' clock power, as with revision C's
-surviving enable mutants.
+The unit bench kills 16 of the 17 (run *release-1.7.1*), where the top bench
+alone killed 14. It catches ``tile_written_early`` on the first rule, since a
+file is read before the last word of its tile is written, and
+``read_gate_open`` on the second, since a read clock pulses without its
+enable. ``write_without_valid`` survives both benches and is equivalent under
+the lane ports' rule (*Cardston-RBC interface*, Lane operation). A lane sends
+its tile as one unbroken run of 2048/P cycles, which the top bench asserts in
+the lane's scan and the unit bench at its inputs, so the pixel valid is never
+low at a word's last chunk and the extra write never happens.

@@ -56,6 +56,11 @@ step revc_sources make revc-tree
 step revg_sources make revg-tree
 step revh_sources make revh-tree
 
+# Revision H's output buffer on its own bench, and that bench on a buffer whose read clock gates stay open.
+# They run here rather than beside the layout steps, since both lay the revision H tree again.
+step revh_buffer make check-revh-buffer
+step revh_buffer_case make check-revh-buffer-case
+
 # Function checks of every revision (lock, design description, benches, coverage and mutants on the RTL)
 # run beside the layout steps, since they only read the sources. Their counts come back through a file.
 function_steps() {
