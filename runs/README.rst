@@ -443,8 +443,11 @@ corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
 Nothing of revisions B to E is open beyond the mutant survivors listed in
 *Cardston-RBC verification*, Mutants.
 
-Revision H has no row in signoff/pending. Its open items are the three
-hand-made mutants that revision G's locked bench cannot kill (run
-*revision-h*), its hand-off timing's ``pclk`` reference register, 4.19 ps off
-at TT and FF as revision D's is (*Cardston-RBC integration*, Revision H), and
-its memories' power and read timing, which rest on the kit's abstract views.
+Revision H has no row in signoff/pending. Of its hand-made mutants one
+survives, ``write_without_valid``, which is equivalent under the lane ports'
+rule now that the output buffer has a unit bench of its own (*Cardston-RBC
+verification*, Revision H). Its hand-off timing's ``pclk`` reference register
+is 4.19 ps off at TT and FF, as revision D's is 1.68 ps off at SS, because the
+snapshot copy gate's branch and the ungated registers differ in both their
+early and late arrivals (*Cardston-RBC integration*, Constraints). Its
+memories' power and read timing rest on the kit's abstract views.
