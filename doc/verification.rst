@@ -39,9 +39,10 @@ join the others at the end:
   floorplan check against the plan with revision F's pins, which revision G
   keeps (``make check-floorplan-h CHECK_STAGE=place``), and its early check.
 
-The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, and
-the clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38
-of 38 steps in 11 min 49 s and 8 min 38 s.
+The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, the
+clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38 of 38
+steps in 11 min 49 s and 8 min 38 s, and that of a9477a3, with the output
+buffer bench, 40 of 40 steps in 12 min 28 s beside a release run.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
@@ -90,7 +91,7 @@ swapped, which the patch finder's proof must refuse
 (``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 40 cases failed as they should in run *release-1.6*.
+fail. All 52 cases failed as they should in run *release-1.7.1*.
 
 Mutants
 -------

@@ -352,6 +352,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - fifteen levels PASS, ECO OPEN and OPEN; rebuilt F equal to its checksums; release top H PASS; own checks 76 of 76, cases 51 of 51; 164 of 167 files of the earlier levels byte-identical, 3 changed by the pin-order finding alone
+   * - `release-1.7.1 <release-1.7.1.rst>`_
+     - a9477a3
+     - make signoff from a clean clone, release run of revision H, output buffer unit bench
+     - +21.3 (lane +86.9)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - fifteen levels PASS, ECO OPEN and OPEN; release top H PASS; own checks 77 of 77, cases 52 of 52; 177 layout files byte-identical to release 1.7; hand-made mutants of H 16 of 17 killed
 
 Status
 ------
@@ -391,7 +400,10 @@ Closed:
   released as 1.6 at commit 3cae6ad (run *release-1.6*);
 - revision H, revision G's top with the output buffer in eight register files
   on a die 12.96% smaller, with revision G's lane, signed off (run
-  *revision-h*), released as 1.7 at commit 96fff62 (run *release-1.7*).
+  *revision-h*), released as 1.7 at commit 96fff62 (run *release-1.7*);
+- revision H's output buffer unit bench, with the hand-made mutants run on
+  both benches, released with the measured ``pclk`` reference cause as 1.7.1
+  at commit a9477a3 (run *release-1.7.1*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first

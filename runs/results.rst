@@ -165,6 +165,16 @@ spares' share), ``flat-gap`` (flat timing against a level's own run),
 ``check-spares-f`` (revision F's spare check), ``revf-checksums`` and
 ``check-revf-checksums`` (revision F's DEF and GDS layer checksums),
 ``revf-spare-map`` (the spare map of both F levels),
-``bump-sources``, ``bump-sources-e``, ``handoff``, ``handoff-timing``, ``top-ir-probe`` (a drop
-probe of the top at the bumps), ``eco-tree``, ``revc-tree``, ``pictures`` and
-``pictures-f``.
+``bump-sources``, ``bump-sources-e``, ``handoff``, ``handoff-timing``,
+``handoff-references-SET`` (a set's clock references by clock gate, one corner
+a session), ``top-ir-probe`` (a drop probe of the top at the bumps),
+``eco-tree``, ``revc-tree``, ``pictures`` and ``pictures-f``. Revision G's and
+H's targets are ``revg-tree``, ``lane-g-synth``, ``lane-g-patch``,
+``lane-g-patch-eq``, ``lane-g-final``, ``top-g-synth``, ``top-g-patch``,
+``top-g-final``,
+``revg-changed-masks``, ``revg-spare-map``, ``power-tables-g``,
+``pictures-g``, ``revh-tree``, ``top-h-synth``, ``top-h-place``,
+``top-h-final``, ``top-h-gds``, ``bump-sources-h``, ``check-revh-buffer`` (the output
+buffer's unit bench), ``check-revh-mutants``, ``revh-spare-map``,
+``revh-pins``, ``power-tables-h``, ``pictures-h``, ``top-h-path-classes``,
+``top-h-congestion`` and ``top-h-placement``.
