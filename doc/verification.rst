@@ -41,8 +41,9 @@ join the others at the end:
 
 The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, the
 clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38 of 38
-steps in 11 min 49 s and 8 min 38 s, and that of a9477a3, with the output
-buffer bench, 40 of 40 steps in 12 min 28 s beside a release run.
+steps in 11 min 49 s and 8 min 38 s, and those of a9477a3 and 18d78ab, with
+the output buffer bench, 40 of 40 steps in 12 min 28 s (beside a release run)
+and 9 min 17 s.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed

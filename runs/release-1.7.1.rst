@@ -179,4 +179,5 @@ refused as before: ``frozen.start is the final layout itself``.
 
 CI: a clean clone of a9477a3 with an empty home ran ``.ci/run`` beside the
 release run and passed 40 of 40 steps in 12 min 28 s, the unit bench and its
-case among them.
+case among them. A clean clone of 18d78ab, the commit that records this
+release, passed the same 40 steps in 9 min 17 s.
