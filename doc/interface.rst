@@ -256,25 +256,28 @@ raster order: beat *b* holds row *b* div 2 and columns 64·(*b* mod 2) to
 
 The output buffer holds four tiles. A closed tile starts its scan only
 when a slot is free, so while the buffer is full the next scan starts after
-the last beat of the oldest tile has been taken. While ``bm_ready`` is held low, the block
-keeps accepting events until the buffer and the lanes are full, and then
-lowers ``ev_ready``. No beat is lost, repeated or reordered, whatever the
-pattern of ``bm_ready``.
+the last beat of the oldest tile has been taken. While ``bm_ready`` is held
+low, the block keeps accepting events until four tiles wait in the buffer, a
+fifth has closed in the lanes, and the lane queues and the event FIFO are
+full, and then lowers ``ev_ready``. No beat is lost, repeated or reordered,
+whatever the pattern of ``bm_ready``.
 
 Throughput
 ~~~~~~~~~~
 
 Each lane resolves P pixels per cycle (``PIXELS_PER_CYCLE``, 8 or 16, a
 parameter of the RTL), so the block resolves 4·P pixels per cycle. With
-``bm_ready`` held high and tiles of 128 crossings per lane sent back to back
-and spread evenly over the rows, the bitmap link carries at least 95% of 4·P
-pixels per cycle, measured from the first bitmap beat of the run to the last.
+``bm_ready`` held high and tiles of 128 crossings per lane sent back to back,
+each beat holding one crossing for each lane, and spread evenly over the rows,
+the bitmap link carries at least 95% of 4·P pixels per cycle, measured from
+the first bitmap beat of the run to the last.
 
 The crossbar keeps a queue for each lane, so a beat that holds several events
 for one lane does not hold up the others. With the bitmap link not limiting,
 the block takes one beat per cycle when every beat holds events for two lanes
 only, two each (lanes 0, 0, 1, 1 then 2, 2, 3, 3), and at least 0.85 beats per
-cycle when rows are drawn at random.
+cycle when rows are drawn at random. Both rates are measured within one tile
+of at least 512 beats, from its first beat taken to its last.
 
 Pass-through bus
 ----------------
@@ -287,8 +290,9 @@ APB registers
 -------------
 
 The APB3 slave has no wait states: ``apb_pready`` is high whenever the APB
-domain is out of reset. Registers are 32 bits at word addresses, and
-``apb_paddr[1:0]`` is ignored. An access to any other address returns 0,
+domain is out of reset. It rises at the second rising edge of ``apb_pclk``
+after ``apb_presetn`` is released. Registers are 32 bits at word addresses,
+and ``apb_paddr[1:0]`` is ignored. An access to any other address returns 0,
 writes nothing and completes with ``apb_pslverr`` high. A write to a read-only
 register is ignored without an error.
 
@@ -328,14 +332,22 @@ register is ignored without an error.
        value has not yet reached the core. It is 1 after either reset until
        the core holds the rule, so a tile whose scan starts after
        RULE_PENDING reads 0 uses the new value. It falls when the core's
-       acknowledgement has come back through the synchronizers. After a
-       RULE write that follows a read of RULE_PENDING and CLEAR_PENDING as 0,
-       with no reset and no other write of RULE or CTRL in between, a read
-       that completes within five ``apb_pclk`` cycles of the write returns
-       RULE_PENDING as 1, and a read that completes six or more cycles after
-       it returns 0. After ``rst_n`` falls RULE_PENDING
-       rises within three ``apb_pclk`` cycles, the time that the APB domain
-       takes to see the core reset. Bit 2 CLEAR_PENDING, as CTRL bit 0.
+       acknowledgement has come back through the synchronizers. Bit 2
+       CLEAR_PENDING, as CTRL bit 0. Other bits read 0.
+
+       After ``rst_n`` falls, CORE_READY falls and RULE_PENDING rises within
+       three ``apb_pclk`` cycles, the time that the APB domain takes to see
+       the core reset, so a STATUS read that completes five or more cycles
+       after the fall, up to the release, returns CORE_READY 0 and
+       RULE_PENDING 1. After a RULE write that follows a read of RULE_PENDING
+       and CLEAR_PENDING as 0, with no reset and no other write of RULE or
+       CTRL in between, a read that completes within five ``apb_pclk`` cycles
+       of the write returns RULE_PENDING as 1, and a read that completes six
+       or more cycles after it returns 0, both counted from the rising edge of
+       ``apb_pclk`` at which the write completes to the one at which the read
+       completes. RULE_PENDING and CLEAR_PENDING read 0 within 16
+       ``apb_pclk`` cycles of whichever comes last: a write of RULE or CTRL,
+       or the release of a reset.
    * - 0x010
      - TILES
      - RO
@@ -353,12 +365,15 @@ register is ignored without an error.
      - Saturating updates in all four lanes, each of which wrote -8 into a
        count that did not hold it
 
-The counters are 32 bits wide and wrap. They live in the core domain and are
-copied to the APB domain as one snapshot, so the three values read together
-after the traffic stops come from one moment. A snapshot is taken
-continuously, and the APB copy lags the core by at most 16 ``apb_pclk``
-cycles. A read that meets a snapshot update returns either the old or the new
-value of that register, never a mix of the two.
+The counters are 32 bits wide and wrap. An event is counted in EVENTS and
+SATURATIONS before the last beat of its tile leaves. The counters live in the
+core domain and are copied to the APB domain as one snapshot, so the three
+values read together after the traffic stops come from one moment. A snapshot
+is taken continuously, and the APB copy lags the core by at most 16
+``apb_pclk`` cycles. During a core reset the copies keep their last snapshot,
+and from 16 ``apb_pclk`` cycles after the release they lag the core as in
+normal running. A read that meets a snapshot update returns either the old or
+the new value of that register, never a mix of the two.
 
 .. list-table:: Example rules
    :header-rows: 1
@@ -380,7 +395,7 @@ RULE while tiles run
 
 The core takes each tile's rule when the tile's scan starts, which is after
 the tile's last event has been taken. Every tile uses one whole rule value,
-never a mix of two. A tile whose first beat is taken after STATUS.RULE_PENDING
+never a mix of two. A tile whose last event is taken after STATUS.RULE_PENDING
 has been read as 0 following a RULE write uses the written value, or a later
 one. A tile that is already being scanned when the write arrives keeps its
 rule.
@@ -402,25 +417,31 @@ fetches its configuration from the APB domain.
      - Effect
    * - ``rst_n`` alone
      - ``ev_ready`` falls as soon as ``rst_n`` falls, so no beat is taken in
-       that cycle. ``bm_valid`` is low from the next rising edge of ``clk``.
+       that cycle. ``bm_valid`` is low from the next rising edge of ``clk``,
+       and a beat offered at that edge is taken if ``bm_ready`` is high.
        The event FIFO, the lanes, the output buffer and the core counters are
        cleared, and every tile not yet fully sent is lost, with any count at
        -8 that it holds. A tile whose beats were partly sent ends without
        ``bm_last``, so the receiver must drop a partial tile when it sees a
        core reset. STATUS.CORE_READY falls. The APB registers keep their
-       values. After the release the core fetches RULE from the APB domain
-       and the lanes clear their memories, which takes 128 cycles and needs
-       no longer reset, so the next tile starts with every count at 0.
+       values, and a CLEAR written before or during a core reset completes
+       once the core leaves reset. After the release the core fetches RULE
+       from the APB domain and the lanes clear their memories, which takes
+       128 cycles and needs no longer reset, so the next tile starts with
+       every count at 0.
        ``ev_ready`` then rises, within 400 ``clk`` cycles of the release.
    * - ``apb_presetn`` alone
      - ``apb_pready`` falls as soon as ``apb_presetn`` falls, so no access
        completes in that cycle. CTRL, RULE and the counter copies return to
-       their reset values. The default rule is sent to the core and is used
-       from the first tile whose scan starts after it arrives. The core keeps
-       running, no beat is lost, and each tile uses one whole rule. The
-       counter copies show the core's counts again after the next snapshot.
+       their reset values. A CLEAR that the reset meets on its way is applied
+       to all three counters or to none. The default rule is sent to the core
+       and is used from the first tile whose scan starts after it arrives.
+       The core keeps running, no beat is lost, and each tile uses one whole
+       rule. The counter copies show the core's counts again after the next
+       snapshot.
    * - both
-     - As both rows above.
+     - As both rows above. ``ev_ready`` rises within 400 ``clk`` cycles of
+       the later release.
 
 Example: a core reset arrives while row 9 of the tile being accumulated holds
 -8 on layer 3 at column 100. That tile is lost. In the first tile after the
@@ -572,7 +593,9 @@ the data only in the cycle after that read.
 
 In shift mode (``scan_en`` high) the memory clock gates are all open, so the
 memories are clocked in each cycle, as in revision B. The gates add no port,
-and nothing seen at the ports or registers of either level changes.
+and in functional mode nothing seen at the ports or registers of either level
+changes. In shift mode the function is undefined, and both resets must follow
+before functional use.
 
 Revision D
 ----------

@@ -207,8 +207,9 @@ The bench does not check ``tile_written``'s own cycle (only through the reads
 that follow it), the exact cycle of ``tile_sent``, that ``bm_valid`` does not
 depend on ``bm_ready``, ``scan_en`` high or P = 8. It reads the files through
 their wrapper and macro instance names, so it follows the RTL's hierarchy. A
-beat offered in the cycle of a reset is neither compared nor counted, because
-the interface does not say whether it counts as taken.
+beat offered at the first rising edge of ``clk`` in a core reset is taken if
+``bm_ready`` is high (*Cardston-RBC interface*, Resets), but the bench neither
+compares nor counts it.
 
 ``make check-revh-mutants`` adds 17 mutants made by hand on the changed lines
 and on the write mask tie in the register file wrapper, each a sed script in
