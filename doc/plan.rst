@@ -299,7 +299,9 @@ Clocks, resets and modes
 
 Both clocks have 30 ps of setup uncertainty and 8 ps of hold uncertainty.
 Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% OCV on cells
-and nets and 10% on the typical-only macro views.
+and nets and 10% on the typical-only macro views. That 10% has no basis in the
+kit, so every setup and hold figure of either level is an estimate (Memory
+views, below).
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -694,6 +696,29 @@ nonzero test and rule lookup in the following stage keep 50 ps of slack for
 the overflow change as well. The other long paths to watch are the crossbar's
 room check that pops the FIFO and the output word write. At the first
 placement, slack at SS must be within about 5% of the period, which is 47 ps.
+
+Memory views
+~~~~~~~~~~~~
+
+The three memories have one Liberty view each, at TT (0.7 V, 25 C), and the
+flow loads it at every corner. The constraints derate it by 1.10 late and 0.90
+early, which no data of the kit supports, so every setup and hold figure that
+sign-off gives rests on a guessed memory delay and is an estimate. The kit's
+own flip-flops give a better basis, since a memory read is a clocked access
+too. Their clock-to-output tables run 1.40 to 1.59 times slower at SS than at
+TT, and 0.67 to 0.74 times as long at FF. ``make memory-derate`` times every
+routed level again with the memories derated by the worst of these ratios,
+with the 5% OCV on top: 1.664 late for setup at SS and 0.640 early for hold at
+FF. The memories' setup checks scale with their delay, and their hold checks
+keep the typical values. The 218 ps read of a bank then takes 363 ps at SS
+against the 240 ps of the budget above.
+
+The tops keep at least 1.9 ps at every memory path with that derate. In every
+lane, the accumulate loop and the scan sums from the bank read pins miss by
+up to some tens of ps. The levels' figures are in run *memory-derate*, and
+each lane level's miss stands in signoff/pending. Closing them needs a lane
+timed with the new derate from placement on, which revision G, changed in
+metal alone, can't take.
 
 Vt
 ~~

@@ -1,9 +1,9 @@
 # Sign-off of release 1.0's frozen design, its ECO design and revisions B to H: each level's layout to
-# GDS and views and its whole run, lane first, then the hand-off sets and the project's own checks on all
-# nine designs. Revision G is made on revision F's final layout, so it comes after F, and revision H's top
-# takes revision G's lane, so it comes after G. Every build and run goes ahead when one before it fails,
-# and the target fails after the last, except that a rebuilt revision F that differs from its release
-# checksums stops it (DR21).
+# GDS and views and its whole run, lane first, then the hand-off sets, the project's own checks on all
+# nine designs and the memory paths of every level with the kit-ratio derate. Revision G is made on
+# revision F's final layout, so it comes after F, and revision H's top takes revision G's lane, so it
+# comes after G. Every build and run goes ahead when one before it fails, and the target fails after the
+# last, except that a rebuilt revision F that differs from its release checksums stops it (DR21).
 
 # A failed step leaves this mark. The runs stay on lines of their own, so that make -n prints them
 # without running them.
@@ -50,4 +50,5 @@ signoff:
 	$(SIGNOFF_TOOL) run signoff/rbc_top_h.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory memory-derate || touch $(SIGNOFF_FAILED)
 	@if [ -e $(SIGNOFF_FAILED) ]; then rm $(SIGNOFF_FAILED); echo "signoff: a build, run or check failed"; exit 1; fi
