@@ -35,7 +35,7 @@ memory-derate: $(addprefix memory-derate-,$(MEMORY_DERATE_LANES) $(MEMORY_DERATE
 	  | tee $(MEMORY_DERATE)/summary.txt
 
 # The pending list without its memory_derate rows must fail the match on the levels' logs as they are.
-check-memory-derate-case:
+check-memory-derate-case: memory-derate
 	@mkdir -p $(MEMORY_DERATE)/case
 	grep -v '^memory_derate\.' signoff/pending > $(MEMORY_DERATE)/case/pending
 	! python3 flow/memory_derate_summary.py --pending $(MEMORY_DERATE)/case/pending \
