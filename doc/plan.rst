@@ -1558,8 +1558,9 @@ Revision G
 Revision G is the architects' change for the next metal revision, made on
 revision F's routed databases by metal alone (interface, Revision G). The
 lane counts every crossing that meets -8 in SATURATIONS, and the top answers
-a write to a read-only register with ``apb_pslverr`` and reads ID as
-0x5242_4302. The change is ``eco/revg/`` on revision C's tree for the RTL, the
+a write to a read-only register with ``apb_pslverr``, reads ID as
+0x5242_4302 and keeps STATUS.RULE_PENDING at 0 while a CLEAR alone is on its
+way to the core. The change is ``eco/revg/`` on revision C's tree for the RTL, the
 model and the testbench, as the overflow change was, and ``make revg-tree``
 lays it in ``build/revg/tree``. The levels are ``rbc_lane_g`` and
 ``rbc_top_g``, with revision F's limits.
