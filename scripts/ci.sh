@@ -61,6 +61,10 @@ step revh_sources make revh-tree
 step revh_buffer make check-revh-buffer
 step revh_buffer_case make check-revh-buffer-case
 
+# STATUS after a CLEAR on the tops of revisions G and H, and on revision C's top, which must fail it
+step status_pending make check-status-pending
+step status_pending_case make check-status-pending-case
+
 # Function checks of every revision (lock, design description, benches, coverage and mutants on the RTL)
 # run beside the layout steps, since they only read the sources. Their counts come back through a file.
 function_steps() {
@@ -114,6 +118,21 @@ step floorplan make check-floorplan
 step top_h_place make top-h-place
 step top_h_floorplan make check-floorplan-h CHECK_STAGE=place REVH_PINS_FROM=build/rbc_top_f/2_floorplan.def
 signoff_step top_h_early run signoff/rbc_top_h.toml --early build/rbc_top_h/3_place.def --out build/ci/signoff_top_h_early
+
+# early checks of the other levels: revision F's top and revision G's lane on the layouts that the steps above
+# made, and the rest on their synthesized netlists. The lanes of revisions B to E are laid out to their views
+# first, since each top's synthesis takes its lane's slow view; one make call runs them side by side.
+step tops_synth make -j4 build/rbc_top_b/1_synth.v build/rbc_top_c/1_synth.v build/rbc_top_d/1_synth.v \
+  build/rbc_top_e/1_synth.v build/rbc_top_g/1_synth.v build/rbc_lane_eco/1_synth.v build/rbc_top_eco/1_synth.v
+signoff_step top_b_early run signoff/rbc_top_b.toml --early build/rbc_top_b/1_synth.v --out build/ci/signoff_top_b_early
+signoff_step top_c_early run signoff/rbc_top_c.toml --early build/rbc_top_c/1_synth.v --out build/ci/signoff_top_c_early
+signoff_step top_d_early run signoff/rbc_top_d.toml --early build/rbc_top_d/1_synth.v --out build/ci/signoff_top_d_early
+signoff_step top_e_early run signoff/rbc_top_e.toml --early build/rbc_top_e/1_synth.v --out build/ci/signoff_top_e_early
+signoff_step top_f_early run signoff/rbc_top_f.toml --early build/rbc_top_f/3_place.def --out build/ci/signoff_top_f_early
+signoff_step lane_g_early run signoff/rbc_lane_g.toml --early build/rbc_lane_g/6_final.def --out build/ci/signoff_lane_g_early
+signoff_step top_g_early run signoff/rbc_top_g.toml --early build/rbc_top_g/1_synth.v --out build/ci/signoff_top_g_early
+signoff_step lane_eco_early run signoff/rbc_lane_eco.toml --early build/rbc_lane_eco/1_synth.v --out build/ci/signoff_lane_eco_early
+signoff_step top_eco_early run signoff/rbc_top_eco.toml --early build/rbc_top_eco/1_synth.v --out build/ci/signoff_top_eco_early
 
 # the function checks' results
 wait "$function_pid"
