@@ -21,9 +21,16 @@ with a die of 186.624 x 238.680 um and pins of its own (see Revision E).
 ``revf`` is revision C in release 1.0's floorplan with spare cells for a later
 metal-only change, and ``revg`` is revision F with a functional change made in
 its metal (see Revision F and Revision G). A chip clocked at 1.06 GHz takes
-revision C's views (the set ``revc``), which hold the overflow change and the
-memory clock gating and are signed off at both levels (run *revision-c*), and
-a chip clocked at 1.25 GHz takes revision D's (``revd``). For the chip's power
+revision G's views (``revg``) in release 1.0's slot, or revision H's
+(``revh``) in the lower one. Both hold the overflow change, the memory clock
+gating and revision G's change, with STATUS.RULE_PENDING kept at 0 while a
+CLEAR alone is on its way to the core. A chip clocked at 1.25 GHz takes
+revision D's views (``revd``), and a chip with the 200 x 240 um slot revision
+E's (``reve``). These two, like every set before ``revg``, raise RULE_PENDING
+for a few ``apb_pclk`` cycles after such a CLEAR (*Cardston-RBC interface*,
+Revision G).
+Every setup and hold figure in this note rests on the memories' typical-only
+views and is an estimate (*Cardston-RBC plan*, Memory views). For the chip's power
 budget revision C draws 194.57 mW on the sustained workload, of which each
 lane draws 42.88 mW, and revision D draws 229.43 mW, of which each lane draws
 50.51 mW (run *revision-d*), as the sign-off counts them (estimates, since
@@ -1260,8 +1267,9 @@ Revision G's set (build/handoff/revg/) is made from build/rbc_lane_g and
 build/rbc_top_g. It is revision F with the change of *Cardston-RBC
 interface*, Revision G, made in the metal alone. The lane's SATURATIONS count
 also counts a crossing that meets a count already at -8, and the top answers a
-write to a read-only register with ``apb_pslverr`` and reads ID as
-0x5242_4302. Every cell and fill cell, the outline, the pins and the wiring
+write to a read-only register with ``apb_pslverr``, reads ID as
+0x5242_4302 and keeps STATUS.RULE_PENDING at 0 while a CLEAR alone is on its
+way to the core. Every cell and fill cell, the outline, the pins and the wiring
 from M5 and V4 up are F's, so a floorplan that takes ``revf`` takes ``revg``
 unchanged. The set holds the files listed under Views, the spare map after
 the change and the list of changed masks, 24 files in all.

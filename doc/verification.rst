@@ -15,7 +15,9 @@ Continuous integration
 ``make ci`` lays out the sources of revisions B, C, G and H first (``make
 eco-tree``, ``revc-tree``, ``revg-tree``, ``revh-tree``), runs revision H's
 output buffer bench and its case (``make check-revh-buffer``, ``make
-check-revh-buffer-case``), then runs the steps below and closes with a count of passed and failed steps. The function checks
+check-revh-buffer-case``) and the STATUS bench and its case (``make
+check-status-pending``, ``make check-status-pending-case``), then runs the
+steps below and closes with a count of passed and failed steps. The function checks
 only read the sources, so they run beside the layout steps and their counts
 join the others at the end:
 
@@ -37,7 +39,12 @@ join the others at the end:
 - revision H's top through placement (``make top-h-place``), which builds
   revision F's lane and top, revision G's lane on them and its views, then its
   floorplan check against the plan with revision F's pins, which revision G
-  keeps (``make check-floorplan-h CHECK_STAGE=place``), and its early check.
+  keeps (``make check-floorplan-h CHECK_STAGE=place``), and its early check;
+- the early check of every other level: revision F's top on its placed DEF
+  and revision G's lane on its final DEF, both built by the step above, and
+  on their synthesized netlists the tops of revisions B to E (after one make
+  call lays out their lanes to the views that their synthesis reads),
+  revision G's top and both ECO levels.
 
 The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, the
 clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38 of 38
@@ -83,7 +90,14 @@ with them:
 - revision H's floorplan and spare groups, its spare map and pin table against
   the built layouts, its hand-made mutants (``make check-revh-mutants``) and
   its output buffer's unit bench (``make check-revh-buffer``);
+- the STATUS bench on the tops of revisions G and H (STATUS bench, below);
 - the hand-off sets.
+
+``make signoff`` then times the memory paths of every level with the
+memories derated by the kit's own corner ratios (``make memory-derate``,
+*Cardston-RBC plan*, Memory views). It fails where a level misses without its
+row in signoff/pending, or has a row and no miss, and where a level's timing
+can't run.
 
 Revision G's change has cases of its own among the own-check cases: its new
 tests on revision F's RTL, where each must fail on the line that shows the old
@@ -129,6 +143,30 @@ survivor at each level (runs *revision-d*, *revision-e* and *revision-f*).
 Revision G's patched RTL keeps it too, and the drawn mutants did not land on
 the changed lines. Fourteen mutants of those lines, made by hand in a scratch
 copy, were each caught by the new tests (run *revision-g*).
+
+STATUS bench
+------------
+
+tests/status_pending_tb.sv reads STATUS on the whole top RTL with no event
+traffic, at the top's ports alone, and holds every read to the rules of
+*Cardston-RBC interface*, APB registers. It writes CTRL.CLEAR alone into an
+idle handshake, CTRL with bit 0 at 0, RULE alone, RULE and CLEAR close
+together in both orders with gaps of 0 to 20 ``apb_pclk`` cycles, and CLEARs
+around each reset, and reads STATUS back to back and with idle cycles between
+the accesses. In each read RULE_PENDING may be 1 only after a RULE write or a
+reset, the five/six-cycle rule holds after a RULE write, both pending bits are
+0 within 16 cycles, the other bits are 0, and from five cycles after
+``rst_n`` falls CORE_READY reads 0 and RULE_PENDING 1. It also checks that
+``apb_pready`` rises at the second edge after each APB reset release. A seed
+sets the phase of ``apb_pclk`` against ``clk`` and the random gaps.
+
+``make check-status-pending`` runs seeds 1 to 3 on the tops of revisions G and
+H, and passes only when each run exits 0 with BENCH PASS. ``make
+check-status-pending-case`` runs the same seeds on revision C's top, which
+raises RULE_PENDING while a CLEAR alone is on its way, and passes only when
+every seed fails on that rule and on no other. The bench sends no events, so
+it does not see a CLEAR clear the counters, and it checks no bound on
+CORE_READY's rise after a core reset, which the interface does not give.
 
 Revision H
 ----------
