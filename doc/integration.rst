@@ -1419,9 +1419,9 @@ reference registers are ``revg``'s, and the top's are below. The top's
 ``pclk`` reference is 4.19 ps off at TT and FF, over the tolerance, and the set
 passes only because no worst slack of the top runs through a ``pclk`` port, as
 with revision D. The cause is measured under Constraints: the snapshot copy
-registers' gated branch against the ungated ``pclk`` registers. The top's worst functional setup slack at SS is +21.3 ps at
+registers' gated branch against the ungated ``pclk`` registers. The top's worst functional setup slack at SS is +19.3 ps at
 sign-off, from ``bm_ready`` to the enable of a read clock gate (lane 0's
-second file), against revision G's +64.4 ps, so ``bm_ready`` has less room
+first file), against revision G's +64.4 ps, so ``bm_ready`` has less room
 beyond its budget under Timing budgets than in G.
 
 .. list-table:: Reference registers of the ``revh`` top (``make handoff``)

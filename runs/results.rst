@@ -3,14 +3,16 @@ Results by revision
 
 These are the figures of each revision's release, kept here when the
 project's README moved to one table of the mission's targets. Each table
-names the run that made it.
+names the run that made it. Every setup and hold figure rests on the
+memories' typical-only views and is an estimate (*Cardston-RBC plan*, Memory
+views, and run *memory-derate* for the margins with a derate from the kit).
 
 .. csv-table:: Targets and results at 943 ps (clean clone of 3ccedf3, run *release-1.2*, unless named; releases 1.0 and 1.1 gave the figures of run *release-1.1* again, and release 1.3 gave them all again)
    :header: Target, Limit, ``rbc_lane`` (1.0), ``rbc_top`` (1.0), ``rbc_lane_b`` (1.1), ``rbc_top_b`` (1.1), ``rbc_lane_c`` (1.2), ``rbc_top_c`` (1.2)
    :widths: 13 19 12 12 12 12 10 10
 
-   "Setup at SS, 943 ps", "no negative slack, extracted, 5% OCV", +92.9 ps, "+87.7 ps, flat +82.5 ps", +85.7 ps, "+67.5 ps, flat +57.5 ps", +86.3 ps, "+56.8 ps, flat +52.7 ps"
-   Hold at SS and FF, no negative slack, +12.4 ps, "+14.0 ps, flat +14.4 ps", +14.6 ps, "+13.7 ps, flat +13.8 ps", +10.1 ps, "+13.0 ps, flat +13.2 ps"
+   "Setup at SS, 943 ps (estimate)", "no negative slack, extracted, 5% OCV", +92.9 ps, "+87.7 ps, flat +82.5 ps", +85.7 ps, "+67.5 ps, flat +57.5 ps", +86.3 ps, "+56.8 ps, flat +52.7 ps"
+   Hold at SS and FF (estimate), no negative slack, +12.4 ps, "+14.0 ps, flat +14.4 ps", +14.6 ps, "+13.7 ps, flat +13.8 ps", +10.1 ps, "+13.0 ps, flat +13.2 ps"
    Throughput, at least 95% of 4 x P = 60.8 pixels a cycle, n/a, "62.119 pixels a cycle (97.1%), P = 16", n/a, 62.119 pixels a cycle (97.1%), n/a, 62.119 pixels a cycle (97.1%)
    Pass-through latency, at most 7 cycles, n/a, 4 cycles, n/a, 4 cycles, n/a, 4 cycles
    Static IR drop, "lane 0.5%, top 2.4% at the bumps, 3% in all", 0.34%, "1.73%, sum 2.07%", 0.24%, "1.73%, sum 1.98%", 0.24%, "1.25%, sum 1.46%"
@@ -30,8 +32,8 @@ names the run that made it.
    :header: Target, Limit, ``rbc_lane_d`` (1.3), ``rbc_top_d`` (1.3)
    :widths: 22 38 20 20
 
-   "Setup at SS, 800 ps", "no negative slack, extracted, 5% OCV", +40.1 ps, "+28.0 ps, flat +32.4 ps"
-   Hold at SS and FF, no negative slack, +12.7 ps, "+10.1 ps, flat +11.2 ps"
+   "Setup at SS, 800 ps (estimate)", "no negative slack, extracted, 5% OCV", +40.1 ps, "+28.0 ps, flat +32.4 ps"
+   Hold at SS and FF (estimate), no negative slack, +12.7 ps, "+10.1 ps, flat +11.2 ps"
    Port budgets, "top: events 361 ps, bitmap 399 ps, pass-through 442 and 323 ps", "400 ps, ``pt_in`` 477 ps, ``pt_out`` 358 ps", met
    Throughput and latency, "at least 60.8 pixels a cycle, at most 7 cycles", n/a, "62.119 pixels a cycle (97.1%), 4 cycles"
    Static IR drop, "lane 0.5%, top 2.4% at the bumps, 3% in all, memories at 1.66, 1.07 and 3.54 mW", 0.29%, "1.46%, sum 1.71%"
@@ -46,8 +48,8 @@ names the run that made it.
    :header: Target, Limit, ``rbc_lane_e``, ``rbc_top_e``
    :widths: 22 38 20 20
 
-   "Setup at SS, 943 ps", "no negative slack, extracted, 5% OCV", +77.9 ps, "+55.4 ps, flat +66.9 ps"
-   Hold at SS and FF, no negative slack, +12.8 ps, "+13.7 ps, flat +12.6 ps"
+   "Setup at SS, 943 ps (estimate)", "no negative slack, extracted, 5% OCV", +77.9 ps, "+55.4 ps, flat +66.9 ps"
+   Hold at SS and FF (estimate), no negative slack, +12.8 ps, "+13.7 ps, flat +12.6 ps"
    "Outline", "slot 200.0 x 240.0 um, top die 46,000 um2, lane at 52% of its first synthesis", "36.864 x 179.820 um, 51.9% at the fewest whole rows", "186.624 x 238.680 um, 44,543 um2"
    Port budgets, "top: revision C's; lane ``pt_in`` 555 ps, ``pt_out`` 415 ps", met, met
    Throughput and latency, "at least 60.8 pixels a cycle, at most 7 cycles", n/a, "62.119 pixels a cycle (97.1%), 4 cycles"
@@ -62,8 +64,8 @@ names the run that made it.
    :header: Target, Limit, ``rbc_lane_f``, ``rbc_top_f``
    :widths: 22 38 20 20
 
-   "Setup at SS, 943 ps", "no negative slack, extracted, 5% OCV", +86.9 ps, "+64.4 ps, flat +65.2 ps"
-   Hold at SS and FF, no negative slack, +14.6 ps, "+12.2 ps, flat +12.0 ps"
+   "Setup at SS, 943 ps (estimate)", "no negative slack, extracted, 5% OCV", +86.9 ps, "+64.4 ps, flat +65.2 ps"
+   Hold at SS and FF (estimate), no negative slack, +14.6 ps, "+12.2 ps, flat +12.0 ps"
    Spare groups, "every register within 20 um of a complete group; about 12 a lane and 18 at the top", "12 groups, worst register 19.63 um", "21 groups (3 ``pclk``), worst register 18.85 um"
    Spares kept, "kind and place from insertion to the final database, inputs tied, outputs open, flops in their domain's chains", "met (``make check-spares-f``)", "met (``make check-spares-f``)"
    Throughput and latency, "at least 60.8 pixels a cycle, at most 7 cycles", n/a, "62.119 pixels a cycle (97.1%), 4 cycles"
