@@ -45,6 +45,41 @@ signoff_step() {
   grep -E "^SIGNOFF" "$logs/$name.log" | tail -n 1
 }
 
+# Sign-off steps side by side, each a name and its arguments in one word. Each runs in a subshell of its
+# own, and its output and counts come back through files once all have ended.
+signoff_steps_side_by_side() {
+  local -a pids=() names=()
+  local name arguments
+  while [ $# -gt 0 ]; do
+    name=$1
+    arguments=$2
+    shift 2
+    (
+      passed=0
+      failed=0
+      failures=()
+      signoff_step "$name" $arguments > "$logs/$name.out" 2>&1
+      echo "$passed $failed ${failures[*]}" > "$logs/$name.counts"
+    ) &
+    pids+=($!)
+    names+=("$name")
+  done
+  wait "${pids[@]}"
+  local step_passed step_failed step_failures
+  for name in "${names[@]}"; do
+    cat "$logs/$name.out"
+    if read -r step_passed step_failed step_failures < "$logs/$name.counts"; then
+      passed=$((passed + step_passed))
+      failed=$((failed + step_failed))
+      failures+=($step_failures)
+    else
+      echo "--- $name left no counts"
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
 # tools that the machine provides
 for tool in signoff verilator openroad; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
@@ -114,25 +149,27 @@ signoff_step top_early run signoff/rbc_top.toml --early build/rbc_top/3_place.de
 step floorplan make check-floorplan
 
 # revision H's top through global placement with revision G's lane, which is made on revision F's final
-# layouts, then its floorplan check against revision F's pins (which G keeps) and its early check
+# layouts, then its floorplan check against revision F's pins (which G keeps)
 step top_h_place make top-h-place
 step top_h_floorplan make check-floorplan-h CHECK_STAGE=place REVH_PINS_FROM=build/rbc_top_f/2_floorplan.def
-signoff_step top_h_early run signoff/rbc_top_h.toml --early build/rbc_top_h/3_place.def --out build/ci/signoff_top_h_early
 
-# early checks of the other levels: revision F's top and revision G's lane on the layouts that the steps above
-# made, and the rest on their synthesized netlists. The lanes of revisions B to E are laid out to their views
-# first, since each top's synthesis takes its lane's slow view; one make call runs them side by side.
+# early checks: revision H's top, revision F's top and revision G's lane on the layouts that the steps
+# above made, and the other levels on their synthesized netlists. The lanes of revisions B to E are laid
+# out to their views first, since each top's synthesis takes its lane's slow view; one make call runs
+# them side by side, and the checks then run side by side too.
 step tops_synth make -j4 build/rbc_top_b/1_synth.v build/rbc_top_c/1_synth.v build/rbc_top_d/1_synth.v \
   build/rbc_top_e/1_synth.v build/rbc_top_g/1_synth.v build/rbc_lane_eco/1_synth.v build/rbc_top_eco/1_synth.v
-signoff_step top_b_early run signoff/rbc_top_b.toml --early build/rbc_top_b/1_synth.v --out build/ci/signoff_top_b_early
-signoff_step top_c_early run signoff/rbc_top_c.toml --early build/rbc_top_c/1_synth.v --out build/ci/signoff_top_c_early
-signoff_step top_d_early run signoff/rbc_top_d.toml --early build/rbc_top_d/1_synth.v --out build/ci/signoff_top_d_early
-signoff_step top_e_early run signoff/rbc_top_e.toml --early build/rbc_top_e/1_synth.v --out build/ci/signoff_top_e_early
-signoff_step top_f_early run signoff/rbc_top_f.toml --early build/rbc_top_f/3_place.def --out build/ci/signoff_top_f_early
-signoff_step lane_g_early run signoff/rbc_lane_g.toml --early build/rbc_lane_g/6_final.def --out build/ci/signoff_lane_g_early
-signoff_step top_g_early run signoff/rbc_top_g.toml --early build/rbc_top_g/1_synth.v --out build/ci/signoff_top_g_early
-signoff_step lane_eco_early run signoff/rbc_lane_eco.toml --early build/rbc_lane_eco/1_synth.v --out build/ci/signoff_lane_eco_early
-signoff_step top_eco_early run signoff/rbc_top_eco.toml --early build/rbc_top_eco/1_synth.v --out build/ci/signoff_top_eco_early
+signoff_steps_side_by_side \
+  top_h_early "run signoff/rbc_top_h.toml --early build/rbc_top_h/3_place.def --out build/ci/signoff_top_h_early" \
+  top_b_early "run signoff/rbc_top_b.toml --early build/rbc_top_b/1_synth.v --out build/ci/signoff_top_b_early" \
+  top_c_early "run signoff/rbc_top_c.toml --early build/rbc_top_c/1_synth.v --out build/ci/signoff_top_c_early" \
+  top_d_early "run signoff/rbc_top_d.toml --early build/rbc_top_d/1_synth.v --out build/ci/signoff_top_d_early" \
+  top_e_early "run signoff/rbc_top_e.toml --early build/rbc_top_e/1_synth.v --out build/ci/signoff_top_e_early" \
+  top_f_early "run signoff/rbc_top_f.toml --early build/rbc_top_f/3_place.def --out build/ci/signoff_top_f_early" \
+  lane_g_early "run signoff/rbc_lane_g.toml --early build/rbc_lane_g/6_final.def --out build/ci/signoff_lane_g_early" \
+  top_g_early "run signoff/rbc_top_g.toml --early build/rbc_top_g/1_synth.v --out build/ci/signoff_top_g_early" \
+  lane_eco_early "run signoff/rbc_lane_eco.toml --early build/rbc_lane_eco/1_synth.v --out build/ci/signoff_lane_eco_early" \
+  top_eco_early "run signoff/rbc_top_eco.toml --early build/rbc_top_eco/1_synth.v --out build/ci/signoff_top_eco_early"
 
 # the function checks' results
 wait "$function_pid"
