@@ -713,12 +713,13 @@ FF. The memories' setup checks scale with their delay, and their hold checks
 keep the typical values. The 218 ps read of a bank then takes 363 ps at SS
 against the 240 ps of the budget above.
 
-The tops keep at least 1.9 ps at every memory path with that derate. In every
-lane, the accumulate loop and the scan sums from the bank read pins miss by
-up to some tens of ps. The levels' figures are in run *memory-derate*, and
-each lane level's miss stands in signoff/pending. Closing them needs a lane
-timed with the new derate from placement on, which revision G, changed in
-metal alone, can't take.
+With that derate every top keeps its memory paths, revision H's by 1.9 ps at
+least. Every lane misses at SS on the paths from the bank read pins: revision
+G's lane by 42.1 ps into the scan sums and 38.1 ps in the accumulate loop,
+revision D's at 800 ps by 88.7 ps. The levels' figures are in run
+*memory-derate*, and each lane level's miss stands in signoff/pending.
+Closing them needs a lane timed with the new derate from placement on, which
+revision G, changed in metal alone, can't take.
 
 Vt
 ~~

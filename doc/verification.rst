@@ -50,7 +50,11 @@ The clean-clone CI run of 3cae6ad passed 33 of 33 steps in 10 min 53 s, the
 clean-clone CI runs of 00d256d and ef629fc, with revision H's steps, 38 of 38
 steps in 11 min 49 s and 8 min 38 s, and those of a9477a3 and 18d78ab, with
 the output buffer bench, 40 of 40 steps in 12 min 28 s (beside a release run)
-and 9 min 17 s.
+and 9 min 17 s. With the STATUS bench and the early check at every level, the
+clean-clone CI run of 44af749 passed 52 of 52 steps in 28 min 8 s and that of
+9ae08ef, with the ten early checks side by side, 52 of 52 in 24 min 54 s, both
+beside release 1.8's ``make signoff``. In that run the function checks, which
+run beside the layout steps, took 24 min 27 s and set the length.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
@@ -106,7 +110,9 @@ swapped, which the patch finder's proof must refuse
 (``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 52 cases failed as they should in run *release-1.7.1*.
+fail. All 52 cases then in the project failed as they should in run
+*release-1.7.1*, and the two new ones (``make check-status-pending-case``,
+``make check-memory-derate-case``) in the working build of release 1.8.
 
 Mutants
 -------

@@ -361,6 +361,24 @@ each run is in the file named in the first column.
      - 0
      - 0
      - fifteen levels PASS, ECO OPEN and OPEN; release top H PASS; own checks 77 of 77, cases 52 of 52; 177 layout files byte-identical to release 1.7; hand-made mutants of H 16 of 17 killed
+   * - `memory-derate <memory-derate.rst>`_
+     - d7b6f21
+     - routed levels timed again with the memories derated like the kit's flip-flops
+     - lane G −42.1, top G +94.7, top H +1.9 (memory paths)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every lane level misses at SS from its bank read pins (listed), every top keeps its memory paths
+   * - `release-1.8 <release-1.8.rst>`_
+     - 44af749
+     - make signoff from a clean clone, release runs of tops G and H, STATUS mend, CI early checks at every level
+     - +19.3 (top H), +64.4 (top G)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops G and H PASS; 197 layout files equal to the working build's; hand-off 192 files, every set within 1.5 ps
 
 Status
 ------
@@ -403,7 +421,12 @@ Closed:
   *revision-h*), released as 1.7 at commit 96fff62 (run *release-1.7*);
 - revision H's output buffer unit bench, with the hand-made mutants run on
   both benches, released with the measured ``pclk`` reference cause as 1.7.1
-  at commit a9477a3 (run *release-1.7.1*).
+  at commit a9477a3 (run *release-1.7.1*);
+- STATUS.RULE_PENDING kept at 0 on a CLEAR alone in revisions G (in metal,
+  13 spare gates at the top) and H (its top laid out again), with a bench of
+  its own, the memory paths of every level timed with the kit-ratio derate,
+  and the early check of every level in CI, released as 1.8 at commit
+  44af749 (runs *memory-derate* and *release-1.8*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -435,7 +458,14 @@ at which the analysis feeds the lanes' and memories' current. With the lane
 and memory grids moved by half their pitch the probe read 1.57% on VDD and
 1.74% on VSS, against 1.74% and 1.55% aligned (run *top-ir*).
 
-Two items stay open in signoff/pending, both on release 1.0's ECO and
+Every lane level has a row in signoff/pending for its memory paths at the
+kit-ratio derate (run *memory-derate*): revision G's lane misses by 42.1 ps
+on the scan sums and read data and by 38.1 ps on the accumulate loop, and
+closing it needs a new lane layout timed with that derate. Release 1.0, the
+ECO levels and revisions B to F keep STATUS.RULE_PENDING rising on a CLEAR
+alone, as their releases built them.
+
+Two more items stay open in signoff/pending, both on release 1.0's ECO and
 unchanged:
 
 - the ECO's touched share, 5.68% against 3%, whose floor is the 128 cells that
@@ -443,7 +473,7 @@ unchanged:
   coverage registers and 60 flops that carry the first overflow to the
   coverage stage (run *eco-sizing*);
 - the frozen check of the ECO top, which the command still refuses on a layout
-  equal to its start. It was tried again with signoff 1.6d in release 1.7's
+  equal to its start. It was tried again with signoff 1.6d in release 1.8's
   session, with the same refusal, and ``make check-top-eco-unchanged`` stands
   in.
 
@@ -455,7 +485,7 @@ corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
 Nothing of revisions B to E is open beyond the mutant survivors listed in
 *Cardston-RBC verification*, Mutants.
 
-Revision H has no row in signoff/pending. Of its hand-made mutants one
+Revision H's top has no row in signoff/pending. Of its hand-made mutants one
 survives, ``write_without_valid``, which is equivalent under the lane ports'
 rule now that the output buffer has a unit bench of its own (*Cardston-RBC
 verification*, Revision H). Its hand-off timing's ``pclk`` reference register
