@@ -74,9 +74,8 @@ side. Every one gave SIGNOFF PARTIAL with its checks passed.
 Release run
 -----------
 
-``make signoff`` in the clean clone of 44af749 with an empty home signed off every level as below. The own checks and the memory derate step
-had not ended when this record was first written, and their results follow
-below once they did.
+``make signoff`` in the clean clone of 44af749 with an empty home took 220 min 47 s and ended with exit 0, beside the two CI runs below for
+part of its time.
 
 .. list-table:: make signoff
    :header-rows: 1
@@ -110,7 +109,15 @@ below once they did.
    * - Hand-off
      - 192 files as listed, nine sets timed within 1.5 ps of sign-off
      - largest differences: 0.578 (frozen, eco), 0.731 (revb), 1.294 (revc),
-       0.517 (revd), 0.440 (reve), 1.048 (revf), 1.231 (revg) and revh below
+       0.517 (revd), 0.440 (reve), 1.048 (revf), 1.231 (revg) and 1.231 ps
+       (revh)
+   * - Own checks
+     - 78 passed, 0 failed
+     - the new check is ``check-status-pending``; ``check-revh-mutants``
+       killed 16 of 17
+   * - Memory derate
+     - PASS, 17 levels, each lane level's misses matched by its pending row
+     - the same margins as run *memory-derate*, line for line
 
 The pending rows ``memory_derate.LEVEL`` are the project's own, so the
 command reads none of them. The 197 layout files of the clean clone
@@ -187,7 +194,9 @@ layout itself``.
 Memory derate
 -------------
 
-``make memory-derate`` runs last in ``make signoff``.
+``make memory-derate``, the last step of ``make signoff``, gave every
+margin of run *memory-derate* again, line for line, and matched each lane
+level's misses with its row in signoff/pending.
 
 CI
 --
