@@ -110,9 +110,8 @@ swapped, which the patch finder's proof must refuse
 (``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 52 cases then in the project failed as they should in run
-*release-1.7.1*, and the two new ones (``make check-status-pending-case``,
-``make check-memory-derate-case``) in the working build of release 1.8.
+fail. All 54 cases failed as they should in run *release-1.8*, the STATUS bench's
+and the memory derate's among them.
 
 Mutants
 -------

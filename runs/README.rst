@@ -378,7 +378,7 @@ each run is in the file named in the first column.
      - +12.2
      - 0
      - 0
-     - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops G and H PASS; 197 layout files equal to the working build's; hand-off 192 files, every set within 1.5 ps; own checks 78 of 78; memory derate PASS
+     - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops G and H PASS; 197 layout files equal to the working build's; hand-off 192 files, every set within 1.5 ps; own checks 78 of 78, cases 54 of 54; memory derate PASS
 
 Status
 ------

@@ -187,6 +187,12 @@ Excerpt of revision H's release run::
 
 
 
+``make own-check-cases`` in the clean clone, after ``make signoff``: 54
+passed, 0 failed (7 min 7 s), each check failing on its bad input as it
+should. Revision C's top fails the STATUS bench on the RULE_PENDING rule
+alone, and the pending list without its ``memory_derate`` rows fails the
+memory derate's match on ``memory_derate.rbc_lane``.
+
 The frozen check of ``rbc_top_eco`` was tried again with signoff 1.6d
 (``--only frozen``) and was refused as before: ``frozen.start is the final
 layout itself``.
