@@ -20,7 +20,7 @@
     "rtl/rbc_tile_ctrl.sv",
     "rtl/rbc_out_asm.sv",
     "rtl/rbc_out_read.sv",
-    "rtl/rbc_apb_regs.sv",
+    "build/mend/tree/rtl/rbc_apb_regs.sv",
     "rtl/rbc_top.sv"
   ],
   "inc": [],

@@ -20,7 +20,7 @@
     "build/revc/tree/rtl/rbc_tile_ctrl.sv",
     "build/revc/tree/rtl/rbc_out_asm.sv",
     "build/revc/tree/rtl/rbc_out_read.sv",
-    "build/revc/tree/rtl/rbc_apb_regs.sv",
+    "build/mend/tree/rtl/rbc_apb_regs.sv",
     "build/revc/tree/rtl/rbc_top.sv"
   ],
   "inc": [],

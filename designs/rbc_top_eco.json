@@ -20,7 +20,7 @@
     "build/eco/tree/rtl/rbc_tile_ctrl.sv",
     "build/eco/tree/rtl/rbc_out_asm.sv",
     "build/eco/tree/rtl/rbc_out_read.sv",
-    "build/eco/tree/rtl/rbc_apb_regs.sv",
+    "build/mend/tree/rtl/rbc_apb_regs.sv",
     "build/eco/tree/rtl/rbc_top.sv"
   ],
   "inc": [],

@@ -196,6 +196,7 @@ xprop_lane_files = printf '%s\n' $(1) $(XPROP_MODELS) $(call macro_models,$(LANE
 
 .PHONY: check-xprop check-xprop-case
 OWN_CHECKS += check-xprop
+check-xprop: mend-tree
 OWN_CHECK_CASES += check-xprop-case
 
 check-xprop check-xprop-b check-xprop-c check-xprop-d check-xprop-e check-xprop-f \
@@ -316,7 +317,7 @@ check-scan-shift-b: SCAN_TOP_LOG = $(REVB_TOP)/3_place.log
 check-xprop-b: XPROP_BUILD = $(CHECKS_BUILD)/xprop_b
 check-xprop-b: XPROP_LANE_RTL = $(rbc_lane_b_RTL)
 check-xprop-b: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_b.json)
-check-xprop-b: eco-tree
+check-xprop-b: eco-tree mend-tree
 check-slvt-b: LANE_CHECK_DEF = $(REVB_LANE)/6_final.def
 check-slvt-b: TOP_CHECK_DEF = $(REVB_TOP)/6_final.def
 
@@ -383,7 +384,7 @@ check-scan-shift-c: SCAN_TOP_LOG = $(REVC_TOP)/3_place.log
 check-xprop-c: XPROP_BUILD = $(CHECKS_BUILD)/xprop_c
 check-xprop-c: XPROP_LANE_RTL = $(rbc_lane_c_RTL)
 check-xprop-c: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_c.json)
-check-xprop-c: revc-tree
+check-xprop-c: revc-tree mend-tree
 check-slvt-c: LANE_CHECK_DEF = $(REVC_LANE)/6_final.def
 check-slvt-c: TOP_CHECK_DEF = $(REVC_TOP)/6_final.def
 
@@ -426,7 +427,7 @@ check-scan-shift-d: SCAN_TOP_LOG = $(REVD_TOP)/3_place.log
 check-xprop-d: XPROP_BUILD = $(CHECKS_BUILD)/xprop_d
 check-xprop-d: XPROP_LANE_RTL = $(rbc_lane_d_RTL)
 check-xprop-d: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_d.json)
-check-xprop-d: revc-tree
+check-xprop-d: revc-tree mend-tree
 check-slvt-d: LANE_CHECK_DEF = $(REVD_LANE)/6_final.def
 check-slvt-d: TOP_CHECK_DEF = $(REVD_TOP)/6_final.def
 check-floorplan-d: TOP_CHECK_LEFS = $(TECH_LEF) $(call cell_lefs,RVT LVT SLVT)
@@ -484,7 +485,7 @@ check-scan-shift-e: SCAN_TOP_LOG = $(REVE_TOP)/3_place.log
 check-xprop-e: XPROP_BUILD = $(CHECKS_BUILD)/xprop_e
 check-xprop-e: XPROP_LANE_RTL = $(rbc_lane_e_RTL)
 check-xprop-e: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_e.json)
-check-xprop-e: revc-tree
+check-xprop-e: revc-tree mend-tree
 check-slvt-e: LANE_CHECK_DEF = $(REVE_LANE)/6_final.def
 check-slvt-e: TOP_CHECK_DEF = $(REVE_TOP)/6_final.def
 
@@ -549,6 +550,7 @@ check-lane-start-e-case:
 # F's lane and top, and the spare check on both final databases.
 REVF_LANE := build/rbc_lane_f
 REVF_TOP := build/rbc_top_f
+REVF_TOP_MEND := build/rbc_top_f_mend
 
 .PHONY: check-flat-timing-f check-scan-shift-f check-xprop-f check-slvt-f check-ir-sum-f check-outline-f \
   check-floorplan-f check-spares-f check-spares-f-moved-case check-spares-f-untied-case check-spares-f-reach-case
@@ -557,7 +559,7 @@ OWN_CHECKS += check-flat-timing-f check-scan-shift-f check-xprop-f check-slvt-f 
 OWN_CHECK_CASES += check-spares-f-moved-case check-spares-f-untied-case check-spares-f-reach-case
 
 check-flat-timing-f check-scan-shift-f: CHECK_LANE = $(REVF_LANE)/6_final
-check-flat-timing-f check-scan-shift-f: CHECK_TOP = $(REVF_TOP)/6_final
+check-flat-timing-f check-scan-shift-f: CHECK_TOP = $(REVF_TOP_MEND)/6_final
 check-flat-timing-f check-scan-shift-f: placed_netlists = true
 check-flat-timing-f: FLAT_BUILD = $(CHECKS_BUILD)/flat_timing_f
 check-flat-timing-f: FLAT_CLOCK_TREE = 1
@@ -567,9 +569,9 @@ check-scan-shift-f: SCAN_TOP_LOG = $(REVF_TOP)/3_place.log
 check-xprop-f: XPROP_BUILD = $(CHECKS_BUILD)/xprop_f
 check-xprop-f: XPROP_LANE_RTL = $(rbc_lane_f_RTL)
 check-xprop-f: XPROP_TOP_RTL = $(shell jq -r '.files[]' designs/rbc_top_f.json)
-check-xprop-f: revc-tree
+check-xprop-f: revc-tree mend-tree
 check-slvt-f: LANE_CHECK_DEF = $(REVF_LANE)/6_final.def
-check-slvt-f: TOP_CHECK_DEF = $(REVF_TOP)/6_final.def
+check-slvt-f: TOP_CHECK_DEF = $(REVF_TOP_MEND)/6_final.def
 
 check-ir-sum-f:
 	python3 flow/checks/ir_sum.py $(IR_LIMIT_PCT) build/signoff/rbc_lane_f/report.json build/signoff/rbc_top_f/report.json

@@ -66,3 +66,22 @@ revh-tree: revg-tree
 	@mkdir -p $(REVH_TREE) && rsync -rc --delete $(REVH_BUILD)/tree.new/ $(REVH_TREE)/
 	@rm -rf $(REVH_BUILD)/tree.new
 	@echo "revh-tree: $(words $(REVH_PATCHES)) patches applied in $(REVH_TREE)"
+
+# The STATUS mend of release 1.0 and revisions B to F (RULE_PENDING stays 0 on a CLEAR alone): the frozen
+# sources with the patches of eco/mend/ applied, in a copy of their own. Those levels take the mended APB
+# register file from here, and the frozen sources, revision B's and revision C's trees stay as they are.
+# Revision G's tree carries the same change by a patch of its own.
+MEND_BUILD   := build/mend
+MEND_TREE    := $(MEND_BUILD)/tree
+MEND_PATCHES := $(sort $(wildcard eco/mend/*.patch))
+
+.PHONY: mend-tree
+mend-tree:
+	@rm -rf $(MEND_BUILD)/tree.new && mkdir -p $(MEND_BUILD)/tree.new
+	@cp -r rtl $(MEND_BUILD)/tree.new/
+	@for p in $(MEND_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(MEND_BUILD)/tree.new < $$p || exit 1; \
+	done
+	@mkdir -p $(MEND_TREE) && rsync -rc --delete $(MEND_BUILD)/tree.new/ $(MEND_TREE)/
+	@rm -rf $(MEND_BUILD)/tree.new
+	@echo "mend-tree: $(words $(MEND_PATCHES)) patches applied in $(MEND_TREE)"

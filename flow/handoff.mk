@@ -52,11 +52,12 @@ handoff_top_view = env TOP_BUILD=$(3) LANE_VIEWS=$(2)/views CORNERS=$(4) $(call 
   VIEWS_SDC=$(HANDOFF_LOGS)/$(1)/rbc_top.views.sdc \
   $(call pnr_stage,flow/handoff/top_views.tcl,$(HANDOFF_LOGS)/$(1)/rbc_top.views_$(4).log)
 
-# One set: $(call handoff_set,NAME,LANE_BUILD,TOP_BUILD)
+# One set: $(call handoff_set,NAME,LANE_BUILD,TOP_BUILD[,TOP_SIGNOFF]), where TOP_SIGNOFF names the top's sign-off
+# when its build folder does not
 define handoff_set
 HANDOFF_SETS += $(1)
 HANDOFF_LANE_BUILD_$(1) := $(2)
-HANDOFF_SIGNOFF_$(1) := $(notdir $(2)) $(notdir $(3))
+HANDOFF_SIGNOFF_$(1) := $(notdir $(2)) $(or $(4),$(notdir $(3)))
 HANDOFF_VT_$(1) = $$(call handoff_vt,$(2),$(3))
 HANDOFF_FILES_$(1) := $(foreach level,rbc_lane rbc_top,$(addprefix $(1)/$(level)/$(level),$(HANDOFF_SUFFIXES)))
 $(call handoff_lane,$(1),$(2))
@@ -140,7 +141,7 @@ $(eval $(call handoff_set,revb,build/rbc_lane_b,build/rbc_top_b))
 $(eval $(call handoff_set,revc,build/rbc_lane_c,build/rbc_top_c))
 $(eval $(call handoff_set,revd,build/rbc_lane_d,build/rbc_top_d))
 $(eval $(call handoff_set,reve,build/rbc_lane_e,build/rbc_top_e))
-$(eval $(call handoff_set,revf,build/rbc_lane_f,build/rbc_top_f))
+$(eval $(call handoff_set,revf,build/rbc_lane_f,build/rbc_top_f_mend,rbc_top_f))
 $(eval $(call handoff_set,revg,build/rbc_lane_g,build/rbc_top_g))
 
 # A set of a top alone, whose lane is an earlier set's, unchanged: $(call handoff_top_set,NAME,LANE_SET,TOP_BUILD)
@@ -275,16 +276,25 @@ handoff-timing-case: $$(call handoff_seq_libs,$$(HANDOFF_VT_frozen))
 	grep 'FAIL handoff timing: frozen rbc_lane func SS setup: no hand-off figure' $(HANDOFF_TIMING_CASE)/case.log
 	grep 'handoff timing frozen: FAIL' $(HANDOFF_TIMING_CASE)/case.log
 
-# Spare map of revision F: each spare of both levels, its place in the final DEF and whether it is used.
-# The map is committed, so the set copies it rather than reading the layouts again.
+# Spare map of revision F: each spare of both levels, its place in the final DEF and whether it is used. The
+# top's STATUS mend used exactly the spares of its ECO stage's record, and the lane's record of used spares is
+# empty, since the lane has no metal change. The map is committed, so the set copies it rather than reading
+# the layouts again.
 REVF_SPARE_MAP := handoff/revf/spare_map.csv
+REVF_LANE_NONE_USED := build/rbc_lane_f/spares_used_none.csv
 REVF_SPARE_LEVELS := --level rbc_lane_f build/rbc_lane_f/6_final.def build/rbc_lane_f/spares.csv \
-  --level rbc_top_f build/rbc_top_f/6_final.def build/rbc_top_f/spares.csv
+  --used rbc_lane_f $(REVF_LANE_NONE_USED) \
+  --level rbc_top_f build/rbc_top_f_mend/6_final.def build/rbc_top_f/spares.csv \
+  --used rbc_top_f build/rbc_top_f_mend/eco/spares_used.csv
+
+$(REVF_LANE_NONE_USED):
+	@mkdir -p $(@D)
+	echo 'gate,kind,instance,group,x_um,y_um,target_x_um,target_y_um,distance_um' > $@
 revf_spare_map = python3 flow/handoff/spare_map.py $(1) --lefs $(call cell_lefs,$(HANDOFF_VT_revf)) \
   $(call macro_lefs,$(rbc_lane_f_MACROS) $(TOP_MEMORIES)) build/rbc_lane_f/views/rbc_lane.lef $(2)
 
 .PHONY: revf-spare-map revf-spare-map-case
-revf-spare-map:
+revf-spare-map: $(REVF_LANE_NONE_USED)
 	$(call revf_spare_map,$(REVF_SPARE_MAP),$(REVF_SPARE_LEVELS))
 
 $(HANDOFF)/revf/spare_map.csv: $(REVF_SPARE_MAP)
@@ -315,7 +325,7 @@ revf-spare-map-case:
 # The committed spare map against one written afresh from the built layouts
 .PHONY: check-revf-spare-map check-revf-spare-map-case
 SPARE_MAP_COMMITTED ?= $(REVF_SPARE_MAP)
-check-revf-spare-map:
+check-revf-spare-map: $(REVF_LANE_NONE_USED)
 	@mkdir -p $(CHECKS_BUILD)
 	$(call revf_spare_map,$(CHECKS_BUILD)/revf_spare_map.csv,$(REVF_SPARE_LEVELS))
 	diff $(SPARE_MAP_COMMITTED) $(CHECKS_BUILD)/revf_spare_map.csv && \
@@ -324,10 +334,10 @@ check-revf-spare-map:
 # A copy of the committed map with the first spare marked used must fail.
 check-revf-spare-map-case:
 	@mkdir -p $(CHECKS_BUILD)
-	sed '3s/,free$$/,used/' $(REVF_SPARE_MAP) > $(CHECKS_BUILD)/revf_spare_map_used.csv
+	sed '3s/,free,,$$/,used,,/' $(REVF_SPARE_MAP) > $(CHECKS_BUILD)/revf_spare_map_used.csv
 	! $(MAKE) --no-print-directory check-revf-spare-map SPARE_MAP_COMMITTED=$(CHECKS_BUILD)/revf_spare_map_used.csv \
 	  > $(CHECKS_BUILD)/revf_spare_map_case.log 2>&1
-	grep '^< rbc_lane_f,g00,spare_g00_0_tielox1,.*,used$$' $(CHECKS_BUILD)/revf_spare_map_case.log
+	grep '^< rbc_lane_f,g00,spare_g00_0_tielox1,.*,used,,$$' $(CHECKS_BUILD)/revf_spare_map_case.log
 
 OWN_CHECKS += check-revf-spare-map
 OWN_CHECK_CASES += revf-spare-map-case check-revf-spare-map-case

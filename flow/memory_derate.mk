@@ -5,9 +5,10 @@
 MEMORY_DERATE := build/memory_derate
 MEMORY_DERATE_RATIOS := $(MEMORY_DERATE)/kit_ratios.tcl
 
-# Levels with the make variables that set their stages' environment, lanes first
+# Levels with the make variables that set their stages' environment, lanes first; revision F's top is the
+# signed-off one, with the STATUS mend in metal
 MEMORY_DERATE_LANES := rbc_lane rbc_lane_eco rbc_lane_b rbc_lane_c rbc_lane_d rbc_lane_e rbc_lane_f rbc_lane_g
-MEMORY_DERATE_TOPS  := rbc_top rbc_top_eco rbc_top_b rbc_top_c rbc_top_d rbc_top_e rbc_top_f rbc_top_g rbc_top_h
+MEMORY_DERATE_TOPS  := rbc_top rbc_top_eco rbc_top_b rbc_top_c rbc_top_d rbc_top_e rbc_top_f_mend rbc_top_g rbc_top_h
 memory_derate_env = $(or $($(1)_ENV),$(if $(filter rbc_lane_eco,$(1)),$(ECO_LANE_ENV)),$(if \
   $(filter rbc_top_eco,$(1)),$(TOP_ECO_ENV) BUILD_DIR=$(TOP_ECO_BUILD)))
 

@@ -30,9 +30,9 @@ pictures: pictures-f
 	    openroad -no_splash -exit flow/picture.tcl || exit 1; \
 	done
 
-# Revision F with its spare cell groups framed in red and named. The frames stand 1.5 um off a group
-# in the lane and 3 um at the top, which is drawn at a third of the lane's scale. make pictures-f
-# draws these two alone.
+# Revision F with its spare cell groups framed in red and named, the top as signed off, with the STATUS mend
+# in metal. The frames stand 1.5 um off a group in the lane and 3 um at the top, which is drawn at a third of
+# the lane's scale. make pictures-f draws these two alone.
 SPARE_MARKS = MARKS='spare_g*' MARK_GROUP='^spare_(g[0-9]+)_' MARK_LEGEND='Red frames: spare cell groups'
 
 .PHONY: pictures-f
@@ -41,7 +41,7 @@ pictures-f:
 	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=1.5 DEF=build/rbc_lane_f/6_final.def PNG=$(PICTURE_DIR)/rbc_lane_f.png \
 	  WIDTH=600 LABEL_SIZE=11 BUS_CELLS='u_passthru.*' LABELS='$(LANE_LABELS)' \
 	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(LANE_MACROS))' openroad -no_splash -exit flow/picture.tcl
-	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=3 DEF=build/rbc_top_f/6_final.def PNG=$(PICTURE_DIR)/rbc_top_f.png \
+	@$(PICTURE_ENV) $(SPARE_MARKS) MARK_MARGIN=3 DEF=build/rbc_top_f_mend/6_final.def PNG=$(PICTURE_DIR)/rbc_top_f.png \
 	  WIDTH=800 LABEL_SIZE=12 BUS_CELLS='pt_in_buffer* pt_out_buffer*' LABELS='$(TOP_LABELS)' \
 	  LEFS='$(PICTURE_LEFS) $(call macro_lefs,$(TOP_MEMORIES)) build/rbc_lane_f/views/rbc_lane.lef' \
 	  openroad -no_splash -exit flow/picture.tcl

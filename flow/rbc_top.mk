@@ -16,8 +16,10 @@ LANE_VIEWS ?= build/rbc_lane/views
 
 # $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
 # A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY, LEVEL_SETTINGS and LEVEL_SPARES
-# ahead of the call, as for a lane level, and a level with a floorplan of its own sets LEVEL_FLOORPLAN.
+# ahead of the call, as for a lane level, a level with a floorplan of its own sets LEVEL_FLOORPLAN, and a level
+# that shares another's design description sets LEVEL_DESIGN.
 define top_level
+$(1)_DESIGN      ?= designs/$(1).json
 $(1)_SDC         ?= $(TOP_SDC)
 $(1)_SHIFT_SDC   ?= $(TOP_SHIFT_SDC)
 $(1)_VT          ?= $(VT_FLAVOURS)
@@ -28,9 +30,9 @@ $(1)_FLOORPLAN   ?= $$($(1)_FLOW)/floorplan.tcl
 $(1)_BUILD := build/$(1)
 $(1)_LANE  := build/$(3)
 $(1)_LANE_VIEWS := $(4)
-$(1)_FLOW  := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' designs/$(1).json)))
+$(1)_FLOW  := $$(patsubst %/,%,$$(dir $$(shell jq -r '.flow.config' $$($(1)_DESIGN))))
 $(1)_LANE_UNITS := $$(filter-out %/rbc_pkg.sv %/rbc_clock_gate.sv,$$(shell jq -r '.files[]' designs/$(3).json))
-$(1)_RTL   := $$(filter-out $$($(1)_LANE_UNITS),$$(shell jq -r '.files[]' designs/$(1).json))
+$(1)_RTL   := $$(filter-out $$($(1)_LANE_UNITS),$$(shell jq -r '.files[]' $$($(1)_DESIGN)))
 $(1)_VIEWS := $(4)/rbc_lane.lef $(4)/rbc_lane_SS.lib $(4)/rbc_lane_FF.lib
 $(1)_TCL    = $$($(1)_VIEWS) flow/common.tcl $$($(1)_FLOW)/config.tcl $$($(1)_SDC) $$($(1)_SETTINGS) tools/tools.mk
 $(1)_ENV    = env BUILD_DIR=$$($(1)_BUILD) LANE_VIEWS=$(4) $(if $(6),FLOORPLAN_FROM=$(6)) \
@@ -124,10 +126,19 @@ $(2)-early: $$($(1)_BUILD)/3_place.def
 	$$(SIGNOFF_TOOL) run signoff/$(1).toml --early $$< --out build/signoff/$(1).early
 endef
 
-# Release 1.0's top, and revision B's on release 1.0's outline and pins with revision B's lanes
-$(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),,))
-$(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree,build/rbc_top/2_floorplan.def))
-$(eval $(call top_level,rbc_top_c,top-c,rbc_lane_c,build/rbc_lane_c/views,revc-tree,build/rbc_top/2_floorplan.def))
+# Release 1.0's frozen top, from the frozen sources alone. Its outline and signal pins are release 1.0's, and
+# every top on release 1.0's outline takes them from its floorplan, since the pin placer's choice follows the
+# netlist. The layout stages after the floorplan stay as targets of their own.
+rbc_top_frozen_DESIGN := designs/rbc_top.json
+$(eval $(call top_level,rbc_top_frozen,top-frozen,rbc_lane,$(LANE_VIEWS),,))
+rbc_top_frozen_RTL := $(subst build/mend/tree/rtl/,rtl/,$(rbc_top_frozen_RTL))
+TOP_PINS_FROM := build/rbc_top_frozen/2_floorplan.def
+
+# Release 1.0's top with the STATUS mend, laid out on the frozen top's outline and pins, and revision B's with
+# revision B's lanes
+$(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),mend-tree,$(TOP_PINS_FROM)))
+$(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree mend-tree,$(TOP_PINS_FROM)))
+$(eval $(call top_level,rbc_top_c,top-c,rbc_lane_c,build/rbc_lane_c/views,revc-tree mend-tree,$(TOP_PINS_FROM)))
 
 # Revision D: revision C's sources at 800 ps with revision D's lanes, SLVT for setup repair
 rbc_top_d_SDC         := constraints/rbc_top_d.func.sdc
@@ -135,17 +146,20 @@ rbc_top_d_SHIFT_SDC   := constraints/rbc_top_d.shift.sdc
 rbc_top_d_VT          := RVT LVT SLVT
 rbc_top_d_REPAIR_ONLY := *_ASAP7_75t_SL
 rbc_top_d_SETTINGS    := flow/rbc_top/revd.tcl
-$(eval $(call top_level,rbc_top_d,top-d,rbc_lane_d,build/rbc_lane_d/views,revc-tree,build/rbc_top/2_floorplan.def))
+$(eval $(call top_level,rbc_top_d,top-d,rbc_lane_d,build/rbc_lane_d/views,revc-tree mend-tree,$(TOP_PINS_FROM)))
 
 # Revision E: revision C's sources at 943 ps with revision E's lanes, on a floorplan of its own in the
 # 200 x 240 um slot
 rbc_top_e_SETTINGS := flow/rbc_top/reve.tcl
-$(eval $(call top_level,rbc_top_e,top-e,rbc_lane_e,build/rbc_lane_e/views,revc-tree,))
+$(eval $(call top_level,rbc_top_e,top-e,rbc_lane_e,build/rbc_lane_e/views,revc-tree mend-tree,))
 
 # Revision F: revision C with spare cell groups and revision F's lanes, on release 1.0's outline and pins
 rbc_top_f_SETTINGS := flow/rbc_top/revf.tcl
 rbc_top_f_SPARES   := flow/spares.tcl
-$(eval $(call top_level,rbc_top_f,top-f,rbc_lane_f,build/rbc_lane_f/views,revc-tree,build/rbc_top/2_floorplan.def))
+$(eval $(call top_level,rbc_top_f,top-f,rbc_lane_f,build/rbc_lane_f/views,revc-tree,$(TOP_PINS_FROM)))
+# This is release 1.5's layout, which revision G's metal goes onto, so it keeps release 1.5's sources: revision C's
+# tree without the STATUS mend. The signed-off revision F is this layout with the mend in metal (flow/revf_mend.mk).
+rbc_top_f_RTL := $(subst build/mend/tree/rtl/,build/revc/tree/rtl/,$(rbc_top_f_RTL))
 
 # Names that the other make files use for release 1.0's top
 TOP_BUILD := $(rbc_top_BUILD)

@@ -52,7 +52,7 @@ $(REVG_REVF_STAMP): $(rbc_lane_f_BUILD)/6_final.def $(rbc_lane_f_BUILD)/6_final.
 # (pins on M1) with every other wire held, then the final database, netlist and parasitics. A new branch
 # joins its net at the nearest old pin. Where the net's held wiring leaves that pin no access, or the
 # router's check of the final database faults the branch, the route is tried again from the next one.
-# $(call revg_eco,LEVEL,KIND,F_LEVEL,SIGNAL_TOP_LAYER)
+# $(call revg_eco,LEVEL,KIND,F_LEVEL,SIGNAL_TOP_LAYER,LANE_VIEWS_OF_A_TOP)
 REVG_ECO_SCRIPTS   := flow/revg/eco.tcl flow/revg/eco_def.py flow/revg/route.tcl flow/revg/final.tcl flow/common.tcl \
   tools/tools.mk
 REVG_FROZEN_LAYERS := M5 M6 M7 M8 M9 Pad V4 V5 V6 V7 V8 V9
@@ -63,7 +63,7 @@ $(1)_ECO := $$($(1)_BUILD)/eco
 
 $$($(1)_BUILD)/6_final.key: $(REVG_REVF_STAMP) $$($(1)_BUILD)/patch/patch.json FORCE
 	$$(call stage_key,$$@,$$($(3)_BUILD)/6_final.def $$($(1)_BUILD)/patch/patch.json $(REVG_ECO_SCRIPTS) \
-	  $$(if $$(filter top,$(2)),$(rbc_top_g_VIEWS)))
+	  $(5))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
 	@mkdir -p $$($(1)_ECO)
@@ -110,7 +110,7 @@ $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef:
 endef
 
 $(eval $(call revg_eco,rbc_lane_g,lane,rbc_lane_f,M6))
-$(eval $(call revg_eco,rbc_top_g,top,rbc_top_f,M7))
+$(eval $(call revg_eco,rbc_top_g,top,rbc_top_f,M7,$(rbc_top_g_VIEWS)))
 
 # Lane GDS and views, as for every lane level
 rbc_lane_g_VT     := $(rbc_lane_f_VT)

@@ -1,9 +1,10 @@
-# Sign-off of release 1.0's frozen design, its ECO design and revisions B to H: each level's layout to
-# GDS and views and its whole run, lane first, then the hand-off sets, the project's own checks on all
-# nine designs and the memory paths of every level with the kit-ratio derate. Revision G is made on
-# revision F's final layout, so it comes after F, and revision H's top takes revision G's lane, so it
-# comes after G. Every build and run goes ahead when one before it fails, and the target fails after the
-# last, except that a rebuilt revision F that differs from its release checksums stops it (DR21).
+# Sign-off of release 1.0's design, its ECO design and revisions B to H: each level's layout to GDS and
+# views and its whole run, lane first, then the hand-off sets, the project's own checks on all nine designs
+# and the memory paths of every level with the kit-ratio derate. Revision F's top is signed off as release
+# 1.5's layout with the STATUS mend in metal. Revision G is made on release 1.5's layout of revision F, so it
+# comes after F, and revision H's top takes revision G's lane, so it comes after G. Every build and run goes
+# ahead when one before it fails, and the target fails after the last, except that a rebuilt revision F that
+# differs from its release checksums stops it (DR21).
 
 # A failed step leaves this mark. The runs stay on lines of their own, so that make -n prints them
 # without running them.
@@ -40,6 +41,7 @@ signoff:
 	$(MAKE) --no-print-directory build/rbc_top_f/6_final.gds || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-revf-checksums || { rm -f $(SIGNOFF_FAILED); \
 	  echo "signoff: the rebuilt revision F differs from its release checksums, and nothing more runs"; exit 1; }
+	$(MAKE) --no-print-directory top-f-mend || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF_TOOL) run signoff/rbc_lane_f.toml || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF_TOOL) run signoff/rbc_top_f.toml || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory build/rbc_lane_g/6_final.gds build/rbc_lane_g/views/rbc_lane.lef || touch $(SIGNOFF_FAILED)

@@ -1,10 +1,18 @@
 include = ["signoff/rbc_top_f.limits.toml", "signoff/rbc_top.bumps.toml"]
+# Revision F: release 1.5's final layout with the STATUS mend made in metal alone, as revision G's change is
 design = "designs/rbc_top_f.json"
 
 [files]
-synth = "build/rbc_top_f/1_synth.v"
-def = "build/rbc_top_f/6_final.def"
-gds = "build/rbc_top_f/6_final.gds"
+synth = "build/rbc_top_f_mend/1_synth.v"
+def = "build/rbc_top_f_mend/6_final.def"
+gds = "build/rbc_top_f_mend/6_final.gds"
+
+# Metal only: against release 1.5's final layout, base layers, ports, pins, outline and clock tree are kept,
+# and so is every wire and via from M5 and V4 up
+[frozen]
+start = "build/rbc_top_f/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 
 [[macro]]
 name = "fakeregfile_128x64"
