@@ -96,7 +96,7 @@ step revh_sources make revh-tree
 step revh_buffer make check-revh-buffer
 step revh_buffer_case make check-revh-buffer-case
 
-# STATUS after a CLEAR on the tops of revisions G and H, and on revision C's top, which must fail it
+# STATUS after a CLEAR on every top, and on the sources of each mended top before the mend, which must fail it
 step status_pending make check-status-pending
 step status_pending_case make check-status-pending-case
 
