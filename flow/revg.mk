@@ -26,7 +26,7 @@ $(eval $(call revg_synth,rbc_lane_g,rbc_lane,rbc_lane_f,,$$(rbc_lane_g_ENV)))
 rbc_top_g_LANE_VIEWS := build/rbc_lane_g/views
 rbc_top_g_RTL = $(filter-out $(filter-out %/rbc_pkg.sv %/rbc_clock_gate.sv,$(rbc_lane_g_RTL_ALL)),$(rbc_top_g_RTL_ALL))
 rbc_top_g_VIEWS := $(rbc_top_g_LANE_VIEWS)/rbc_lane.lef $(rbc_top_g_LANE_VIEWS)/rbc_lane_SS.lib $(rbc_top_g_LANE_VIEWS)/rbc_lane_FF.lib
-rbc_top_g_ENV = $(subst build/rbc_lane_f/views,$(rbc_top_g_LANE_VIEWS),$(subst build/rbc_top_f,build/rbc_top_g,$(rbc_top_f_ENV)))
+rbc_top_g_ENV = $(subst build/rbc_lane_f/views,$(rbc_top_g_LANE_VIEWS),$(patsubst BUILD_DIR=build/rbc_top_f,BUILD_DIR=build/rbc_top_g,$(rbc_top_f_ENV)))
 rbc_top_g_SYNTH_ENV = env SYNTH_DIR=$(rbc_top_g_BUILD) \
   MACRO_LEFS='$(call macro_lefs,$(TOP_MEMORIES)) $(rbc_top_g_LANE_VIEWS)/rbc_lane.lef' \
   MACRO_LIBS='$(call macro_libs,$(TOP_MEMORIES)) $(rbc_top_g_LANE_VIEWS)/rbc_lane_SS.lib' \

@@ -6,7 +6,7 @@
 
 rbc_top_f_mend_BUILD := build/rbc_top_f_mend
 rbc_top_f_mend_RTL    = $(subst build/revc/tree/rtl/rbc_apb_regs.sv,build/mend/tree/rtl/rbc_apb_regs.sv,$(rbc_top_f_RTL))
-rbc_top_f_mend_ENV    = $(subst build/rbc_top_f,$(rbc_top_f_mend_BUILD),$(rbc_top_f_ENV))
+rbc_top_f_mend_ENV    = $(patsubst BUILD_DIR=build/rbc_top_f,BUILD_DIR=$(rbc_top_f_mend_BUILD),$(rbc_top_f_ENV))
 rbc_top_f_mend_VIEWS := $(rbc_top_f_VIEWS)
 rbc_top_f_mend_VT        = $(rbc_top_f_VT)
 rbc_top_f_mend_SDC       = $(rbc_top_f_SDC)
