@@ -116,110 +116,110 @@ rbc_top,bench_cycles,5169
 rbc_top,bench_lane_pixels_per_cycle,16
 rbc_top,bench_pass_through_cycles,4
 rbc_top,bench_pixels_per_cycle,62.119
-rbc_top,cell_area_um2,1747.33
+rbc_top,cell_area_um2,1803.21
 rbc_top,core_area_um2,46591.2
 rbc_top,die_area_um2,48407.8
 rbc_top,excepted_endpoints,496
 rbc_top,exceptions,14
-rbc_top,hold_slack_ns,0.013969
+rbc_top,hold_slack_ns,0.012217
 rbc_top,lane_throughput_ratio,0.970609
 rbc_top,max_delays_ns,0.943
 rbc_top,period_ns,0.943
-rbc_top,power_mw,281.453
-rbc_top,setup_slack_ns,0.087706
-rbc_top,synth_cells,7113
+rbc_top,power_mw,281.782
+rbc_top,setup_slack_ns,0.050754
+rbc_top,synth_cells,7118
 rbc_top,timed_endpoints,15692
-rbc_top,wire_length_um,109867
+rbc_top,wire_length_um,109815
 rbc_top_b,bench_cycles,5169
 rbc_top_b,bench_lane_pixels_per_cycle,16
 rbc_top_b,bench_pass_through_cycles,4
 rbc_top_b,bench_pixels_per_cycle,62.119
-rbc_top_b,cell_area_um2,1738.99
+rbc_top_b,cell_area_um2,1777.78
 rbc_top_b,core_area_um2,46591.2
 rbc_top_b,die_area_um2,48407.8
 rbc_top_b,excepted_endpoints,496
 rbc_top_b,exceptions,14
-rbc_top_b,hold_slack_ns,0.01372
+rbc_top_b,hold_slack_ns,0.013216
 rbc_top_b,lane_throughput_ratio,0.970609
 rbc_top_b,max_delays_ns,0.943
 rbc_top_b,period_ns,0.943
-rbc_top_b,power_mw,281.961
-rbc_top_b,setup_slack_ns,0.067456
-rbc_top_b,synth_cells,7127
+rbc_top_b,power_mw,281.944
+rbc_top_b,setup_slack_ns,0.05432
+rbc_top_b,synth_cells,7101
 rbc_top_b,timed_endpoints,15692
-rbc_top_b,wire_length_um,109299
+rbc_top_b,wire_length_um,111558
 rbc_top_c,bench_cycles,5169
 rbc_top_c,bench_lane_pixels_per_cycle,16
 rbc_top_c,bench_pass_through_cycles,4
 rbc_top_c,bench_pixels_per_cycle,62.119
-rbc_top_c,cell_area_um2,1727.66
+rbc_top_c,cell_area_um2,1800.25
 rbc_top_c,core_area_um2,46591.2
 rbc_top_c,die_area_um2,48407.8
 rbc_top_c,excepted_endpoints,496
 rbc_top_c,exceptions,14
-rbc_top_c,hold_slack_ns,0.012998
+rbc_top_c,hold_slack_ns,0.013041
 rbc_top_c,lane_throughput_ratio,0.970609
 rbc_top_c,max_delays_ns,0.943
 rbc_top_c,period_ns,0.943
-rbc_top_c,power_mw,194.565
-rbc_top_c,setup_slack_ns,0.056783
-rbc_top_c,synth_cells,7117
+rbc_top_c,power_mw,194.919
+rbc_top_c,setup_slack_ns,0.081267
+rbc_top_c,synth_cells,7136
 rbc_top_c,timed_endpoints,15704
-rbc_top_c,wire_length_um,108321
+rbc_top_c,wire_length_um,111887
 rbc_top_d,bench_cycles,5256
 rbc_top_d,bench_lane_pixels_per_cycle,16
 rbc_top_d,bench_pass_through_cycles,4
 rbc_top_d,bench_pixels_per_cycle,62.119
-rbc_top_d,cell_area_um2,1885.78
+rbc_top_d,cell_area_um2,1832.56
 rbc_top_d,core_area_um2,46591.2
 rbc_top_d,die_area_um2,48407.8
 rbc_top_d,excepted_endpoints,496
 rbc_top_d,exceptions,14
-rbc_top_d,hold_slack_ns,0.010099
+rbc_top_d,hold_slack_ns,0.013111
 rbc_top_d,lane_throughput_ratio,0.970609
 rbc_top_d,max_delays_ns,0.8
 rbc_top_d,period_ns,0.8
-rbc_top_d,power_mw,229.429
-rbc_top_d,setup_slack_ns,0.027993
-rbc_top_d,synth_cells,7124
+rbc_top_d,power_mw,229.068
+rbc_top_d,setup_slack_ns,0.023693
+rbc_top_d,synth_cells,7127
 rbc_top_d,timed_endpoints,15704
-rbc_top_d,wire_length_um,111916
+rbc_top_d,wire_length_um,110776
 rbc_top_e,bench_cycles,5169
 rbc_top_e,bench_lane_pixels_per_cycle,16
 rbc_top_e,bench_pass_through_cycles,4
 rbc_top_e,bench_pixels_per_cycle,62.119
-rbc_top_e,cell_area_um2,1744.32
+rbc_top_e,cell_area_um2,1723.79
 rbc_top_e,core_area_um2,43231
 rbc_top_e,die_area_um2,44543.4
 rbc_top_e,excepted_endpoints,496
 rbc_top_e,exceptions,14
-rbc_top_e,hold_slack_ns,0.013662
+rbc_top_e,hold_slack_ns,0.013318
 rbc_top_e,lane_throughput_ratio,0.970609
 rbc_top_e,max_delays_ns,0.943
 rbc_top_e,period_ns,0.943
-rbc_top_e,power_mw,195.07
-rbc_top_e,setup_slack_ns,0.05542
-rbc_top_e,synth_cells,7258
+rbc_top_e,power_mw,195.122
+rbc_top_e,setup_slack_ns,0.063654
+rbc_top_e,synth_cells,7125
 rbc_top_e,timed_endpoints,15704
-rbc_top_e,wire_length_um,89957.5
+rbc_top_e,wire_length_um,89932.9
 rbc_top_eco,bench_cycles,5169
 rbc_top_eco,bench_lane_pixels_per_cycle,16
 rbc_top_eco,bench_pass_through_cycles,4
 rbc_top_eco,bench_pixels_per_cycle,62.119
-rbc_top_eco,cell_area_um2,1747.33
+rbc_top_eco,cell_area_um2,1803.21
 rbc_top_eco,core_area_um2,46591.2
 rbc_top_eco,die_area_um2,48407.8
 rbc_top_eco,excepted_endpoints,496
 rbc_top_eco,exceptions,14
-rbc_top_eco,hold_slack_ns,0.013969
+rbc_top_eco,hold_slack_ns,0.012217
 rbc_top_eco,lane_throughput_ratio,0.970609
 rbc_top_eco,max_delays_ns,0.943
 rbc_top_eco,period_ns,0.943
-rbc_top_eco,power_mw,281.892
-rbc_top_eco,setup_slack_ns,0.087706
-rbc_top_eco,synth_cells,7113
+rbc_top_eco,power_mw,282.222
+rbc_top_eco,setup_slack_ns,0.050754
+rbc_top_eco,synth_cells,7118
 rbc_top_eco,timed_endpoints,15692
-rbc_top_eco,wire_length_um,109867
+rbc_top_eco,wire_length_um,109815
 rbc_top_f,bench_cycles,5169
 rbc_top_f,bench_lane_pixels_per_cycle,16
 rbc_top_f,bench_pass_through_cycles,4
@@ -235,9 +235,9 @@ rbc_top_f,max_delays_ns,0.943
 rbc_top_f,period_ns,0.943
 rbc_top_f,power_mw,194.917
 rbc_top_f,setup_slack_ns,0.0644
-rbc_top_f,synth_cells,7132
+rbc_top_f,synth_cells,7138
 rbc_top_f,timed_endpoints,15746
-rbc_top_f,wire_length_um,109447
+rbc_top_f,wire_length_um,109508
 rbc_top_g,bench_cycles,5169
 rbc_top_g,bench_lane_pixels_per_cycle,16
 rbc_top_g,bench_pass_through_cycles,4
