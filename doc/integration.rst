@@ -23,29 +23,27 @@ metal-only change, and ``revg`` is revision F with a functional change made in
 its metal (see Revision F and Revision G). A chip clocked at 1.06 GHz takes
 revision G's views (``revg``) in release 1.0's slot, or revision H's
 (``revh``) in the lower one. Both hold the overflow change, the memory clock
-gating and revision G's change, with STATUS.RULE_PENDING kept at 0 while a
-CLEAR alone is on its way to the core. A chip clocked at 1.25 GHz takes
-revision D's views (``revd``), and a chip with the 200 x 240 um slot revision
-E's (``reve``). These two, like every set before ``revg``, raise RULE_PENDING
-for a few ``apb_pclk`` cycles after such a CLEAR (*Cardston-RBC interface*,
-Revision G).
+gating and revision G's change. A chip clocked at 1.25 GHz takes revision D's
+views (``revd``), and a chip with the 200 x 240 um slot revision E's
+(``reve``).
 Every setup and hold figure in this note rests on the memories' typical-only
 views and is an estimate (*Cardston-RBC plan*, Memory views). For the chip's power
-budget revision C draws 194.57 mW on the sustained workload, of which each
-lane draws 42.88 mW, and revision D draws 229.43 mW, of which each lane draws
-50.51 mW (run *revision-d*), as the sign-off counts them (estimates, since
-they rest on the kit's abstract memory views).
+budget revision C draws 194.92 mW on the sustained workload and revision D
+229.07 mW (run *release-1.9*). Of that, each lane draws 42.88 mW in C (run
+*revision-c*) and 50.51 mW in D (run *revision-d*), as the sign-off counts
+them (estimates, since they rest on the kit's abstract memory views).
 Nothing differs from release 1.0 at the pins: the outline, every pin with its
 layer and place, the lanes' and memories' placement and the supply pins are
 the same, as ``make check-same-floorplan`` shows on revision B's and revision
 C's placed DEFs and abstracts. What changes for the chip is listed under
 Revision B, Revision C and Revision D below.
 
-Unless a section names another run, the figures come from the frozen set of
-views, written by ``make handoff`` from the build of commit 6d5b4de (RTL
-freeze). The sources of both layouts are unchanged from that commit to
-d8077bb, and the lane's layout has been the same since 62afd34
-(*lane-signoff-2*). Revision B's figures are in its own section.
+Unless a section names another run, the figures are those of the frozen set
+of views. The lane's come from its layout as built since 62afd34
+(*lane-signoff-2*), which has not changed. The top's come from release 1.9's
+build, where release 1.0's top was laid out again from synthesis with the
+STATUS mend (*Cardston-RBC plan*, STATUS mend) on the frozen top's outline and
+pins (run *release-1.9*). Revision B's figures are in its own section.
 
 Views
 -----
@@ -58,7 +56,7 @@ build/rbc_lane and build/rbc_top, ``eco`` from the overflow ECO's
 (build/rbc_lane_c, build/rbc_top_c), ``revd`` from revision D's
 (build/rbc_lane_d, build/rbc_top_d), ``reve`` from revision E's
 (build/rbc_lane_e, build/rbc_top_e), ``revf`` from revision F's
-(build/rbc_lane_f, build/rbc_top_f), ``revg`` from revision G's
+(build/rbc_lane_f, build/rbc_top_f_mend), ``revg`` from revision G's
 (build/rbc_lane_g, build/rbc_top_g) and ``revh`` from revision H's top
 (build/rbc_top_h) with ``revg``'s lane files, each by a call of the same
 rules. The
@@ -152,7 +150,7 @@ largest gap is the offset below, and a path that starts or ends at a port
 moves by at most that much against the sign-off. Both modes of a level take
 the same register.
 
-.. list-table:: Reference registers (run *handoff-timing*)
+.. list-table:: Reference registers (runs *handoff-timing* for the lanes, *release-1.9* for the tops)
    :header-rows: 1
    :widths: 10 12 8 56 14
 
@@ -169,13 +167,13 @@ the same register.
    * - frozen, eco
      - ``rbc_top``
      - ``clk``
-     - ``u_fifo.fill[6]$_SDFFE_PP0P_``
-     - 0.58
+     - ``u_xbar.g_lane[2].free[0]$_SDFF_PP0_``
+     - 0.65
    * - frozen, eco
      - ``rbc_top``
      - ``pclk``
-     - ``u_apb_regs.copy[28]$_DFF_P_``
-     - 0.08
+     - ``u_apb_regs.copy[31]$_DFF_P_``
+     - 0.00
    * - eco
      - ``rbc_lane``
      - ``clk``
@@ -189,12 +187,12 @@ the same register.
    * - revb
      - ``rbc_top``
      - ``clk``
-     - ``u_xbar.g_lane[1].g_bank[1].g_entry[1].stored[2]$_DFF_P_``
-     - 0.17
+     - ``u_xbar.head_position[26]$_DFF_P_``
+     - 0.41
    * - revb
      - ``rbc_top``
      - ``pclk``
-     - ``u_apb_regs.apb_prdata[8]$_DFFE_PP_``
+     - ``u_apb_regs.apb_prdata[17]$_DFFE_PP_``
      - 0.00
    * - revc
      - ``rbc_lane``
@@ -204,12 +202,12 @@ the same register.
    * - revc
      - ``rbc_top``
      - ``clk``
-     - ``u_xbar.g_lane[3].g_bank[2].g_entry[3].stored[3]$_DFF_P_``
-     - 1.31
+     - ``u_out_asm.g_chunk[2].stored[17]$_DFF_P_``
+     - 1.66
    * - revc
      - ``rbc_top``
      - ``pclk``
-     - ``u_apb_regs.copy[59]$_DFF_P_``
+     - ``u_apb_regs.copy[4]$_DFF_P_``
      - 0.00
    * - revd
      - ``rbc_lane``
@@ -219,13 +217,13 @@ the same register.
    * - revd
      - ``rbc_top``
      - ``clk``
-     - ``u_out_asm.g_chunk[1].stored[63]$_DFF_P_``
-     - 0.52
+     - ``u_out_asm.g_chunk[7].stored[58]$_DFF_P_``
+     - 0.95
    * - revd
      - ``rbc_top``
      - ``pclk``
-     - ``u_apb_regs.copy[19]$_DFF_P_``
-     - 1.68
+     - ``u_apb_regs.copy[85]$_DFF_P_``
+     - 0.00
 
 The block is timed as the sign-off times it, with clocks propagated and
 on-chip variation. In OpenROAD the SPEF must be read again after the SDC,
@@ -260,18 +258,21 @@ close to them, so that little else between the hand-off and the sign-off
 register above already keeps the largest of its early and late offsets over
 the three corners as small as any one register can, and an offset carried as
 a number in the SDC would hold at one corner only. Revision C's top ``clk``
-reference is 1.31 ps off, which moves its functional TT setup by 1.294 ps, so
-the tolerance stays at 1.5 ps and not 1.0 ps. Revision D's ``pclk``
-reference is 1.68 ps off at SS, over the tolerance, and the set passes only
-because no worst slack of that top runs through a ``pclk`` port (largest
-difference 0.517 ps, run *release-1.3*). ``make
+reference is 1.66 ps off. Its late arrival is 1.661 ps early against the
+register nearest the mean at FF, so the top's functional FF setup moves by
+1.661 ps, over the tolerance, and ``make handoff-timing-revc`` fails (run
+*release-1.9*). The miss is open. The chosen register is already the best
+single register of that top, and closing the miss needs a clock tree whose
+registers agree at all three corners. The tolerance stays at 1.5 ps.
+Revision D's top ``pclk`` reference is 0.00 ps off, and ``make
+handoff-timing-revd`` passes within 0.874 ps (run *release-1.9*). ``make
 handoff-timing-case`` runs the check on a copy of the frozen set whose lane
 functional SDC is the one in constraints/, where it must fail on the line that
 sources the helper and leave that mode untimed.
 
-Revision D's and revision H's ``pclk`` offsets have one cause, which ``make
-handoff-references-revd`` and ``make handoff-references-revh`` measure from
-the set's own files, one session a corner (run *release-1.7.1*). A session
+Revision H's ``pclk`` offset has a cause that ``make
+handoff-references-revh`` measures from the set's own files, one session a
+corner (run *release-1.7.1*). A session
 with all three corners loaded gives the same arrivals to the last digit, so
 the writer of the standalone SDC is not the cause. The ``pclk`` registers fall
 into two groups: the 96 ``copy`` registers behind the snapshot copy gate
@@ -281,13 +282,15 @@ lie further apart (16.4 against 13.4 ps at TT in H). The gated group's early
 arrival leads by 5.3 to 5.5 ps and its late arrival by only 1.4 to 3.9 ps.
 The mean arrival falls between the groups, so the register nearest it is
 gated at one corner and ungated at another, and no single register can stay
-within 1.5 ps of it at all three. In each set the chosen reference is already
-the best of all its ``pclk`` registers, and closing the gap would need a new
-clock tree in the signed-off top, one whose two groups agree on both edges at
-every corner. The offsets therefore stay, and the sets pass only because no worst
-slack of those tops runs through a ``pclk`` port.
+within 1.5 ps of it at all three. The chosen reference is already the best of
+all the top's ``pclk`` registers, and closing the gap would need a new clock
+tree in the signed-off top, one whose two groups agree on both edges at every
+corner. The offset therefore stays, and the set passes only because no worst
+slack of that top runs through a ``pclk`` port. Revision D's top, laid out
+again in release 1.9, has a ``pclk`` register within 0.00 ps of the mean at
+all three corners (run *release-1.9*).
 
-.. list-table:: ``pclk`` arrival by group, mean early and late (ps, ``make handoff-references-*``)
+.. list-table:: ``pclk`` arrival by group, mean early and late (ps, ``make handoff-references-revh``)
    :header-rows: 1
    :widths: 8 22 14 14 14 28
 
@@ -297,18 +300,6 @@ slack of those tops runs through a ``pclk`` port.
      - TT
      - FF
      - Register nearest the mean
-   * - revd
-     - gated, 96
-     - 72.20, 88.71
-     - 52.68, 63.98
-     - 42.16, 50.59
-     - TT, FF (``copy[19]``)
-   * - revd
-     - ungated, 82
-     - 74.78, 89.56
-     - 55.66, 66.24
-     - 45.41, 53.67
-     - SS (``config_request``)
    * - revh
      - gated, 96
      - 116.52, 139.32
@@ -322,7 +313,7 @@ slack of those tops runs through a ``pclk`` port.
      - 74.74, 85.63
      - TT, FF (``apb_prdata[14]``)
 
-.. list-table:: Hand-off timing against sign-off (ps, run *handoff-timing*)
+.. list-table:: Hand-off timing against sign-off (ps, runs *handoff-timing* for the lanes, *release-1.9* for the tops)
    :header-rows: 1
    :widths: 10 12 20 20 38
 
@@ -338,9 +329,9 @@ slack of those tops runs through a ``pclk`` port.
      - 0.18
    * - frozen
      - ``rbc_top``
-     - +87.7, +88.0
-     - +14.0, +14.0
-     - 0.58
+     - +50.8, +50.7
+     - +12.2, +12.2
+     - 0.65
    * - eco
      - ``rbc_lane``
      - +45.6, +45.6
@@ -348,9 +339,9 @@ slack of those tops runs through a ``pclk`` port.
      - 0.40
    * - eco
      - ``rbc_top``
-     - +87.7, +88.0
-     - +14.0, +14.0
-     - 0.58
+     - +50.8, +50.7
+     - +12.2, +12.2
+     - 0.65
    * - revb
      - ``rbc_lane``
      - +85.7, +85.0
@@ -358,14 +349,16 @@ slack of those tops runs through a ``pclk`` port.
      - 0.73
    * - revb
      - ``rbc_top``
-     - +67.5, +67.4
-     - +13.7, +13.8
-     - 0.17
+     - +54.3, +53.9
+     - +13.2, +13.2
+     - 0.41
 
 The run *handoff-timing* is ``make handoff`` and then ``make handoff-timing``
 and ``make handoff-timing-case`` on commit ebd4e00 with the standalone SDCs
 added, on the layouts and sign-off runs in build/ at the time. Each set's
 sources had the hashes that its sign-off runs record, and no layout was built.
+The tops' rows come from the same targets in run *release-1.9*, on the tops
+laid out again there.
 
 Pins
 ----
@@ -563,35 +556,35 @@ top's mean arrival.
      - 102.9
      - 82.7
    * - ``clk``, top, ideal pin
-     - 237.2
-     - 181.2
-     - 149.7
+     - 238.7
+     - 183.2
+     - 151.9
    * - ``clk``, top, pin driven by ``BUFx4_ASAP7_75t_R``
-     - 267.4
-     - 205.1
-     - 169.7
+     - 257.5
+     - 194.7
+     - 159.7
    * - ``pclk``, top, ideal pin
-     - 115.8
-     - 87.3
-     - 71.5
+     - 118.8
+     - 89.9
+     - 73.7
    * - ``pclk``, top, pin driven by ``BUFx4_ASAP7_75t_R``
-     - 129.2
-     - 95.8
-     - 77.3
+     - 134.4
+     - 99.6
+     - 80.2
 
 The ideal rows are those of the sessions that wrote the views, the lane's
 (``make lane-views`` at 62afd34, logs in build/rbc_lane) and the top's
-(``make handoff``, logs in build/handoff/logs/frozen). The driven rows are the
-clock arrival figures of the whole sign-off runs, the lane's at 65b1f82 and
-the top's on the build of 008f559 (*top-ir*), the signed-off top. Each Liberty view gives its insertion delay as its minimum
-and maximum clock tree paths.
+(``make handoff`` in run *release-1.9*, logs in build/handoff/logs/frozen).
+The driven rows are the clock arrival figures of the whole sign-off runs, the
+lane's at 65b1f82 and the top's in run *release-1.9*. Each Liberty view gives
+its insertion delay as its minimum and maximum clock tree paths.
 
-After routing, the lanes' registers arrive 265.4 to 267.2 ps after the clock
-pin at SS, against 259.7 ps for the top's, and 160.4 to 162.0 ps at FF against
-158.2 ps (``make top-final`` at 6d5b4de, build/rbc_top/6_final.log). The
-lanes are therefore 6 to 8 ps late at SS and 2 to 4 ps late at FF. The
-sign-off's clock check, which holds the registers on port paths near the mean
-arrival at every corner, passed at both levels.
+After routing, the lanes' registers arrive 259.5 to 265.6 ps after the clock
+pin at SS, against 258.2 ps for the top's, and 156.6 to 163.1 ps at FF against
+159.7 ps (run *release-1.9*, build/rbc_top/6_final.log). The lanes are
+therefore 1.3 to 7.4 ps late at SS, and at FF between 3.1 ps early and 3.4 ps
+late. The sign-off's clock check, which holds the registers on port paths near
+the mean arrival at every corner, passed at both levels.
 
 Resets
 ------
@@ -630,7 +623,7 @@ The block has 19 chains, numbered as in *Cardston-RBC interface*, Top ports.
 Each lane chain comes straight out to a port pair of its own, so chain 4l + c
 is chain c of lane l. The lengths are those of the stitch after the first
 global placement (build/rbc_lane/3_place.log of the build of 65b1f82 and
-build/rbc_top/3_place.log of 6d5b4de).
+build/rbc_top/3_place.log of release 1.9's build, run *release-1.9*).
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +652,9 @@ build/rbc_top/3_place.log of 6d5b4de).
 
 No chain inverts, and a bit shifted into ``scan_in[n]`` leaves ``scan_out[n]``
 after as many shift edges as the chain has flops. The project's own scan check
-shifted every chain of both netlists that way (*top-signoff*). Shift mode holds
+(``make check-scan-shift``) shifts every chain of both netlists that way, and
+passed on release 1.0's top as release 1.9 lays it out (run *release-1.9*).
+Shift mode holds
 ``scan_en`` at 1 and runs ``clk`` and ``apb_pclk`` at 10 ns, and chain 18
 shifts on ``apb_pclk`` alone. The 18 flops of the top's synchronizers, reset
 and two-flop alike, stay out of the chains.
@@ -711,9 +706,10 @@ figures are those of *lane-signoff-2*.
      - 62.88
      - 16.17
 
-The top's table comes from the same script on the top's whole sign-off run
-on the build of 008f559 (``signoff run signoff/rbc_top.toml --record``, run
-*top-ir*).
+The script prints no table for the top, because signoff/rbc_top.toml names
+no sign-off report of the lane's own, so the top's table below is read from
+report.json and power/instances.tsv of its whole sign-off run in run
+*release-1.9*.
 
 .. list-table::
    :header-rows: 1
@@ -723,8 +719,8 @@ on the build of 008f559 (``signoff run signoff/rbc_top.toml --record``, run
      - Sign-off (mW)
      - Memories as specified (mW)
    * - Top logic: cells, clock tree and wires
-     - 4.44
-     - 4.44
+     - 4.77
+     - 4.77
    * - ``fakeram7_64x256``, 2
      - 11.98
      - 6.00
@@ -735,8 +731,8 @@ on the build of 008f559 (``signoff run signoff/rbc_top.toml --record``, run
      - 251.54
      - 64.66
    * - Total
-     - 281.45
-     - 76.90
+     - 281.78
+     - 77.23
 
 Static IR drop
 --------------
@@ -775,18 +771,19 @@ plan*, Power grid and IR drop). The drop of each level is the figure
    * - ``rbc_top``, fed at the bumps
      - 1.73% (12.1 mV at lane 2)
      - 1.54% (10.8 mV at the event FIFO)
-     - top sign-off on the build of 008f559 (*top-ir*)
+     - top sign-off in run *release-1.9*
    * - Sum (``make check-ir-sum``)
      - 2.07%
-     - 1.77%
-     - both runs above, against 3%
+     - 1.78%
+     - both runs above, against 3% (run *release-1.9*)
 
 The top's M8 and M9 carry only supply, as 2 um straps at 6 um per net, so
 each 16 um pad covers two or three straps of its net. Over the lanes M7 is a
 dense mesh (0.544 um straps at 1.28 um per net), and over each memory M5, M6
-and M7 are dense too. A bump origin other than the one assumed moves the drop:
-the lanes read 4 to 6 mV on a net whose bump stands near their midline, and
-12 mV where the nearest bump of the net is 20 to 30 um away.
+and M7 are dense too. A bump origin other than the one assumed moves the drop.
+On release 1.0's earlier top (run *top-ir*) the lanes read 4 to 6 mV on a net
+whose bump stands near their midline, and 12 mV where the nearest bump of the
+net is 20 to 30 um away.
 
 After the overflow ECO
 ----------------------
@@ -799,7 +796,7 @@ and SPEF equal the frozen top's. What chip integration must take again is the
 lane's Liberty, netlist, SPEF and GDS, and the top's GDS, which merges the ECO
 lane.
 
-.. list-table:: Frozen and ECO design (runs *closure-signoff*, *lane-eco*, *top-eco*)
+.. list-table:: Frozen and ECO design (runs *closure-signoff* and *lane-eco* for the lane, *release-1.9* for flat timing and IR drop)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -810,11 +807,11 @@ lane.
      - +92.9 ps, +12.4 ps
      - +45.6 ps, +12.9 ps
    * - Flat timing, func SS setup
-     - +82.5 ps
+     - +44.2 ps
      - +24.2 ps (inside a lane)
    * - Flat timing, func FF hold
-     - +14.4 ps
-     - +14.4 ps
+     - +12.0 ps
+     - +12.8 ps
    * - Lane power on its workload
      - 62.88 mW
      - 62.99 mW
@@ -834,9 +831,11 @@ release 1.0's floorplan. The abstracts of both levels equal release 1.0's in
 size and pins, so the chip's floorplan and routing to the block stay as they
 are. Every other view is new: the GDS, Liberty, netlists and SPEF of both
 levels, and the SDCs, whose reference registers are in the table under
-Constraints. The chains keep their ports and order but not their lengths. The
-figures come from the whole sign-off runs on the build of 87c92b1 (run
-*revision-b*) and from ``make handoff-timing``.
+Constraints. The chains keep their ports and order but not their lengths.
+Revision B's lane figures come from its whole sign-off run on the build of
+87c92b1 (run *revision-b*). The top figures of both columns, the flat timing
+and the IR sums come from run *release-1.9*, where both tops were laid out
+again with the STATUS mend.
 
 .. list-table:: Release 1.0 and revision B
    :header-rows: 1
@@ -849,26 +848,26 @@ figures come from the whole sign-off runs on the build of 87c92b1 (run
      - +92.9 ps, +12.4 ps
      - +85.7 ps, +14.6 ps
    * - Top setup at SS, hold
-     - +87.7 ps, +14.0 ps
-     - +67.5 ps, +13.7 ps
+     - +50.8 ps, +12.2 ps
+     - +54.3 ps, +13.2 ps
    * - Flat timing, func SS setup, FF hold
-     - +82.5 ps, +14.4 ps
-     - +57.5 ps, +13.8 ps
+     - +44.2 ps, +12.0 ps
+     - +47.0 ps, +13.4 ps
    * - Mean clock arrival at the registers, lane (SS, TT, FF)
      - 139.9, 102.9, 82.7 ps
      - 140.0, 101.6, 80.6 ps
    * - Mean clock arrival at the registers, top ``clk`` (SS, TT, FF)
-     - 267.4, 205.1, 169.7 ps
-     - 253.4, 192.1, 157.7 ps
+     - 257.5, 194.7, 159.7 ps
+     - 243.1, 182.4, 148.7 ps
    * - Lane scan chains 0 to 3, flops each
      - 366, 365, 366, 365
      - 381, 380, 381, 380
    * - Power on the workload, lane and top as sign-off counts it
-     - 62.88 mW, 281.45 mW
-     - 62.99 mW, 281.96 mW
+     - 62.88 mW, 281.78 mW
+     - 62.99 mW, 281.94 mW
    * - IR drop, lane and top (VDD), sum
      - 0.34%, 1.73%, 2.07%
-     - 0.24%, 1.73%, 1.98%
+     - 0.24%, 1.73%, 1.97%
 
 Revision C
 ----------
@@ -879,9 +878,12 @@ memory clock pin, in release 1.0's floorplan. The abstracts of both levels
 equal release 1.0's in size and pins. Every other view is new. The memory
 gates are inside the lanes and the top, so the chip sees no new pin and no new
 clock. Their SE is on ``scan_en``, so every memory is clocked in shift mode as
-before. The figures come from the whole sign-off runs of run *revision-c* and
-from ``make handoff-timing``, which timed the set within 1.294 ps of the
-sign-off (tolerance 1.5 ps).
+before. Revision C's lane figures come from its whole sign-off run in run
+*revision-c*. The tops of both columns were laid out again with the STATUS
+mend, and their figures, the flat timing and the IR sums come from run
+*release-1.9*. ``make handoff-timing-revc`` fails on the set. The top's
+functional FF setup slack is 267.546 ps at hand-off against 265.885 ps at
+sign-off, 1.661 ps apart and over the 1.5 ps tolerance (see Constraints).
 
 .. list-table:: Revision B and revision C
    :header-rows: 1
@@ -894,25 +896,25 @@ sign-off (tolerance 1.5 ps).
      - +85.7 ps, +14.6 ps
      - +86.3 ps, +10.1 ps
    * - Top setup at SS, hold
-     - +67.5 ps, +13.7 ps
-     - +56.8 ps, +13.0 ps
+     - +54.3 ps, +13.2 ps
+     - +81.3 ps, +13.0 ps
    * - Flat timing, func SS setup, FF hold
-     - +57.5 ps, +13.8 ps
-     - +52.7 ps, +13.2 ps
+     - +47.0 ps, +13.4 ps
+     - +64.7 ps, +13.2 ps
    * - Mean clock arrival at the registers, lane (SS, TT, FF)
      - 140.0, 101.6, 80.6 ps
      - 136.8, 100.6, 81.2 ps
    * - Mean clock arrival at the registers, top ``clk`` (SS, TT, FF)
-     - 253.4, 192.1, 157.7 ps
-     - 252.9, 190.4, 156.0 ps
+     - 243.1, 182.4, 148.7 ps
+     - 252.7, 189.1, 154.0 ps
    * - Lane scan chains 0 to 3, flops each
      - 381, 380, 381, 380
      - 381, 380, 381, 380
    * - Power on the workload, lane and top as sign-off counts it
-     - 62.99 mW, 281.96 mW
-     - 42.88 mW, 194.57 mW
+     - 62.99 mW, 281.94 mW
+     - 42.88 mW, 194.92 mW
    * - IR drop, lane and top (worst rail), sum
-     - 0.24%, 1.73%, 1.98%
+     - 0.24%, 1.73%, 1.97%
      - 0.24%, 1.25%, 1.46%
 
 Revision D
@@ -1029,9 +1031,11 @@ Revision F
 ----------
 
 Revision F's set (build/handoff/revf/) is made from build/rbc_lane_f and
-build/rbc_top_f. It is revision C with groups of spare cells placed in both
-levels, so that a later functional fix can be made in the metal layers alone.
-The sources, constraints, function, clocks and budgets are revision C's, and
+build/rbc_top_f_mend. It is revision C with groups of spare cells placed in
+both levels, so that a later functional fix can be made in the metal layers
+alone. Its top is release 1.5's layout with the STATUS mend (*Cardston-RBC
+plan*, STATUS mend) made in metal on two of those spares.
+The constraints, function, clocks and budgets are revision C's, and
 so are the outline, every pin with its layer and place, the lanes' and
 memories' placement and the supply mesh. One sector floorplan therefore takes
 ``revc`` or ``revf`` alike. The abstracts of both levels in ``revf`` are
@@ -1062,8 +1066,8 @@ sign-off runs of ``rbc_lane_f`` and ``rbc_top_f`` (24 slacks, tolerance
      - 0.89
    * - ``rbc_top``
      - ``pclk``
-     - ``u_apb_regs.copy[55]$_DFF_P_``
-     - 0.96
+     - ``u_apb_regs.copy[54]$_DFF_P_``
+     - 0.91
 
 Each group of spares is one row of 12 cells, 5.400 um long in the lane and
 5.994 um at the top. The groups are inserted after global placement and
@@ -1205,12 +1209,16 @@ within 20 um (Manhattan) of a group's centre.
 The spare map lists every spare of both levels in one file,
 handoff/revf/spare_map.csv in the repository, and ``make handoff`` copies it
 into the set as build/handoff/revf/spare_map.csv, where the MANIFEST covers
-it. ``make revf-spare-map`` writes it from each level's final DEF, the record
-that the spare insertion wrote (build/rbc_lane_f/spares.csv and
-build/rbc_top_f/spares.csv) and the LEF files of the kit's cells, the memories
-and the lane for the pin directions. It fails on a spare of the record that
-the DEF lacks and on a DEF line that it cannot read. The first line of the map
-names the target, and each row gives one spare.
+it. ``make revf-spare-map`` writes it from each level's final DEF (the top's
+with the STATUS mend, build/rbc_top_f_mend/6_final.def), the record that the
+spare insertion wrote (build/rbc_lane_f/spares.csv and
+build/rbc_top_f/spares.csv), the record of the spares that the mend's ECO
+stage took (build/rbc_top_f_mend/eco/spares_used.csv, and an empty one for
+the lane) and the LEF files of the kit's cells, the memories and the lane for
+the pin directions. It fails on a spare of the record that the DEF lacks, on a
+DEF line that it cannot read, and unless the spares that it finds used are
+exactly those of the ECO records. The first line of the map names the target,
+and each row gives one spare.
 
 .. list-table:: Columns of the spare map
    :header-rows: 1
@@ -1233,11 +1241,19 @@ names the target, and each row gives one spare.
      - Placed origin and orientation, as in the DEF
    * - ``state``
      - ``free`` or ``used``
+   * - ``gate``
+     - The patch gate that a used spare implements (for example ``p0``),
+       empty for a free spare
+   * - ``net``
+     - The net that a used spare's output drives, empty for a free spare
 
 A gate is used when its output drives any pin or when any of its inputs is off
 its group's tie-low net. A flop is used when its D is off the tie-low net, and
-a tie cell when it drives any pin outside its own group. On F's layouts all
-396 spares are free. ``make revf-spare-map-case`` gives the generator a copy of
+a tie cell when it drives any pin outside its own group. Release 1.5's layouts
+left all 396 spares free. The STATUS mend takes two at the top, the OAI22
+``spare_g01_7_oai22x1`` (gate ``p0``) and the inverter ``spare_g00_1_invx1``
+(gate ``p1``), which drives ``rule_flight``'s D, so 394 stay free.
+``make revf-spare-map-case`` gives the generator a copy of
 the lane's DEF in which one spare NAND2 drives a net, where the map must show
 that gate used, and a copy with one spare removed, where the generator must
 fail.
@@ -1254,8 +1270,9 @@ keeps its abstract and the top takes it without a placement change. The map
 written from the revised layout then shows the spares that the change took as
 used.
 
-A metal revision is laid onto F rebuilt from its sources, and its masks must
-fit the base masks of F's release. The set therefore comes with checksums of
+A metal revision is laid onto release 1.5's layout of F, rebuilt from its
+sources (revision C's, without the STATUS mend), and its masks must fit the
+base masks of F's release. The STATUS mend of ``revf`` is such a change too. The set therefore comes with checksums of
 F's final DEF and of each GDS layer at both levels, committed in
 handoff/revf/checksums.txt and written by ``make revf-checksums``. A rebuilt F
 must match them before any metal revision is laid on it (design review, DR21).
@@ -1264,18 +1281,19 @@ Revision G
 ----------
 
 Revision G's set (build/handoff/revg/) is made from build/rbc_lane_g and
-build/rbc_top_g. It is revision F with the change of *Cardston-RBC
-interface*, Revision G, made in the metal alone. The lane's SATURATIONS count
+build/rbc_top_g. It is release 1.5's layout of revision F with the change of
+*Cardston-RBC interface*, Revision G, made in the metal alone. The lane's
+SATURATIONS count
 also counts a crossing that meets a count already at -8, and the top answers a
-write to a read-only register with ``apb_pslverr``, reads ID as
-0x5242_4302 and keeps STATUS.RULE_PENDING at 0 while a CLEAR alone is on its
-way to the core. Every cell and fill cell, the outline, the pins and the wiring
+write to a read-only register with ``apb_pslverr`` and reads ID as
+0x5242_4302. Every cell and fill cell, the outline, the pins and the wiring
 from M5 and V4 up are F's, so a floorplan that takes ``revf`` takes ``revg``
 unchanged. The set holds the files listed under Views, the spare map after
 the change and the list of changed masks, 24 files in all.
 
-``make revg-changed-masks`` compares F's and G's GDS of each level layer by
-layer (the compare mode of flow/layout_checksums.py) and writes
+``make revg-changed-masks`` compares release 1.5's GDS of F with G's GDS,
+each level layer by layer (the compare mode of flow/layout_checksums.py), and
+writes
 handoff/revg/changed_masks.txt, which ``make handoff`` copies into the set.
 Each line gives a level, a layer and its shape count in F and in G, and each
 level closes with the number of layers that differ. The top's GDS holds the
@@ -1417,8 +1435,8 @@ within 1.231 ps of the sign-off runs of ``rbc_lane_g`` and ``rbc_top_h``
 (24 slacks, tolerance 1.5 ps, run *revision-h*). The lane's SDC files and
 reference registers are ``revg``'s, and the top's are below. The top's
 ``pclk`` reference is 4.19 ps off at TT and FF, over the tolerance, and the set
-passes only because no worst slack of the top runs through a ``pclk`` port, as
-with revision D. The cause is measured under Constraints: the snapshot copy
+passes only because no worst slack of the top runs through a ``pclk`` port.
+The cause is measured under Constraints: the snapshot copy
 registers' gated branch against the ungated ``pclk`` registers. The top's worst functional setup slack at SS is +19.3 ps at
 sign-off, from ``bm_ready`` to the enable of a read clock gate (lane 0's
 first file), against revision G's +64.4 ps, so ``bm_ready`` has less room

@@ -645,7 +645,7 @@ shift mode every port gets half of 10 ns (5000 ps).
 Revision G
 ----------
 
-Revision G (``rbc_lane_g``, ``rbc_top_g``) is revision F with the four
+Revision G (``rbc_lane_g``, ``rbc_top_g``) is revision F with the three
 changes below, made in metal on revision F's layout. Ports, pins, clocks,
 modes, budgets and every cycle count stay as in revision C. Everything that
 this document gives for earlier revisions holds for revision G unless the
@@ -668,9 +668,6 @@ table says otherwise.
    * - ID
      - 0x5242_4301
      - 0x5242_4302
-   * - STATUS after a CTRL write with bit 0 at 1 and no RULE write
-     - RULE_PENDING also reads 1 while the clear is on its way to the core
-     - RULE_PENDING stays 0, as STATUS gives
 
 In revision G every crossing that meets a count already at -8 is a
 saturating update. The count stays at -8, ``sat_event`` pulses once and

@@ -714,7 +714,9 @@ keep the typical values. The 218 ps read of a bank then takes 363 ps at SS
 against the 240 ps of the budget above.
 
 With that derate every top keeps its memory paths, revision H's by 1.9 ps at
-least. Every lane misses at SS on the paths from the bank read pins: revision
+least. Revision D's top, laid out again for the STATUS mend, kept only
+-5.1 ps on the event FIFO's read data at 800 ps, so its setup repair times the
+memories at this ratio, and the path keeps +79.7 ps (run *release-1.9*). Every lane misses at SS on the paths from the bank read pins: revision
 G's lane by 42.1 ps into the scan sums and 38.1 ps in the accumulate loop,
 revision D's at 800 ps by 88.7 ps. The levels' figures are in run
 *memory-derate*, and each lane level's miss stands in signoff/pending.
@@ -807,8 +809,9 @@ the patches of eco/ applied, so the change keeps one source. The levels
 ``rbc_top`` and are built by the same layout scripts from synthesis on.
 
 We keep the sector floorplan. Each revision B floorplan takes its outline and
-signal pins from release 1.0's floorplan DEF instead of the pin placer, whose
-choice follows the netlist, and the scripts place the macros and build the
+signal pins from the floorplan DEF of release 1.0's frozen top
+(``rbc_top_frozen``) instead of the pin placer, whose choice follows the
+netlist, and the scripts place the macros and build the
 supply grid as before. Cells, scan chains, clock trees and routes are new. The
 top is timed flat with the revision B lanes, and chip integration takes
 revision B's views once it is signed off. Nothing changes at the pins.
@@ -1414,8 +1417,10 @@ functional change can be made in metal alone (revision G). Sources,
 testbench, model, constraints, limits and clock (943 ps) are revision C's,
 and so are release 1.0's outline, pins, macro places and supply mesh, so one
 sector floorplan takes either. The levels are ``rbc_lane_f`` and
-``rbc_top_f``. The spares come from the layout flow, not the RTL: groups of
-cells that a script places after global placement and before the clock tree.
+``rbc_top_f``, and the signed-off top is release 1.5's layout with the STATUS
+mend in metal (see STATUS mend). The spares come from the layout flow, not the
+RTL: groups of cells that a script places after global placement and before
+the clock tree.
 
 Spare group
 ~~~~~~~~~~~
@@ -1559,9 +1564,9 @@ Revision G
 Revision G is the architects' change for the next metal revision, made on
 revision F's routed databases by metal alone (interface, Revision G). The
 lane counts every crossing that meets -8 in SATURATIONS, and the top answers
-a write to a read-only register with ``apb_pslverr``, reads ID as
-0x5242_4302 and keeps STATUS.RULE_PENDING at 0 while a CLEAR alone is on its
-way to the core. The change is ``eco/revg/`` on revision C's tree for the RTL, the
+a write to a read-only register with ``apb_pslverr`` and reads ID as
+0x5242_4302. The STATUS mend (see STATUS mend) is part of revision G's
+sources as well. The change is ``eco/revg/`` on revision C's tree for the RTL, the
 model and the testbench, as the overflow change was, and ``make revg-tree``
 lays it in ``build/revg/tree``. The levels are ``rbc_lane_g`` and
 ``rbc_top_g``, with revision F's limits.
@@ -1637,7 +1642,7 @@ The level is ``rbc_top_h`` and its hand-off set is ``revh``. The lane is not
 laid out again. The top takes revision G's signed-off lane, ``rbc_lane_g``, as
 a hard macro through the views that G's build writes, so the lane's outline,
 pins, budgets and sign-off are revision G's, and ``make signoff`` builds H
-after G. Releases 1.0 to 1.6 build as before.
+after G.
 
 Ports, registers and function are revision G's, ID included (*Cardston-RBC
 interface*, Revision H). The RTL is revision C's tree with revision G's patch
@@ -1987,3 +1992,55 @@ of the macro list and a die area of at most 43,000 um², 11.2% under revision
 G. The workload keeps at most 5,169 cycles and at least 62.119 pixels a cycle,
 and the top at most 225.56 mW. The top's drop stays at most 2.4%, and its sum
 with ``rbc_lane_g``'s under 3%.
+
+STATUS mend
+-----------
+
+STATUS.RULE_PENDING tells software that a RULE value has not reached the core
+yet (interface, APB registers). A CTRL write alone carries no RULE value, but
+it starts a transfer too, and the register that covers a transfer in flight
+(``rule_flight``) used to be loaded with 1 on every start. RULE_PENDING then
+read 1 for about three ``apb_pclk`` cycles after a CLEAR. ``rule_flight`` now
+takes ``rule_dirty`` when a transfer starts, so it covers only a transfer
+that carries a new RULE value. Every top level holds this change.
+
+The frozen sources, revision B's tree and revision C's tree stay as they are.
+``eco/mend/`` holds the change against the frozen APB register file, ``make
+mend-tree`` lays it in ``build/mend/tree``, and the design descriptions of
+release 1.0's top, the ECO top and the tops of revisions B to F take the
+mended file from there. Revision G's tree carries the same change in
+``eco/revg/``, and revision H inherits it.
+
+.. list-table:: How each top takes the change
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Layout
+   * - ``rbc_top``
+     - Laid out again from synthesis on the frozen top's outline and pins.
+       The frozen top (``rbc_top_frozen``) is still synthesized from the
+       frozen sources and floorplanned, because the pin placer follows the
+       netlist: on the mended netlist it moved 214 of the top's pins. Every
+       top in release 1.0's floorplan takes its pins from that floorplan.
+   * - ``rbc_top_eco``
+     - Release 1.0's top with the ECO lane's views. The ECO stage changes no
+       cell, as before.
+   * - ``rbc_top_b`` to ``rbc_top_e``
+     - Laid out again from synthesis. Revision D's setup repair times the
+       memories at the kit's ratio (see Memory views).
+   * - ``rbc_top_f``
+     - Release 1.5's layout with the change in metal, made as revision G's
+       change is (Revision G): an OAI22 of group g01 and an INV of group g00
+       rebuild ``rule_flight``'s next state, and seven nets are routed on M1
+       to M4. Release 1.5's layout stays revision G's start and must still
+       match its checksums.
+   * - ``rbc_top_g``
+     - In metal with the rest of revision G's change.
+   * - ``rbc_top_h``
+     - Synthesized from revision G's tree.
+
+``tests/status_pending_tb.sv`` runs on the RTL of every top. It reads STATUS
+around CLEARs alone, RULE writes, both together and both resets, and holds
+each read to the interface's rules. On the sources of each mended top as
+they were before the change it must fail on the RULE_PENDING rule alone.

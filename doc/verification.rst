@@ -83,10 +83,11 @@ with them:
 - revision E's built die against the 200 x 240 um slot, and its lane's core as
   the fewest whole rows at 52% of its first synthesized area;
 - revision F's spare groups against the record of their insertion, with their
-  ties, open outputs, flops' clocks and chains and the 20 um reach
-  (``make check-spares-f``), its committed spare map against the built
-  layouts (``make check-revf-spare-map``) and the rebuilt layouts against
-  the committed checksums (``make check-revf-checksums``, which also stops
+  ties, open outputs, flops' clocks and chains and the 20 um reach, on release
+  1.5's layout (``make check-spares-f``), its committed spare map against the
+  built layouts, where the used spares must be the STATUS mend's record (``make
+  check-revf-spare-map``), and release 1.5's rebuilt layouts against the
+  committed checksums (``make check-revf-checksums``, which also stops
   ``make signoff`` before revision F's sign-off when it fails);
 - revision G's changed masks from a per-layer compare of F's and G's GDS,
   where only M1 to M4 and V1 to V3 may change (``make
@@ -95,7 +96,7 @@ with them:
 - revision H's floorplan and spare groups, its spare map and pin table against
   the built layouts, its hand-made mutants (``make check-revh-mutants``) and
   its output buffer's unit bench (``make check-revh-buffer``);
-- the STATUS bench on the tops of revisions G and H (STATUS bench, below);
+- the STATUS bench on every top (STATUS bench, below);
 - the hand-off sets.
 
 ``make signoff`` then times the memory paths of every level with the
@@ -166,11 +167,16 @@ reset, the five/six-cycle rule holds after a RULE write, both pending bits are
 ``apb_pready`` rises at the second edge after each APB reset release. A seed
 sets the phase of ``apb_pclk`` against ``clk`` and the random gaps.
 
-``make check-status-pending`` runs seeds 1 to 3 on the tops of revisions G and
-H, and passes only when each run exits 0 with BENCH PASS. ``make
-check-status-pending-case`` runs the same seeds on revision C's top, which
-raises RULE_PENDING while a CLEAR alone is on its way, and passes only when
-every seed fails on that rule and on no other. The bench sends no events, so
+``make check-status-pending`` runs seeds 1 to 3 on the RTL of all nine tops,
+release 1.0's to revision H's, and passes only when each run exits 0 with
+BENCH PASS. ``make check-status-pending-case`` runs the same seeds on each
+mended top's sources as they were before the STATUS mend (*Cardston-RBC
+plan*, STATUS mend), which raise RULE_PENDING while a CLEAR alone is on its
+way, and passes only when every seed of every top fails on that rule and on
+no other. Both first check that the file list holds the APB register file
+that they mean to run. The bench runs on RTL. Revision F's top takes the mend
+in metal, and its netlist is proved equal to the mended sources by the patch
+finder and by sign-off's equivalence check. The bench sends no events, so
 it does not see a CLEAR clear the counters, and it checks no bound on
 CORE_READY's rise after a core reset, which the interface does not give.
 

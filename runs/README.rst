@@ -426,7 +426,12 @@ Closed:
   13 spare gates at the top) and H (its top laid out again), with a bench of
   its own, the memory paths of every level timed with the kit-ratio derate,
   and the early check of every level in CI, released as 1.8 at commit
-  44af749 (runs *memory-derate* and *release-1.8*).
+  44af749 (runs *memory-derate* and *release-1.8*);
+- STATUS.RULE_PENDING kept at 0 on a CLEAR alone in every top: release 1.0's
+  top and the tops of revisions B to E laid out again, the ECO top on release
+  1.0's new top, and revision F's top changed in metal on release 1.5's layout
+  with 2 spare gates, with the STATUS bench on all nine tops, released as 1.9
+  at commit 1f29e5c (run *release-1.9*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -461,9 +466,7 @@ and memory grids moved by half their pitch the probe read 1.57% on VDD and
 Every lane level has a row in signoff/pending for its memory paths at the
 kit-ratio derate (run *memory-derate*): revision G's lane misses by 42.1 ps
 on the scan sums and read data and by 38.1 ps on the accumulate loop, and
-closing it needs a new lane layout timed with that derate. Release 1.0, the
-ECO levels and revisions B to F keep STATUS.RULE_PENDING rising on a CLEAR
-alone, as their releases built them.
+closing it needs a new lane layout timed with that derate.
 
 Two more items stay open in signoff/pending, both on release 1.0's ECO and
 unchanged:
@@ -473,8 +476,8 @@ unchanged:
   coverage registers and 60 flops that carry the first overflow to the
   coverage stage (run *eco-sizing*);
 - the frozen check of the ECO top, which the command still refuses on a layout
-  equal to its start. It was tried again with signoff 1.6d in release 1.8's
-  session, with the same refusal, and ``make check-top-eco-unchanged`` stands
+  equal to its start. It was tried again with signoff 1.6d for releases 1.8
+  and 1.9, with the same refusal, and ``make check-top-eco-unchanged`` stands
   in.
 
 Revision D's top was SIGNOFF OPEN in release 1.3 on its whole-run cycle
@@ -482,14 +485,17 @@ goal, which the locked limits then held at revision C's 5,169 cycles. The
 corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
 *release-1.3.1*).
 
-Nothing of revisions B to E is open beyond the mutant survivors listed in
-*Cardston-RBC verification*, Mutants.
+Of revisions B to E only the mutant survivors listed in *Cardston-RBC
+verification*, Mutants, and revision C's hand-off timing are open. Revision
+C's top, laid out again in release 1.9, has its ``clk`` reference register
+1.66 ps off, and ``make handoff-timing-revc`` fails on the top's functional
+FF setup, 1.661 ps from the sign-off against 1.5 ps (*Cardston-RBC
+integration*, Constraints, run *release-1.9*).
 
 Revision H's top has no row in signoff/pending. Of its hand-made mutants one
 survives, ``write_without_valid``, which is equivalent under the lane ports'
 rule now that the output buffer has a unit bench of its own (*Cardston-RBC
 verification*, Revision H). Its hand-off timing's ``pclk`` reference register
-is 4.19 ps off at TT and FF, as revision D's is 1.68 ps off at SS, because the
-snapshot copy gate's branch and the ungated registers differ in both their
-early and late arrivals (*Cardston-RBC integration*, Constraints). Its
+is 4.19 ps off at TT and FF, because the snapshot copy gate's branch and the
+ungated registers differ in both their early and late arrivals (*Cardston-RBC integration*, Constraints). Its
 memories' power and read timing rest on the kit's abstract views.

@@ -6,6 +6,29 @@ project's README moved to one table of the mission's targets. Each table
 names the run that made it. Every setup and hold figure rests on the
 memories' typical-only views and is an estimate (*Cardston-RBC plan*, Memory
 views, and run *memory-derate* for the margins with a derate from the kit).
+Release 1.9 laid out the tops of release 1.0 and revisions B to E again and
+changed revision F's top in metal for the STATUS mend (*Cardston-RBC plan*,
+STATUS mend). The first table gives those tops as release 1.9 builds them,
+and the tables after it keep the figures of the release that first built each
+revision. The lanes, revision G and revision H are unchanged.
+
+.. csv-table:: The tops as release 1.9 builds them (run *release-1.9*)
+   :header: Figure, ``rbc_top``, ``rbc_top_eco``, ``rbc_top_b``, ``rbc_top_c``, ``rbc_top_d`` (800 ps), ``rbc_top_e``, ``rbc_top_f``
+   :widths: 16 12 12 12 12 12 12 12
+
+   "Setup at SS (estimate), sign-off and flat", "+50.8, flat +44.2 ps", "+50.8, flat +24.2 ps", "+54.3, flat +47.0 ps", "+81.3, flat +64.7 ps", "+23.7, flat +34.3 ps", "+63.7, flat +70.5 ps", "+64.4, flat +64.9 ps"
+   "Hold at SS and FF (estimate), sign-off and flat", "+12.2, flat +12.0 ps", "+12.2, flat +12.8 ps", "+13.2, flat +13.4 ps", "+13.0, flat +13.2 ps", "+13.1, flat +13.3 ps", "+13.3, flat +12.6 ps", "+12.2, flat +11.3 ps"
+   "Static IR drop, top and sum", "1.73%, 2.067%", "1.73%, 2.070%", "1.73%, 1.974%", "1.25%, 1.458%", "1.46%, 1.706%", "1.40%, 1.755%", "1.26%, 1.542%"
+   "Power on the workload (estimate)", 281.78 mW, 282.22 mW, 281.94 mW, 194.92 mW, 229.07 mW, 195.12 mW, 194.92 mW
+   "Synthesized, placed cells", "7,118, 10,530", "7,118, 10,530", "7,101, 10,651", "7,136, 10,631", "7,127, 10,927", "7,125, 9,660", "7,138 (mended sources), 10,777"
+   "Memory paths at the kit's ratio, setup at SS", +45.9 ps, +45.9 ps, +40.2 ps, +84.5 ps, +79.7 ps, +120.4 ps, +94.7 ps
+   "Coverage, mutants", "100%, 30/30 and 20/20", "100%, 30/30 and 20/20", "100%, 30/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20"
+   "Verdict", PASS, "OPEN (frozen tool row, ECO lane)", PASS, PASS, PASS, PASS, "PASS, frozen against release 1.5's layout"
+   "Layout", "laid out again on the frozen top's outline and pins", "release 1.0's top, no cell changed", laid out again, laid out again, "laid out again, setup repair at the kit's memory ratio", "laid out again", "release 1.5's layout with 2 spares rewired, 7 nets"
+
+Each top keeps its release's throughput, latency, workload cycles, outline,
+pins and macro placement, and routes with no router violation. Revision D's
+top has 5 SLVT cells and the others none.
 
 .. csv-table:: Targets and results at 943 ps (clean clone of 3ccedf3, run *release-1.2*, unless named; releases 1.0 and 1.1 gave the figures of run *release-1.1* again, and release 1.3 gave them all again)
    :header: Target, Limit, ``rbc_lane`` (1.0), ``rbc_top`` (1.0), ``rbc_lane_b`` (1.1), ``rbc_top_b`` (1.1), ``rbc_lane_c`` (1.2), ``rbc_top_c`` (1.2)
