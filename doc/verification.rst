@@ -55,7 +55,9 @@ clean-clone CI run of 44af749 passed 52 of 52 steps in 28 min 8 s and that of
 9ae08ef, with the ten early checks side by side, 52 of 52 in 24 min 54 s, both
 beside release 1.8's ``make signoff``. In that run the function checks, which
 run beside the layout steps, took 24 min 27 s and set the length. On an idle
-machine the clean-clone CI run of 75923fd passed 52 of 52 in 15 min 2 s.
+machine the clean-clone CI run of 75923fd passed 52 of 52 in 15 min 2 s. With
+the STATUS bench on every top, the clean-clone CI run of 1f29e5c passed 52 of
+52 in 23 min 39 s beside release 1.9's ``make signoff``.
 
 In a clean-clone CI run of 42725fc (before release 1.5, beside that release's
 ``make signoff``), the sign-off command's mutant check of ``rbc_top_c`` failed
