@@ -379,6 +379,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops G and H PASS; 197 layout files equal to the working build's; hand-off 192 files, every set within 1.5 ps; own checks 78 of 78, cases 54 of 54; memory derate PASS
+   * - `release-1.9 <release-1.9.rst>`_
+     - 1f29e5c
+     - make signoff from a clean clone, STATUS mend in every top, release runs of six changed tops
+     - +50.8 (top 1.0), +23.7 (top D, 800 ps)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops 1.0 and B to F PASS; 145 layout files equal to the working build's, 55 of the unchanged levels equal to release 1.8's; hand-off 192 files, revc 1.661 ps over 1.5 ps (open); own checks 77 of 78, cases 54 of 54; memory derate PASS
 
 Status
 ------
