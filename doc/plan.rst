@@ -714,9 +714,9 @@ keep the typical values. The 218 ps read of a bank then takes 363 ps at SS
 against the 240 ps of the budget above.
 
 With that derate every top keeps its memory paths, revision H's by 1.9 ps at
-least. Revision D's top, laid out again for the STATUS mend, kept only
--5.1 ps on the event FIFO's read data at 800 ps, so its setup repair times the
-memories at this ratio, and the path keeps +79.7 ps (run *release-1.9*). Every lane misses at SS on the paths from the bank read pins: revision
+least. Revision D's top times the memories at this ratio in its setup repair,
+and the event FIFO's read data keeps +79.7 ps at 800 ps (run *release-1.9*).
+Every lane misses at SS on the paths from the bank read pins: revision
 G's lane by 42.1 ps into the scan sums and 38.1 ps in the accumulate loop,
 revision D's at 800 ps by 88.7 ps. The levels' figures are in run
 *memory-derate*, and each lane level's miss stands in signoff/pending.
@@ -1998,11 +1998,10 @@ STATUS mend
 
 STATUS.RULE_PENDING tells software that a RULE value has not reached the core
 yet (interface, APB registers). A CTRL write alone carries no RULE value, but
-it starts a transfer too, and the register that covers a transfer in flight
-(``rule_flight``) used to be loaded with 1 on every start. RULE_PENDING then
-read 1 for about three ``apb_pclk`` cycles after a CLEAR. ``rule_flight`` now
-takes ``rule_dirty`` when a transfer starts, so it covers only a transfer
-that carries a new RULE value. Every top level holds this change.
+it starts a transfer too. The register that covers a transfer in flight
+(``rule_flight``) takes ``rule_dirty`` when a transfer starts. It therefore
+covers only a transfer that carries a new RULE value, and a CTRL write alone
+leaves RULE_PENDING at 0. Every top level holds this change.
 
 The frozen sources, revision B's tree and revision C's tree stay as they are.
 ``eco/mend/`` holds the change against the frozen APB register file, ``make
