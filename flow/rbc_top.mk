@@ -16,8 +16,9 @@ LANE_VIEWS ?= build/rbc_lane/views
 
 # $(call top_level,LEVEL,PREFIX,LANE_LEVEL,LANE_VIEWS,SOURCES_TARGET,FLOORPLAN_FROM)
 # A speed grade sets LEVEL_SDC, LEVEL_SHIFT_SDC, LEVEL_VT, LEVEL_REPAIR_ONLY, LEVEL_SETTINGS and LEVEL_SPARES
-# ahead of the call, as for a lane level, a level with a floorplan of its own sets LEVEL_FLOORPLAN, and a level
-# that shares another's design description sets LEVEL_DESIGN.
+# ahead of the call, as for a lane level, a level with a floorplan of its own sets LEVEL_FLOORPLAN, a level
+# that shares another's design description sets LEVEL_DESIGN, and a level with an ECO on its routed database
+# sets LEVEL_ROUTE_ECO to the ECO's script, whose database the final stage then reads.
 define top_level
 $(1)_DESIGN      ?= designs/$(1).json
 $(1)_SDC         ?= $(TOP_SDC)
@@ -27,6 +28,8 @@ $(1)_REPAIR_ONLY ?=
 $(1)_SETTINGS    ?=
 $(1)_SPARES      ?=
 $(1)_FLOORPLAN   ?= $$($(1)_FLOW)/floorplan.tcl
+$(1)_ROUTE_ECO   ?=
+$(1)_ROUTED       = $$(if $$($(1)_ROUTE_ECO),5_eco,5_route)
 $(1)_BUILD := build/$(1)
 $(1)_LANE  := build/$(3)
 $(1)_LANE_VIEWS := $(4)
@@ -104,12 +107,22 @@ $$($(1)_BUILD)/5_route.odb: $$($(1)_BUILD)/5_route.key
 
 $$($(1)_BUILD)/5_route.def: $$($(1)_BUILD)/5_route.odb ;
 
+# ECO on the routed database, where the level has one
+$$($(1)_BUILD)/5_eco.key: $$($(1)_BUILD)/5_route.odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_ROUTE_ECO))
+
+$$($(1)_BUILD)/5_eco.odb: $$($(1)_BUILD)/5_eco.key
+	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_ROUTE_ECO),$$($(1)_BUILD)/5_eco.log)
+	@grep -E '^ECO:' $$($(1)_BUILD)/5_eco.log
+
+$$($(1)_BUILD)/5_eco.def: $$($(1)_BUILD)/5_eco.odb ;
+
 # Final database, DEF and netlist, extraction and timing of both modes
-$$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/5_route.odb FORCE
-	$$(call stage_key,$$@,$$($(1)_BUILD)/5_route.def $$($(1)_TCL) $$($(1)_FLOW)/final.tcl $$($(1)_SHIFT_SDC))
+$$($(1)_BUILD)/6_final.key: $$($(1)_BUILD)/$$($(1)_ROUTED).odb FORCE
+	$$(call stage_key,$$@,$$($(1)_BUILD)/$$($(1)_ROUTED).def $$($(1)_TCL) $$($(1)_FLOW)/final.tcl $$($(1)_SHIFT_SDC))
 
 $$($(1)_BUILD)/6_final.odb: $$($(1)_BUILD)/6_final.key
-	$$($(1)_ENV) $$(call pnr_stage,$$($(1)_FLOW)/final.tcl,$$($(1)_BUILD)/6_final.log)
+	$$($(1)_ENV) ROUTED=$$($(1)_ROUTED) $$(call pnr_stage,$$($(1)_FLOW)/final.tcl,$$($(1)_BUILD)/6_final.log)
 	@grep -E '^(Timing of mode|worst slack|tns|Bus buffers)' $$($(1)_BUILD)/6_final.log
 
 $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/6_final.v $$($(1)_BUILD)/6_final.spef: $$($(1)_BUILD)/6_final.odb ;
@@ -138,6 +151,9 @@ TOP_PINS_FROM := build/rbc_top_frozen/2_floorplan.def
 # revision B's lanes
 $(eval $(call top_level,rbc_top,top,rbc_lane,$(LANE_VIEWS),mend-tree,$(TOP_PINS_FROM)))
 $(eval $(call top_level,rbc_top_b,top-b,rbc_lane_b,build/rbc_lane_b/views,eco-tree mend-tree,$(TOP_PINS_FROM)))
+# Revision C's top takes an ECO on its routed database, which sets its crossbar's head gate in LVT so that the
+# hand-off's clock reference follows the sign-off's at every corner (flow/rbc_top/revc_eco.tcl).
+rbc_top_c_ROUTE_ECO := flow/rbc_top/revc_eco.tcl
 $(eval $(call top_level,rbc_top_c,top-c,rbc_lane_c,build/rbc_lane_c/views,revc-tree mend-tree,$(TOP_PINS_FROM)))
 
 # Revision D: revision C's sources at 800 ps with revision D's lanes, SLVT for setup repair

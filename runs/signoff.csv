@@ -157,12 +157,12 @@ rbc_top_c,core_area_um2,46591.2
 rbc_top_c,die_area_um2,48407.8
 rbc_top_c,excepted_endpoints,496
 rbc_top_c,exceptions,14
-rbc_top_c,hold_slack_ns,0.013041
+rbc_top_c,hold_slack_ns,0.012974
 rbc_top_c,lane_throughput_ratio,0.970609
 rbc_top_c,max_delays_ns,0.943
 rbc_top_c,period_ns,0.943
-rbc_top_c,power_mw,194.919
-rbc_top_c,setup_slack_ns,0.081267
+rbc_top_c,power_mw,194.92
+rbc_top_c,setup_slack_ns,0.081314
 rbc_top_c,synth_cells,7136
 rbc_top_c,timed_endpoints,15704
 rbc_top_c,wire_length_um,111887

@@ -1,5 +1,6 @@
-# rbc_top final: database, DEF and netlist as routed, extraction, and timing of both modes at SS and FF
-read_db $::env(BUILD_DIR)/5_route.odb
+# rbc_top final: database, DEF and netlist as routed, or as the level's ECO left them (ROUTED names the
+# stage), extraction, and timing of both modes at SS and FF
+read_db $::env(BUILD_DIR)/$::env(ROUTED).odb
 source flow/common.tcl
 source flow/rbc_top/config.tcl
 
