@@ -207,10 +207,10 @@ handoff-check-case:
 # tolerance covers the reference registers. The sign-off times each corner alone and counts the port
 # budgets from that corner's register nearest the mean, where a standalone SDC names one register for
 # every corner, so a port path moves by the early or late offset between the two. The reference keeps
-# the largest offset as small as one register can, and revision C's top still has its clk reference
-# 1.31 ps off, which moves its functional TT setup by 1.294 ps. The tolerance therefore stays at 1.5 ps
-# rather than 1.0 ps. Revision D's pclk reference is 1.68 ps off at SS, but no worst slack of that top
-# runs through a pclk port. Each SDC's comment gives its offset.
+# the largest offset as small as one register can. Most references lie within 1.0 ps, and revision H's
+# top has 1.00 ps on clk and 1.36 ps on pclk, so the tolerance stays at 1.5 ps rather than 1.0 ps.
+# Revision E's lane clk reference is 1.77 ps off, but no worst slack of that lane moves by more than
+# 0.25 ps (run release-1.9). Each SDC's comment gives its offset.
 HANDOFF_TIMING := build/handoff_timing
 HANDOFF_TIMING_CORNERS := SS TT FF
 HANDOFF_TIMING_TOLERANCE_PS := 1.5

@@ -388,6 +388,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - fifteen levels PASS, ECO OPEN and OPEN; release runs of tops 1.0 and B to F PASS; 145 layout files equal to the working build's, 55 of the unchanged levels equal to release 1.8's; hand-off 192 files, revc 1.661 ps over 1.5 ps (open); own checks 77 of 78, cases 54 of 54; memory derate PASS
+   * - `revc-reference <revc-reference.rst>`_
+     - c755cb3
+     - ECO on revision C's routed top: the head gate in LVT
+     - +81.3 (top C)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - top C SIGNOFF PASS; hand-off revc within 0.600 ps, reference 0.757 ps off (1.661 before); flat +68.8 and +13.0; memory paths at the kit's ratio +76.1
 
 Status
 ------
