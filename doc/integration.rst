@@ -150,7 +150,7 @@ largest gap is the offset below, and a path that starts or ends at a port
 moves by at most that much against the sign-off. Both modes of a level take
 the same register.
 
-.. list-table:: Reference registers (runs *handoff-timing* for the lanes, *release-1.9* for the tops)
+.. list-table:: Reference registers (runs *handoff-timing* for the lanes, *release-1.9* for the tops, *release-1.9.1* for revision C's top)
    :header-rows: 1
    :widths: 10 12 8 56 14
 
@@ -202,8 +202,8 @@ the same register.
    * - revc
      - ``rbc_top``
      - ``clk``
-     - ``u_out_asm.g_chunk[2].stored[17]$_DFF_P_``
-     - 1.66
+     - ``u_xbar.g_lane[2].g_bank[0].g_entry[0].stored[1]$_DFF_P_``
+     - 0.76
    * - revc
      - ``rbc_top``
      - ``pclk``
@@ -257,13 +257,20 @@ close to them, so that little else between the hand-off and the sign-off
 (netlist, parasitics, constraints or Liberty) can hide under it. Each
 register above already keeps the largest of its early and late offsets over
 the three corners as small as any one register can, and an offset carried as
-a number in the SDC would hold at one corner only. Revision C's top ``clk``
-reference is 1.66 ps off. Its late arrival is 1.661 ps early against the
-register nearest the mean at FF, so the top's functional FF setup moves by
-1.661 ps, over the tolerance, and ``make handoff-timing-revc`` fails (run
-*release-1.9*). The miss is open. The chosen register is already the best
-single register of that top, and closing the miss needs a clock tree whose
-registers agree at all three corners. The tolerance stays at 1.5 ps.
+a number in the SDC would hold at one corner only. The tolerance stays at
+1.5 ps. A register behind one of the crossbar's entry gates spreads about 5 ps
+more from early to late arrival at SS than a register behind the head gate at
+the same mean. The nets above the entry gates carry the gates' clock pins,
+whose capacitance the kit gives as a range (3.5 to 5.7 fF on ICGx8DC), low
+for the early and high for the late arrival. As routed, revision C's top has
+the head gate's registers at the mean at SS and the entry gates' at TT and
+FF, so that no one register follows the sign-off's at all three corners. Its
+ECO on the routed database (flow/rbc_top/revc_eco.tcl) therefore sets the
+head gate (``u_xbar.u_head_gate.u_icg``) in the LVT flavour and leaves every
+wire as it is. The gate's 139 registers then arrive about 9 ps earlier at SS,
+the register nearest the mean is behind an entry gate at every corner, and
+the top's ``clk`` reference stays within 0.76 ps. ``make handoff-timing-revc`` passes within 0.600 ps (runs
+*revc-reference* and *release-1.9.1*).
 Revision D's top ``pclk`` reference is 0.00 ps off, and ``make
 handoff-timing-revd`` passes within 0.874 ps (run *release-1.9*). ``make
 handoff-timing-case`` runs the check on a copy of the frozen set whose lane
@@ -880,10 +887,10 @@ gates are inside the lanes and the top, so the chip sees no new pin and no new
 clock. Their SE is on ``scan_en``, so every memory is clocked in shift mode as
 before. Revision C's lane figures come from its whole sign-off run in run
 *revision-c*. The tops of both columns were laid out again with the STATUS
-mend, and their figures, the flat timing and the IR sums come from run
-*release-1.9*. ``make handoff-timing-revc`` fails on the set. The top's
-functional FF setup slack is 267.546 ps at hand-off against 265.885 ps at
-sign-off, 1.661 ps apart and over the 1.5 ps tolerance (see Constraints).
+mend. Revision C's top has its head gate in LVT, set by an ECO on the routed
+database so that its ``clk`` reference follows the sign-off's at every corner
+(see Constraints). Revision B's figures, flat timing and IR sums come from
+run *release-1.9*, and revision C's top's from run *release-1.9.1*.
 
 .. list-table:: Revision B and revision C
    :header-rows: 1
@@ -900,13 +907,13 @@ sign-off, 1.661 ps apart and over the 1.5 ps tolerance (see Constraints).
      - +81.3 ps, +13.0 ps
    * - Flat timing, func SS setup, FF hold
      - +47.0 ps, +13.4 ps
-     - +64.7 ps, +13.2 ps
+     - +68.8 ps, +13.0 ps
    * - Mean clock arrival at the registers, lane (SS, TT, FF)
      - 140.0, 101.6, 80.6 ps
      - 136.8, 100.6, 81.2 ps
    * - Mean clock arrival at the registers, top ``clk`` (SS, TT, FF)
      - 243.1, 182.4, 148.7 ps
-     - 252.7, 189.1, 154.0 ps
+     - 252.3, 188.8, 153.9 ps
    * - Lane scan chains 0 to 3, flops each
      - 381, 380, 381, 380
      - 381, 380, 381, 380

@@ -114,11 +114,10 @@ swapped, which the patch finder's proof must refuse
 (``make check-revg-patch-case``).
 
 ``make own-check-cases`` runs each check on its own bad input, where it must
-fail. All 54 cases failed as they should in run *release-1.9*, the STATUS
+fail. All 54 cases failed as they should in run *release-1.9.1*, the STATUS
 bench's on the seven mended tops' earlier sources among them. In that run's
-``make signoff`` 77 of the 78 own checks passed. ``make handoff-timing``
-fails on set ``revc``, whose top's ``clk`` reference is 1.66 ps off
-(*Cardston-RBC integration*, Constraints), and that miss is listed.
+``make signoff`` all 78 own checks passed, ``make handoff-timing`` on every
+set among them.
 
 Mutants
 -------

@@ -397,6 +397,15 @@ each run is in the file named in the first column.
      - 0
      - 0
      - top C SIGNOFF PASS; hand-off revc within 0.600 ps, reference 0.757 ps off (1.661 before); flat +68.8 and +13.0; memory paths at the kit's ratio +76.1
+   * - `release-1.9.1 <release-1.9.1.rst>`_
+     - c755cb3
+     - make signoff from a clean clone, revision C's top with its ECO, release run of top C
+     - +81.3 (top C)
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - fifteen levels PASS, ECO OPEN and OPEN; release run of top C PASS; 149 layout files equal to the working build's, 144 equal to release 1.9's; hand-off 192 files, every set within 1.5 ps (revc 0.600); own checks 78 of 78, cases 54 of 54; memory derate PASS
 
 Status
 ------
@@ -449,7 +458,11 @@ Closed:
   top and the tops of revisions B to E laid out again, the ECO top on release
   1.0's new top, and revision F's top changed in metal on release 1.5's layout
   with 2 spare gates, with the STATUS bench on all nine tops, released as 1.9
-  at commit 1f29e5c (run *release-1.9*).
+  at commit 1f29e5c (run *release-1.9*);
+- hand-off set ``revc`` timed within 1.5 ps of the sign-off again, with
+  revision C's head gate set in LVT by an ECO on its routed top (run
+  *revc-reference*), released as 1.9.1 at commit c755cb3 (run
+  *release-1.9.1*).
 
 The RTL freeze is commit 6d5b4de. The lane outline that joins the limits is
 72.000 x 89.100 um (6,415.2 um2), which is 51.8% utilization of the first
@@ -494,8 +507,8 @@ unchanged:
   coverage registers and 60 flops that carry the first overflow to the
   coverage stage (run *eco-sizing*);
 - the frozen check of the ECO top, which the command still refuses on a layout
-  equal to its start. It was tried again with signoff 1.6d for releases 1.8
-  and 1.9, with the same refusal, and ``make check-top-eco-unchanged`` stands
+  equal to its start. It was tried again with signoff 1.6d for releases 1.8,
+  1.9 and 1.9.1, with the same refusal, and ``make check-top-eco-unchanged`` stands
   in.
 
 Revision D's top was SIGNOFF OPEN in release 1.3 on its whole-run cycle
@@ -504,16 +517,14 @@ corrected lock holds it at 5,256, and release 1.3.1 signs it off (run
 *release-1.3.1*).
 
 Of revisions B to E only the mutant survivors listed in *Cardston-RBC
-verification*, Mutants, and revision C's hand-off timing are open. Revision
-C's top, laid out again in release 1.9, has its ``clk`` reference register
-1.66 ps off, and ``make handoff-timing-revc`` fails on the top's functional
-FF setup, 1.661 ps from the sign-off against 1.5 ps (*Cardston-RBC
-integration*, Constraints, run *release-1.9*).
+verification*, Mutants, are open.
 
 Revision H's top has no row in signoff/pending. Of its hand-made mutants one
 survives, ``write_without_valid``, which is equivalent under the lane ports'
 rule now that the output buffer has a unit bench of its own (*Cardston-RBC
-verification*, Revision H). Its hand-off timing's ``pclk`` reference register
-is 4.19 ps off at TT and FF, because the snapshot copy gate's branch and the
-ungated registers differ in both their early and late arrivals (*Cardston-RBC integration*, Constraints). Its
-memories' power and read timing rest on the kit's abstract views.
+verification*, Revision H). Its hand-off set's reference registers are
+1.00 ps off on ``clk`` and 1.36 ps on ``pclk`` in run *release-1.9*, but
+the integration notes (Constraints, Revision H) still give the figures of
+revision H's first layout (run *revision-h*, ``pclk`` 4.19 ps), and their
+account of it has not been redone for the top laid out again in release 1.8.
+Its memories' power and read timing rest on the kit's abstract views.

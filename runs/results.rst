@@ -8,23 +8,27 @@ memories' typical-only views and is an estimate (*Cardston-RBC plan*, Memory
 views, and run *memory-derate* for the margins with a derate from the kit).
 Release 1.9 laid out the tops of release 1.0 and revisions B to E again and
 changed revision F's top in metal for the STATUS mend (*Cardston-RBC plan*,
-STATUS mend). The first table gives those tops as release 1.9 builds them,
-and the tables after it keep the figures of the release that first built each
-revision. The lanes, revision G and revision H are unchanged.
+STATUS mend). Release 1.9.1 gave revision C's top an ECO on its routed
+database that sets the crossbar's head gate in LVT, so that its hand-off
+clock reference follows the sign-off's at every corner (*Cardston-RBC
+integration*, Constraints). The first table gives those tops as releases 1.9
+and 1.9.1 build them, and the tables after it keep the figures of the release
+that first built each revision. The lanes, revision G and revision H are
+unchanged.
 
-.. csv-table:: The tops as release 1.9 builds them (run *release-1.9*)
+.. csv-table:: The tops as release 1.9 builds them (run *release-1.9*; revision C's top with its ECO, run *release-1.9.1*)
    :header: Figure, ``rbc_top``, ``rbc_top_eco``, ``rbc_top_b``, ``rbc_top_c``, ``rbc_top_d`` (800 ps), ``rbc_top_e``, ``rbc_top_f``
    :widths: 16 12 12 12 12 12 12 12
 
-   "Setup at SS (estimate), sign-off and flat", "+50.8, flat +44.2 ps", "+50.8, flat +24.2 ps", "+54.3, flat +47.0 ps", "+81.3, flat +64.7 ps", "+23.7, flat +34.3 ps", "+63.7, flat +70.5 ps", "+64.4, flat +64.9 ps"
-   "Hold at SS and FF (estimate), sign-off and flat", "+12.2, flat +12.0 ps", "+12.2, flat +12.8 ps", "+13.2, flat +13.4 ps", "+13.0, flat +13.2 ps", "+13.1, flat +13.3 ps", "+13.3, flat +12.6 ps", "+12.2, flat +11.3 ps"
+   "Setup at SS (estimate), sign-off and flat", "+50.8, flat +44.2 ps", "+50.8, flat +24.2 ps", "+54.3, flat +47.0 ps", "+81.3, flat +68.8 ps", "+23.7, flat +34.3 ps", "+63.7, flat +70.5 ps", "+64.4, flat +64.9 ps"
+   "Hold at SS and FF (estimate), sign-off and flat", "+12.2, flat +12.0 ps", "+12.2, flat +12.8 ps", "+13.2, flat +13.4 ps", "+13.0, flat +13.0 ps", "+13.1, flat +13.3 ps", "+13.3, flat +12.6 ps", "+12.2, flat +11.3 ps"
    "Static IR drop, top and sum", "1.73%, 2.067%", "1.73%, 2.070%", "1.73%, 1.974%", "1.25%, 1.458%", "1.46%, 1.706%", "1.40%, 1.755%", "1.26%, 1.542%"
    "Power on the workload (estimate)", 281.78 mW, 282.22 mW, 281.94 mW, 194.92 mW, 229.07 mW, 195.12 mW, 194.92 mW
    "Synthesized, placed cells", "7,118, 10,530", "7,118, 10,530", "7,101, 10,651", "7,136, 10,631", "7,127, 10,927", "7,125, 9,660", "7,138 (mended sources), 10,777"
-   "Memory paths at the kit's ratio, setup at SS", +45.9 ps, +45.9 ps, +40.2 ps, +84.5 ps, +79.7 ps, +120.4 ps, +94.7 ps
+   "Memory paths at the kit's ratio, setup at SS", +45.9 ps, +45.9 ps, +40.2 ps, +76.1 ps, +79.7 ps, +120.4 ps, +94.7 ps
    "Coverage, mutants", "100%, 30/30 and 20/20", "100%, 30/30 and 20/20", "100%, 30/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20", "100%, 29/30 and 20/20"
    "Verdict", PASS, "OPEN (frozen tool row, ECO lane)", PASS, PASS, PASS, PASS, "PASS, frozen against release 1.5's layout"
-   "Layout", "laid out again on the frozen top's outline and pins", "release 1.0's top, no cell changed", laid out again, laid out again, "laid out again, setup repair at the kit's memory ratio", "laid out again", "release 1.5's layout with 2 spares rewired, 7 nets"
+   "Layout", "laid out again on the frozen top's outline and pins", "release 1.0's top, no cell changed", laid out again, "laid out again, the head gate in LVT by an ECO on the routed database", "laid out again, setup repair at the kit's memory ratio", "laid out again", "release 1.5's layout with 2 spares rewired, 7 nets"
 
 Each top keeps its release's throughput, latency, workload cycles, outline,
 pins and macro placement, and routes with no router violation. Revision D's
