@@ -130,7 +130,9 @@ layout itself``.
 the clone's: 54 passed, 0 failed (5 min 56 s).
 
 The CI run of 0c81be3 (``.ci/run`` in a clean clone, empty home) passed 52 of
-52 steps in 11 min 45 s beside this release run.
+52 steps in 11 min 45 s beside this release run, and that of 4742161, whose
+changes after it are documents and run records, 52 of 52 in 10 min 21 s on an
+idle machine.
 
 What was not checked
 --------------------
